@@ -74,3 +74,9 @@ max    = 49152
 [[goal]]
 figure = "bench_report_latency_cycles"   # last sample of a frame to its first burst report word, samples back to back
 max    = 57500                           # 0.5 ms at 115 MHz
+
+# Outline
+
+[[goal]]
+figure = "die_area_um2"        # 1.5:1 die at 52% utilization of the core less the keep-out, final cell area of the frozen RTL
+max    = 4345000               # 2,551.68 x 1,701.00 um by the floorplan's own rule
