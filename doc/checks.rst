@@ -5,51 +5,56 @@ cotopaxi_unbd own checks
 1. Checks
 =========
 
-Six targets of the specification are not measured by ``signoff``: scan shift
+Seven targets of the project are not measured by ``signoff``: scan shift
 through the chains, unknown outputs after reset, the share of gated flops, the
 power of the idle and partial-load workloads against full load, multiplier
-isolation and electromigration of the supply grid. The project checks them
-with its own short scripts in ``scripts/``. Each check prints one verdict
-line, ``PASS`` or ``FAIL`` followed by its name, its figure and its limit, and
-exits non-zero on a miss. A check that cannot run (a missing tool, file or
-report section, a line it cannot read, a crash or a time-out) fails too, with
-the verdict ``FAIL NAME cannot run`` and the reason.
+isolation, electromigration of the supply grid and the utilization of the
+final database. The project checks them with its own short scripts in
+``scripts/``. Each check prints one verdict line, ``PASS`` or ``FAIL``
+followed by its name, its figure and its limit, and exits non-zero on a miss.
+A check that cannot run (a missing tool, file or report section, a line it
+cannot read, a crash or a time-out) fails too, with the verdict ``FAIL NAME
+cannot run`` and the reason.
 
 The checks and their limits are listed below.
 
 .. table:: Checks
 
-   =============== ================================================ ============================ ==========================
-   Target          Measures                                         Limit                        Reads
-   =============== ================================================ ============================ ==========================
-   check-scan      Chains that shift a pattern in exactly their     8 of 8                       Stage netlist
-                   traced length
-   check-xprop     Unknown samples of the control outputs after     0                            RTL
-                   reset, inputs idle
-   check-gating    Flip-flops whose clock comes from a clock gate   at least 90%                 Stage netlist
-   check-power     Idle and partial-load standard-cell power as a   12% idle, 25% partial        Stage netlist, database,
-                   share of full load                                                            parasitics
-   check-isolation Multiplier operand changes without valid data    0                            RTL
-   check-em        Worst DC current density of the supply grid,     100%                         Stage database, full-load
-                   as a share of the technology LEF's limit                                      activity
-   =============== ================================================ ============================ ==========================
+   ================= ================================================ ============================ ==========================
+   Target            Measures                                         Limit                        Reads
+   ================= ================================================ ============================ ==========================
+   check-scan        Chains that shift a pattern in exactly their     8 of 8                       Stage netlist
+                     traced length
+   check-xprop       Unknown samples of the control outputs after     0                            RTL
+                     reset, inputs idle
+   check-gating      Flip-flops whose clock comes from a clock gate   at least 90%                 Stage netlist
+   check-power       Idle and partial-load standard-cell power as a   12% idle, 25% partial        Stage netlist, database,
+                     share of full load                                                            parasitics
+   check-isolation   Multiplier operand changes without valid data    0                            RTL
+   check-em          Worst DC current density of the supply grid,     100%                         Stage database, full-load
+                     as a share of the technology LEF's limit                                      activity
+   check-utilization Standard-cell and SRAM area over the core less   52% within 1 point           Final database
+                     the keep-out
+   ================= ================================================ ============================ ==========================
 
 2. Running
 ==========
 
-The targets are in ``scripts/checks.mk``. ``make own-checks`` runs all six and
-counts the passes and failures, and ``make own-checks-test`` plants one fault
-for each check and requires that check to fail on it (section 9). Files are
-written under ``build/checks/``.
+The targets are in ``scripts/checks.mk``. ``make own-checks`` runs all seven
+and counts the passes and failures, and ``make own-checks-test`` plants one
+fault for each check and requires that check to fail on it (section 10). Files
+are written under ``build/checks/``.
 
 The stage is ``final`` once ``build/flow/final.odb`` exists, else ``place``
 (``CHECKS_STAGE`` overrides it). The database is written out as Verilog to
 ``build/checks/netlist/STAGE.v`` for the netlist checks. The final stage needs
 the typical-corner SPEF of the sign-off run
-(``build/signoff/*/parasitics/*typ*.spef``, or ``CHECKS_SPEF``),
-and check-power fails without it. The placed stage has no routing, so power
-and grid currents are computed with placement-estimated parasitics, and every
-verdict line names the database and the parasitics it used.
+(``build/signoff/*/parasitics/*typ*.spef``, or ``CHECKS_SPEF``), and
+check-power fails without it. The placed stage has no routing, so power and
+grid currents are computed with placement-estimated parasitics, and every
+verdict line names the database and the parasitics it used. check-utilization
+reads ``build/flow/final.odb`` at every stage and fails while that database is
+missing.
 
 3. Scan shift
 =============
@@ -181,8 +186,37 @@ derating. RMS and peak currents, and the currents of signal wires, are not
 checked. The SAIF file must be newer than the database, so check-power is run
 first.
 
-9. Planted faults
-=================
+9. Utilization
+==============
+
+The figure is the standard-cell area plus the SRAM area over the core area
+less the keep-out, all read from ``final.odb``. It must be 52% within 1 point,
+the target and tolerance of the floorplan (cotopaxi_unbd floorplan, sections 1
+and 9). The keep-out is the box that is blocked on every routing and cut layer
+and reaches the die's north-east corner, as the floorplan draws it, and its
+overlap with the core is subtracted. Areas are those of the LEF abstracts.
+
+Every instance of LEF class CORE counts, which takes in logic, flops, clock
+gates, buffers, delay cells and tie cells, and so does every antenna diode
+(CORE ANTENNACELL). Fill and decap cells (CORE SPACER in this kit) and any
+well tap are not counted, because the die was sized without them. The diodes
+count because the repair allowance was measured on a final cell area that
+holds them. Exactly seven macros must be found, and an instance of any other
+class, a missing keep-out or an unreadable database fails the check as
+``cannot run``. The counted and uncounted classes are listed above the verdict
+line.
+
+On the final database of release-07 the check counted 59,371 CORE instances
+(1,077,485 um2) and 120 antenna diodes (653 um2), and left out 145,455 fill
+cells (1,581,502 um2). The sum, 1,078,138 um2, agrees with that run's
+``cell_area_um2`` of 1.07814e+06 in ``runs/signoff.csv``. With 980,334 um2 of
+SRAMs over 3,853,454 um2 of core less keep-out, the same figure as the run's
+floorplan report, the check failed::
+
+    FAIL utilization 53.42%, target 52% +- 1 point (cells 1,078,138 um2 in 59,491 instances, macros 980,334 um2 in 7, core less keep-out 3,853,454 um2) [final.odb]
+
+10. Planted faults
+==================
 
 Each check must fail on the fault below, planted by a script in
 ``tests/cases/check_NAME/`` into a copy under ``build/checks/tests/``. The
@@ -194,15 +228,25 @@ bypassed gates (idle 80.2%, partial load 98.9%); the EM check passed on the
 design (worst 8.6% of the limit) and failed on the scaled activity (128.1%
 on Metal1, 14 of 606,367 segments and vias over).
 
+The fault of check-utilization was run on the final database of release-07
+(``make check-utilization-test`` with ``CHECKS_FLOW`` set to that run's flow
+folder, work tree of commit 5a1d41d). The check failed at 63.59% with
+1,470,049 um2 of cells, which is the 1,078,138 um2 of the database plus the
+flops' 391,910 um2 to within 1 um2, so the 217,728 um2 of planted fill and
+decap were not counted. The same target runs the check on a database that does
+not exist, and it failed as ``cannot run``.
+
 .. table:: Planted faults
 
-   =============== =================================================== ===============================================
-   Check           Fault                                               Expected failure
-   =============== =================================================== ===============================================
-   check-scan      A flop of chain 3 with ``SCE`` tied low             7 of 8 chains, chain 3 broken
-   check-xprop     Reset of ``m_axis_tlast`` removed from the RTL      ``m_axis_tlast`` unknown after reset
-   check-gating    Every clock gate bypassed                           Gated share below 90%
-   check-power     Every clock gate bypassed                           Idle share above 12%
-   check-isolation ``mult_iso`` operands loaded in every cycle         Operand changes without valid data
-   check-em        Full-load activity scaled up                        Densities over the limit
-   =============== =================================================== ===============================================
+   ================= =================================================== ===============================================
+   Check             Fault                                               Expected failure
+   ================= =================================================== ===============================================
+   check-scan        A flop of chain 3 with ``SCE`` tied low             7 of 8 chains, chain 3 broken
+   check-xprop       Reset of ``m_axis_tlast`` removed from the RTL      ``m_axis_tlast`` unknown after reset
+   check-gating      Every clock gate bypassed                           Gated share below 90%
+   check-power       Every clock gate bypassed                           Idle share above 12%
+   check-isolation   ``mult_iso`` operands loaded in every cycle         Operand changes without valid data
+   check-em          Full-load activity scaled up                        Densities over the limit
+   check-utilization 8,000 unplaced flops, and 8,000 each of fill and    Fails, with the cell area raised by the flops'
+                     decap cells                                         area alone
+   ================= =================================================== ===============================================

@@ -14,7 +14,8 @@ area over the core area less the keep-out.
 ``flow/floorplan.tcl`` derives the die from the netlist each time it runs.
 Buffers from synthesis are removed first, because repair sizes the nets again
 after placement. The cell area is then raised by the scan replacement of each
-flop and by an allowance for the clock tree, timing and hold repair:
+flop and by the repair allowance g, which is the growth of the cell area from
+the scan netlist to the final database:
 
 .. math::
 
@@ -23,31 +24,55 @@ flop and by an allowance for the clock tree, timing and hold repair:
    \frac{A_{final} + A_{macros}}{A_{core} - A_{keep\text{-}out}} = 0.52
 
 The scan flop sg13g2_sdfrbpq_1 takes 63.50 um2 against 48.99 um2 for
-sg13g2_dfrbpq_1. The tree and repair add 15 to 20% on this kit, and the
-midpoint, g = 0.175, is used. With the die 1.5 times as wide as high and
-the keep-out a fifth of the width by a quarter of the height, the equation is
-solved for the height, which is then rounded up to whole rows.
+sg13g2_dfrbpq_1. The allowance is the growth measured in run release-07. Its
+floorplan report gives 750,476 um2 of cells and 114,481 um2 of scan
+replacement, a scan netlist of 864,957 um2, and its final database holds
+1,078,140 um2 of standard cells once the clock trees, the timing, hold, slew
+and port buffers and the antenna diodes are in. The growth is 24.65%, so
+g = 0.2465 is used. Release-07 itself was sized with g = 0.175, the midpoint
+of an expected 15 to 20%, and check-utilization measured 53.42% on its final
+database, outside the tolerance of 1 point.
 
-The figures of run ``place-05`` (``runs/``) are given in the table below.
-The plan's first estimate of 700,000 um2 of cells gave a die of about
-2,260 x 1,506 um, and the measured netlist needs 11% more width and height.
+With the die 1.5 times as wide as high, the core inset by the margins of
+section 2 and the keep-out a fifth of the die width by a quarter of its
+height, the equation is solved for the die height. The core height is then
+rounded up to whole rows and the core width to the nearest whole number of
+sites, and the keep-out is widened to the next site and row edge (section 3).
 
-.. table:: Die derivation, LANES = 2
+The planned figures are given in the table below. They were computed with
+the die size lines of ``flow/floorplan.tcl``, run in OpenROAD on the netlist
+figures of release-07's floorplan report, and are not measurements.
 
-   ========================= ====================== ================================
-   Quantity                  Value                  Source
-   ========================= ====================== ================================
-   Cells, buffers removed    46,653                 Synthesis, ties split
-   Cell area                 742,648 um2            Synthesis, buffers removed
-   Flops                     7,833                  All sg13g2_dfrbpq_1
-   Scan replacement          113,698 um2            7,833 x 14.52 um2
-   Cell area with allowance  1,006,207 um2          x 1.175
-   Macro area                980,334 um2            Six 512x64 and one 512x32
-   Core less keep-out needed 3,820,271 um2          Both areas over 0.52
-   Die                       2,511.84 x 1,674.54 um Ratio 1.5000
-   Core less keep-out        3,835,086 um2          After rounding to rows and sites
-   Planned final utilization 51.8%
-   ========================= ====================== ================================
+.. table:: Planned die, g = 0.2465, netlist of release-07
+
+   ========================= ======================== ===================================
+   Quantity                  Value                    Source
+   ========================= ======================== ===================================
+   Cells, buffers removed    47,300                   Floorplan report of release-07
+   Cell area                 750,476 um2              Floorplan report of release-07
+   Flops                     7,887                    All sg13g2_dfrbpq_1
+   Scan replacement          114,481 um2              7,887 x 14.52 um2
+   Cell area with allowance  1,078,169 um2            864,957 um2 x 1.2465
+   Macro area                980,334 um2              Six 512x64 and one 512x32
+   Core less keep-out needed 3,958,659 um2            Both areas over 0.52
+   Core                      2,511.36 x 1,655.64 um   5,232 sites by 438 rows
+   Die                       2,551.68 x 1,701.00 um   Ratio 1.5001
+   Die area                  4,340,408 um2            Sign-off limit 4,345,000 um2
+   Keep-out lower left       2,040.96, 1,273.86 um    Widened to the site and row grid
+   Core less keep-out        3,959,496 um2            After rounding to rows and sites
+   Planned final utilization 51.99%
+   ========================= ======================== ===================================
+
+Note that the rounding to 438 rows leaves only 682 um2 (0.08%) of scan
+netlist area before the rule takes a 439th row. That row would give a die of
+2,556.96 x 1,704.78 um (4,359,054 um2), over the sign-off limit, so any
+growth of the netlist must be checked against the limit before a run.
+
+.. note::
+
+   Measured figures. The die and the utilization measured on the final
+   database of the first run with g = 0.2465 are given in that run's record
+   in ``runs/``.
 
 2. Grid
 =======
@@ -200,9 +225,9 @@ check to fail on each.
    Item                  Passes when
    ===================== ==========================================================================
    outline               Die width over height is 1.5 within 0.5%
-   utilization           Cells other than buffers, raised by 17.5%, plus macros over the core less
+   utilization           Cells other than buffers, raised by 24.65%, plus macros over the core less
                          the keep-out are 52% within 1 point, and placement's buffers fit within
-                         the 17.5%
+                         the 24.65%
    keepout_*             The keep-out has a routing blockage on every routing and cut layer and a
                          placement blockage, and holds no instance, wire, via or pin
    keepout_halo          No cell lies within 20 um of the keep-out
@@ -220,6 +245,12 @@ check to fail on each.
                          their lengths differ by one flop at most
    ===================== ==========================================================================
 
-The utilization tolerance allows for the 15 to 20% range of the repair
-allowance, about 0.5 points on this block, and for the rounding of the die
-to rows and sites, at most 0.3 points.
+The utilization tolerance allows about 0.2 points for each point by which a
+run's growth differs from the 24.65% of release-07, and at most 0.3 points
+for the rounding of the die to rows and sites. On the placed database of
+release-07, which was sized with g = 0.175, the utilization item projects
+53.4% and fails.
+
+The utilization of the final database is measured by check-utilization of
+the own checks (cotopaxi_unbd own checks, section 9), with the same rule and
+tolerance.

@@ -62,9 +62,13 @@ set aspect         1.5
 set keepout_width  0.20
 set keepout_height 0.25
 
-# The clock tree, timing and hold repair add 15 to 20% to the cell area;
-# the midpoint is allowed for.
-set repair_allowance 0.175
+# The repair allowance is the growth of the cell area from the scan netlist
+# to the final database, measured in run release-07: the scan netlist's
+# 864,957 um2 (750,476 um2 of synthesized cells, the scan twins' extra area
+# added) became 1,078,140 um2 once the clock trees, timing, hold, slew and
+# port buffers were in, a growth of 24.65%. The earlier allowance of 17.5%
+# (clock tree and repairs at 15 to 20%) left release-07 at 53.4% measured.
+set repair_allowance 0.2465
 set final_cell_area [expr { ($cell_area + $scan_area) * (1.0 + $repair_allowance) }]
 set needed_area     [expr { ($final_cell_area + $macro_area) / $target_util }]
 

@@ -15,7 +15,7 @@ import odb
 # -----------------------------------------------------------------------------
 
 TARGET_UTIL = 0.52
-REPAIR_ALLOWANCE = 0.175
+REPAIR_ALLOWANCE = 0.2465
 ASPECT = 1.5
 KEEPOUT_WIDTH = 0.20
 KEEPOUT_HEIGHT = 0.25
@@ -26,9 +26,12 @@ CHAINS = 8
 # The planned utilization is reached after the tree and repair. At placement
 # the cells other than buffers, which synthesis' buffers were removed from,
 # are projected forward by the allowance that sized the die, and the buffers
-# that placement added must fit within that allowance. The allowance is known
-# to within 15..20%, worth about 0.5 points here, and grid rounding of the die
-# moves it by another 0.3 at most, so 1 point is allowed.
+# that placement added must fit within that allowance. The allowance is the
+# growth from the scan netlist to the final database measured in run
+# release-07 (864,957 to 1,078,140 um2, 24.65%), as in flow/floorplan.tcl.
+# Each point of growth away from it moves the projection by about 0.2 points
+# here, and grid rounding of the die by another 0.3 at most, so 1 point is
+# allowed.
 UTIL_TOLERANCE = 0.010
 
 # Grid snapping moves the outline ratio by far less than this.

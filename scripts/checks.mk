@@ -21,7 +21,11 @@ CHECKS_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
                   $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 
-CHECKS_LIST     = check-xprop check-isolation check-gating check-scan check-power check-em
+# Utilization is measured on the final database whatever the stage.
+CHECKS_FINAL    = $(CHECKS_FLOW)/final.odb
+
+CHECKS_LIST     = check-xprop check-isolation check-gating check-scan check-power check-em \
+                  check-utilization
 
 .PHONY: own-checks own-checks-test $(CHECKS_LIST) $(addsuffix -test,$(CHECKS_LIST)) \
         checks-clean checks-netlist
@@ -94,6 +98,16 @@ check-em:
 	$(CHECKS_PYTHON) scripts/check_em.py --odb $(CHECKS_ODB) --spef "$(CHECKS_SPEF)" \
 	  --saif $(CHECKS_BUILD)/power/$(CHECKS_STAGE)/sustained.saif --build $(CHECKS_BUILD)/em/$(CHECKS_STAGE)
 
+# A crash or time-out of OpenROAD prints no verdict, so one is given here.
+check-utilization:
+	@mkdir -p $(CHECKS_BUILD)/utilization
+	@status=0; timeout 600 openroad -python -exit -threads 1 scripts/check_utilization.py $(CHECKS_FINAL) \
+	  > $(CHECKS_BUILD)/utilization/check.log 2>&1 || status=$$?; \
+	sed -n 's/^  //p' $(CHECKS_BUILD)/utilization/check.log; \
+	grep -E '^(PASS|FAIL) utilization' $(CHECKS_BUILD)/utilization/check.log || \
+	  echo "FAIL utilization cannot run: openroad exited $$status, see $(CHECKS_BUILD)/utilization/check.log"; \
+	test $$status -eq 0 && grep -q '^PASS utilization' $(CHECKS_BUILD)/utilization/check.log
+
 # -----------------------------------------------------------------------------
 # Planted faults
 # -----------------------------------------------------------------------------
@@ -159,6 +173,52 @@ check-em-test:
 	  --saif $(CHECKS_TESTS)/em/scaled.saif --build $(CHECKS_TESTS)/em > $(CHECKS_TESTS)/em.txt
 	cat $(CHECKS_TESTS)/em.txt
 	grep -q '^FAIL em worst' $(CHECKS_TESTS)/em.txt
+
+# The planted flops must raise the counted cell area by their own area, to
+# within rounding, and the planted fill and decap must add nothing.
+$(CHECKS_TESTS)/extra_cells.odb: $(CHECKS_FINAL) tests/cases/check_utilization/add_cells.py
+	@mkdir -p $(CHECKS_TESTS)/utilization
+	openroad -python -exit -threads 1 tests/cases/check_utilization/add_cells.py $< $@ \
+	  > $(CHECKS_TESTS)/utilization/add_cells.log 2>&1 || { cat $(CHECKS_TESTS)/utilization/add_cells.log; exit 1; }
+
+check-utilization-test: $(CHECKS_TESTS)/extra_cells.odb
+	@mkdir -p $(CHECKS_TESTS)/utilization
+	-openroad -python -exit -threads 1 scripts/check_utilization.py $(CHECKS_FINAL) \
+	  > $(CHECKS_TESTS)/utilization/source.txt 2>&1
+	! openroad -python -exit -threads 1 scripts/check_utilization.py $< \
+	  > $(CHECKS_TESTS)/utilization/planted.txt 2>&1
+	! openroad -python -exit -threads 1 scripts/check_utilization.py $(CHECKS_TESTS)/utilization/missing.odb \
+	  > $(CHECKS_TESTS)/utilization/missing.txt 2>&1
+	grep -h '^add_cells:' $(CHECKS_TESTS)/utilization/add_cells.log
+	grep -h -E '^(PASS|FAIL) utilization' $(CHECKS_TESTS)/utilization/source.txt \
+	  $(CHECKS_TESTS)/utilization/planted.txt $(CHECKS_TESTS)/utilization/missing.txt
+	grep -q '^FAIL utilization cannot run: .*not found' $(CHECKS_TESTS)/utilization/missing.txt
+	grep -q '^FAIL utilization [0-9.]*%' $(CHECKS_TESTS)/utilization/planted.txt
+	@source=$$(sed -n 's/^[A-Z]* utilization .*(cells \([0-9,]*\) um2.*/\1/p' $(CHECKS_TESTS)/utilization/source.txt | tr -d ,); \
+	planted=$$(sed -n 's/^FAIL utilization .*(cells \([0-9,]*\) um2.*/\1/p' $(CHECKS_TESTS)/utilization/planted.txt | tr -d ,); \
+	added=$$(sed -n 's/^add_cells: logic \([0-9]*\) um2.*/\1/p' $(CHECKS_TESTS)/utilization/add_cells.log); \
+	test -n "$$source" && test -n "$$planted" && test -n "$$added" || \
+	  { echo "check-utilization-test: cell areas not found"; exit 1; }; \
+	echo "cells $$source um2 + planted logic $$added um2 = $$((source + added)), measured $$planted"; \
+	test $$((planted - source - added)) -le 1 && test $$((source + added - planted)) -le 1
+
+# -----------------------------------------------------------------------------
+# Power by class
+# -----------------------------------------------------------------------------
+
+.PHONY: power-classes
+
+# Splits the workloads of the last check-power run into clock-tree, register
+# and logic classes. It does not start check-power itself.
+power-classes:
+	@test -d $(CHECKS_BUILD)/power/$(CHECKS_STAGE) || \
+	  { echo "FAIL power-classes no $(CHECKS_BUILD)/power/$(CHECKS_STAGE), run check-power first"; exit 1; }
+	CHECK_ODB=$(CHECKS_ODB) CHECK_SDC=flow/constraints/func.sdc CHECK_SPEF="$(CHECKS_SPEF)" \
+	  CHECK_SAIF="$(foreach test,idle partial_load sustained,$(test) $(abspath $(CHECKS_BUILD)/power/$(CHECKS_STAGE))/$(test).saif)" \
+	  CHECK_OUT=$(CHECKS_BUILD)/power/$(CHECKS_STAGE) openroad -exit -no_init -threads 4 scripts/power_classes.tcl \
+	  > $(CHECKS_BUILD)/power/$(CHECKS_STAGE)/classes.log 2>&1 || { tail -3 $(CHECKS_BUILD)/power/$(CHECKS_STAGE)/classes.log; \
+	  echo "FAIL power-classes, see $(CHECKS_BUILD)/power/$(CHECKS_STAGE)/classes.log"; exit 1; }
+	@cat $(CHECKS_BUILD)/power/$(CHECKS_STAGE)/classes.rpt
 
 checks-clean:
 	rm -rf $(CHECKS_BUILD)
