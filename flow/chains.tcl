@@ -183,23 +183,8 @@ proc buffer_scan_ports { block master } {
     set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000) }]
     set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000) }]
     set name [string map {[ _ ] {}} [$bterm getName]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_buffer_$name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set inner [odb::dbNet_create $block port_buffer_${name}_net]
-    foreach pin $pins {
-      set inst [$pin getInst]
-      set mterm [[$pin getMTerm] getName]
-      $pin disconnect
-      [$inst findITerm $mterm] connect $inner
-    }
-    if { [$bterm getIoType] eq "INPUT" } {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $inner
-    } else {
-      [$buffer findITerm A] connect $inner
-      [$buffer findITerm X] connect $net
-    }
+    set side [expr { [$bterm getIoType] eq "INPUT" ? "X" : "A" }]
+    buffer_pins $block $master port_buffer_$name port_buffer_${name}_net $net $pins $x $y $side
     incr added
   }
   return $added

@@ -118,6 +118,14 @@ set_max_transition 1.75 [current_design]
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 
+# Drive buffers are numbered over the whole stage.
+proc drive_buffer { net x y } {
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -location [list [expr { double($x) / $::dbu }] [expr { double($y) / $::dbu }]] \
+    -buffer_name eco_drive_$::drive_buffers -net_name eco_drive_net_$::drive_buffers
+  incr ::drive_buffers
+}
+
 # repair_design ended with no remaining violation on a probe of release-03's
 # final database with sign-off's SPEFs, yet timing still showed slew misses
 # on three drift-search window nets and a capacitance miss on an SRAM
@@ -154,12 +162,8 @@ proc buffer_violators { block } {
       continue
     }
     lassign [$driver getAvgXY] found x y
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-      -buffer_name eco_drive_$::drive_buffers -net_name eco_drive_net_$::drive_buffers
+    drive_buffer $net $x $y
     puts "eco: drive buffer on $name"
-    incr ::drive_buffers
     incr count
   }
   return $count
@@ -193,10 +197,7 @@ foreach sram [$block getInsts] {
     }
     if { $farthest > $sram_reach } {
       set pin [get_pins "[$sram getName]/[[$iterm getMTerm] getName]"]
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
-        -location [list [expr { double($px) / $dbu }] [expr { double($py) / $dbu }]] \
-        -buffer_name eco_drive_$drive_buffers -net_name eco_drive_net_$drive_buffers
-      incr drive_buffers
+      drive_buffer [get_nets -of_objects $pin] $px $py
       incr sram_buffers
     }
   }
@@ -299,11 +300,6 @@ puts $file [format "setup_tns_slow_ns   %.3f" [sta::total_negative_slack -max -c
 puts $file [format "hold_wns_fast_ns    %.3f" [sta::worst_slack -min -corner fast]]
 puts $file [format "hold_wns_slow_ns    %.3f" [sta::worst_slack -min -corner slow]]
 close $file
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -format end >> $report
-report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
-  -format end >> $report
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+append_timing_report $report {setup_ends hold_ends setup_paths limits}
 
 write_stage eco

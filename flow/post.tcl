@@ -67,18 +67,7 @@ foreach { name stage } $drivers {
     continue
   }
   lassign [$driver getAvgXY] found x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] post_drive_$added]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block post_drive_net_$added]
-  foreach load $loads {
-    set inst  [$load getInst]
-    set mterm [[$load getMTerm] getName]
-    $load disconnect
-    [$inst findITerm $mterm] connect $inner
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $inner
+  buffer_pins $block sg13g2_buf_4 post_drive_$added post_drive_net_$added $net $loads $x $y
   puts "post: drive buffer on $name ($stage)"
   incr added
 }
@@ -146,11 +135,6 @@ puts $file [format "setup_tns_slow_ns   %.3f" [sta::total_negative_slack -max -c
 puts $file [format "hold_wns_fast_ns    %.3f" [sta::worst_slack -min -corner fast]]
 puts $file [format "hold_wns_slow_ns    %.3f" [sta::worst_slack -min -corner slow]]
 close $file
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -format end >> $report
-report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
-  -format end >> $report
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+append_timing_report $report {setup_ends hold_ends setup_paths limits}
 
 write_stage post

@@ -24,8 +24,5 @@ puts $file [format "hold_wns_fast_ns  %.3f" [sta::worst_slack -min -corner fast]
 puts $file [format "hold_wns_slow_ns  %.3f" [sta::worst_slack -min -corner slow]]
 close $file
 
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -format end >> $report
-report_checks -path_delay max -corner slow -digits 3 >> $report
-report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $report
+append_timing_report $report {setup_ends setup_paths hold_ends} 10 {}
 check_setup -verbose >> $report

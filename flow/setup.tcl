@@ -60,6 +60,66 @@ proc master_area { master } {
 }
 
 # -----------------------------------------------------------------------------
+# Buffers by odb
+# -----------------------------------------------------------------------------
+
+# The pins move to a new net, which the buffer drives (side X) or which
+# drives the buffer (side A, for the driver of an output port).
+proc buffer_pins { block master name net_name net pins x y { side X } } {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block $net_name]
+  foreach pin $pins {
+    set inst  [$pin getInst]
+    set mterm [[$pin getMTerm] getName]
+    $pin disconnect
+    [$inst findITerm $mterm] connect $inner
+  }
+  if { $side eq "X" } {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  return $buffer
+}
+
+# -----------------------------------------------------------------------------
+# Timing reports
+# -----------------------------------------------------------------------------
+
+# Appends the named sections to a stage report, in the order given
+proc append_timing_report { report sections { hold_count 20 } { fields {slew cap fanout} } } {
+  set field_args [expr { [llength $fields] > 0 ? [list -fields $fields] : {} }]
+  foreach section $sections {
+    switch -- $section {
+      setup_ends {
+        report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+          -format end >> $report
+      }
+      hold_ends {
+        report_checks -path_delay min -corner fast -group_path_count $hold_count \
+          -endpoint_path_count 1 -format end >> $report
+      }
+      setup_paths {
+        report_checks -path_delay max -corner slow {*}$field_args -digits 3 >> $report
+      }
+      hold_paths {
+        report_checks -path_delay min -corner fast {*}$field_args -digits 3 >> $report
+      }
+      limits {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+      }
+      default {
+        error "append_timing_report: no section $section"
+      }
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Constraint checks
 # -----------------------------------------------------------------------------
 
