@@ -173,17 +173,31 @@ gds: $(FLOW_BUILD)/final.gds
 
 FLOW_VIEWS ?= build/views
 
-# LEF, Liberty at each corner, SDC, netlist and SPEF, one corner a session
-views: $(FLOW_BUILD)/final.odb flow/views.tcl flow/extract.tcl flow/extract_spef.tcl
+.PHONY: handoff-tables
+
+# Timing model of each corner, netlist, SPEFs and abstract, one corner a
+# session, then the SDC of each mode from the two SPEFs. Views of an earlier
+# run are removed first, so none can be handed off by mistake.
+views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/views.tcl flow/extract.tcl flow/extract_spef.tcl $(FLOW_SDC)
 	@mkdir -p $(FLOW_VIEWS) $(FLOW_LOGS)
-	for corner in slow fast; do \
-	  FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_CORNER=$$corner \
+	rm -f $(FLOW_VIEWS)/cotopaxi_unbd*
+	for session in FLOW_CORNER=slow FLOW_CORNER=fast FLOW_MODE=func FLOW_MODE=shift; do \
+	  log=$(FLOW_LOGS)/views_$${session#*=}.log; \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) $$session \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
-	    > $(FLOW_LOGS)/views_$$corner.log 2>&1 || { tail -5 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
-	  if grep -E '$(FLOW_FATAL)' $(FLOW_LOGS)/views_$$corner.log; then \
+	    > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  if grep -E '$(FLOW_FATAL)|^Error' $$log; then \
 	    echo "views: stopped on the messages above"; exit 1; fi; \
 	done
+	grep -h '^views:' $(FLOW_LOGS)/views_slow.log $(FLOW_LOGS)/views_func.log $(FLOW_LOGS)/views_shift.log
+	cp $(FLOW_BUILD)/final.gds $(FLOW_VIEWS)/cotopaxi_unbd.gds
 	ls -l $(FLOW_VIEWS)
+
+# Tables of the integration notes from the final database:
+# make handoff-tables RUN=NAME
+handoff-tables: $(FLOW_BUILD)/final.odb
+	@test -n "$(RUN)" || { echo "handoff-tables: name the run, RUN=NAME"; exit 1; }
+	openroad -python -exit -no_init -threads 1 scripts/handoff_tables.py $< doc/handoff_tables.rst --run $(RUN)
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -1,13 +1,14 @@
 # =============================================================================
-# views.tcl : abstract, timing model, netlist and parasitics of one corner
+# views.tcl : hand-off views of one corner or one mode
 # =============================================================================
 
-# One corner is loaded a session. With both loaded, the fast model would
-# take the slow corner's clock-to-output and hide hold misses at the SoC.
+# A corner session (FLOW_CORNER slow or fast) loads that corner alone. With
+# both loaded, the fast model would take the slow corner's clock-to-output
+# and hide hold misses at the SoC. A mode session (FLOW_MODE func or shift)
+# writes that mode's SDC from the SPEFs of both corner sessions.
 set design    cotopaxi_unbd
 set build_dir $::env(FLOW_BUILD)
 set views_dir $::env(FLOW_VIEWS)
-set corner    $::env(FLOW_CORNER)
 set flow_dir  [file dirname [file normalize [info script]]]
 set kit_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -18,29 +19,74 @@ source $flow_dir/extract.tcl
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 
+set corner [expr { [info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "" }]
+set mode   [expr { [info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "" }]
+if { ($corner eq "") == ($mode eq "") } {
+  error "views: set exactly one of FLOW_CORNER and FLOW_MODE"
+}
+if { $corner ni {"" slow fast} || $mode ni {"" func shift} } {
+  error "views: FLOW_CORNER must be slow or fast and FLOW_MODE func or shift"
+}
+
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
 
-switch $corner {
-  slow {
-    read_liberty $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    foreach sram $srams {
-      read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+set liberty_files [dict create \
+  slow [concat $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+         [lmap sram $srams { string cat $sram_dir/lib/${sram}_slow_1p08V_125C.lib }]] \
+  fast [concat $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+         [lmap sram $srams { string cat $sram_dir/lib/${sram}_fast_1p32V_m55C.lib }]]]
+
+if { $mode ne "" } {
+  define_corners slow fast
+  foreach name {slow fast} {
+    foreach file [dict get $liberty_files $name] {
+      read_liberty -corner $name $file
     }
   }
-  fast {
-    read_liberty $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    foreach sram $srams {
-      read_liberty $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
-    }
-  }
-  default {
-    error "views: FLOW_CORNER must be slow or fast, not $corner"
+} else {
+  foreach file [dict get $liberty_files $corner] {
+    read_liberty $file
   }
 }
 
 read_db $build_dir/final.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Mode session: SDC
+# =============================================================================
+
+# The SDC keeps the driving cell of the constraint files. Its port budgets
+# count from the register nearest the mean clock arrival at every corner
+# loaded, so both corners' SPEFs are read before the constraints.
+if { $mode ne "" } {
+  foreach name {slow fast} {
+    set spef $views_dir/${design}_$name.spef
+    if { ![file exists $spef] } {
+      error "views: $spef is missing; the corner sessions run first"
+    }
+    read_spef -corner $name $spef
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $flow_dir/constraints/$mode.sdc
+  write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+
+  foreach clock {core_clk fabric_clk} {
+    foreach name {slow fast} {
+      puts [format "views: %s %-10s %s mean register arrival %.3f ns" \
+        $mode $clock $name [mean_clock_arrival $clock $name]]
+    }
+  }
+  exit
+}
+
+# =============================================================================
+# Corner session: timing model, netlist and abstract
+# =============================================================================
 
 # -----------------------------------------------------------------------------
 # Constraints
@@ -66,23 +112,188 @@ extract_kit_parasitics $kit_dir $views_dir/$design.spef 0 [list {} $corner]
 file delete $views_dir/$design.spef
 
 # -----------------------------------------------------------------------------
-# Views
+# Timing model and netlist
 # -----------------------------------------------------------------------------
 
 # write_timing_model counts source latency into the model, so it is zero here
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 
-if { $corner eq "slow" } {
-  write_sdc -no_timestamp $views_dir/$design.sdc
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  set fill {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if { [string match sg13g2_fill_* [$master getName]] } {
-        lappend fill [$master getName]
-      }
+# The netlist and abstract are the same at both corners
+if { $corner eq "fast" } {
+  exit
+}
+
+set fill {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [string match sg13g2_fill_* [$master getName]] } {
+      lappend fill [$master getName]
     }
   }
-  write_verilog -remove_cells $fill $views_dir/$design.v
 }
+write_verilog -remove_cells $fill $views_dir/$design.v
+
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+
+proc to_um { value } {
+  string trimright [string trimright [format %.3f [expr { $value / double($::dbu) }]] 0] .
+}
+
+proc overlaps { a b } {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr { $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1 }
+}
+
+# Rectangles covering the die less the keep-out and less the holes, found
+# over vertical slabs between every edge; neighbouring slabs with the same
+# free spans are merged.
+proc open_area { die keepout holes } {
+  lassign $die die_x0 die_y0 die_x1 die_y1
+  set edges [list $die_x0 $die_x1 [lindex $keepout 0] [lindex $keepout 2]]
+  foreach hole $holes {
+    lappend edges [lindex $hole 0] [lindex $hole 2]
+  }
+  set edges [lsort -integer -unique [lmap x $edges { expr { min(max($x, $die_x0), $die_x1) } }]]
+
+  set slabs {}
+  foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+    set blocked {}
+    foreach box [concat [list $keepout] $holes] {
+      lassign $box bx0 by0 bx1 by1
+      if { $bx0 <= $x0 && $x1 <= $bx1 } {
+        lappend blocked [list $by0 $by1]
+      }
+    }
+    set spans {}
+    set y $die_y0
+    foreach span [lsort -integer -index 0 $blocked] {
+      lassign $span by0 by1
+      if { $by0 > $y } {
+        lappend spans [list $y [expr { min($by0, $die_y1) }]]
+      }
+      set y [expr { max($y, $by1) }]
+    }
+    if { $y < $die_y1 } {
+      lappend spans [list $y $die_y1]
+    }
+    if { [llength $slabs] > 0 && [lindex $slabs end 2] eq $spans } {
+      lset slabs end 1 $x1
+    } else {
+      lappend slabs [list $x0 $x1 $spans]
+    }
+  }
+
+  set rects {}
+  foreach slab $slabs {
+    lassign $slab x0 x1 spans
+    foreach span $spans {
+      lappend rects [list $x0 [lindex $span 0] $x1 [lindex $span 1]]
+    }
+  }
+  return $rects
+}
+
+set die_box [$block getDieArea]
+set die     [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+
+# The keep-out is the obstruction that floorplan.tcl draws on every layer.
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lappend keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set keepout [lsort -unique $keepout]
+if { [llength $keepout] != 1 } {
+  error "views: [llength $keepout] obstruction rectangles in final.odb, one keep-out expected"
+}
+set keepout [lindex $keepout 0]
+
+# The keep-out's obstructions are removed in this session only, so that
+# write_abstract_lef bloats just the layers that the block draws on. Left in,
+# they obstruct TopMetal2 over the whole block, where the SoC's straps run.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+set lef $views_dir/$design.lef
+write_abstract_lef -bloat_occupied_layers $lef.raw
+set file [open $lef.raw r]
+set text [read $file]
+close $file
+file delete $lef.raw
+if { ![regexp {\n  OBS\n(.*?)\n  END\n} $text -> bloated] } {
+  error "views: write_abstract_lef wrote no OBS section"
+}
+set obs_layers [regexp -all -inline {LAYER (\S+) ;} $bloated]
+set obs_layers [lmap {match layer} $obs_layers { set layer }]
+if { "TopMetal2" in $obs_layers } {
+  error "views: the block draws on TopMetal2, which belongs to the SoC"
+}
+
+# Pins on each layer, and the checks on them
+set pins_by_layer {}
+set supply_pins {VDD 0 VSS 0}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set boxes 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set rect  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if { [overlaps $rect $keepout] } {
+        error "views: pin $name on $layer lies in the keep-out"
+      }
+      if { [dict exists $supply_pins $name] } {
+        if { $layer ne "TopMetal1" } {
+          error "views: supply pin $name has a shape on $layer, TopMetal1 expected"
+        }
+        dict incr supply_pins $name
+      }
+      dict lappend pins_by_layer $layer $rect
+      incr boxes
+    }
+  }
+  if { $boxes == 0 } {
+    error "views: port $name has no pin shape"
+  }
+}
+dict for {name count} $supply_pins {
+  if { $count == 0 } {
+    error "views: supply $name has no TopMetal1 pin"
+  }
+}
+
+# Each occupied layer is obstructed outside the keep-out, with a hole one
+# spacing wide around each pin, so that the SoC's wires and vias can reach
+# the pins without touching an obstruction.
+set obs_text "  OBS\n"
+foreach layer $obs_layers {
+  set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+  set holes {}
+  if { [dict exists $pins_by_layer $layer] } {
+    foreach rect [dict get $pins_by_layer $layer] {
+      lassign $rect x0 y0 x1 y1
+      lappend holes [list [expr { $x0 - $spacing }] [expr { $y0 - $spacing }] \
+        [expr { $x1 + $spacing }] [expr { $y1 + $spacing }]]
+    }
+  }
+  append obs_text "    LAYER $layer ;\n"
+  foreach rect [open_area $die $keepout $holes] {
+    if { [overlaps $rect $keepout] } {
+      error "views: obstruction on $layer reaches into the keep-out"
+    }
+    append obs_text "     RECT  [join [lmap value $rect { to_um $value }]] ;\n"
+  }
+}
+append obs_text "  END\n"
+
+regsub {\n  OBS\n.*?\n  END\n} $text "\n$obs_text" text
+set file [open $lef w]
+puts -nonewline $file $text
+close $file
+puts "views: $lef obstructs [join $obs_layers {, }] outside the keep-out\
+  ([join [lmap value $keepout { to_um $value }]]);\
+  supply pins VDD [dict get $supply_pins VDD], VSS [dict get $supply_pins VSS] on TopMetal1"
