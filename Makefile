@@ -7,7 +7,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/cotopaxi_unbd.toml
 THREADS ?= 8
 
-.PHONY: all ci lock bench mutants coverage cases cases-check early signoff clean
+.PHONY: all ci lock bench mutants mutant-signatures coverage cases cases-check early signoff clean
 
 all: ci
 
@@ -23,6 +23,11 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+
+# Outside CI: the draw of the mutants run must still hold the edited survivors.
+mutant-signatures: mutants
+	$(PYTHON) scripts/mutant_signatures.py --draw build/signoff/mutants/mutants/mutants.csv \
+	  --build build/mutant_signatures
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage

@@ -39,8 +39,9 @@ is a register output and does not depend on ``s_axis_tvalid`` or
 ``s_axis_tdata`` in the same cycle.
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` is low from the assertion of ``core_rst_n`` until the core
-reset synchronizer releases. ``m_axis_tvalid`` is low from the assertion of
+``s_axis_tready`` is low from the assertion of ``core_rst_n`` until the
+third core clock edge after its release (specification, section 2.1).
+``m_axis_tvalid`` is low from the assertion of
 ``fabric_rst_n`` until the fabric reset synchronizer releases and the FIFO
 handshake of the specification (section 8) has completed.
 
@@ -75,16 +76,17 @@ A configuration packet has ``s_axis_tuser[0]`` high on every word and
    27:25   reserved  Written as 0, ignored
    24:16   address   First register address (bits 23:16) or coefficient word
    15:10   reserved  Written as 0, ignored
-   9:0     count     Number of registers or coefficient words, 1 to 512
+   9:0     count     Number of registers or coefficient words, at least 1
    ======= ========= ============================================================
 
 The packets are:
 
 - Register write: the header and ``count`` data words. Data word ``i`` writes
-  bits 15:0 to register ``address + i``. The last data word carries
+  bits 15:0 to register ``(address + i) mod 256``. The last data word carries
   ``s_axis_tlast``.
 - Register read: the header alone, with ``s_axis_tlast``. One register read
-  record is sent for each of the ``count`` registers from ``address`` on.
+  record is sent for each of the ``count`` registers from ``address`` on,
+  with the address wrapping from 0xFF to 0x00.
 - Coefficient write: the header and ``count`` data words. Data word ``i`` is
   written to ``u_twiddle`` word ``address + i``. ``address + count`` must not
   exceed 512.

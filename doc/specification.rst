@@ -63,12 +63,15 @@ Two modes are timed. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 -----------------------
 
 A core reset alone clears every core register, both coefficient tables'
-loaded flags, the row valid bits and the trackers. ``s_axis_tready`` is low
-from the assertion of ``core_rst_n`` until two core clock edges after its
-release. The SRAM contents are not cleared. Because a reset can arrive at any
-cycle, a write in progress to any macro can be corrupted, so after a core
-reset both coefficient tables must be loaded again before a hop is computed
-(interface specification, section 4).
+loaded flags, the row valid bits and the trackers. The exceptions are the
+read data registers of ``sram_512x64`` and ``sram_512x32``, which load only
+after a read, and the FIFO storage (section 8). ``s_axis_tready`` is low from
+the assertion of ``core_rst_n`` and rises at the third core clock edge after
+its release, two edges for the reset synchronizer and one for the
+``s_axis_tready`` register. The SRAM contents are not cleared. Because a
+reset can arrive at any cycle, a write in progress to any macro can be
+corrupted, so after a core reset both coefficient tables must be loaded again
+before a hop is computed (interface specification, section 2.3).
 
 A fabric reset alone clears the read side of the output FIFO and the output
 port registers, and holds ``m_axis_tvalid`` low. The core keeps processing
@@ -321,9 +324,10 @@ in which the previous search ends. At ``LANES = 3`` the search takes 22,534
 cycles, with line 32 masked, and at ``LANES = 4`` 16,390.
 
 With samples back to back the top-level testbench measures a longest hop
-interval of 33,995 cycles against the 49,152 of the requirements, and a
+interval of 33,993 cycles against the 49,152 of the requirements, and a
 longest latency from a frame's last sample to its first burst report word of
-45,232 cycles against 57,500 (0.5 ms), in the sustained run.
+45,241 cycles against 57,500 (0.5 ms), in the sustained run (bench check of
+the release-07 sign-off run).
 
 7. Tracker
 ==========

@@ -450,8 +450,8 @@ class CotopaxiModel:
         if address in self.registers:
             return self.registers[address]
         if address == STATUS:
-            return (int(self.loaded[0]) | (int(self.loaded[1]) << 1) | (int(self.coefficient_open()) << 2)
-                    | (int(self.enable) << 3) | (self.busy_mask() << 8))
+            return (int(self.loaded[0]) | (int(self.loaded[1]) << 1) | (int(self.enable) << 3)
+                    | (self.busy_mask() << 8))
         if address == MALFORMED_COUNT:
             return self.malformed_count
         if address == HOP_COUNT:

@@ -78,8 +78,8 @@ started at 19:07 on final.gds. When this record was committed, 23 checks
 had passed (design, size, bench, placement, structure, antenna, grid,
 parasitics, corners, crossings, macros, equiv, coverage, exceptions,
 constrained, sdc, routing, power, gatesim, mutants, ir, rtl, lvs), lock,
-frozen and rebuilt were N/A (the clone has no ../shared), and drc, goals
-and record had not ended. Three checks failed::
+frozen and rebuilt were N/A (the clone has no copy of the locked limits),
+and drc, goals and record had not ended. Three checks failed::
 
     fail setup/func/slow_1p08V_125C: -0.29675 ns (at least 0), u_peak_allocator.list[465]$_DFFE_PN0P_/Q to u_peak_allocator.list[26]$_DFFE_PN0P_/D; 4 of 16625 endpoints miss
     fail hold/func/fast_1p32V_m40C: -0.10502 ns (at least 0), u_quantizer.hist_data[25]$_DFFE_PN0P_/Q to u_history_store.u_history3.u_macro/A_DIN[25]; 50 of 16609 endpoints miss
@@ -101,7 +101,7 @@ check run started by hand beside it was stopped, because without
    Final database of release-02 with fill: SRAMs in yellow.
 
 4. Correction: the ECO figures carry no wire parasitics
-====================================================
+=======================================================
 
 The ECO row above is not on extracted parasitics. The ECO
 stage of this run called ``extract_parasitics``, which fills the database's
