@@ -28,6 +28,21 @@ clock_tree_synthesis \
   -distance_between_buffers     100 \
   -repair_clock_nets
 
+# Latency balancing takes the root buffer for its delay chains, and in run
+# release-07 125 such sg13g2_buf_16 on the free-running clock drew 2.58 mW
+# of the 3.69 mW idle power. A chain of equal buffers, each driving the
+# next, has about the same delay at any drive strength, so the chains are
+# swapped to sg13g2_buf_8.
+set delay_master [[ord::get_db] findMaster sg13g2_buf_8]
+set delay_swaps 0
+foreach inst [$block getInsts] {
+  if { [string match delaybuf_* [$inst getName]] } {
+    $inst swapMaster $delay_master
+    incr delay_swaps
+  }
+}
+puts "cts: $delay_swaps delay buffers now sg13g2_buf_8"
+
 # The root buffer of core_clk drove 16 branches (run cts-02), and Liberty
 # allows 8. Such a net's loads are split by position, and each group gets a
 # buffer of its own, which delays every branch alike.

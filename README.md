@@ -9,12 +9,15 @@ demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 
 ![Final layout, run release-07](runs/img/release-07.png)
 
-**Status: signed off by the sign-off command (SIGNOFF PASS, run release-07); one own check misses.** The full-size design went from a clean checkout to GDS
-and through the whole sign-off run in run release-03 (`make signoff`).
-Releases 04 to 07 then began from its routed databases to close the ECO.
-In run release-07 (commit dce18b8, sign-off with the open items of commit
-1dd310f), the sign-off run passed all 28 of its checks that apply, among them slack, electrical, clocks, drc, lvs and ir, with setup +0.101 ns and hold +0.034 ns. The own power check misses its idle bar by 0.6 points
-(12.6% against 12%), and that row stands in `signoff/pending`.
+**Status: not signed off.** The sign-off command said SIGNOFF PASS once, in
+run release-07 (commit dce18b8), but that run was assembled from the routed
+databases of releases 03 and 06 with restarts, its lock item was not judged,
+the own power check missed its idle bar (12.6% against 12%), and its
+measured final utilization was 53.4% against 52% +- 1 point. The outline has
+since been sized from release-07's measured growth and the tree's delay
+chains rebuilt with smaller buffers (run cts-03). The design is signed off
+only by one uninterrupted `make signoff` from a clean checkout that passes
+the sign-off command and every own check.
 
 RTL freeze is declared at commit 2014e86 (LANES = 2): 47,300 cells without
 buffers, 750,476 um2 of standard cells at synthesis, and a die of
