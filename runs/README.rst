@@ -34,6 +34,7 @@ folder under its name.
    release-05 6958f7e    final   -0.261    -0.343     -0.041    0          0         1,078,770  release-05.rst
    release-06 c7c9b6e    final   -0.114    -0.114     +0.030    0          0         1,078,100  release-06.rst
    release-07 dce18b8    final   +0.101    0.000      +0.034    0          0         1,078,140  release-07.rst
+   cts-03     4ca55e5+   cts     -0.055    -0.055     +0.033    -          -         -          cts-03.rst
    ========== ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -44,4 +45,6 @@ release-02's row holds sign-off's. From release-03 on, the figures are
 sign-off's, and ``+`` after release-03's commit means that the clone was
 brought forward before its ECO stage (its record). Releases 04 to 07 began
 from the routed databases of release-03 (04 to 06) or the ECO database of
-release-06 (07), whose stage stamps matched.
+release-06 (07), whose stage stamps matched. The row of cts-03 holds its
+chosen tree (swap8), built from a scratch copy of ``flow/`` with one
+change to the tree step, which commit 3536e16 then made.
