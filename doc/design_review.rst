@@ -7,8 +7,8 @@ cotopaxi_unbd design review
 
 The findings below were raised against the plan before design work. Each
 came with a failing case, and the specification carries each fix. The last
-column names the testbench run (``+test=NAME``) or the flow run that covers
-the finding.
+column names the testbench run (``+test=NAME``), the unit test or the flow
+run that covers the finding.
 
 .. table:: Review findings
 
@@ -17,8 +17,10 @@ the finding.
    ===== ======== ================================================ =============================================================================== ===============================
    DR-1  serious  A seed a bin off locks at a half-turn a symbol   Seed advanced by the line's drift; acquisition with a                           acquisition, sustained
                   and every bit comes out inverted                 frequency loop on Im(h2 h1*) of the half-symbol sums
-   DR-2  serious  Symbol timing 256 samples off takes up to 256    Acquisition timing step of 128 samples, halved after                            acquisition
-                  symbols to acquire                               each symbol pair with a phase change
+   DR-2  serious  Symbol timing 256 samples off takes up to 256    Coarse timing search from arming: one move, of 128 samples for a phase change   acquisition, tracker bank
+                  symbols to acquire                               inside the window or 256 samples later for one at its middle, then moves by     unit test (section 3)
+                                                                   the imbalance measured across the window start (8 to 127 samples), and in
+                                                                   track by one sample (specification, section 7.1.7)
    DR-3  serious  With samples back to back a report leaves        Frame side of a hop started just in time for its transform to end with the      sustained (FIGURE
                   0.82 ms after the frame's last sample            previous search; the ring takes new samples only in the slots before that       report_latency_cycles)
    DR-4  serious  Output FIFO pointers break after a reset of one  Two-way reset handshake, write pointer published at record                      resets
@@ -57,9 +59,41 @@ it.
    R-3  serious  After a core reset the reader sees a cleared     The write pointer passes one more fabric register than the     resets
                  write pointer before the reset and sends a       reset indication, and no record starts while it is set
                  stale record
-   R-4  moderate Timing acquisition spends its large steps on     The boundary moves and the step halves only after a symbol     acquisition
-                 symbols without a phase change                   pair with a phase change; acquisition lasts until the step
-                                                                  reaches one sample
+   R-4  moderate Timing acquisition spends its large steps on     The coarse move is made only at a window that shows a phase    acquisition, tracker bank
+                 symbols without a phase change                   change, and that window's frequency correction is left out.    unit test (section 3)
+                                                                  Decisions are sent once pull-in has lasted ``TRACK_ACQUIRE``
+                                                                  symbols and the coarse search has ended
    R-5  moderate A reused tracker's records can be attached to    A tracker stays busy until its last bits and end of burst are  backpressure, sustained
                  the wrong burst under backpressure               in the FIFO, and starts only once its burst report is there
    ==== ======== ================================================ ============================================================== ===============================
+
+3. Symbol timing
+================
+
+DR-2 and R-4 were first answered with a timing step of 128 samples that
+halved after each symbol pair with a phase change, down to one sample.
+Commit ce71122 replaced that step with the coarse search of the
+specification, section 7.1.7, which ``model/tracker.py`` and
+``rtl/tracker_symbol.sv`` implement. The coarse search makes at most one
+move. Every move after it is the imbalance measured at the window start, or
+in track a single sample, so a burst 256 samples off no longer waits for a
+step to shrink.
+
+The bench and unit runs that exercise each kind of move are listed below.
+The kinds were found by counting the model's moves on the stimulus of each
+bench case and of the tracker bank unit test
+(``tests/unit/tracker/run_bank.py``), all at commit 3b3fa48.
+
+.. table:: Runs that exercise the timing moves
+
+   ============================== ================================================ =====================================================
+   Run                            Moves made                                       Result at commit 3b3fa48
+   ============================== ================================================ =====================================================
+   ``+test=acquisition``          128 samples on all eight trackers, measured      Bench pass, every tracker record equal to the model's
+                                  amount, one sample
+   ``run_bank.py --seed 5``       128 samples, 256 samples later for one of the    Every record of every tracker equal to the model's
+                                  nine bursts, measured amount, one sample
+   ============================== ================================================ =====================================================
+
+Note that no bench case makes the later move of 256 samples, and the tracker
+bank unit test is not part of CI.

@@ -70,9 +70,10 @@ growth of the netlist must be checked against the limit before a run.
 
 .. note::
 
-   Measured figures. The die and the utilization measured on the final
-   database of the first run with g = 0.2465 are given in that run's record
-   in ``runs/``.
+   Measured figures. The first full run at this die is release-08. The die
+   and the utilization measured on its final database will be given in its
+   record in ``runs/``, and its coordinates in the hand-off tables
+   (``doc/handoff_tables.rst``) once they are generated from it.
 
 2. Grid
 =======
@@ -89,13 +90,17 @@ apart up.
 
 The north-east corner, a fifth of the die width by a quarter of its height,
 is reserved for the SoC. Its lower-left corner is moved outward to the next
-site and row edge, which gives 2,009.28 um and 1,254.96 um in run
-``place-05``. No cell, wire, via or pin may lie there, so the keep-out carries
-a placement blockage and a routing blockage on every routing and cut layer
-(Metal1 to TopMetal2, Cont, Via1 to Via4, TopVia1 and TopVia2). A halo of at
-least 20 um to the west and south of it is kept free of cells by a second
-placement blockage, and rows are cut short at the halo so that fill cannot be
-placed there later. The power grid stops at the keep-out.
+site and row edge. No cell, wire, via or pin may lie there, so the keep-out
+carries a placement blockage and a routing blockage on every routing and
+cut layer (Metal1 to TopMetal2, Cont, Via1 to Via4, TopVia1 and TopVia2). A
+halo of at least 20 um to the west and south of it is kept free of cells by
+a second placement blockage, and rows are cut short at the halo so that fill
+cannot be placed there later. The power grid stops at the keep-out.
+
+The planned corner for the present die is given in section 1. The keep-out
+and halo that a run has built are generated from its final database into
+the outline table of the hand-off tables (``doc/handoff_tables.rst``), which
+names the run.
 
 4. Macros
 =========
@@ -106,26 +111,33 @@ logic that drives it: the bottom row and the middle history row face north
 into the core, and the top history row faces south into the channel between
 the two history rows, which holds the drift search datapath.
 
-The macros are listed below with their lower-left corners on the die of
-run ``place-05``. The columns are fixed by the macro widths and a 40 um channel
-(two 20 um halos). The bottom and top rows sit on the core edges, and the
-middle row is 101 rows below the top row, which leaves 190.44 um clear for
-the search channel. A larger die therefore widens only the space between the
-bottom row and the middle row, where the frame side and the trackers sit.
+Column 0 stands on the core's west edge, and each further column follows at
+the macro width plus a 40 um channel (two 20 um halos), snapped up to the
+site grid. The bottom row sits on the core's
+lower edge, and the top row is placed as high as the core allows, snapped
+down to the row grid. The middle row is 101 rows (381.78 um) below the top
+row, which leaves 190.44 um clear for the search channel. A larger die
+therefore widens only the space between the bottom row and the middle row,
+where the frame side and the trackers sit. The macros are listed below by
+column and row.
 
 .. table:: Macro placement
 
-   ============ ================================= ====== =================== ========
-   Instance     Macro                             Orient Lower left (um)     Pins
-   ============ ================================= ====== =================== ========
-   u_ring       RM_IHPSG13_1P_512x64_c2_bm_bist   MX     20.16, 22.68        North
-   u_frame      RM_IHPSG13_1P_512x64_c2_bm_bist   MX     844.80, 22.68       North
-   u_twiddle    RM_IHPSG13_1P_512x32_c2_bm_bist   MX     1,669.44, 22.68     North
-   u_history2   RM_IHPSG13_1P_512x64_c2_bm_bist   MX     20.16, 1,077.30     North
-   u_history3   RM_IHPSG13_1P_512x64_c2_bm_bist   MX     844.80, 1,077.30    North
-   u_history0   RM_IHPSG13_1P_512x64_c2_bm_bist   R0     20.16, 1,459.08     South
-   u_history1   RM_IHPSG13_1P_512x64_c2_bm_bist   R0     844.80, 1,459.08    South
-   ============ ================================= ====== =================== ========
+   ============ ================================= ====== ====== ====== ========
+   Instance     Macro                             Column Row    Orient Pins
+   ============ ================================= ====== ====== ====== ========
+   u_ring       RM_IHPSG13_1P_512x64_c2_bm_bist   0      Bottom MX     North
+   u_frame      RM_IHPSG13_1P_512x64_c2_bm_bist   1      Bottom MX     North
+   u_twiddle    RM_IHPSG13_1P_512x32_c2_bm_bist   2      Bottom MX     North
+   u_history2   RM_IHPSG13_1P_512x64_c2_bm_bist   0      Middle MX     North
+   u_history3   RM_IHPSG13_1P_512x64_c2_bm_bist   1      Middle MX     North
+   u_history0   RM_IHPSG13_1P_512x64_c2_bm_bist   0      Top    R0     South
+   u_history1   RM_IHPSG13_1P_512x64_c2_bm_bist   1      Top    R0     South
+   ============ ================================= ====== ====== ====== ========
+
+The coordinates that a run gives each macro are generated from its final
+database into the macro table of the hand-off tables
+(``doc/handoff_tables.rst``), which names the run.
 
 The macros are found by master and instance name pattern, placed FIRM on the
 placement grid, and rows are cut 20 um around each of them.

@@ -21,19 +21,31 @@ stages are listed below.
    pdn        ``flow/pdn.tcl``           pdn          Metal1 rails, Metal5 mesh and SRAM straps, TopMetal1
    scan       ``flow/scan.tcl``          scan         Scan flop replacement
    place      ``flow/place.tcl``         place        Global placement, chains, scan port buffers, repair
-   cts        ``flow/cts.tcl``           cts          Clock trees, fanout and reach split, SRAM lead
+   cts        ``flow/cts.tcl``           cts          Clock trees, delay buffer swap, splits, SRAM lead
    grt        ``flow/global_route.tcl``  grt          Global route, repair, antenna diodes
    route      ``flow/route.tcl``         route        Detailed route, antenna rounds
    eco        ``flow/eco.tcl``           eco          Repair on corner SPEFs, reroute on kept guides
    post       ``flow/post.tcl``          post         Drive buffers for the last setup misses
    finish     ``flow/finish.tcl``        final        Fill, DEF, netlist, timing on an extracted SPEF
    gds        ``flow/flow.mk``           final.gds    DEF streamed with the cell and SRAM GDS
-   views      ``flow/views.tcl``         build/views  LEF, Liberty, netlist and SPEF, one corner a session
+   views      ``flow/views.tcl``         build/views  Liberty, SPEF, netlist, LEF, SDC of each mode, GDS
    ========== ========================== ============ ===================================================
 
 ``make signoff`` builds every stage from a clean checkout, then runs the
 whole sign-off (``signoff run signoff/cotopaxi_unbd.toml``), writes the
 views and runs the own checks.
+
+The floorplan stage sizes the die for 52% utilization at the end of the
+flow. It raises the scan netlist's cell area by a repair allowance of
+24.65%, the growth from the scan netlist to the final database measured in
+run release-07 (``doc/floorplan.rst``, section 1).
+
+The OpenROAD stages source ``flow/setup.tcl``, which holds the procs that
+several stages share. ``buffer_pins`` inserts a buffer through odb and moves
+the given pins behind it, for the scan port buffers at placement and the
+drive buffers of the post stage. ``append_timing_report`` appends the named
+timing sections to a stage report, in the global route, ECO, post and
+finishing stages.
 
 2. Clock tree
 =============
@@ -46,8 +58,18 @@ each group behind a buffer of its own. A leaf net whose registers lie more
 than 200 um from its buffer gets a sg13g2_buf_4 for each group of at most
 8 such registers, placed at the group's centre: in run release-02 one
 gated leaf net of the drift search spanned 830 um and gave 325.76 ps of
-clock-pin slew at typical, against 150 ps. The SDC is read again once the tree is
-built, so that the port budgets count from the propagated clock arrival.
+clock-pin slew at typical, against 150 ps. The SDC is read again once the
+tree is built, so that the port budgets count from the propagated clock
+arrival.
+
+The tree builder also takes the root buffer for its latency-balancing delay
+chains, so every ``delaybuf_*`` instance is swapped to sg13g2_buf_8 once the
+trees are built. In run release-07, 125 such sg13g2_buf_16 on the
+free-running clock drew 2.58 mW of the 3.69 mW idle power. A chain of equal
+buffers has about the same delay at any drive strength. At the tree stage
+the swap lowered the idle share from 11.0% to 7.7% of full load, with setup
+and hold within 45 ps of the tree without it (record cts-03). The effect on
+a final database is awaited from run release-08.
 
 The SRAMs are clocked about 0.4 ns ahead of the registers within 300 um of
 them. The read path from an SRAM output binds the cycle, and its inputs have
@@ -73,8 +95,9 @@ diodes are inserted there and again after detailed routing, at most twice.
 The ECO stage extracts the routed design (section 6) and judges the SRAM
 leads on those parasitics. It repairs slew to 1.75 ns, 70% of the library's
 limit, and capacitance with a 15% margin, and gives every net that still
-misses a buffer at its driver, as well as every SRAM output whose farthest
-load is more than 180 um away. Setup is then repaired with a 0.10 ns
+misses a sg13g2_buf_4 at its driver, as well as every SRAM output whose
+farthest load is more than 180 um away. Both kinds are inserted by
+``drive_buffer`` of ``flow/eco.tcl``. Setup is then repaired with a 0.10 ns
 margin and hold with 0.08 ns, without giving up setup. Cells that kept
 their master and place are locked during legalization, so only new and
 resized cells move.
@@ -93,11 +116,12 @@ detailed router began at 427,072 violations.
 On the routed ECO database ``repair_timing`` stops on RSZ-0074, a net whose
 global route reaches only one of its pins, so the post stage mends the last
 setup misses directly. On each failing setup path, a logic gate whose stage
-takes more than 0.6 ns gets a sg13g2_buf_4 at its output. The buffer is
-legalized with every other cell locked, global routing renews the guides of
-the changed nets incrementally, and the design is routed again on the kept
-guides. In run release-07 one sg13g2_nand3_1 (0.982 ns into a tracker clock
-gate's enable) got a buffer, and setup went from -0.114 to +0.101 ns.
+takes more than 0.6 ns gets a sg13g2_buf_4 at its output, inserted by
+``buffer_pins``. The buffer is legalized with every other cell locked,
+global routing renews the guides of the changed nets incrementally, and the
+design is routed again on the kept guides. In run release-07 one
+sg13g2_nand3_1 (0.982 ns into a tracker clock gate's enable) got a buffer,
+and setup went from -0.114 to +0.101 ns.
 
 6. Extraction
 =============
@@ -111,4 +135,43 @@ Until commit eb4fb89 the ECO and finishing stages called
 ``extract_parasitics`` in the stage session and read no SPEF, so their
 timing ran on wire-load models (runs release-01 and release-02, and the
 probe eco-01). The finishing stage writes ``final.spef`` the same way, and
-the views are written from one such SPEF per corner session.
+each corner session of the views extracts ``final.odb`` again in the same
+way (section 7).
+
+7. Hand-off views
+=================
+
+``make views`` writes the hand-off views into ``build/views/`` from
+``build/flow/final.odb``. It first removes the views of an earlier run, then
+runs ``flow/views.tcl`` in the four OpenROAD sessions below, in this order,
+and stops on an error or on a message that stops a flow stage. The GDS is
+copied from ``build/flow/final.gds`` last.
+
+.. table:: View sessions
+
+   ============ ========================= =======================================================
+   Session      Libraries loaded          Views written
+   ============ ========================= =======================================================
+   slow         Slow corner only          ``cotopaxi_unbd_slow.lib``, ``cotopaxi_unbd_slow.spef``,
+                                          ``cotopaxi_unbd.v``, ``cotopaxi_unbd.lef``
+   fast         Fast corner only          ``cotopaxi_unbd_fast.lib``, ``cotopaxi_unbd_fast.spef``
+   func         Both corners              ``cotopaxi_unbd_func.sdc``
+   shift        Both corners              ``cotopaxi_unbd_shift.sdc``
+   ============ ========================= =======================================================
+
+Each corner is loaded alone in its session, because with both loaded the
+fast model would take the slow corner's clock-to-output and hide hold misses
+at the SoC. A corner session reads ``func.sdc`` without its driving cells,
+extracts the database with the kit's nominal rules, scales the SPEF's
+capacitance to the corner (1.12 slow, 0.88 fast) and writes the timing model
+with zero source latency. The slow session also writes the netlist, without
+fill cells, and the abstract. A mode session reads the SPEFs of both corner
+sessions, fails when either is missing, reads that mode's constraints and
+writes them with ``write_sdc``.
+
+The abstract is written without the keep-out's obstruction, which is
+removed in that session only, because left in it would obstruct TopMetal2
+over the whole block. Each layer that the block occupies is then obstructed
+outside the keep-out, with a gap of one spacing around each pin. The session
+fails when the block draws on TopMetal2, when a pin or an obstruction lies
+in the keep-out, or when a supply pin is not on TopMetal1.
