@@ -205,12 +205,13 @@ foreach sram [$block getInsts] {
 puts "eco: $sram_buffers SRAM output buffers"
 set_max_transition 2.5074 [current_design]
 
-# Margins from release-03, where the full reroute after repair moved setup
-# by +0.23 ns and hold at the fast corner by -0.058 ns. Hold repair keeps
-# setup: in release-04 two delay cells of 0.65 and 0.78 ns on one quantizer
-# path left it -0.35 ns short.
+# Margins from the full reroute after repair, which moved setup by +0.23 ns
+# and hold at the fast corner by -0.058 ns in release-03, and hold by
+# -0.083 ns in release-08 (an input ring A_DIN pin repaired to +0.080 ns
+# ended at -0.003 ns). Hold repair keeps setup: in release-04 two delay
+# cells of 0.65 and 0.78 ns on one quantizer path left it -0.35 ns short.
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin 0.12
 
 # Cells that kept their master and place stay locked, so that only new and
 # resized cells move during legalization.

@@ -1,5 +1,5 @@
 # =============================================================================
-# post.tcl : drive buffers for the last setup misses
+# post.tcl : drive buffers and delay cells for the last misses
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -51,8 +51,42 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 
   }
 }
 
+# -----------------------------------------------------------------------------
+# Hold delay cells
+# -----------------------------------------------------------------------------
+
+# Endpoints still under hold_margin at the fast corner after the ECO's
+# reroute get a delay cell in front of the pin, where their setup slack
+# leaves room for it.
+set hold_margin 0.02
+set setup_room  1.0
+set hold_pins   {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  set setup_slack [get_property $pin slack_max]
+  if { $setup_slack eq "INF" || $setup_slack > $setup_room } {
+    dict set hold_pins [get_full_name $pin] [format "hold %.3f ns, setup %s ns" \
+      [get_property $path_end slack] $setup_slack]
+  } else {
+    puts "post: [get_full_name $pin] has no setup room for a delay cell"
+  }
+}
+
 global_route -start_incremental
 set added 0
+set delayed 0
+foreach { name slacks } $hold_pins {
+  set load [sta::sta_to_db_pin [get_pins $name]]
+  set net  [$load getNet]
+  lassign [$load getAvgXY] found x y
+  buffer_pins $block sg13g2_dlygate4sd1_1 post_hold_$delayed post_hold_net_$delayed $net [list $load] $x $y
+  puts "post: delay cell at $name ($slacks)"
+  incr delayed
+}
 foreach { name stage } $drivers {
   set driver [sta::sta_to_db_pin [get_pins $name]]
   set net    [$driver getNet]
@@ -75,7 +109,8 @@ global_connect
 
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![string match post_drive_* [$inst getName]] } {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![string match post_drive_* [$inst getName]]
+       && ![string match post_hold_* [$inst getName]] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -86,7 +121,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/post_congestion.rpt
-puts "post: $added drive buffers"
+puts "post: $added drive buffers, $delayed hold delay cells"
 
 # -----------------------------------------------------------------------------
 # Route on the kept guides
@@ -95,7 +130,7 @@ puts "post: $added drive buffers"
 # As in the ECO, every signal wire is removed and detailed routing follows
 # the guides, which the incremental global route renewed for changed nets.
 set antenna_rounds 0
-if { $added > 0 } {
+if { $added + $delayed > 0 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -127,7 +162,11 @@ set file [open $report a]
 foreach { name stage } $drivers {
   puts $file "driver              $name $stage"
 }
+foreach { name slacks } $hold_pins {
+  puts $file "hold_pin            $name $slacks"
+}
 puts $file "drive_buffers       $added"
+puts $file "hold_delay_cells    $delayed"
 puts $file "antenna_rounds      $antenna_rounds"
 puts $file "antenna_nets        [check_antennas -report_file $build_dir/reports/post_antennas.rpt]"
 puts $file [format "setup_wns_slow_ns   %.3f" [sta::worst_slack -max -corner slow]]
