@@ -60,19 +60,25 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 
 # leaves room for it.
 set hold_margin 0.02
 set setup_room  1.0
-set hold_pins   {}
+# Path ends are read out before any other timing query, which would free
+# them.
+set hold_ends {}
 foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
                     -group_path_count 100 -endpoint_path_count 1] {
-  set pin [get_property $path_end endpoint]
-  if { [get_property $pin is_port] } {
+  set last [lindex [get_property $path_end points] end]
+  lappend hold_ends [get_full_name [get_property $last pin]] [get_property $path_end slack]
+}
+set hold_pins {}
+foreach { name hold_slack } $hold_ends {
+  set pins [get_pins -quiet $name]
+  if { [llength $pins] == 0 } {
     continue
   }
-  set setup_slack [get_property $pin slack_max]
+  set setup_slack [get_property $pins slack_max]
   if { $setup_slack eq "INF" || $setup_slack > $setup_room } {
-    dict set hold_pins [get_full_name $pin] [format "hold %.3f ns, setup %s ns" \
-      [get_property $path_end slack] $setup_slack]
+    dict set hold_pins $name [format "hold %.3f ns, setup %s ns" $hold_slack $setup_slack]
   } else {
-    puts "post: [get_full_name $pin] has no setup room for a delay cell"
+    puts "post: $name has no setup room for a delay cell"
   }
 }
 
