@@ -56,10 +56,11 @@ proc local_arrival { pin_iterm radius } {
   list [expr { $sum / $count }] $count
 }
 
-# One step up the SRAM's clock path: the buffer that drives the pin takes its
-# input from one level higher. A buffer left without sinks is removed.
-proc advance_one_level { sram } {
-  set pin_net [[$sram findITerm A_CLK] getNet]
+# One step up the clock path of a pin (an SRAM's A_CLK by default): the
+# buffer that drives the pin takes its input from one level higher. A buffer
+# left without sinks is removed.
+proc advance_one_level { sram { pin A_CLK } } {
+  set pin_net [[$sram findITerm $pin] getNet]
   set last [net_driver $pin_net]
   if { $last eq "NULL" || ![is_clock_buffer [$last getInst]] } {
     return 0

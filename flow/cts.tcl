@@ -145,6 +145,45 @@ foreach net [$block getNets] {
 }
 puts "cts: $far_split reach buffers"
 
+# A leaf of the ungated register tree, an sg13g2_buf_8 with five sinks on a
+# long net, gave 152.56 ps of clock-pin slew at typical in run release-08,
+# against 150. Clock buffers that drive registers over a net longer than
+# leaf_span (half perimeter) get the next size up.
+set leaf_span 150.0
+set next_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set upsized 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [net_driver $net]
+  if { $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if { ![dict exists $next_size $master] } {
+    continue
+  }
+  set registers 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+      incr registers
+    }
+  }
+  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+  if { $registers > 0 && $span > $leaf_span } {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+    incr upsized
+  }
+}
+puts "cts: $upsized leaf buffers one size up"
+
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
@@ -189,6 +228,76 @@ foreach sram [$block getInsts] {
 foreach line $sram_report {
   puts "cts: $line"
 }
+
+# -----------------------------------------------------------------------------
+# Port register advance
+# -----------------------------------------------------------------------------
+
+# The ungated registers hang below a delay chain that balances them with the
+# latest gated branch. In run release-08 the input skid register sat 0.61 ns
+# after the mean of the core_clk port registers at sign-off, against 0.5. The
+# chain above the latest port register's tree is shortened until that
+# register is within port_skew_target of the mean.
+set port_skew_target 0.20
+set port_ends {}
+foreach path_end [find_timing_paths -path_delay max -from [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}] \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+  lappend port_ends [get_full_name [get_property [lindex [get_property $path_end points] end] pin]]
+}
+foreach path_end [find_timing_paths -path_delay max -to [get_ports s_axis_tready] \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+  lappend port_ends [get_full_name [get_property [lindex [get_property $path_end points] 0] pin]]
+}
+set port_clock_pins {}
+foreach name $port_ends {
+  set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+  if { [$inst findITerm CLK] ne "NULL" } {
+    dict set port_clock_pins [$inst getName]/CLK 1
+  }
+}
+if { [dict size $port_clock_pins] == 0 } {
+  error "cts: no port registers of s_axis found"
+}
+set port_steps 0
+while { $port_steps < 12 } {
+  set sum 0.0
+  set latest ""
+  set latest_arrival -1.0
+  foreach name [dict keys $port_clock_pins] {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set sum [expr { $sum + $arrival }]
+    if { $arrival > $latest_arrival } {
+      set latest $name
+      set latest_arrival $arrival
+    }
+  }
+  set mean [expr { $sum / [dict size $port_clock_pins] }]
+  puts [format "cts: port registers %d, mean %.3f, latest %s at %.3f" \
+    [dict size $port_clock_pins] $mean $latest $latest_arrival]
+  if { $latest_arrival - $mean <= $port_skew_target } {
+    break
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $latest]]
+  set below ""
+  while { 1 } {
+    set driver [net_driver [$iterm getNet]]
+    if { $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+      break
+    }
+    if { [string match delaybuf_* [[$driver getInst] getName]] } {
+      set below $iterm
+      break
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  if { $below eq "" || ![advance_one_level [$below getInst] [[$below getMTerm] getName]] } {
+    puts "cts: no delay chain above $latest to shorten"
+    break
+  }
+  estimate_parasitics -placement
+  incr port_steps
+}
+puts "cts: port register chains shortened by $port_steps levels"
 
 # -----------------------------------------------------------------------------
 # Repair
