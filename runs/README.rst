@@ -35,6 +35,7 @@ folder under its name.
    release-06 c7c9b6e    final   -0.114    -0.114     +0.030    0          0         1,078,100  release-06.rst
    release-07 dce18b8    final   +0.101    0.000      +0.034    0          0         1,078,140  release-07.rst
    cts-03     4ca55e5+   cts     -0.055    -0.055     +0.033    -          -         -          cts-03.rst
+   release-08 3536e16    final   +0.069    0.000      -0.003    0          0         1,070,783  release-08.rst
    ========== ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
