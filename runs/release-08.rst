@@ -83,7 +83,7 @@ above (``make check-utilization check-power power-classes``)::
    Clock buffers and inverters    0.887      0.763
    Ungated flops                  0.155      0.155
    Total                          3.686      2.364
-   Full load                      29.451     26.490
+   Full load, all classes         29.451     26.490
    ============================== ========== ==========
 
 5. Follow-up
