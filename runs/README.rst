@@ -36,6 +36,8 @@ folder under its name.
    release-07 dce18b8    final   +0.101    0.000      +0.034    0          0         1,078,140  release-07.rst
    cts-03     4ca55e5+   cts     -0.055    -0.055     +0.033    -          -         -          cts-03.rst
    release-08 3536e16    final   +0.069    0.000      -0.003    0          0         1,070,783  release-08.rst
+   exp10      5c1dc22    route   -         -          -         -          -         -          release-09.rst
+   release-09 8241549    final   +0.032    0.000      +0.019    0          0         1,088,254  release-09.rst
    ========== ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by

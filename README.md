@@ -7,23 +7,34 @@ wide with a windowed 1,024-point transform and a 32-row drift search, and
 demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 115 MHz (slow corner, 1.08 V, 125 C) with seven SRAM macros.
 
-![Final layout, run release-07](runs/img/release-07.png)
+![Final layout, run release-09](runs/img/release-09.png)
 
-**Status: not signed off.** The sign-off command said SIGNOFF PASS once, in
-run release-07 (commit dce18b8), but that run was assembled from the routed
-databases of releases 03 and 06 with restarts, its lock item was not judged,
-the own power check missed its idle bar (12.6% against 12%), and its
-measured final utilization was 53.4% against 52% +- 1 point. The outline has
-since been sized from release-07's measured growth and the tree's delay
-chains rebuilt with smaller buffers (run cts-03). The design is signed off
-only by one uninterrupted `make signoff` from a clean checkout that passes
-the sign-off command and every own check.
+**Status: not signed off.** Run release-09 is one uninterrupted
+`make signoff` of commit 8241549 from a clean checkout with an empty
+`build/`, in a folder where the lock item is judged. The sign-off command
+said SIGNOFF FAIL on one group, clocks, with 28 groups passing: the core_clk
+port skew was 0.618 ns against 0.5 and one clock pin's slew 152.72 ps
+against 150 at typical. Every own check passed on its final database (7 of 7), the idle power share at 8.9% of full load and the measured utilization at 52.24%. Both clock misses stand in
+`signoff/pending`. Commit 5c1dc22 addresses them at the tree stage: the
+sign-off clocks group passed 16 of 16 items on its routed database (run
+exp10), but no full run of it has been made.
 
 RTL freeze is declared at commit 2014e86 (LANES = 2): 47,300 cells without
-buffers, 750,476 um2 of standard cells at synthesis, and a die of
-2,517.60 x 1,678.32 um from the 52% rule (run release-02). Later RTL changes
-need a reason from a report, a review finding or a failing test. No RTL has
+buffers and 750,476 um2 of standard cells at synthesis. The die of
+2,551.68 x 1,701.00 um comes from the 52% rule with the repair allowance
+measured in run release-07 (`doc/floorplan.rst`). Later RTL changes need a
+reason from a report, a review finding or a failing test. No RTL has
 changed since.
+
+## Release 1.0
+
+Release 1.0 is commit 8241549 (tag `v1.0`), the commit of run release-09.
+It is not signed off: the sign-off command failed its clocks group, with
+the two misses above, whose best figures and causes stand in
+`signoff/pending`. Its views come from that run's `make signoff` (`make
+views` on its final database, `doc/integration.rst`, section 8), and
+nothing else of it is pending. The release bars (`signoff run --release`)
+were not run, since items are open.
 
 ## Targets
 
@@ -31,30 +42,31 @@ Each figure names the run that made it. Records of the runs are in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.101 ns, sign-off | release-07, dce18b8 |
-| Fabric clock | 20 ns (50 MHz) | met, included in the func figure above | release-07, dce18b8 |
-| Hold, every mode and corner | slack >= 0 | worst +0.034 ns, sign-off | release-07, dce18b8 |
-| Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | release-07, dce18b8 |
-| Clock-pin slew at typical | 150 ps | clocks 16 of 16 items | release-07, dce18b8 |
-| Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | release-07 goals, dce18b8 |
-| Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | release-07 goals, dce18b8 |
+| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.032 ns, sign-off | release-09, 8241549 |
+| Fabric clock | 20 ns (50 MHz) | met, included in the func figure above | release-09, 8241549 |
+| Hold, every mode and corner | slack >= 0 | worst +0.019 ns, sign-off | release-09, 8241549 |
+| Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | release-09, 8241549 |
+| Clock-pin slew at typical | 150 ps | **152.72 ps** on 1 of 7,889 pins (91.67 ps on the routed database of 5c1dc22, exp10) | release-09, 8241549 |
+| Port skew, core_clk, slow corner | 0.5 ns | **0.618 ns** (0.269 ns on the routed database of 5c1dc22, exp10) | release-09, 8241549 |
+| Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | release-09 goals, 8241549 |
+| Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | release-09 goals, 8241549 |
+| Die area | 4,345,000 um2 | 4,340,410 um2 (2,551.68 x 1,701.00 um, 1.5:1) | release-09 goals, 8241549 |
 | Cells | about 33,000, ceiling 66,000 | 47,300 without buffers at synthesis (LANES = 2) | release-03, 2014e86 RTL |
-| Standard-cell area at synthesis | | 750,476 um2 | release-03, 2014e86 RTL |
-| Utilization | 52% | 51.8% planned final | release-03, 2014e86 RTL |
-| Outline | 1.5:1 | 2,517.60 x 1,678.32 um | release-03, 2014e86 RTL |
-| Global-route overflow, routing DRC | none | 0 overflow (routing stage, release-03), 0 router violations, routing 6 of 6 items | release-07, dce18b8 |
-| Layout DRC, LVS, antenna | clean | drc 3 of 3 items (2,288 s), lvs 11 of 11, antenna 1 of 1 | release-07, dce18b8 |
-| Static IR drop per rail | 3% | worst 0.10% on VDD and 0.07% on VSS, ir 2 of 2 | release-07, dce18b8 |
-| Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | release-07, dce18b8 |
-| Scan | eight chains | eight chains of 985 to 986 flops, two lockup latches, each shifts exactly its length | release-07 own check, dce18b8 |
-| Flops behind clock gates | at least 90% | 99.5% of 7,887 flops | release-07 own check, dce18b8 |
-| Idle power / full load | at most 12% | **12.6%** of 29.24 mW (extracted, typical) | release-07 own check, dce18b8 |
-| Partial-load power / full load | at most 25% | 23.6% | release-07 own check, dce18b8 |
-| Multiplier inputs toggling without valid data | none | none in 6 multipliers | release-07 own check, dce18b8 |
-| Grid electromigration | DC limits | worst 25.7% of the limit | release-07 own check, dce18b8 |
-| Unknown control outputs after reset | none | 0 of 5,842 samples | release-07 own check, dce18b8 |
-| Coverage, lines and branches | at least 90% | 99.43%, 98.09% | CI, 2cfeaae |
-| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 80% (16 of 20); release-07's mutants item passed with the same four survivors, reasoned unobservable in `doc/mutants.rst` | CI, 2cfeaae; release-07, dce18b8 |
+| Standard-cell area | | 750,476 um2 at synthesis, 1,088,250 um2 final | release-03; release-09, 8241549 |
+| Utilization, measured on the final database | 52% +- 1 point | 52.24% (1,088,254 um2 of cells and 980,334 um2 of macros over 3,959,496 um2) | release-09 own check, 8241549 |
+| Global-route overflow, routing DRC | none | 0 overflow, 0 router violations, routing 6 of 6 items | release-09, 8241549 |
+| Layout DRC, LVS, antenna | clean | drc 3 of 3 items (2,418 s), lvs 11 of 11, antenna 1 of 1 | release-09, 8241549 |
+| Static IR drop per rail | 3% | 0.066% on VDD and 0.063% on VSS, ir 2 of 2 | release-09, 8241549 |
+| Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | release-09, 8241549 |
+| Scan | eight chains | eight chains of 985 to 986 flops, two lockup latches, each shifts exactly its length | release-09 own check, 8241549 |
+| Flops behind clock gates | at least 90% | 99.5% of 7,887 flops | release-09 own check, 8241549 |
+| Idle power / full load | at most 12% | 8.9% of 26.43 mW (extracted, typical) | release-09 own check, 8241549 |
+| Partial-load power / full load | at most 25% | 18.7% | release-09 own check, 8241549 |
+| Multiplier inputs toggling without valid data | none | none in 6 multipliers | release-09 own check, 8241549 |
+| Grid electromigration | DC limits | worst 21.7% of the limit | release-09 own check, 8241549 |
+| Unknown control outputs after reset | none | 0 of 5,842 samples | release-09 own check, 8241549 |
+| Coverage, lines and branches | at least 90% | 99.43%, 98.09% | release-09, 8241549 |
+| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 80% (16 of 20); the four survivors are compared output by output in `doc/mutants.rst` | release-09, 8241549 |
 
 ## Required tools
 
@@ -87,24 +99,29 @@ Other targets:
 | `make signoff` | every flow stage from a clean checkout to GDS, then the whole sign-off run, the hand-off views and the own checks |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
-| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make mutant-signatures` | outside CI: the surviving mutants against the original, output by output (`doc/mutants.rst`) |
+| `make cases`, `make cases-check` | regenerates `tests/cases/` from the reference model, or compares it |
 | `make synth floorplan pdn scan place cts grt route eco post finish gds` | the flow stages, each from the previous database in `build/flow/` |
-| `make views` | LEF, Liberty at each corner, SDC, netlist and SPEF in `build/views/` |
-| `make own-checks`, `make own-checks-test` | the project's own checks, and each check on a planted fault |
+| `make views` | hand-off views in `build/views/`: Liberty and SPEF of each corner, netlist, LEF abstract, SDC of each mode and the GDS, in four OpenROAD sessions (`doc/flow.rst`, section 7) |
+| `make handoff-tables RUN=NAME` | regenerates the tables of the integration notes from the final database |
+| `make own-checks`, `make own-checks-test` | the project's own checks on the final database, and each check on a planted fault |
+| `make power-classes` | idle, partial and full-load power by class of cell, after `make check-power` |
 | `make ci-flow` | the flow through placement with the early sign-off and floorplan check |
 | `make final-image RUN=NAME` | picture of the final database for a run record, in `runs/img/` |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 generated file and is never committed.
 
-## Open items
+## Closed and open
 
-Every miss is listed in `signoff/pending` with its figure. The open item is
-the idle power share: 2.44 mW of release-03's 3.64 mW at idle is drawn by
-526 delay buffers that the tree builder inserts above the clock gates to
-balance latency (record release-03). A tree built without them cost 1.4 ns
-of setup and 524 more hold buffers at the tree stage, so it was not taken.
-The own checks run by `make signoff` are described in `doc/checks.rst`.
+Closed in release-09: the lock, setup and hold at every corner, the
+electrical limits, routing, layout DRC, LVS, static drop, gate-level
+simulation, equivalence, the goals (die area among them), and the own
+checks listed above as passing. Open, and listed in `signoff/pending` with
+their figures: the two clock items above. Their fix (commit 5c1dc22) passed
+the sign-off clocks group on its routed database (run exp10) and still
+needs a full clean run. The own checks run by `make signoff` are described
+in `doc/checks.rst`.
 
 ## Contents
 
