@@ -15,7 +15,8 @@ demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 said SIGNOFF FAIL on one group, clocks, with 28 groups passing: the core_clk
 port skew was 0.618 ns against 0.5 and one clock pin's slew 152.72 ps
 against 150 at typical. Every own check passed on its final database (7 of 7), the idle power share at 8.9% of full load and the measured utilization at 52.24%. Both clock misses stand in
-`signoff/pending`. Commit 5c1dc22 addresses them at the tree stage: the
+`signoff/pending` since commit 921cf6e; in commit 8241549 the
+file was empty, so the run counted them as failures. Commit 5c1dc22 addresses them at the tree stage: the
 sign-off clocks group passed 16 of 16 items on its routed database (run
 exp10), but no full run of it has been made.
 
