@@ -33,8 +33,8 @@ Release 1.0 is commit 8241549 (tag `v1.0`), the commit of run release-09.
 It is not signed off: the sign-off command failed its clocks group, with
 the two misses above, whose best figures and causes stand in
 `signoff/pending`. Its views come from that run's `make signoff` (`make
-views` on its final database, `doc/integration.rst`, section 8), and
-nothing else of it is pending. The release bars (`signoff run --release`)
+views` on its final database, `doc/integration.rst`, section 8). Every
+other sign-off group and every own check passed in that run. The release bars (`signoff run --release`)
 were not run, since items are open.
 
 ## Targets
