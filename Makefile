@@ -7,7 +7,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/cotopaxi_unbd.toml
 THREADS ?= 8
 
-.PHONY: all ci lock bench mutants mutant-signatures coverage cases cases-check early signoff clean
+.PHONY: all ci lock bench unit mutants mutant-signatures coverage cases cases-check early signoff clean
 
 all: ci
 
@@ -20,6 +20,9 @@ lock:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+unit:
+	tests/unit/run.sh build/unit
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
@@ -49,6 +52,7 @@ cases-check:
 # -----------------------------------------------------------------------------
 
 -include scripts/checks.mk
+-include integration/shell.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration

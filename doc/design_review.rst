@@ -95,5 +95,6 @@ bench case and of the tracker bank unit test
                                   nine bursts, measured amount, one sample
    ============================== ================================================ =====================================================
 
-Note that no bench case makes the later move of 256 samples, and the tracker
-bank unit test is not part of CI.
+Note that no bench case makes the later move of 256 samples. The tracker
+bank unit test covers it, and ``make unit`` runs it in CI with seeds 5 and
+7, the aligned plan and a corrupted model record that must fail.

@@ -28,6 +28,7 @@ step() {
 step lock       signoff lock
 step bench      signoff run signoff/cotopaxi_unbd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 step cases      make --no-print-directory cases-check
+step unit       make --no-print-directory unit
 
 # flow through global placement, early sign-off, floorplan targets
 step flow       make --no-print-directory ci-flow

@@ -97,7 +97,6 @@ module parser_tb;
     .reg_address       (reg_address),
     .reg_write_data    (reg_write_data),
     .reg_read_data     (reg_read_data),
-    .coef_open         (coef_open),
     .table_loaded      (table_loaded),
     .malformed_count   (malformed_count),
     .busy              (BUSY),
@@ -141,7 +140,7 @@ module parser_tb;
   function automatic logic [15:0] reference_read(int address);
     case (address)
       8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06: return registers[address];
-      8'h10: return {BUSY, 4'h0, registers[0][0], packet_opcode == 3, loaded};
+      8'h10: return {BUSY, 4'h0, registers[0][0], 1'b0, loaded};
       8'h11: return malformed;
       8'h12: return HOP_COUNT;
       8'h13: return 16'hC07A;

@@ -1,0 +1,118 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run.sh : every unit testbench, with planted faults that must fail
+# =============================================================================
+
+# Run from the repository root. The build folder defaults to build/unit.
+
+set -u
+build=${1:-build/unit}
+mkdir -p "$build"
+passed=0
+failed=0
+failures=()
+
+expect() {
+  local outcome=$1 name=$2
+  shift 2
+  local log="$build/$name.log"
+  "$@" > "$log" 2>&1
+  local code=$?
+  if { [ "$outcome" = pass ] && [ $code -eq 0 ]; } || { [ "$outcome" = fail ] && [ $code -ne 0 ]; }; then
+    passed=$((passed + 1))
+    echo "unit $name: $outcome as expected"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "unit $name: exit $code, expected $outcome, see $log"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Control units
+# ----------------------------------------------------------------------------
+
+expect pass control bash tests/unit/control/run.sh "$build/control"
+
+# ----------------------------------------------------------------------------
+# Frame side
+# ----------------------------------------------------------------------------
+
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+frame_build() {
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert +define+FUNCTIONAL \
+    --top-module frame_tb -Mdir "$build/frame/obj" -o frame_tb \
+    tests/unit/frame/frame_tb.sv rtl/input_ring.sv rtl/frame_loader.sv rtl/fft_engine.sv \
+    rtl/quantizer.sv rtl/sram_512x64.sv rtl/sram_512x32.sv rtl/clock_gate.sv rtl/mult_iso.sv \
+    "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+    "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+}
+
+# The bench exits 0 on BENCH FAIL, so its last line decides.
+frame_case() {
+  local vectors=$1
+  shift
+  python3 tests/unit/frame/make_vectors.py "$@" "$vectors" || return 1
+  "$build/frame/obj/frame_tb" +vectors="$vectors" > "$vectors/bench.log" 2>&1 || return 1
+  cat "$vectors/bench.log"
+  grep -q '^BENCH PASS' "$vectors/bench.log" && ! grep -q 'BENCH FAIL\|%Error' "$vectors/bench.log"
+}
+
+mkdir -p "$build/frame"
+expect pass frame_build frame_build
+expect pass frame_tone frame_case "$build/frame/tone" tone
+expect pass frame_stress frame_case "$build/frame/stress" stress
+expect fail frame_tone_corrupt frame_case "$build/frame/tone_corrupt" tone --corrupt
+
+# ----------------------------------------------------------------------------
+# History side
+# ----------------------------------------------------------------------------
+
+expect pass history python3 tests/unit/history/check_history.py --build "$build/history"
+expect fail history_injected python3 tests/unit/history/check_history.py --inject-error \
+  --build "$build/history_injected"
+
+# ----------------------------------------------------------------------------
+# Model detection
+# ----------------------------------------------------------------------------
+
+expect pass model_detection python3 tests/unit/model/check_detection.py
+
+# ----------------------------------------------------------------------------
+# Tracker bank
+# ----------------------------------------------------------------------------
+
+expect pass tracker_seed5 python3 tests/unit/tracker/run_bank.py --seed 5 --build "$build/tracker/seed5"
+expect pass tracker_seed7 python3 tests/unit/tracker/run_bank.py --seed 7 --build "$build/tracker/seed7"
+expect pass tracker_aligned python3 tests/unit/tracker/run_bank.py --seed 5 --aligned \
+  --build "$build/tracker/aligned"
+expect fail tracker_flipped python3 tests/unit/tracker/run_bank.py --seed 5 --flip-model-bit \
+  --build "$build/tracker/flipped"
+
+# ----------------------------------------------------------------------------
+# Listed miss
+# ----------------------------------------------------------------------------
+
+# test_model_bursts.py fails by design: 21 of its 432 bursts are acquired
+# late or not at all (tracker document, section 7.1.10). It stays a miss, and
+# fewer than 411 decoded bursts would be a regression.
+python3 tests/unit/tracker/test_model_bursts.py > "$build/model_bursts.log" 2>&1
+summary=$(grep -E '^[0-9]+ of 432 bursts' "$build/model_bursts.log")
+decoded=${summary%% *}
+if [ -n "$summary" ] && [ "$decoded" -ge 411 ]; then
+  echo "unit model_bursts: listed miss, $summary"
+else
+  failed=$((failed + 1))
+  failures+=(model_bursts)
+  echo "unit model_bursts: no summary or fewer than 411 bursts decoded, see $build/model_bursts.log"
+fi
+
+echo
+if ((failed)); then
+  echo "unit steps failed: ${failures[*]}"
+fi
+echo "unit: $passed passed, $failed failed"
+((failed == 0))

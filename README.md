@@ -99,6 +99,7 @@ Other targets:
 |---|---|
 | `make signoff` | every flow stage from a clean checkout to GDS, then the whole sign-off run, the hand-off views and the own checks |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make unit` | every unit testbench in `tests/unit/`, each with a planted fault that must fail, and the listed miss of the tracker model's burst matrix (411 of 432) |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make mutant-signatures` | outside CI: the surviving mutants against the original, output by output (`doc/mutants.rst`) |
 | `make cases`, `make cases-check` | regenerates `tests/cases/` from the reference model, or compares it |
