@@ -7,7 +7,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/cotopaxi_unbd.toml
 THREADS ?= 8
 
-.PHONY: all ci lock bench unit mutants mutant-signatures coverage cases cases-check early signoff clean
+.PHONY: all ci lock bench unit mutants mutant-signatures coverage cases cases-check signoff clean
 
 all: ci
 

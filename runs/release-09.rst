@@ -117,6 +117,78 @@ typical SPEF::
    Sign-off verdict               PASS, 28     FAIL, 28
    ============================== ============ ============
 
+Every group of the sign-off report, and its main figures, follow. The
+tables were written by ``scripts/run_summary.py`` from the run's
+``report.json``.
+
+.. table:: Sign-off groups (verdict FAIL)
+
+   =========== ====== ============ ======= ==========================================================================================
+   Group       Status Items passed Seconds Items failed
+   =========== ====== ============ ======= ==========================================================================================
+   lock        pass   2 of 2       0
+   design      pass   14 of 14     2
+   bench       pass   16 of 16     33
+   coverage    pass   3 of 3       233
+   mutants     pass   2 of 2       764
+   gatesim     pass   24 of 24     691
+   size        pass   2 of 2       27
+   equiv       pass   6 of 6       150
+   rtl         pass   6 of 6       834
+   structure   pass   7 of 7       42
+   crossings   pass   9 of 9       125
+   frozen      n/a    0 of 0       0
+   placement   pass   3 of 3       40
+   macros      pass   11 of 11     163
+   grid        pass   7 of 7       113
+   routing     pass   6 of 6       519
+   antenna     pass   1 of 1       71
+   power       pass   4 of 4       685
+   ir          pass   2 of 2       881
+   drc         pass   3 of 3       2,418
+   lvs         pass   11 of 11     902
+   corners     pass   12 of 12     125
+   parasitics  pass   3 of 3       119
+   slack       pass   39 of 39     126
+   clocks      fail   13 of 16     224     port_skew/func/slow_1p08V_125C/core_clk, slew/func/typ_1p20V_25C, slew/shift/typ_1p20V_25C
+   electrical  pass   19 of 19     120
+   sdc         pass   23 of 23     225
+   constrained pass   19 of 19     224
+   exceptions  pass   3 of 3       225
+   rebuilt     n/a    0 of 0       0
+   levels      n/a    0 of 0       0
+   goals       pass   3 of 3       0
+   faults      n/a    0 of 0       0
+   record      n/a    0 of 0       0
+   =========== ====== ============ ======= ==========================================================================================
+
+.. table:: Main figures of the sign-off report
+
+   ====================================== =========== ======
+   Figure                                 Value       Unit
+   ====================================== =========== ======
+   Worst setup slack, any mode and corner 0.0316      ns
+   Worst hold slack, any mode and corner  0.0195      ns
+   Die area                               4,340,407.7 um2
+   Standard-cell area                     1,088,253.5 um2
+   Macro area                             980,334.3   um2
+   Placed cells                           60,806
+   Cells at synthesis                     92,761
+   Registers                              7,887
+   Wire length                            3,345,697.9 um
+   Router violations                      0
+   DRC violations                         0
+   Power on the workload                  21.3026     mW
+   Clock power                            10.5425     mW
+   Worst static drop                      0.066       %
+   Line coverage                          99.4334     %
+   Branch coverage                        98.092      %
+   Mutants caught                         100         %
+   Control mutants caught                 80          %
+   Hop interval, samples back to back     33,993      cycles
+   Last sample to first burst report      45,241      cycles
+   ====================================== =========== ======
+
 Not run: the release bars (``signoff run --release``), since items are
 open.
 
