@@ -208,12 +208,19 @@ line.
 
 On the final database of release-07 the check counted 59,371 CORE instances
 (1,077,485 um2) and 120 antenna diodes (653 um2), and left out 145,455 fill
-cells (1,581,502 um2). The sum, 1,078,138 um2, agrees with that run's
-``cell_area_um2`` of 1.07814e+06 in ``runs/signoff.csv``. With 980,334 um2 of
-SRAMs over 3,853,454 um2 of core less keep-out, the same figure as the run's
-floorplan report, the check failed::
+cells (1,581,502 um2). The sum, 1,078,138 um2, agrees with the standard-cell
+area of 1,078,140 um2 that the run table gives for release-07 (cotopaxi_unbd
+runs, section 1). With 980,334 um2 of SRAMs over 3,853,454 um2 of core less
+keep-out, the check failed::
 
     FAIL utilization 53.42%, target 52% +- 1 point (cells 1,078,138 um2 in 59,491 instances, macros 980,334 um2 in 7, core less keep-out 3,853,454 um2) [final.odb]
+
+The check was added after release-07 had run, and this run of it has no record
+in ``runs/``. Record release-09 gives release-07's measured utilization as
+53.4% (section 4). On the final databases of release-08 and release-09 the
+check passed at 51.80% and 52.24% (records release-08 and release-09, section
+4). Note that ``runs/signoff.csv`` holds the main figures of the last recorded
+clean run only, so it is not a source for the figures of an earlier run.
 
 10. Planted faults
 ==================
@@ -234,7 +241,8 @@ folder, work tree of commit 5a1d41d). The check failed at 63.59% with
 1,470,049 um2 of cells, which is the 1,078,138 um2 of the database plus the
 flops' 391,910 um2 to within 1 um2, so the 217,728 um2 of planted fill and
 decap were not counted. The same target runs the check on a database that does
-not exist, and it failed as ``cannot run``.
+not exist, and it failed as ``cannot run``. The runs of planted faults
+described in this section have no record in ``runs/``.
 
 .. table:: Planted faults
 

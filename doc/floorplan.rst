@@ -24,14 +24,20 @@ the scan netlist to the final database:
    \frac{A_{final} + A_{macros}}{A_{core} - A_{keep\text{-}out}} = 0.52
 
 The scan flop sg13g2_sdfrbpq_1 takes 63.50 um2 against 48.99 um2 for
-sg13g2_dfrbpq_1. The allowance is the growth measured in run release-07. Its
-floorplan report gives 750,476 um2 of cells and 114,481 um2 of scan
-replacement, a scan netlist of 864,957 um2, and its final database holds
-1,078,140 um2 of standard cells once the clock trees, the timing, hold, slew
-and port buffers and the antenna diodes are in. The growth is 24.65%, so
-g = 0.2465 is used. Release-07 itself was sized with g = 0.175, the midpoint
-of an expected 15 to 20%, and check-utilization measured 53.42% on its final
-database, outside the tolerance of 1 point.
+sg13g2_dfrbpq_1. The allowance is the growth measured in run release-07.
+The netlist of the frozen RTL holds 750,476 um2 of cells and 7,887 flops at
+synthesis (record release-02, section 1), and the scan replacement adds
+114,481 um2, a scan netlist of 864,957 um2. The final database of
+release-07 holds 1,078,140 um2 of standard cells (cotopaxi_unbd runs,
+section 1) once the clock trees, the timing, hold, slew and port buffers and
+the antenna diodes are in. The growth is 24.65%, so g = 0.2465 is used.
+
+Release-07 itself was not floorplanned again. It began from the ECO
+database of release-06, which had taken the routed databases of release-03
+(records release-06 and release-07), so its die was sized by the floorplan
+stage of release-03 with g = 0.175, the midpoint of an expected 15 to 20%.
+Its final database measured 53.4% utilization, outside the tolerance of
+1 point (record release-09, section 4).
 
 With the die 1.5 times as wide as high, the core inset by the margins of
 section 2 and the keep-out a fifth of the die width by a quarter of its
@@ -41,15 +47,15 @@ sites, and the keep-out is widened to the next site and row edge (section 3).
 
 The planned figures are given in the table below. They were computed with
 the die size lines of ``flow/floorplan.tcl``, run in OpenROAD on the netlist
-figures of release-07's floorplan report, and are not measurements.
+figures of the frozen RTL, and are not measurements.
 
-.. table:: Planned die, g = 0.2465, netlist of release-07
+.. table:: Planned die, g = 0.2465, netlist of the frozen RTL
 
    ========================= ======================== ===================================
    Quantity                  Value                    Source
    ========================= ======================== ===================================
-   Cells, buffers removed    47,300                   Floorplan report of release-07
-   Cell area                 750,476 um2              Floorplan report of release-07
+   Cells, buffers removed    47,300                   Record release-02, synthesis
+   Cell area                 750,476 um2              Record release-02, synthesis
    Flops                     7,887                    All sg13g2_dfrbpq_1
    Scan replacement          114,481 um2              7,887 x 14.52 um2
    Cell area with allowance  1,078,169 um2            864,957 um2 x 1.2465
@@ -70,10 +76,27 @@ growth of the netlist must be checked against the limit before a run.
 
 .. note::
 
-   Measured figures. The first full run at this die is release-08. The die
-   and the utilization measured on its final database will be given in its
-   record in ``runs/``, and its coordinates in the hand-off tables
-   (``doc/handoff_tables.rst``) once they are generated from it.
+   Measured figures. Runs release-08 and release-09 were built at this die,
+   both from a clean checkout, and kept the planned die of 2,551.68 x
+   1,701.00 um and core less keep-out of 3,959,496 um2. The figures measured
+   on their final databases by check-utilization and by the sign-off command
+   are given below (records release-08, sections 3 and 4, and release-09,
+   sections 3 and 4).
+
+   .. table:: Measured die, g = 0.2465
+
+      ========================= ================ ================
+      Quantity                  release-08       release-09
+      ========================= ================ ================
+      Die area                  4.3404e+06 um2   4.34041e+06 um2
+      Standard-cell area        1,070,783 um2    1,088,254 um2
+      Measured utilization      51.80%           52.24%
+      ========================= ================ ================
+
+   The coordinates of release-08's outline, keep-out and macros are
+   generated into the hand-off tables (cotopaxi_unbd hand-off tables, run
+   release-08), which the integration datasheet includes in section 1
+   (cotopaxi_unbd integration datasheet, section 1).
 
 2. Grid
 =======
@@ -99,8 +122,10 @@ cannot be placed there later. The power grid stops at the keep-out.
 
 The planned corner for the present die is given in section 1. The keep-out
 and halo that a run has built are generated from its final database into
-the outline table of the hand-off tables (``doc/handoff_tables.rst``), which
-names the run.
+the outline table of the hand-off tables, whose title names the run
+(cotopaxi_unbd hand-off tables, run release-08). The integration datasheet
+includes that table in section 1 (cotopaxi_unbd integration datasheet,
+section 1).
 
 4. Macros
 =========
@@ -136,8 +161,10 @@ column and row.
    ============ ================================= ====== ====== ====== ========
 
 The coordinates that a run gives each macro are generated from its final
-database into the macro table of the hand-off tables
-(``doc/handoff_tables.rst``), which names the run.
+database into the macro table of the hand-off tables, whose title names the
+run (cotopaxi_unbd hand-off tables, run release-08). The integration
+datasheet includes that table in section 1 (cotopaxi_unbd integration
+datasheet, section 1).
 
 The macros are found by master and instance name pattern, placed FIRM on the
 placement grid, and rows are cut 20 um around each of them.
@@ -259,9 +286,10 @@ check to fail on each.
 
 The utilization tolerance allows about 0.2 points for each point by which a
 run's growth differs from the 24.65% of release-07, and at most 0.3 points
-for the rounding of the die to rows and sites. On the placed database of
-release-07, which was sized with g = 0.175, the utilization item projects
-53.4% and fails.
+for the rounding of the die to rows and sites. The placed database behind
+release-07 was that of release-03, sized with g = 0.175 (section 1). No run
+record gives what the utilization item projects on it. Its final database
+measured 53.4% (record release-09, section 4).
 
 The utilization of the final database is measured by check-utilization of
 the own checks (cotopaxi_unbd own checks, section 9), with the same rule and

@@ -21,11 +21,12 @@ stages are listed below.
    pdn        ``flow/pdn.tcl``           pdn          Metal1 rails, Metal5 mesh and SRAM straps, TopMetal1
    scan       ``flow/scan.tcl``          scan         Scan flop replacement
    place      ``flow/place.tcl``         place        Global placement, chains, scan port buffers, repair
-   cts        ``flow/cts.tcl``           cts          Clock trees, delay buffer swap, splits, SRAM lead
+   cts        ``flow/cts.tcl``           cts          Clock trees, delay buffer swap, splits, leaf sizes,
+                                                      SRAM lead, port register advance
    grt        ``flow/global_route.tcl``  grt          Global route, repair, antenna diodes
    route      ``flow/route.tcl``         route        Detailed route, antenna rounds
    eco        ``flow/eco.tcl``           eco          Repair on corner SPEFs, reroute on kept guides
-   post       ``flow/post.tcl``          post         Drive buffers for the last setup misses
+   post       ``flow/post.tcl``          post         Drive buffers for setup, delay cells for hold
    finish     ``flow/finish.tcl``        final        Fill, DEF, netlist, timing on an extracted SPEF
    gds        ``flow/flow.mk``           final.gds    DEF streamed with the cell and SRAM GDS
    views      ``flow/views.tcl``         build/views  Liberty, SPEF, netlist, LEF, SDC of each mode, GDS
@@ -38,7 +39,7 @@ views and runs the own checks.
 The floorplan stage sizes the die for 52% utilization at the end of the
 flow. It raises the scan netlist's cell area by a repair allowance of
 24.65%, the growth from the scan netlist to the final database measured in
-run release-07 (``doc/floorplan.rst``, section 1).
+run release-07 (cotopaxi_unbd floorplan, section 1).
 
 The OpenROAD stages source ``flow/setup.tcl``, which holds the procs that
 several stages share. ``buffer_pins`` inserts a buffer through odb and moves
@@ -58,18 +59,30 @@ each group behind a buffer of its own. A leaf net whose registers lie more
 than 200 um from its buffer gets a sg13g2_buf_4 for each group of at most
 8 such registers, placed at the group's centre: in run release-02 one
 gated leaf net of the drift search spanned 830 um and gave 325.76 ps of
-clock-pin slew at typical, against 150 ps. The SDC is read again once the
-tree is built, so that the port budgets count from the propagated clock
-arrival.
+clock-pin slew at typical, against 150 ps.
+
+A clock buffer that drives at least one register over a net of more than
+150 um half-perimeter is then given the next size (sg13g2_buf_2 to
+sg13g2_buf_4, sg13g2_buf_4 to sg13g2_buf_8, sg13g2_buf_8 to sg13g2_buf_16).
+In run release-08 the leaf of the core reset synchronizer, an sg13g2_buf_8
+with five sinks on a long net, gave 152.56 ps of clock-pin slew at typical,
+against 150 ps (record release-08, section 3), and release-09 gave
+152.72 ps on the same tree (record release-09, section 3). The SDC is read
+again once the tree is built, so that the port budgets count from the
+propagated clock arrival.
 
 The tree builder also takes the root buffer for its latency-balancing delay
 chains, so every ``delaybuf_*`` instance is swapped to sg13g2_buf_8 once the
-trees are built. In run release-07, 125 such sg13g2_buf_16 on the
-free-running clock drew 2.58 mW of the 3.69 mW idle power. A chain of equal
-buffers has about the same delay at any drive strength. At the tree stage
-the swap lowered the idle share from 11.0% to 7.7% of full load, with setup
-and hold within 45 ps of the tree without it (record cts-03). The effect on
-a final database is awaited from run release-08.
+trees are built (commit 3536e16). In run release-07, 125 such
+sg13g2_buf_16 on the free-running clock drew 2.58 mW of the 3.69 mW idle
+power (record cts-03). A chain of equal buffers has about the same delay at
+any drive strength. At the tree stage the swap lowered the idle share from
+11.0% to 7.7% of full load, with setup and hold within 45 ps of the tree
+without it (record cts-03). On the final database of run release-08 the
+delay buffers drew 0.992 mW above the clock gates and 0.391 mW elsewhere,
+against 1.616 and 0.966 mW in release-07, and the idle share was 9.0% of
+full load (record release-08, section 4). Release-09 measured 8.9% (record
+release-09, section 4).
 
 The SRAMs are clocked about 0.4 ns ahead of the registers within 300 um of
 them. The read path from an SRAM output binds the cycle, and its inputs have
@@ -79,6 +92,31 @@ from the SRAM end until the lead is reached. Placement estimates put the
 register tree about 1 ns later than extraction does, so the ECO stage judges
 the lead again on extracted parasitics and moves an SRAM that leads by less
 than 0.25 ns further up its chain.
+
+The ungated registers hang below a delay chain that balances them with the
+latest gated branch. In run release-08 the input skid register
+(``u_stream_parser.skid_valid``), below a 25-stage chain, the ungated
+register tree and a reach buffer, was clocked 0.612 ns after the mean of the
+core_clk port registers at the slow corner, against the sign-off limit of
+0.5 ns (record release-08, section 3). Release-09 gave 0.618 ns (record
+release-09, section 3). The port registers are those reached from
+``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast`` and those that
+launch the paths to ``s_axis_tready``, and the stage stops with an error
+when it finds none. After the SRAM lead, the latest port register's clock
+path is traced up to the first ``delaybuf_*`` buffer, and the branch below
+it is moved one level up the chain with the step used for the SRAMs. This is
+repeated on placement estimates until the latest port register lies within
+0.20 ns of the mean, at most 12 times. When no chain is left to shorten, the
+loop ends with a message and the tree is kept as it is.
+
+The leaf sizing and the port register advance came with commit 5c1dc22.
+Release-09 was built from the commit before it, so its clock misses are
+those of release-08. Run exp10 built the new tree on the placed database of
+release-08 and routed it, and the clocks group of the sign-off command
+passed 16 of 16 items on the routed database, with a port skew of
+0.26893 ns and a clock-pin slew of 91.672 ps at typical in the func mode
+(record release-09, section 3). The ECO, post stage and sign-off of this
+tree have not been run.
 
 3. Routing
 ==========
@@ -98,9 +136,17 @@ limit, and capacitance with a 15% margin, and gives every net that still
 misses a sg13g2_buf_4 at its driver, as well as every SRAM output whose
 farthest load is more than 180 um away. Both kinds are inserted by
 ``drive_buffer`` of ``flow/eco.tcl``. Setup is then repaired with a 0.10 ns
-margin and hold with 0.08 ns, without giving up setup. Cells that kept
+margin and hold with 0.12 ns, without giving up setup. Cells that kept
 their master and place are locked during legalization, so only new and
 resized cells move.
+
+The hold margin was 0.08 ns until commit aca080f. In run release-08 the ECO
+repaired hold to +0.080 ns on its estimates, and the reroute left one input
+ring ``A_DIN`` path at -0.003 ns (record release-08, section 2). With the
+margin of 0.12 ns the ECO of release-09 added 1,320 hold buffers, against
+280 in release-08, and one ``A_DIN`` pin still read -0.001 ns after the
+reroute (record release-09, section 2). The post stage mends such pins
+(section 5).
 
 Global routing runs incrementally over the repair, so the nets that it did
 not change keep the guides of the routing stage. Every signal wire is then
@@ -115,13 +161,24 @@ detailed router began at 427,072 violations.
 
 On the routed ECO database ``repair_timing`` stops on RSZ-0074, a net whose
 global route reaches only one of its pins, so the post stage mends the last
-setup misses directly. On each failing setup path, a logic gate whose stage
-takes more than 0.6 ns gets a sg13g2_buf_4 at its output, inserted by
-``buffer_pins``. The buffer is legalized with every other cell locked,
-global routing renews the guides of the changed nets incrementally, and the
-design is routed again on the kept guides. In run release-07 one
-sg13g2_nand3_1 (0.982 ns into a tracker clock gate's enable) got a buffer,
-and setup went from -0.114 to +0.101 ns.
+setup misses and the last hold misses directly. On each failing setup path,
+a logic gate whose stage takes more than 0.6 ns gets a sg13g2_buf_4 at its
+output. An endpoint whose hold slack at the fast corner is under 0.02 ns
+gets a sg13g2_dlygate4sd1_1 in front of its pin, placed at the pin, when
+its setup slack is more than 1 ns or unconstrained. An endpoint without that
+setup room is only reported, and port endpoints are skipped. The hold path
+ends are read out before any other timing query, which would free them.
+
+Both kinds of cell are inserted by ``buffer_pins``. The new cells are
+legalized with every other cell locked, global routing renews the guides of
+the changed nets incrementally, and the design is routed again on the kept
+guides.
+
+In run release-07 one sg13g2_nand3_1 (0.982 ns into a tracker clock gate's
+enable) got a buffer, and setup went from -0.114 to +0.101 ns (record
+release-07, section 1). In run release-09 one delay cell was placed in
+front of the input ring ``A_DIN`` pin left at -0.001 ns, and the stage
+ended at +0.032 ns setup and +0.019 ns hold (record release-09, section 2).
 
 6. Extraction
 =============

@@ -326,8 +326,9 @@ cycles, with line 32 masked, and at ``LANES = 4`` 16,390.
 With samples back to back the top-level testbench measures a longest hop
 interval of 33,993 cycles against the 49,152 of the requirements, and a
 longest latency from a frame's last sample to its first burst report word of
-45,241 cycles against 57,500 (0.5 ms), in the sustained run (bench check of
-the release-07 sign-off run).
+45,241 cycles against 57,500 (0.5 ms), in the sustained run (release-09
+sign-off run, ``bench_hop_cycles`` and ``bench_report_latency_cycles`` of
+the ``runs/signoff.csv`` committed with its record).
 
 7. Tracker
 ==========
