@@ -200,7 +200,7 @@ way (section 7).
 
 ``make views`` writes the hand-off views into ``build/views/`` from
 ``build/flow/final.odb``. It first removes the views of an earlier run, then
-runs ``flow/views.tcl`` in the four OpenROAD sessions below, in this order,
+runs ``flow/views.tcl`` in the five OpenROAD sessions below, in this order,
 and stops on an error or on a message that stops a flow stage. The GDS is
 copied from ``build/flow/final.gds`` last.
 
@@ -211,24 +211,55 @@ copied from ``build/flow/final.gds`` last.
    ============ ========================= =======================================================
    slow         Slow corner only          ``cotopaxi_unbd_slow.lib``, ``cotopaxi_unbd_slow.spef``,
                                           ``cotopaxi_unbd.v``, ``cotopaxi_unbd.lef``
+   typ          Typical corner only       ``cotopaxi_unbd_typ.lib``, ``cotopaxi_unbd_typ.spef``
    fast         Fast corner only          ``cotopaxi_unbd_fast.lib``, ``cotopaxi_unbd_fast.spef``
-   func         Both corners              ``cotopaxi_unbd_func.sdc``
-   shift        Both corners              ``cotopaxi_unbd_shift.sdc``
+   func         Slow and fast corners     ``cotopaxi_unbd_func.sdc``
+   shift        Slow and fast corners     ``cotopaxi_unbd_shift.sdc``
    ============ ========================= =======================================================
 
-Each corner is loaded alone in its session, because with both loaded the
+Each corner is loaded alone in its session, because with more loaded the
 fast model would take the slow corner's clock-to-output and hide hold misses
 at the SoC. A corner session reads ``func.sdc`` without its driving cells,
 extracts the database with the kit's nominal rules, scales the SPEF's
-capacitance to the corner (1.12 slow, 0.88 fast) and writes the timing model
-with zero source latency. The slow session also writes the netlist, without
-fill cells, and the abstract. A mode session reads the SPEFs of both corner
-sessions, fails when either is missing, reads that mode's constraints and
-writes them with ``write_sdc``.
+capacitance to the corner (1.12 slow, 1 typical, 0.88 fast) and writes the
+timing model with zero source latency. The case analysis on ``scan_en``,
+``test_mode`` and ``scan_in`` is removed before the model is written, so the
+model holds the arcs of both modes and the SoC can time scan shift through
+it. The raw resets then take their test-mode arcs, in which they reach every
+flop past the reset synchronizers. On the database of release-09 (record
+views-01) this raises the slow corner's
+setup arc of ``core_rst_n`` from -3.141 ns to 2.043 ns, which is
+pessimistic in the func mode, where the reset is asynchronous.
+
+The session then edits the written model. Every input gets the lowest
+``max_transition`` of the cell inputs on its net at that corner, every output
+its driver's ``max_capacitance`` less the net's own extracted load, and VDD
+and VSS become ``pg_pin`` groups with the corner's voltage. The session
+stops if a scan or test port has no arc, or if an edit does not find its
+text exactly once. The slow session also writes the netlist, without fill
+cells, and the abstract. A mode session reads the slow and fast SPEFs,
+fails when either is missing, reads that mode's constraints and writes them
+with ``write_sdc``.
 
 The abstract is written without the keep-out's obstruction, which is
 removed in that session only, because left in it would obstruct TopMetal2
 over the whole block. Each layer that the block occupies is then obstructed
 outside the keep-out, with a gap of one spacing around each pin. The session
 fails when the block draws on TopMetal2, when a pin or an obstruction lies
-in the keep-out, or when a supply pin is not on TopMetal1.
+in the keep-out, or when a supply pin is not on TopMetal1. Each signal pin
+carries ``ANTENNAGATEAREA`` (the gate area of the kit cell inputs on its net)
+and ``ANTENNADIFFAREA`` (its drivers and diodes), from the kit's cell LEF,
+so that the SoC's antenna check sees the block's inputs. The session stops
+when an input reaches no gate or an output has no driver diffusion.
+
+``make shell-check`` places the block from these views in a minimal top,
+``cotopaxi_shell`` (``integration/``), and runs the sign-off command on it.
+The top has a port buffer on every port, a TopMetal1 and TopMetal2 grid
+that joins the block's TopMetal1 straps from TopMetal2, and routes every
+signal from the abstract's pins. The sign-off command then judges the views
+as those of a hardened block (macros, corners, levels) and the top's
+layout (placement, grid, routing, antenna, parasitics, electrical,
+structure, constrained). Slack is left out, because the top has no
+registers: its port budgets count from its clock ports, while the block's
+Liberty arcs hold the block's clock insertion delay, which a SoC's tree
+must allow for. ``make signoff`` runs it after the views.

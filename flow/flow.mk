@@ -175,13 +175,13 @@ FLOW_VIEWS ?= build/views
 
 .PHONY: handoff-tables
 
-# Timing model of each corner, netlist, SPEFs and abstract, one corner a
-# session, then the SDC of each mode from the two SPEFs. Views of an earlier
-# run are removed first, so none can be handed off by mistake.
+# Timing model and SPEF of each corner, netlist and abstract, one corner a
+# session, then the SDC of each mode from the slow and fast SPEFs. Views of
+# an earlier run are removed first, so none can be handed off by mistake.
 views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/views.tcl flow/extract.tcl flow/extract_spef.tcl $(FLOW_SDC)
 	@mkdir -p $(FLOW_VIEWS) $(FLOW_LOGS)
 	rm -f $(FLOW_VIEWS)/cotopaxi_unbd*
-	for session in FLOW_CORNER=slow FLOW_CORNER=fast FLOW_MODE=func FLOW_MODE=shift; do \
+	for session in FLOW_CORNER=slow FLOW_CORNER=typ FLOW_CORNER=fast FLOW_MODE=func FLOW_MODE=shift; do \
 	  log=$(FLOW_LOGS)/views_$${session#*=}.log; \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) $$session \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
@@ -189,15 +189,21 @@ views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/views.tcl flow/extra
 	  if grep -E '$(FLOW_FATAL)|^Error' $$log; then \
 	    echo "views: stopped on the messages above"; exit 1; fi; \
 	done
-	grep -h '^views:' $(FLOW_LOGS)/views_slow.log $(FLOW_LOGS)/views_func.log $(FLOW_LOGS)/views_shift.log
+	grep -h '^views:' $(FLOW_LOGS)/views_slow.log $(FLOW_LOGS)/views_typ.log $(FLOW_LOGS)/views_fast.log \
+	  $(FLOW_LOGS)/views_func.log $(FLOW_LOGS)/views_shift.log
 	cp $(FLOW_BUILD)/final.gds $(FLOW_VIEWS)/cotopaxi_unbd.gds
 	ls -l $(FLOW_VIEWS)
 
-# Tables of the integration notes from the final database:
-# make handoff-tables RUN=NAME
-handoff-tables: $(FLOW_BUILD)/final.odb
+# Tables of the integration notes and the picture of a run record, from the
+# final database of a finished run: make handoff-tables RUN=NAME, with
+# RUN_FLOW=DIR for a run kept elsewhere. Neither starts a flow stage.
+RUN_FLOW ?= $(FLOW_BUILD)
+
+handoff-tables:
 	@test -n "$(RUN)" || { echo "handoff-tables: name the run, RUN=NAME"; exit 1; }
-	openroad -python -exit -no_init -threads 1 scripts/handoff_tables.py $< doc/handoff_tables.rst --run $(RUN)
+	@test -s $(RUN_FLOW)/final.odb || { echo "handoff-tables: no $(RUN_FLOW)/final.odb"; exit 1; }
+	openroad -python -exit -no_init -threads 1 scripts/handoff_tables.py $(RUN_FLOW)/final.odb \
+	  doc/handoff_tables.rst --run $(RUN)
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -220,12 +226,13 @@ SIGNOFF_ARGS ?=
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full
 
-# Sign-off, hand-off views and the own checks all run, and any failure fails
-# the target.
+# Sign-off, hand-off views, the integration shell on those views and the own
+# checks all run, and any failure fails the target.
 signoff: $(FLOW_BUILD)/final.gds power-sources-check
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory shell-check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -254,10 +261,10 @@ place-image: $(FLOW_BUILD)/place.odb
 	openroad -exit -no_init $(FLOW_BUILD)/write_def.tcl > $(FLOW_LOGS)/place_def.log 2>&1
 	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_BUILD)/place.def -rd out=runs/img/$(RUN).png
 
-# Picture of the final design for a run record: make final-image RUN=NAME
-final-image: $(FLOW_BUILD)/final.odb
+final-image:
 	@test -n "$(RUN)" || { echo "final-image: name the run, RUN=NAME"; exit 1; }
-	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_BUILD)/final.def -rd out=runs/img/$(RUN).png
+	@test -s $(RUN_FLOW)/final.def || { echo "final-image: no $(RUN_FLOW)/final.def"; exit 1; }
+	klayout -zz -r scripts/layout_image.py -rd def=$(RUN_FLOW)/final.def -rd out=runs/img/$(RUN).png
 
 floorplan-check: $(FLOW_BUILD)/place.odb
 	openroad -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/place.odb

@@ -2,10 +2,10 @@
 # views.tcl : hand-off views of one corner or one mode
 # =============================================================================
 
-# A corner session (FLOW_CORNER slow or fast) loads that corner alone. With
-# both loaded, the fast model would take the slow corner's clock-to-output
-# and hide hold misses at the SoC. A mode session (FLOW_MODE func or shift)
-# writes that mode's SDC from the SPEFs of both corner sessions.
+# A corner session (FLOW_CORNER slow, typ or fast) loads that corner alone.
+# With more loaded, the fast model would take the slow corner's
+# clock-to-output and hide hold misses at the SoC. A mode session (FLOW_MODE
+# func or shift) writes that mode's SDC from the slow and fast SPEFs.
 set design    cotopaxi_unbd
 set build_dir $::env(FLOW_BUILD)
 set views_dir $::env(FLOW_VIEWS)
@@ -24,8 +24,8 @@ set mode   [expr { [info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "" }]
 if { ($corner eq "") == ($mode eq "") } {
   error "views: set exactly one of FLOW_CORNER and FLOW_MODE"
 }
-if { $corner ni {"" slow fast} || $mode ni {"" func shift} } {
-  error "views: FLOW_CORNER must be slow or fast and FLOW_MODE func or shift"
+if { $corner ni {"" slow typ fast} || $mode ni {"" func shift} } {
+  error "views: FLOW_CORNER must be slow, typ or fast and FLOW_MODE func or shift"
 }
 
 # -----------------------------------------------------------------------------
@@ -35,6 +35,8 @@ if { $corner ni {"" slow fast} || $mode ni {"" func shift} } {
 set liberty_files [dict create \
   slow [concat $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
          [lmap sram $srams { string cat $sram_dir/lib/${sram}_slow_1p08V_125C.lib }]] \
+  typ  [concat $kit_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+         [lmap sram $srams { string cat $sram_dir/lib/${sram}_typ_1p20V_25C.lib }]] \
   fast [concat $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
          [lmap sram $srams { string cat $sram_dir/lib/${sram}_fast_1p32V_m55C.lib }]]]
 
@@ -102,6 +104,11 @@ read_sdc $flow_dir/constraints/func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 
+# The model holds the arcs of both modes, so that the SoC can time scan shift
+# through it. Note that the raw resets then take their test-mode arcs, in
+# which they reach every flop past the reset synchronizers.
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
@@ -112,15 +119,166 @@ extract_kit_parasitics $kit_dir $views_dir/$design.spef 0 [list {} $corner]
 file delete $views_dir/$design.spef
 
 # -----------------------------------------------------------------------------
-# Timing model and netlist
+# Timing model
 # -----------------------------------------------------------------------------
 
 # write_timing_model counts source latency into the model, so it is zero here
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+set model_file $views_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $model_file
+set file [open $model_file r]
+set model [read $file]
+close $file
 
-# The netlist and abstract are the same at both corners
-if { $corner eq "fast" } {
+proc model_pin { model name } {
+  set start [string first "\n    pin(\"$name\") \{\n" $model]
+  if { $start < 0 } {
+    error "views: the timing model has no pin $name"
+  }
+  string range $model $start [string first "\n    \}" $model $start]
+}
+
+proc insert_text { text at addition } {
+  string cat [string range $text 0 [expr { $at - 1 }]] $addition [string range $text $at end]
+}
+
+proc liberty_limit { texts cell pin attribute } {
+  foreach text $texts {
+    set start [string first "\n  cell ($cell) \{" $text]
+    if { $start < 0 } {
+      continue
+    }
+    set end [string first "\n  cell (" $text [expr { $start + 1 }]]
+    set body [string range $text $start [expr { $end < 0 ? "end" : $end }]]
+    set pin_start [string first "\n    pin ($pin) \{" $body]
+    if { $pin_start < 0 } {
+      error "views: Liberty cell $cell has no pin $pin"
+    }
+    set pin_end [string first "\n    pin (" $body [expr { $pin_start + 1 }]]
+    set pin_body [string range $body $pin_start [expr { $pin_end < 0 ? "end" : $pin_end }]]
+    if { [regexp "\n\\s*$attribute\\s*:\\s*(\[0-9.eE+-\]+)\\s*;" $pin_body -> value] } {
+      return $value
+    }
+    if { [regexp "\n\\s*default_$attribute\\s*:\\s*(\[0-9.eE+-\]+)\\s*;" $text -> value] } {
+      return $value
+    }
+    error "views: no $attribute on $cell/$pin and no library default"
+  }
+  error "views: cell $cell is in none of the Liberty files of corner $::corner"
+}
+
+# -----------------------------------------------------------------------------
+# Scan arcs
+# -----------------------------------------------------------------------------
+
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![string match scan_* $name] && $name ne "test_mode" } {
+    continue
+  }
+  if { [string first "timing()" [model_pin $model $name]] < 0 } {
+    error "views: $name has no arc in $model_file"
+  }
+  incr scan_ports
+}
+if { $scan_ports != 18 } {
+  error "views: $scan_ports scan and test ports found, 18 expected"
+}
+
+# -----------------------------------------------------------------------------
+# Pin limits
+# -----------------------------------------------------------------------------
+
+# An input takes the lowest max_transition of the cells that it drives, an
+# output its driver's max_capacitance less the net's own load. The SDC's
+# port load is removed first, since the net capacitance would count it.
+set_load 0 [all_outputs]
+set liberty_texts {}
+foreach liberty_file [dict get $liberty_files $corner] {
+  set file [open $liberty_file r]
+  lappend liberty_texts [read $file]
+  close $file
+}
+set scene [sta::cmd_scene]
+set limits 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name      [$bterm getName]
+  set direction [string tolower [$bterm getIoType]]
+  set net       [$bterm getNet]
+  set own_load  [expr { [[sta::find_net [$net getName]] capacitance $scene max] * 1e12 }]
+  set lowest    {}
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getMaster]
+    set pin  [$iterm getMTerm]
+    if { $direction eq "input" && [$pin getIoType] eq "INPUT" } {
+      set limit [liberty_limit $liberty_texts [$cell getName] [$pin getName] max_transition]
+    } elseif { $direction eq "output" && [$pin getIoType] eq "OUTPUT" } {
+      set limit [expr { [liberty_limit $liberty_texts [$cell getName] [$pin getName] max_capacitance] \
+        - $own_load }]
+    } else {
+      continue
+    }
+    if { $lowest eq "" || $limit < $lowest } {
+      set lowest $limit
+    }
+  }
+  if { $lowest eq "" } {
+    error "views: $direction $name reaches no cell pin to take a limit from"
+  }
+  set attribute [dict get {input max_transition output max_capacitance} $direction]
+  set group "\n    pin(\"$name\") \{\n      direction : $direction;\n"
+  set at [string first $group $model]
+  if { $at < 0 } {
+    error "views: the timing model has no $direction pin $name"
+  }
+  set at [expr { $at + [string length $group] }]
+  set model [insert_text $model $at [format "      %s : %.4f;\n" $attribute $lowest]]
+  incr limits
+}
+
+# -----------------------------------------------------------------------------
+# Supply pins
+# -----------------------------------------------------------------------------
+
+# write_timing_model writes the supplies as plain inputs. They become pg_pin
+# groups on a voltage map of the corner's nominal voltage.
+if { ![regexp {\n  nom_voltage\s*:\s*([0-9.]+);} $model -> voltage] } {
+  error "views: no nom_voltage in $model_file"
+}
+foreach {supply type level} [list VDD primary_power $voltage VSS primary_ground 0.0] {
+  set plain "    pin(\"$supply\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}\n"
+  set pg    "    pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}\n"
+  set at [string first $plain $model]
+  if { $at < 0 || [string first $plain $model [expr { $at + 1 }]] >= 0 } {
+    error "views: supply $supply is not one plain input pin in $model_file"
+  }
+  set model [string replace $model $at [expr { $at + [string length $plain] - 1 }] $pg]
+  set at [string first "\n  nom_process" $model]
+  if { $at < 0 } {
+    error "views: no nom_process in $model_file to place the voltage map at"
+  }
+  set model [insert_text $model [expr { $at + 1 }] "  voltage_map ($supply, $level);\n"]
+}
+
+# write_timing_model leaves the semicolon off the cell's area
+regsub {(\n    area : [0-9.]+) *\n} $model "\\1;\n" model
+
+set file [open $model_file w]
+puts -nonewline $file $model
+close $file
+puts "views: $model_file has arcs on all $scan_ports scan and test ports,\
+  limits on $limits pins, pg_pin VDD and VSS at $voltage V"
+
+# -----------------------------------------------------------------------------
+# Netlist
+# -----------------------------------------------------------------------------
+
+# The netlist and abstract are the same at every corner
+if { $corner ne "slow" } {
   exit
 }
 
@@ -133,6 +291,60 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $fill $views_dir/$design.v
+
+# -----------------------------------------------------------------------------
+# Antenna data
+# -----------------------------------------------------------------------------
+
+# Gate and diffusion area of each kit cell pin, the largest entry where the
+# LEF gives one for several layers
+set cell_antenna {}
+set file [open $kit_dir/lef/sg13g2_stdcell.lef r]
+foreach line [split [read $file] \n] {
+  if { [regexp {^MACRO (\S+)} $line -> cell] || [regexp {^  PIN (\S+)} $line -> pin] } {
+    continue
+  }
+  if { [regexp {ANTENNA(GATE|DIFF)AREA ([0-9.]+)} $line -> kind area] } {
+    set key $cell/$pin/$kind
+    if { ![dict exists $cell_antenna $key] || $area > [dict get $cell_antenna $key] } {
+      dict set cell_antenna $key $area
+    }
+  }
+}
+close $file
+
+# Every signal input must show the SoC's antenna check a gate, and every
+# output a driver's diffusion. An abstract without them passes any wire that
+# the SoC runs to the pin.
+set pin_antenna {}
+set input_gates {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$bterm getName]
+  set gate 0.0
+  set diffusion 0.0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if { [dict exists $cell_antenna $key/GATE] } {
+      set gate [expr { $gate + [dict get $cell_antenna $key/GATE] }]
+    }
+    if { [dict exists $cell_antenna $key/DIFF] } {
+      set diffusion [expr { $diffusion + [dict get $cell_antenna $key/DIFF] }]
+    }
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    if { $gate == 0 } {
+      error "views: input $name reaches no gate of a kit cell, so it would have no ANTENNAGATEAREA"
+    }
+    lappend input_gates $gate
+  }
+  if { [$bterm getIoType] eq "OUTPUT" && $diffusion == 0 } {
+    error "views: output $name has no kit cell driver, so it would have no ANTENNADIFFAREA"
+  }
+  dict set pin_antenna $name [list [$bterm getIoType] $gate $diffusion]
+}
 
 # -----------------------------------------------------------------------------
 # Abstract
@@ -291,9 +503,29 @@ foreach layer $obs_layers {
 append obs_text "  END\n"
 
 regsub {\n  OBS\n.*?\n  END\n} $text "\n$obs_text" text
+
+dict for {name values} $pin_antenna {
+  lassign $values direction gate diffusion
+  set header "\n  PIN $name\n    DIRECTION $direction ;\n    USE SIGNAL ;\n"
+  set at [string first $header $text]
+  if { $at < 0 } {
+    error "views: write_abstract_lef wrote no signal pin $name"
+  }
+  set lines ""
+  if { $diffusion > 0 } {
+    append lines [format "    ANTENNADIFFAREA %.4f ;\n" $diffusion]
+  }
+  if { $gate > 0 } {
+    append lines "    ANTENNAMODEL OXIDE1 ;\n" [format "      ANTENNAGATEAREA %.4f ;\n" $gate]
+  }
+  set text [insert_text $text [expr { $at + [string length $header] }] $lines]
+}
+
 set file [open $lef w]
 puts -nonewline $file $text
 close $file
+puts [format "views: %s has antenna data on %d signal pins, gate area %.4f to %.4f um2 on inputs" \
+  $lef [dict size $pin_antenna] [tcl::mathfunc::min {*}$input_gates] [tcl::mathfunc::max {*}$input_gates]]
 puts "views: $lef obstructs [join $obs_layers {, }] outside the keep-out\
   ([join [lmap value $keepout { to_um $value }]]);\
   supply pins VDD [dict get $supply_pins VDD], VSS [dict get $supply_pins VSS] on TopMetal1"
