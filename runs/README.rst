@@ -38,6 +38,7 @@ folder under its name.
    release-08 3536e16    final   +0.069    0.000      -0.003    0          0         1,070,783  release-08.rst
    exp10      5c1dc22    route   -         -          -         -          -         -          release-09.rst
    release-09 8241549    final   +0.032    0.000      +0.019    0          0         1,088,254  release-09.rst
+   views-01   9bffee8    views   -         -          -         -          -         -          views-01.rst
    ========== ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
