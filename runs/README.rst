@@ -39,6 +39,7 @@ folder under its name.
    exp10      5c1dc22    route   -         -          -         -          -         -          release-09.rst
    release-09 8241549    final   +0.032    0.000      +0.019    0          0         1,088,254  release-09.rst
    views-01   9bffee8    views   -         -          -         -          -         -          views-01.rst
+   release-10 b229d6e    final   +0.179    0.000      +0.027    0          0         1,094,789  release-10.rst
    ========== ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
