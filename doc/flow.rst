@@ -115,8 +115,10 @@ those of release-08. Run exp10 built the new tree on the placed database of
 release-08 and routed it, and the clocks group of the sign-off command
 passed 16 of 16 items on the routed database, with a port skew of
 0.26893 ns and a clock-pin slew of 91.672 ps at typical in the func mode
-(record release-09, section 3). The ECO, post stage and sign-off of this
-tree have not been run.
+(record release-09, section 3). In the clean run release-10 the stage
+shortened the chain by three levels and sized 273 leaf buffers up, and the
+sign-off clocks group passed 16 of 16 items with a port skew of 0.270 ns
+and a clock-pin slew of 92.73 ps (record release-10, section 3).
 
 3. Routing
 ==========

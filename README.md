@@ -7,35 +7,36 @@ wide with a windowed 1,024-point transform and a 32-row drift search, and
 demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 115 MHz (slow corner, 1.08 V, 125 C) with seven SRAM macros.
 
-![Final layout, run release-09](runs/img/release-09.png)
+![Final layout, run release-10](runs/img/release-10.png)
 
-**Status: not signed off.** Run release-09 is one uninterrupted
-`make signoff` of commit 8241549 from a clean checkout with an empty
-`build/`, in a folder where the lock item is judged. The sign-off command
-said SIGNOFF FAIL on one group, clocks, with 28 groups passing: the core_clk
-port skew was 0.618 ns against 0.5 and one clock pin's slew 152.72 ps
-against 150 at typical. Every own check passed on its final database (7 of 7), the idle power share at 8.9% of full load and the measured utilization at 52.24%. Both clock misses stand in
-`signoff/pending` since commit 921cf6e; in commit 8241549 the
-file was empty, so the run counted them as failures. Commit 5c1dc22 addresses them at the tree stage: the
-sign-off clocks group passed 16 of 16 items on its routed database (run
-exp10), but no full run of it has been made.
+**Status: signed off.** Run release-10 is one uninterrupted `make signoff`
+of commit b229d6e from a clean checkout with an empty `build/`, in a folder
+where the lock item is judged, with `signoff/pending` empty. The sign-off
+command said SIGNOFF PASS (29 groups passed, the rest not applicable), and
+its release bars (`signoff run --release`) on the same build said SIGNOFF
+PASS as well. Every own check passed on its final database (7 of 7). Its
+views were written by commit 4770347, which changes no input of a flow
+stage, on the same final database, and the integration shell passed all
+11 of its groups on them (record release-10).
 
 RTL freeze is declared at commit 2014e86 (LANES = 2): 47,300 cells without
-buffers and 750,476 um2 of standard cells at synthesis. The die of
-2,551.68 x 1,701.00 um comes from the 52% rule with the repair allowance
-measured in run release-07 (`doc/floorplan.rst`). Later RTL changes need a
-reason from a report, a review finding or a failing test. No RTL has
-changed since.
+buffers and 750,476 um2 of standard cells at synthesis (record release-02).
+The die of 2,551.68 x 1,701.00 um comes from the 52% rule with the repair
+allowance measured in run release-07 (`doc/floorplan.rst`). Later RTL
+changes need a reason from a report, a review finding or a failing test.
+No RTL has changed since.
 
 ## Release 1.0
 
-Release 1.0 is commit 8241549 (tag `v1.0`), the commit of run release-09.
-It is not signed off: the sign-off command failed its clocks group, with
-the two misses above, whose best figures and causes stand in
-`signoff/pending`. Its views come from that run's `make signoff` (`make
-views` on its final database, `doc/integration.rst`, section 8). Every
-other sign-off group and every own check passed in that run. The release bars (`signoff run --release`)
-were not run, since items are open.
+Release 1.0 is commit 321f40c (tag `v1.0`), which records run
+release-10. Later commits change documents only. Its flow stages have the same inputs as commit b229d6e, from
+which release-10 built the layout and ran the sign-off, and its views are
+the ones that release-10's final database gave at commit 4770347. Both the
+sign-off run and the release bars said SIGNOFF PASS. The views are in
+`build/views/` after `make signoff` and are listed in the integration
+notes (`doc/integration.rst`, section 8). The tag `v1.0` was first set on
+commit 8241549 (run release-09), which failed the clocks group, and was
+moved here once release-10 passed.
 
 ## Targets
 
@@ -43,31 +44,32 @@ Each figure names the run that made it. Records of the runs are in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.032 ns, sign-off | release-09, 8241549 |
-| Fabric clock | 20 ns (50 MHz) | met, included in the func figure above | release-09, 8241549 |
-| Hold, every mode and corner | slack >= 0 | worst +0.019 ns, sign-off | release-09, 8241549 |
-| Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | release-09, 8241549 |
-| Clock-pin slew at typical | 150 ps | **152.72 ps** on 1 of 7,889 pins (91.67 ps on the routed database of 5c1dc22, exp10) | release-09, 8241549 |
-| Port skew, core_clk, slow corner | 0.5 ns | **0.618 ns** (0.269 ns on the routed database of 5c1dc22, exp10) | release-09, 8241549 |
-| Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | release-09 goals, 8241549 |
-| Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | release-09 goals, 8241549 |
-| Die area | 4,345,000 um2 | 4,340,410 um2 (2,551.68 x 1,701.00 um, 1.5:1) | release-09 goals, 8241549 |
-| Cells | about 33,000, ceiling 66,000 | 47,300 without buffers at synthesis (LANES = 2) | release-03, 2014e86 RTL |
-| Standard-cell area | | 750,476 um2 at synthesis, 1,088,250 um2 final | release-03; release-09, 8241549 |
-| Utilization, measured on the final database | 52% +- 1 point | 52.24% (1,088,254 um2 of cells and 980,334 um2 of macros over 3,959,496 um2) | release-09 own check, 8241549 |
-| Global-route overflow, routing DRC | none | 0 overflow, 0 router violations, routing 6 of 6 items | release-09, 8241549 |
-| Layout DRC, LVS, antenna | clean | drc 3 of 3 items (2,418 s), lvs 11 of 11, antenna 1 of 1 | release-09, 8241549 |
-| Static IR drop per rail | 3% | 0.066% on VDD and 0.063% on VSS, ir 2 of 2 | release-09, 8241549 |
-| Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | release-09, 8241549 |
-| Scan | eight chains | eight chains of 985 to 986 flops, two lockup latches, each shifts exactly its length | release-09 own check, 8241549 |
-| Flops behind clock gates | at least 90% | 99.5% of 7,887 flops | release-09 own check, 8241549 |
-| Idle power / full load | at most 12% | 8.9% of 26.43 mW (extracted, typical) | release-09 own check, 8241549 |
-| Partial-load power / full load | at most 25% | 18.7% | release-09 own check, 8241549 |
-| Multiplier inputs toggling without valid data | none | none in 6 multipliers | release-09 own check, 8241549 |
-| Grid electromigration | DC limits | worst 21.7% of the limit | release-09 own check, 8241549 |
-| Unknown control outputs after reset | none | 0 of 5,842 samples | release-09 own check, 8241549 |
-| Coverage, lines and branches | at least 90% | 99.43%, 98.09% | release-09, 8241549 |
-| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 80% (16 of 20); the four survivors are compared output by output in `doc/mutants.rst` | release-09, 8241549 |
+| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.179 ns, sign-off | release-10, b229d6e |
+| Fabric clock | 20 ns (50 MHz) | met, included in the func figure above | release-10, b229d6e |
+| Hold, every mode and corner | slack >= 0 | worst +0.027 ns, sign-off | release-10, b229d6e |
+| Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | release-10, b229d6e |
+| Clock-pin slew at typical | 150 ps | 92.73 ps, clocks 16 of 16 items | release-10, b229d6e |
+| Port skew, core_clk, slow corner | 0.5 ns | 0.270 ns | release-10, b229d6e |
+| Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | release-10 goals, b229d6e |
+| Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | release-10 goals, b229d6e |
+| Die area | 4,345,000 um2 | 4,340,408 um2 (2,551.68 x 1,701.00 um, 1.5:1) | release-10 goals, b229d6e |
+| Cells | about 33,000, ceiling 66,000 | 47,300 without buffers at synthesis (LANES = 2), 60,847 placed | release-02, 2014e86 RTL; release-10 |
+| Standard-cell area | | 750,476 um2 at synthesis, 1,094,789 um2 final | release-02; release-10, b229d6e |
+| Utilization, measured on the final database | 52% +- 1 point | 52.41% | release-10 own check, b229d6e |
+| Global-route overflow, routing DRC | none | 0 overflow, 0 router violations, routing 6 of 6 items | release-10, b229d6e |
+| Layout DRC, LVS, antenna | clean | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 | release-10, b229d6e |
+| Static IR drop per rail | 3% | 0.064% on VDD and 0.067% on VSS | release-10, b229d6e |
+| Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | release-10, b229d6e |
+| Scan | eight chains | eight chains of 985 to 986 flops, each shifts exactly its length | release-10 own check, b229d6e |
+| Flops behind clock gates | at least 90% | 99.5% of 7,887 flops | release-10 own check, b229d6e |
+| Idle power / full load | at most 12% | 9.1% of 27.21 mW (extracted, typical) | release-10 own check, b229d6e |
+| Partial-load power / full load | at most 25% | 19.5% | release-10 own check, b229d6e |
+| Multiplier inputs toggling without valid data | none | none in 6 multipliers | release-10 own check, b229d6e |
+| Grid electromigration | DC limits | worst 27.5% of the limit | release-10 own check, b229d6e |
+| Unknown control outputs after reset | none | 0 of 5,842 samples | release-10 own check, b229d6e |
+| Coverage, lines and branches | at least 90% | 99.43%, 98.09% | release-10, b229d6e |
+| Mutants caught, all and control | 85%, 70% | 100%, 80%; the four survivors are compared output by output in `doc/mutants.rst` | release-10, b229d6e |
+| Hand-off views as a hardened block | integration shell | 11 of 11 groups (macros, corners, levels and the shell's layout) | release-10 views, 4770347 |
 
 ## Required tools
 
@@ -89,7 +91,8 @@ The test command is
 
 which installs missing distribution packages and runs `make ci`: the lock,
 design, testbench, coverage and mutant checks of `signoff`, the check that
-the committed test cases equal a fresh generation, and the flow through
+the committed test cases equal a fresh generation, the unit testbenches
+(`make unit`), and the flow through
 global placement with `signoff run --early` on the placed database and the
 floorplan check.
 
@@ -97,33 +100,43 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every flow stage from a clean checkout to GDS, then the whole sign-off run, the hand-off views and the own checks |
+| `make signoff` | every flow stage from a clean checkout to GDS, then the whole sign-off run, the hand-off views, the integration shell on those views and the own checks; `THREADS=N` sets the thread count of every stage (8 by default) |
+| `make lock` | `signoff lock`: the locked limits against the copies in `signoff/`; it is judged only where the locked limits stand beside the checkout, and says N/A elsewhere |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make unit` | every unit testbench in `tests/unit/`, each with a planted fault that must fail, and the listed miss of the tracker model's burst matrix (411 of 432) |
+| `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests also run with a planted fault that must fail; the tracker model's burst matrix is a listed miss (411 of 432) |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make mutant-signatures` | outside CI: the surviving mutants against the original, output by output (`doc/mutants.rst`) |
 | `make cases`, `make cases-check` | regenerates `tests/cases/` from the reference model, or compares it |
 | `make synth floorplan pdn scan place cts grt route eco post finish gds` | the flow stages, each from the previous database in `build/flow/` |
-| `make views` | hand-off views in `build/views/`: Liberty and SPEF of each corner, netlist, LEF abstract, SDC of each mode and the GDS, in four OpenROAD sessions (`doc/flow.rst`, section 7) |
-| `make handoff-tables RUN=NAME` | regenerates the tables of the integration notes from the final database |
+| `make views` | hand-off views in `build/views/`: Liberty and SPEF of each corner, netlist, LEF abstract, SDC of each mode and the GDS, in five OpenROAD sessions (`doc/flow.rst`, section 7) |
+| `make shell-check` | the block from `build/views/` placed, powered and routed in a minimal top (`integration/`), judged by the sign-off command as a hardened block |
+| `make handoff-tables RUN=NAME` | regenerates the tables of the integration notes from the final database; `RUN_FLOW=DIR` names a finished run's `build/flow` kept elsewhere, and no stage is started |
 | `make own-checks`, `make own-checks-test` | the project's own checks on the final database, and each check on a planted fault |
 | `make power-classes` | idle, partial and full-load power by class of cell, after `make check-power` |
 | `make ci-flow` | the flow through placement with the early sign-off and floorplan check |
-| `make final-image RUN=NAME` | picture of the final database for a run record, in `runs/img/` |
+| `make final-image RUN=NAME` | picture of the final database for a run record, in `runs/img/` (`RUN_FLOW=DIR` as above) |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 generated file and is never committed.
 
 ## Closed and open
 
-Closed in release-09: the lock, setup and hold at every corner, the
-electrical limits, routing, layout DRC, LVS, static drop, gate-level
-simulation, equivalence, the goals (die area among them), and the own
-checks listed above as passing. Open, and listed in `signoff/pending` with
-their figures: the two clock items above. Their fix (commit 5c1dc22) passed
-the sign-off clocks group on its routed database (run exp10) and still
-needs a full clean run. The own checks run by `make signoff` are described
-in `doc/checks.rst`.
+Closed in release-10: every sign-off group (SIGNOFF PASS, and the release
+bars), the views judged as a hardened block, and the own checks listed
+above. Nothing stands in `signoff/pending`. The own checks run by `make
+signoff` are described in `doc/checks.rst`.
+
+Open, and not items of the sign-off command:
+
+- The worst setup paths at global route (quantizer, tracker ring, multiplier
+  product) are repaired by the ECO stage, not by placement.
+- The views' Liberty models take the raw resets' test-mode arcs, which are
+  pessimistic in the func mode (record views-01). The abstract gives gate
+  and diffusion antenna areas only. No SoC-level router other than
+  OpenROAD's has read the abstract.
+- The integration shell leaves out slack, drc and lvs (`integration/shell.mk`).
+- The tracker model's burst matrix fails 21 of its 432 bursts, as its
+  specification describes (a listed miss of `make unit`).
 
 ## Contents
 
@@ -134,7 +147,8 @@ in `doc/checks.rst`.
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the test-case generator |
 | `tests/cases/` | generated test cases, and inputs of the project's own checks |
-| `tests/unit/` | unit testbenches of the RTL units |
+| `tests/unit/` | unit testbenches of the RTL units, run by `tests/unit/run.sh` |
+| `integration/` | the integration shell that judges the hand-off views |
 | `flow/` | synthesis settings, Tcl stages, constraints by mode |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items |
 | `runs/` | run table and run records |
