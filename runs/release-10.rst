@@ -223,6 +223,46 @@ in the flow document, section 7). The worst setup paths at global route
 (quantizer, tracker, multiplier) are still repaired by the ECO rather than
 by placement.
 
+7. Further excerpts
+===================
+
+These lines of the run and of its views back the figures of the
+integration notes.
+
+.. code-block:: text
+
+   power_sources: signoff/cotopaxi_unbd.sources.toml matches the grid (VDD 696, VSS 706 points)
+   place: scan chains of 986, 986, 986, 986, 986, 986, 986, 985 flops, 2 lockup latches
+     chain 0: 986 flops, 2 lockup latches
+     chain 0: 986 flops, pattern out after 986 cycles, 0 wrong bits
+     idle            2.467 mW standard cells, 0.003 mW macros, 99.8% of pins annotated
+     partial_load    5.307 mW standard cells, 0.004 mW macros, 99.8% of pins annotated
+     sustained      27.213 mW standard cells, 0.213 mW macros, 99.8% of pins annotated
+   ir drop/VDD pass 0.063583 % (at most 3), 0.763 mV at clkbuf_1_1_0_u_tracker_bank.g_tracker[1].u_tracker.gated_clk (1787, 676.167)
+   ir drop/VSS pass 0.066667 % (at most 3), 0.8 mV at clkbuf_0_u_tracker_bank.g_tracker[0].u_tracker.gated_clk_regs (1790.64, 672.45)
+   port_skew/func/typ_1p20V_25C/core_clk pass 0.15964 ns (at most 0.5), u_stream_parser.skid_valid$_DFF_PN0_/CLK at 2.241, mean 2.081
+   port_skew/func/typ_1p20V_25C/fabric_clk pass 0.040857 ns (at most 0.6), u_output_fifo.read_gray[3]$_DFFE_PN0P_/CLK at 0.8283, mean 0.8692
+   views: build/views/cotopaxi_unbd_slow.lib has arcs on all 18 scan and test ports, limits on 94 pins, pg_pin VDD and VSS at 1.08 V
+   views: build/views/cotopaxi_unbd_typ.lib has arcs on all 18 scan and test ports, limits on 94 pins, pg_pin VDD and VSS at 1.20 V
+   views: build/views/cotopaxi_unbd.lef has antenna data on 94 signal pins, gate area 0.1092 to 2.1762 um2 on inputs
+   views: build/views/cotopaxi_unbd.lef obstructs Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1 outside the keep-out (2040.96 1273.86 2551.68 1701); supply pins VDD 33, VSS 34 on TopMetal1
+
+Setup arcs of the raw resets in the views, rise and fall tables, read from
+the Liberty files:
+
+.. table:: Raw reset setup arcs, release-10 views
+
+   ============== ================= =================
+   Pin            Slow (rise/fall)  Fast (rise/fall)
+   ============== ================= =================
+   core_rst_n     2.097 / 1.551 ns  0.701 / 0.519 ns
+   fabric_rst_n   1.049 / 0.823 ns  0.391 / 0.311 ns
+   ============== ================= =================
+
+The own power check's full load (27.21 mW) is measured over the sustained
+window of the testbench, and the sign-off power group's 21.95 mW over the
+whole run of that workload.
+
 .. image:: img/release-10.png
    :width: 600
 
