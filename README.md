@@ -11,7 +11,7 @@ demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 
 **Status: signed off.** Run release-10 is one uninterrupted `make signoff`
 of commit b229d6e from a clean checkout with an empty `build/`, in a folder
-where the lock item is judged, with `signoff/pending` empty. The sign-off
+where the lock item is judged, with `signoff/pending` (now `tb/pending`) empty. The sign-off
 command said SIGNOFF PASS (29 groups passed, the rest not applicable), and
 its release bars (`signoff run --release`) on the same build said SIGNOFF
 PASS as well. Every own check passed on its final database (7 of 7). Its
@@ -123,7 +123,7 @@ generated file and is never committed.
 
 Closed in release-10: every sign-off group (SIGNOFF PASS, and the release
 bars), the views judged as a hardened block, and the own checks listed
-above. Nothing stands in `signoff/pending`. The own checks run by `make
+above. Nothing stands in `tb/pending`, the one list of open items (it was `signoff/pending` up to release 1.0). The own checks run by `make
 signoff` are described in `doc/checks.rst`.
 
 Open, and not items of the sign-off command:
