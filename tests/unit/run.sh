@@ -34,6 +34,31 @@ expect() {
 
 expect pass control bash tests/unit/control/run.sh "$build/control"
 
+# A planted fault is applied to a copy of rtl/ and must be reported by the
+# bench itself. A patch that does not apply, a copy that does not build or a
+# run without a verdict returns 0, so that the step fails.
+control_fault() {
+  local fault=$1 bench=$2
+  local copy=$build/faults/$fault
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r rtl "$copy/rtl" || return 0
+  patch --batch --forward --fuzz=0 -p1 -d "$copy" < "tests/cases/faults/$fault.patch" || return 0
+  bash tests/unit/control/run.sh "$copy/build" "$copy/rtl" "$bench"
+  case $? in
+    1) return 1 ;;
+    0) echo "$fault: not caught by $bench" ;;
+    *) echo "$fault: $bench did not build or run to a verdict" ;;
+  esac
+  return 0
+}
+
+expect fail fault_parser_window_cover control_fault parser_window_cover parser_tb
+expect fail fault_record_drop_count control_fault record_drop_count record_path_tb
+expect fail fault_sequencer_search_ending control_fault sequencer_search_ending sequencer_tb
+expect fail fault_sequencer_hop_count control_fault sequencer_hop_count sequencer_tb
+expect fail fault_sequencer_skip_order control_fault sequencer_skip_order sequencer_tb
+
 # ----------------------------------------------------------------------------
 # Frame side
 # ----------------------------------------------------------------------------
@@ -80,6 +105,22 @@ expect fail history_injected python3 tests/unit/history/check_history.py --injec
 # ----------------------------------------------------------------------------
 
 expect pass model_detection python3 tests/unit/model/check_detection.py
+
+# The delayed burst must be the one check that fails.
+detection_late() {
+  local output code
+  output=$(python3 tests/unit/model/check_detection.py --late-burst 2>&1)
+  code=$?
+  echo "$output"
+  if [ $code -eq 1 ] && grep -q '^FAIL  burst 2 reported' <<< "$output" \
+      && grep -qE '^[0-9]+ passed, 1 failed$' <<< "$output"; then
+    return 1
+  fi
+  echo "the late burst was not reported as the only failure"
+  return 0
+}
+
+expect fail model_detection_late detection_late
 
 # ----------------------------------------------------------------------------
 # Tracker bank

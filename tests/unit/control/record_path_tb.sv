@@ -263,6 +263,32 @@ module record_path_tb;
     dropped_clear <= clears_on && ($urandom_range(199) == 0);
   end
 
+  // Drop count reference
+  int  expected_dropped;
+  bit  record_dropped;
+
+  // The count is compared in every cycle, because after the long fabric
+  // reset it has saturated. After a difference the reference takes the
+  // design's count, so that one wrong step is reported once.
+  always @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      expected_dropped <= 0;
+    end else begin
+      record_dropped = 1'b0;
+      for (int source = 0; source < SOURCES; source++) begin
+        record_dropped |= valid[source] & ready[source] & last[source] & fifo_drop;
+      end
+      if (dropped_count != 8'(expected_dropped)) begin
+        fail($sformatf("drop count %0d, reference %0d", dropped_count, expected_dropped));
+        expected_dropped <= dropped_count;
+      end else if (dropped_clear && !fifo_drop) begin
+        expected_dropped <= 0;
+      end else if (record_dropped && expected_dropped != 255) begin
+        expected_dropped <= expected_dropped + 1;
+      end
+    end
+  end
+
   // ===========================================================================
   // Sequence
   // ===========================================================================

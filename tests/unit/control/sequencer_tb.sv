@@ -85,17 +85,38 @@ module sequencer_tb;
   int  hop_percent = 100;
   bit  due_skipped [$];
   int  hops_taken;
+  int  hops_since_enable;
+  bit  enable_seen;
   int  cycle;
   int  accept_cycle [$];
 
   always @(posedge clk) begin
     cycle++;
     hop_due <= 1'b0;
+    if (enable && !enable_seen) begin
+      hops_since_enable = 0;
+    end
+    enable_seen = enable;
     if (rst_n && enable && hop_accept && !hop_due && ($urandom_range(99) < hop_percent)) begin
       hop_due <= 1'b1;
       due_skipped.push_back(coef_open | ~&table_loaded);
       accept_cycle.push_back(cycle);
       hops_taken++;
+      hops_since_enable++;
+    end
+  end
+
+  // HOP_COUNT counts computed and skipped hops alike. It steps in the cycle
+  // after the ring takes the due sample, while hop_due is high.
+  int hop_count_errors;
+
+  always @(negedge clk) begin
+    if (rst_n && hop_count != 16'(hops_since_enable - int'(hop_due))) begin
+      if (hop_count_errors < 5) begin
+        fail($sformatf("HOP_COUNT %0d, %0d hops since enable", hop_count,
+                       hops_since_enable - int'(hop_due)));
+      end
+      hop_count_errors++;
     end
   end
 
@@ -256,6 +277,18 @@ module sequencer_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // The parser changes coef_open and table_loaded only as it takes a packet
+  // word, so never between the due sample and hop_due. The sequencer decides
+  // between a frame and a skip again at hop_due, so a change in that cycle
+  // would start a frame that was accepted as a skip.
+  task automatic set_skip_inputs(logic open, logic [1:0] loaded);
+    while (hop_due) begin
+      @(negedge clk);
+    end
+    coef_open    = open;
+    table_loaded = loaded;
+  endtask
+
   task automatic wait_idle();
     int guard;
     guard = 0;
@@ -293,9 +326,9 @@ module sequencer_tb;
     end
 
     // tables not loaded: every hop is skipped while searches are still due
-    table_loaded = 2'b01;
+    set_skip_inputs(1'b0, 2'b01);
     wait_cycles(3000);
-    table_loaded = 2'b11;
+    set_skip_inputs(1'b0, 2'b11);
     wait_cycles(3000);
 
     // random hop pacing, packet windows and allocation stalls
@@ -304,12 +337,29 @@ module sequencer_tb;
     alloc_stall_max = 600;
     frame_shorten = 30;
     for (int round = 0; round < 60; round++) begin
-      coef_open = ($urandom_range(3) == 0);
-      table_loaded = ($urandom_range(5) == 0) ? 2'($urandom_range(2)) : 2'b11;
+      set_skip_inputs($urandom_range(3) == 0,
+                      ($urandom_range(5) == 0) ? 2'($urandom_range(2)) : 2'b11);
       wait_cycles($urandom_range(50, 800));
     end
-    coef_open = 1'b0;
-    table_loaded = 2'b11;
+    set_skip_inputs(1'b0, 2'b11);
+
+    // skips that fall due behind a frame in flight, with the history side
+    // idle, must wait for that frame
+    for (int round = 0; round < 8; round++) begin
+      hop_percent = 0;
+      wait_idle();
+      hop_percent = 100;
+      while (!frame_start) begin
+        @(negedge clk);
+      end
+      set_skip_inputs(1'b1, 2'b11);
+      wait_cycles($urandom_range(2, 8));
+      hop_percent = 0;
+      wait_cycles($urandom_range(1, 20));
+      set_skip_inputs(1'b0, 2'b11);
+    end
+    hop_percent = 0;
+    wait_idle();
 
     // enable cleared with hops in flight, then set again during the flush
     for (int round = 0; round < 6; round++) begin
@@ -319,7 +369,8 @@ module sequencer_tb;
       wait_cycles($urandom_range(1, 300));
       hops_before = hops_taken;
       enable = 1'b1;
-      wait_cycles(2);
+      // A hop taken at the rise of enable is counted one cycle later.
+      wait_cycles(1);
       if (hop_count != 0) begin
         fail("HOP_COUNT not cleared when enable was set");
       end

@@ -3,6 +3,7 @@
 # check_detection.py : bursts reach the model's reports in time
 # =============================================================================
 
+import argparse
 import math
 import os
 import sys
@@ -23,13 +24,18 @@ SEED = 7
 # first frame that holds it. Row 0 is all zeros because M is 0 after enable.
 LATE_START = 6 * model.HOP + 100
 
+# A late burst sent this much later than expected is found two hops outside
+# the tolerance of the check.
+DELAY = 3 * model.HOP
 
-def bursts():
+
+def bursts(delay=0):
     count = cases.samples_for_hops(HOPS)
+    late = LATE_START + delay
     return [
         cases.Burst(0, cases.symbols_until(0, count), cases.bin_frequency(100.0), 0),
         cases.Burst(0, cases.symbols_until(0, count), cases.bin_frequency(400.5), 16 * 128),
-        cases.Burst(LATE_START, cases.symbols_until(LATE_START, count), cases.bin_frequency(800.3), -15 * 128),
+        cases.Burst(late, cases.symbols_until(late, count), cases.bin_frequency(800.3), -15 * 128),
     ]
 
 
@@ -44,6 +50,12 @@ def carrier_bin(burst, sample):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Check that bursts reach the model's reports in time.")
+    parser.add_argument("--late-burst", action="store_true",
+                        help="send the late burst three hops after the start that the check "
+                             "expects, so that the check must fail")
+    arguments = parser.parse_args()
+
     passed = 0
     failed = 0
 
@@ -64,7 +76,8 @@ def main():
     check(all(window[m] == window[1023 - m] for m in range(512)), "window symmetric")
 
     # detection
-    signal = bursts()
+    nominal = bursts()
+    signal = bursts(DELAY if arguments.late_burst else 0)
     stimulus = cases.Stimulus()
     stimulus.prologue(DETECT, RECENT)
     stimulus.sample_list(cases.synthesize(cases.samples_for_hops(HOPS), signal, SEED))
@@ -85,7 +98,7 @@ def main():
                     break
             if found:
                 break
-        expected = expected_hop(burst)
+        expected = expected_hop(nominal[number])
         if found:
             print(f"{number:5d}  {burst.start:5d}  {expected:12d}  {found[0]:9d}  {found[1]:11d}  {found[2]:9d}")
         else:
@@ -94,7 +107,7 @@ def main():
               f"burst {number} reported within a hop of hop {expected}")
     print()
 
-    early = [hop for hop in result.hops if hop["hop"] < min(expected_hop(burst) for burst in signal) - 1]
+    early = [hop for hop in result.hops if hop["hop"] < min(expected_hop(burst) for burst in nominal) - 1]
     check(all(not hop["peaks"] for hop in early), "no peak before the first burst can be found")
 
     # timing taken from records
