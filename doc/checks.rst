@@ -113,7 +113,9 @@ SRAMs are not counted. Whether the gates close is judged by check-power.
 ========
 
 Power is computed by OpenROAD's ``report_power`` at the typical corner (1.20 V,
-25 C) with the kit's typical Liberty files. The standard-cell power is the
+25 C) with the kit's typical Liberty files. check-power, check-em and
+``make power-classes`` read the design through one script,
+``scripts/read_typical.tcl``. The standard-cell power is the
 total less the ``Macro`` and ``Pad`` groups, so the SRAMs are left out. The
 workloads are the bench runs below.
 
@@ -244,6 +246,19 @@ decap were not counted. The same target runs the check on a database that does
 not exist, and it failed as ``cannot run``. The runs of planted faults
 described in this section have no record in ``runs/``.
 
+The check of ``flow/views.tcl`` that every output port has driver diffusion
+in the abstract is tested by ``make views-diffusion-test``. The target runs
+the slow corner session on ``CHECKS_FLOW/final.odb`` with
+``FLOW_VIEWS_DROP_DRIVER`` set to one output (``CHECKS_DROPPED_OUTPUT``,
+``m_axis_tvalid`` by default), whose driver is then left out of the antenna
+sums, and writes its views under ``build/checks/tests/views/``. The session
+must stop on ``views: output m_axis_tvalid has no kit cell driver``. On a copy
+of the final database of release-10 it stopped there. Named with an input
+(``m_axis_tready``), the variable stopped the session before the check and the
+target failed. The views written from the same copy without the variable were
+identical to those of release-10 apart from the SPEF date lines. These runs
+have no record in ``runs/`` either.
+
 .. table:: Planted faults
 
    ================= =================================================== ===============================================
@@ -257,4 +272,6 @@ described in this section have no record in ``runs/``.
    check-em          Full-load activity scaled up                        Densities over the limit
    check-utilization 8,000 unplaced flops, and 8,000 each of fill and    Fails, with the cell area raised by the flops'
                      decap cells                                         area alone
+   views             Driver of ``m_axis_tvalid`` left out of the         Slow corner session stops on that output
+                     antenna sums
    ================= =================================================== ===============================================

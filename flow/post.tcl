@@ -85,11 +85,13 @@ foreach { name hold_slack } $hold_ends {
 global_route -start_incremental
 set added 0
 set delayed 0
+set new_cells {}
 foreach { name slacks } $hold_pins {
   set load [sta::sta_to_db_pin [get_pins $name]]
   set net  [$load getNet]
   lassign [$load getAvgXY] found x y
   buffer_pins $block sg13g2_dlygate4sd1_1 post_hold_$delayed post_hold_net_$delayed $net [list $load] $x $y
+  dict set new_cells post_hold_$delayed {}
   puts "post: delay cell at $name ($slacks)"
   incr delayed
 }
@@ -108,6 +110,7 @@ foreach { name stage } $drivers {
   }
   lassign [$driver getAvgXY] found x y
   buffer_pins $block sg13g2_buf_4 post_drive_$added post_drive_net_$added $net $loads $x $y
+  dict set new_cells post_drive_$added {}
   puts "post: drive buffer on $name ($stage)"
   incr added
 }
@@ -115,8 +118,7 @@ global_connect
 
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![string match post_drive_* [$inst getName]]
-       && ![string match post_hold_* [$inst getName]] } {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

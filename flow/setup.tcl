@@ -11,6 +11,8 @@ set kit_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams      {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 
+source $flow_dir/buffers.tcl
+
 # Read by the kit's setRC.tcl. Metal1 carries only pin access and the rails.
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
@@ -57,33 +59,6 @@ set scan_twins {
 proc master_area { master } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }
-}
-
-# -----------------------------------------------------------------------------
-# Buffers by odb
-# -----------------------------------------------------------------------------
-
-# The pins move to a new net, which the buffer drives (side X) or which
-# drives the buffer (side A, for the driver of an output port).
-proc buffer_pins { block master name net_name net pins x y { side X } } {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block $net_name]
-  foreach pin $pins {
-    set inst  [$pin getInst]
-    set mterm [[$pin getMTerm] getName]
-    $pin disconnect
-    [$inst findITerm $mterm] connect $inner
-  }
-  if { $side eq "X" } {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm X] connect $net
-  }
-  return $buffer
 }
 
 # -----------------------------------------------------------------------------

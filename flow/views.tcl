@@ -142,7 +142,20 @@ proc insert_text { text at addition } {
   string cat [string range $text 0 [expr { $at - 1 }]] $addition [string range $text $at end]
 }
 
+# Each cell, pin and attribute is searched once, because a search scans the
+# corner's whole Liberty text.
+set liberty_limits {}
+
 proc liberty_limit { texts cell pin attribute } {
+  if { [dict exists $::liberty_limits $cell $pin $attribute] } {
+    return [dict get $::liberty_limits $cell $pin $attribute]
+  }
+  set value [liberty_search $texts $cell $pin $attribute]
+  dict set ::liberty_limits $cell $pin $attribute $value
+  return $value
+}
+
+proc liberty_search { texts cell pin attribute } {
   foreach text $texts {
     set start [string first "\n  cell ($cell) \{" $text]
     if { $start < 0 } {
@@ -316,6 +329,17 @@ close $file
 # Every signal input must show the SoC's antenna check a gate, and every
 # output a driver's diffusion. An abstract without them passes any wire that
 # the SoC runs to the pin.
+#
+# FLOW_VIEWS_DROP_DRIVER plants the fault of views-diffusion-test. The output
+# that it names has its driver left out of the sums, and the check below must
+# stop the session on it.
+set dropped_output [expr { [info exists ::env(FLOW_VIEWS_DROP_DRIVER)] ? $::env(FLOW_VIEWS_DROP_DRIVER) : "" }]
+if { $dropped_output ne "" } {
+  set dropped [$block findBTerm $dropped_output]
+  if { $dropped eq "NULL" || [$dropped getIoType] ne "OUTPUT" } {
+    error "views: FLOW_VIEWS_DROP_DRIVER $dropped_output is not an output port"
+  }
+}
 set pin_antenna {}
 set input_gates {}
 foreach bterm [$block getBTerms] {
@@ -326,6 +350,9 @@ foreach bterm [$block getBTerms] {
   set gate 0.0
   set diffusion 0.0
   foreach iterm [[$bterm getNet] getITerms] {
+    if { $name eq $dropped_output && [[$iterm getMTerm] getIoType] eq "OUTPUT" } {
+      continue
+    }
     set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
     if { [dict exists $cell_antenna $key/GATE] } {
       set gate [expr { $gate + [dict get $cell_antenna $key/GATE] }]

@@ -26,6 +26,12 @@ SHELL_LEFS     = $(SHELL_KIT)/lef/sg13g2_tech.lef $(SHELL_KIT)/lef/sg13g2_stdcel
 SHELL_GDS_IN   = $(abspath $(VIEWS))/cotopaxi_unbd.gds
 SHELL_LOGS     = $(SHELL_BUILD)/logs
 
+# The GDS is streamed by def2stream of flow/flow.mk, which the top Makefile
+# includes first. Without it the call would expand to nothing.
+ifndef def2stream
+$(error integration/shell.mk needs def2stream from flow/flow.mk)
+endif
+
 .PHONY: shell shell-check
 
 # -----------------------------------------------------------------------------
@@ -56,15 +62,7 @@ shell:
 	  --reference-dir $(abspath $(SHELL_BUILD)) --map-files $(SHELL_KIT)/sg13g2.map
 
 # The block's GDS brings the SRAMs' empty bit-kit placeholders with it.
-	set -o pipefail; GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=cotopaxi_shell -rd in_def=$(abspath $(SHELL_BUILD)/shell.def) \
-	  -rd in_files="$(SHELL_GDS_IN)" -rd seal_file="" \
-	  -rd out_file=$(abspath $(SHELL_BUILD)/cotopaxi_shell.tmp.gds) \
-	  -rd tech_file=$(abspath $(SHELL_BUILD)/klayout.lyt) -rd layer_map=$(SHELL_KIT)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SHELL_LOGS)/gds.log
-	@if grep -E '\[(ERROR|WARNING)\]|Error' $(SHELL_LOGS)/gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'; then \
-	  echo "shell: stopped on the messages above"; rm -f $(SHELL_BUILD)/cotopaxi_shell.tmp.gds; exit 1; fi
-	mv $(SHELL_BUILD)/cotopaxi_shell.tmp.gds $(SHELL_BUILD)/cotopaxi_shell.gds
+	$(call def2stream,cotopaxi_shell,$(SHELL_BUILD)/shell.def,$(SHELL_GDS_IN),$(SHELL_BUILD)/cotopaxi_shell.gds,$(SHELL_LOGS)/gds.log)
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -7,6 +7,8 @@ set views_dir $::env(VIEWS)
 set kit_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set block     cotopaxi_unbd
 
+source [file join [file dirname [file normalize [info script]]] .. flow buffers.tcl]
+
 # -----------------------------------------------------------------------------
 # Views and netlist
 # -----------------------------------------------------------------------------
@@ -111,7 +113,8 @@ if { [dict size $port_sides] != [llength [$top getBTerms]] } {
 
 # Sign-off wants a buffer at every port. Each buffer is placed halfway
 # between the port and the block pin; the block side gets a new net.
-set buffer_master [$db findMaster sg13g2_buf_4]
+set buffer_cell   sg13g2_buf_4
+set buffer_master [$db findMaster $buffer_cell]
 set buffer_width  [um [$buffer_master getWidth]]
 
 foreach bterm [$top getBTerms] {
@@ -126,20 +129,9 @@ foreach bterm [$top getBTerms] {
     set x [expr { [um [$box xMin]] - $buffer_width / 2 }]
     set y [expr { $block_y / 2 }]
   }
-  set buffer [odb::dbInst_create $top $buffer_master port_buffer_$label]
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
-  set inner [odb::dbNet_create $top ${label}_block]
-  set pin [$unbd findITerm $name]
-  $pin disconnect
-  $pin connect $inner
-  if { [$bterm getIoType] eq "INPUT" } {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm X] connect $net
-  }
+  set side [expr { [$bterm getIoType] eq "INPUT" ? "X" : "A" }]
+  buffer_pins $top $buffer_cell port_buffer_$label ${label}_block $net [list [$unbd findITerm $name]] \
+    [dbu $x] [dbu $y] $side
 }
 
 detailed_placement

@@ -202,6 +202,20 @@ check-utilization-test: $(CHECKS_TESTS)/extra_cells.odb
 	echo "cells $$source um2 + planted logic $$added um2 = $$((source + added)), measured $$planted"; \
 	test $$((planted - source - added)) -le 1 && test $$((source + added - planted)) -le 1
 
+# The slow corner session of the views must stop when one output's driver
+# is left out of its antenna sums. It reads the final database and writes
+# its views under the test folder only.
+CHECKS_DROPPED_OUTPUT ?= m_axis_tvalid
+
+.PHONY: views-diffusion-test
+
+views-diffusion-test: $(CHECKS_FINAL)
+	@rm -rf $(CHECKS_TESTS)/views && mkdir -p $(CHECKS_TESTS)/views
+	! env FLOW_BUILD=$(CHECKS_FLOW) FLOW_VIEWS=$(CHECKS_TESTS)/views FLOW_CORNER=slow \
+	  FLOW_VIEWS_DROP_DRIVER=$(CHECKS_DROPPED_OUTPUT) openroad -exit -no_init -threads 4 flow/views.tcl \
+	  > $(CHECKS_TESTS)/views/slow.log 2>&1
+	grep '^Error: .*views: output $(CHECKS_DROPPED_OUTPUT) has no kit cell driver' $(CHECKS_TESTS)/views/slow.log
+
 # -----------------------------------------------------------------------------
 # Power by class
 # -----------------------------------------------------------------------------

@@ -2,11 +2,8 @@
 # power_classes.tcl : workload power by clock-tree and register class
 # =============================================================================
 
-set kit_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set out_dir   $::env(CHECK_OUT)
-set corner    typ_1p20V_25C
-set report    $out_dir/classes.rpt
+set out_dir $::env(CHECK_OUT)
+set report  $out_dir/classes.rpt
 
 file delete -force $report
 
@@ -23,22 +20,8 @@ foreach {test saif} $::env(CHECK_SAIF) {
 # Design at the typical corner
 # -----------------------------------------------------------------------------
 
-# Read exactly as power.tcl does, so the class sums meet check-power's reports.
-read_liberty $kit_dir/lib/sg13g2_stdcell_$corner.lib
-foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-  read_liberty $sram_dir/lib/${sram}_$corner.lib
-}
-read_db $::env(CHECK_ODB)
-read_sdc $::env(CHECK_SDC)
-source $kit_dir/setRC.tcl
-
-if { $::env(CHECK_SPEF) ne "" } {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted, [file tail $::env(CHECK_SPEF)]"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+# Read as check-power reads it, so the class sums meet its reports.
+source [file join [file dirname [info script]] read_typical.tcl]
 
 set block [ord::get_db_block]
 
