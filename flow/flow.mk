@@ -16,7 +16,7 @@ FLOW_PYTHON       ?= python3
 FLOW_RTL ?= $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_SDC  = flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/flow.sdc \
             flow/constraints/shift.sdc
-FLOW_TCL  = flow/setup.tcl
+FLOW_TCL  = flow/setup.tcl flow/buffers.tcl
 
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
             WORK_HOME=$(FLOW_ORFS) NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_RTL))"
@@ -155,16 +155,22 @@ $(FLOW_BUILD)/klayout.lyt: $(FLOW_KIT)/sg13g2.lyt
 	  --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(FLOW_BUILD)) \
 	  --map-files $(FLOW_KIT)/sg13g2.map
 
-# The SRAM GDS holds empty placeholder cells of the bit kit, which may stay empty.
+# DEF to GDS with klayout: $(call def2stream,DESIGN,DEF,GDS_INPUTS,GDS,LOG).
+# The .lyt is read from the DEF's folder. The SRAM GDS holds empty
+# placeholder cells of the bit kit, which may stay empty.
+define def2stream
+set -o pipefail; GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+  klayout -zz -rd design_name=$(1) -rd in_def=$(abspath $(2)) \
+  -rd in_files="$(3)" -rd seal_file="" -rd out_file=$(abspath $(4:.gds=.tmp.gds)) \
+  -rd tech_file=$(abspath $(dir $(2))klayout.lyt) -rd layer_map=$(FLOW_KIT)/sg13g2.map \
+  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(5)
+@if grep -E '\[(ERROR|WARNING)\]|Error' $(5) | grep -v 'Matches GDS_ALLOW_EMPTY'; then \
+  echo "$(1) gds: stopped on the messages above"; rm -f $(4:.gds=.tmp.gds); exit 1; fi
+mv $(4:.gds=.tmp.gds) $(4)
+endef
+
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/klayout.lyt
-	set -o pipefail; GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=cotopaxi_unbd -rd in_def=$(abspath $(FLOW_BUILD)/final.def) \
-	  -rd in_files="$(FLOW_GDS_IN)" -rd seal_file="" -rd out_file=$(abspath $(@:.gds=.tmp.gds)) \
-	  -rd tech_file=$(abspath $(FLOW_BUILD)/klayout.lyt) -rd layer_map=$(FLOW_KIT)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
-	@if grep -E '\[(ERROR|WARNING)\]|Error' $(FLOW_LOGS)/gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'; then \
-	  echo "gds: stopped on the messages above"; rm -f $(@:.gds=.tmp.gds); exit 1; fi
-	mv $(@:.gds=.tmp.gds) $@
+	$(call def2stream,cotopaxi_unbd,$(FLOW_BUILD)/final.def,$(FLOW_GDS_IN),$@,$(FLOW_LOGS)/gds.log)
 gds: $(FLOW_BUILD)/final.gds
 
 # -----------------------------------------------------------------------------
@@ -173,7 +179,7 @@ gds: $(FLOW_BUILD)/final.gds
 
 FLOW_VIEWS ?= build/views
 
-.PHONY: handoff-tables
+.PHONY: handoff-tables clock-diagnosis
 
 # Timing model and SPEF of each corner, netlist and abstract, one corner a
 # session, then the SDC of each mode from the slow and fast SPEFs. Views of
@@ -204,6 +210,21 @@ handoff-tables:
 	@test -s $(RUN_FLOW)/final.odb || { echo "handoff-tables: no $(RUN_FLOW)/final.odb"; exit 1; }
 	openroad -python -exit -no_init -threads 1 scripts/handoff_tables.py $(RUN_FLOW)/final.odb \
 	  doc/handoff_tables.rst --run $(RUN)
+
+# Clock-network power by class and core_clk insertion delay by segment, from
+# a finished run's final database and its sign-off folder:
+# make clock-diagnosis RUN_FLOW=DIR RUN_SIGNOFF=DIR. It starts no stage.
+RUN_SIGNOFF ?= build/signoff/full
+
+clock-diagnosis:
+	@test -s $(RUN_FLOW)/final.odb || { echo "clock-diagnosis: no $(RUN_FLOW)/final.odb"; exit 1; }
+	@mkdir -p build/diagnosis
+	FLOW_BUILD=build/diagnosis DIAG_ODB=$(RUN_FLOW)/final.odb \
+	  DIAG_SPEF=$(RUN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  DIAG_POWER=$(RUN_SIGNOFF)/power/instances.tsv DIAG_GROUPS=$(RUN_SIGNOFF)/power/clocks.log \
+	  DIAG_OUT=build/diagnosis/clock.rpt openroad -exit -no_init -threads 2 scripts/clock_diagnosis.tcl \
+	  > build/diagnosis/clock.log 2>&1 || { tail -3 build/diagnosis/clock.log; exit 1; }
+	@cat build/diagnosis/clock.rpt
 
 # -----------------------------------------------------------------------------
 # Sign-off
