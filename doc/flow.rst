@@ -21,8 +21,8 @@ stages are listed below.
    pdn        ``flow/pdn.tcl``           pdn          Metal1 rails, Metal5 mesh and SRAM straps, TopMetal1
    scan       ``flow/scan.tcl``          scan         Scan flop replacement
    place      ``flow/place.tcl``         place        Global placement, chains, scan port buffers, repair
-   cts        ``flow/cts.tcl``           cts          Clock trees, delay buffer swap, splits, leaf sizes,
-                                                      SRAM lead, port register advance
+   cts        ``flow/cts.tcl``           cts          Clock trees without balancing, splits, leaf sizes,
+                                                      SRAM lead, port register alignment
    grt        ``flow/global_route.tcl``  grt          Global route, repair, antenna diodes
    route      ``flow/route.tcl``         route        Detailed route, antenna rounds
    eco        ``flow/eco.tcl``           eco          Repair on corner SPEFs, reroute on kept guides
@@ -51,74 +51,91 @@ finishing stages.
 2. Clock tree
 =============
 
-Both trees are built in one call with sg13g2_buf_16 at the roots and
-sg13g2_buf_2 to 8 below. Liberty's fanout limit of 8 binds clock nets too, so
-sink clusters hold at most 8 sinks within 60 um, with 100 um between
-buffers. A clock net that still has more than 8 loads is split by position,
-each group behind a buffer of its own. A leaf net whose registers lie more
-than 200 um from its buffer gets a sg13g2_buf_4 for each group of at most
-8 such registers, placed at the group's centre: in run release-02 one
-gated leaf net of the drift search spanned 830 um and gave 325.76 ps of
-clock-pin slew at typical, against 150 ps.
+2.1 Structure
+-------------
 
-A clock buffer that drives at least one register over a net of more than
-150 um half-perimeter is then given the next size (sg13g2_buf_2 to
-sg13g2_buf_4, sg13g2_buf_4 to sg13g2_buf_8, sg13g2_buf_8 to sg13g2_buf_16).
-In run release-08 the leaf of the core reset synchronizer, an sg13g2_buf_8
-with five sinks on a long net, gave 152.56 ps of clock-pin slew at typical,
-against 150 ps (record release-08, section 3), and release-09 gave
-152.72 ps on the same tree (record release-09, section 3). The SDC is read
-again once the tree is built, so that the port budgets count from the
-propagated clock arrival.
+core_clk enters on the west edge and feeds a trunk to the module clock
+gates, the SRAMs and the ungated registers. Most registers lie behind two
+gates (a module gate and an inferred enable gate), and each tracker behind
+its own gate and one of thirteen enable gates. Each gated net gets a tree
+of its own, and the gates stay sinks of their parent net.
 
-The tree builder also takes the root buffer for its latency-balancing delay
-chains, so every ``delaybuf_*`` instance is swapped to sg13g2_buf_8 once the
-trees are built (commit 3536e16). In run release-07, 125 such
-sg13g2_buf_16 on the free-running clock drew 2.58 mW of the 3.69 mW idle
-power (record cts-03). A chain of equal buffers has about the same delay at
-any drive strength. At the tree stage the swap lowered the idle share from
-11.0% to 7.7% of full load, with setup and hold within 45 ps of the tree
-without it (record cts-03). On the final database of run release-08 the
-delay buffers drew 0.992 mW above the clock gates and 0.391 mW elsewhere,
-against 1.616 and 0.966 mW in release-07, and the idle share was 9.0% of
-full load (record release-08, section 4). Release-09 measured 8.9% (record
-release-09, section 4).
+Release 1.0 balanced every branch against the deepest one, the tracker
+branches at about 3.07 ns of their own depth, with 542 delay buffers. They
+drew 3.47 mW of the 11.20 mW clock group and put 1.07 ns into the mean
+register's 3.47 ns at the slow corner (record diag-01). Most paths stay
+inside one gated branch, so that balance is not needed for timing. The tree
+of release 1.1 is therefore built without latency balancing
+(``-no_insertion_delay``), and each branch keeps the depth that its gates
+and its own fanout give.
 
-The SRAMs are clocked about 0.4 ns ahead of the registers within 300 um of
-them. The read path from an SRAM output binds the cycle, and its inputs have
-several nanoseconds of setup slack to pay for the hold buffers. The tree
-builder gives each SRAM a chain of delay buffers, and the chain is shortened
-from the SRAM end until the lead is reached. Placement estimates put the
-register tree about 1 ns later than extraction does, so the ECO stage judges
-the lead again on extracted parasitics and moves an SRAM that leads by less
-than 0.25 ns further up its chain.
+2.2 Tree builder settings
+-------------------------
 
-The ungated registers hang below a delay chain that balances them with the
-latest gated branch. In run release-08 the input skid register
-(``u_stream_parser.skid_valid``), below a 25-stage chain, the ungated
-register tree and a reach buffer, was clocked 0.612 ns after the mean of the
-core_clk port registers at the slow corner, against the sign-off limit of
-0.5 ns (record release-08, section 3). Release-09 gave 0.618 ns (record
-release-09, section 3). The port registers are those reached from
-``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast`` and those that
-launch the paths to ``s_axis_tready``, and the stage stops with an error
-when it finds none. After the SRAM lead, the latest port register's clock
-path is traced up to the first ``delaybuf_*`` buffer, and the branch below
-it is moved one level up the chain with the step used for the SRAMs. This is
-repeated on placement estimates until the latest port register lies within
-0.20 ns of the mean, at most 12 times. When no chain is left to shorten, the
-loop ends with a message and the tree is kept as it is.
+The settings below come from the tree trials of record diag-01.
 
-The leaf sizing and the port register advance came with commit 5c1dc22.
-Release-09 was built from the commit before it, so its clock misses are
-those of release-08. Run exp10 built the new tree on the placed database of
-release-08 and routed it, and the clocks group of the sign-off command
-passed 16 of 16 items on the routed database, with a port skew of
-0.26893 ns and a clock-pin slew of 91.672 ps at typical in the func mode
-(record release-09, section 3). In the clean run release-10 the stage
-shortened the chain by three levels and sized 273 leaf buffers up, and the
-sign-off clocks group passed 16 of 16 items with a port skew of 0.270 ns
-and a clock-pin slew of 92.73 ps (record release-10, section 3).
+.. table:: Tree builder settings
+
+   ================================ ================= ==============================================
+   Setting                          Value             Reason
+   ================================ ================= ==============================================
+   Latency balancing                off               see 2.1
+   Root buffer                      sg13g2_buf_8      the builder uses it for every level of a net
+   Buffers                          sg13g2_buf_2 to 8 -
+   Sink cluster size                8                 Liberty's fanout limit binds clock nets
+   Sink cluster diameter            200 um            fewer levels in wide gated nets
+   Clustering levels                1                 -
+   Distance between buffers         300 um            fewer repeaters on the trunk
+   ================================ ================= ==============================================
+
+With sg13g2_buf_16 as the root buffer, 1,831 of the 2,891 buffers below the
+gates of release 1.0 were sg13g2_buf_16, most driving two buffer inputs
+(record diag-01). On release-10's placed database the settings above gave a
+mean register arrival of 2.56 ns on placement estimates, against 3.71 ns
+for the tree of release 1.0, and 2,295 clock buffers against 3,412.
+
+2.3 Repairs of the tree
+-----------------------
+
+A clock net that still has more than 8 loads is split by position, each
+group behind a buffer of its own. A leaf net whose registers lie more than
+200 um from its buffer gets a sg13g2_buf_4 for each group of at most 8 such
+registers, placed at the group's centre: in run release-02 one gated leaf
+net of the drift search spanned 830 um and gave 325.76 ps of clock-pin slew
+at typical, against 150 ps. A clock buffer that drives a register over a
+net of more than 150 um half-perimeter is given the next size, because in
+run release-08 such a leaf gave 152.56 ps of clock-pin slew at typical
+(record release-08, section 3). The SDC is read again once the tree is
+built, so that the port budgets count from the propagated clock arrival.
+
+2.4 SRAMs
+---------
+
+The SRAMs should be clocked at least 0.4 ns ahead of the registers within
+300 um of them, because the read path from an SRAM output binds the cycle
+and the inputs have several nanoseconds of setup slack. Without balancing,
+the SRAMs sit on the trunk and are mostly 0.5 to 0.9 ns ahead already. An
+SRAM that leads by less is moved up its clock path one level at a time, and
+the walk stops once a level up comes later. The ECO stage judges the lead
+again on extracted parasitics.
+
+2.5 Port registers
+------------------
+
+The port budgets count from the mean register arrival of each clock, and
+the sign-off command holds every register on a port path within 500 ps of
+that mean at every corner. The registers reached from the ``s_axis``,
+``m_axis`` and scan ports are collected, and the stage stops with an error
+when it finds none. Each is aligned at the highest buffer of its branch that
+drives registers only, so that the registers around it move with it and no
+gate or SRAM does. A clock gate on a port path is aligned at its own clock
+pin. A branch whose port registers lie more than 0.20 ns before the mean
+(slow corner, placement estimates) gets a delay of sg13g2_dlygate4sd3_1 and
+sg13g2_buf_4 cells in front of its top buffer, only as far as its latest
+port register allows. A branch that lies later moves one level up where the
+fanout limit allows. The alignment is measured again after each round, at
+most 8 rounds. Without it, the ungated port registers lay 1.1 ns before the
+mean on placement estimates.
 
 3. Routing
 ==========

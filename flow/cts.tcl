@@ -1,5 +1,5 @@
 # =============================================================================
-# cts.tcl : clock trees, SRAM clock advance and repair
+# cts.tcl : clock trees, alignment and repair
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -15,33 +15,36 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 # Clock trees
 # -----------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds clock nets too, so clusters hold at most
-# 8 sinks. Clock gates stay on their parent trees as sinks, which keeps them
-# in the upper levels, and each gated net gets a tree of its own.
+# The tree is built without latency balancing. In release 1.0 the tree
+# builder balanced every gated branch against the deepest one, the tracker
+# branches behind three clock gates, with 542 delay buffers (3.47 mW of the
+# sign-off power group's 11.20 mW, and 1.07 ns of the mean register's
+# 3.47 ns at the slow corner; record diag-01). Without them each branch
+# keeps the depth that its gates and its own fanout give, and timing repair
+# uses the skew that remains; only the registers that the port budgets are
+# measured against are aligned with the mean, below.
+#
+# Liberty's fanout limit of 8 binds clock nets too, so clusters hold at
+# most 8 sinks. Clock gates stay on their parent trees as sinks, and each
+# gated net gets a tree of its own. The tree builder uses the root buffer
+# for every level of a net's tree as well as its root; with sg13g2_buf_16
+# there, 1,831 of the 2,891 buffers below the gates were sg13g2_buf_16,
+# each driving two to eight buffer inputs (record diag-01), so the root is
+# sg13g2_buf_8. Buffers 300 um apart and clusters up to 200 um across cut
+# the repeater levels of the trunk and of the wide gated nets: the mean
+# register arrival on placement estimates fell from 3.17 to 2.56 ns in the
+# tree trials of record diag-01.
 repair_clock_inverters
 clock_tree_synthesis \
-  -root_buf                     sg13g2_buf_16 \
+  -root_buf                     sg13g2_buf_8 \
   -buf_list                     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable \
   -sink_clustering_size         8 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers     100 \
+  -sink_clustering_max_diameter 200 \
+  -sink_clustering_levels       1 \
+  -distance_between_buffers     300 \
+  -no_insertion_delay \
   -repair_clock_nets
-
-# Latency balancing takes the root buffer for its delay chains, and in run
-# release-07 125 such sg13g2_buf_16 on the free-running clock drew 2.58 mW
-# of the 3.69 mW idle power. A chain of equal buffers, each driving the
-# next, has about the same delay at any drive strength, so the chains are
-# swapped to sg13g2_buf_8.
-set delay_master [[ord::get_db] findMaster sg13g2_buf_8]
-set delay_swaps 0
-foreach inst [$block getInsts] {
-  if { [string match delaybuf_* [$inst getName]] } {
-    $inst swapMaster $delay_master
-    incr delay_swaps
-  }
-}
-puts "cts: $delay_swaps delay buffers now sg13g2_buf_8"
 
 # The root buffer of core_clk drove 16 branches (run cts-02), and Liberty
 # allows 8. Such a net's loads are split by position, and each group gets a
@@ -193,17 +196,13 @@ write_db $build_dir/cts_tree.odb
 # SRAM clock advance
 # -----------------------------------------------------------------------------
 
-# The SRAMs are clocked about 0.4 ns ahead of the registers around them,
+# The SRAMs are clocked at least 0.4 ns ahead of the registers around them,
 # which adds to their read margin and to the hold margin of their inputs.
-# The tree builder gives each SRAM its own chain of delay buffers to balance
-# it with the registers; the chain is shortened from the SRAM end until the
-# pin is early enough. No second tree is needed, and the last buffer stays
-# beside the SRAM pin.
-#
-# Placement estimates put the register tree about 1 ns later than extraction
-# did in run route-01, and global-route parasitics put it as late (run
-# cts-02), so the advance is judged again on extracted parasitics in the ECO
-# stage.
+# Without balancing they sit on the trunk and mostly lead already. One that
+# leads by less is moved up its clock path a level at a time. Placement
+# estimates put the register tree later than extraction does (runs route-01
+# and cts-02), so the lead is judged again on extracted parasitics in the
+# ECO stage.
 set sram_advance 0.40
 set sram_radius  300.0
 
@@ -217,9 +216,17 @@ foreach sram [$block getInsts] {
   set target [expr { $around - $sram_advance }]
   set before [pin_arrival $sram A_CLK]
   set steps 0
-  while { [pin_arrival $sram A_CLK] > $target + 0.05 && [advance_one_level $sram] } {
+  while { [pin_arrival $sram A_CLK] > $target + 0.05 } {
+    set was [pin_arrival $sram A_CLK]
+    if { ![advance_one_level $sram] } {
+      break
+    }
     incr steps
     estimate_parasitics -placement
+    # A level up can lie on a longer wire and come later; the walk stops there.
+    if { [pin_arrival $sram A_CLK] >= $was } {
+      break
+    }
   }
   set after [pin_arrival $sram A_CLK]
   lappend sram_report [format "%-36s registers %4d at %.3f  pin %.3f -> %.3f  ahead %.3f  levels %d" \
@@ -230,74 +237,211 @@ foreach line $sram_report {
 }
 
 # -----------------------------------------------------------------------------
-# Port register advance
+# Port registers
 # -----------------------------------------------------------------------------
 
-# The ungated registers hang below a delay chain that balances them with the
-# latest gated branch. In run release-08 the input skid register sat 0.61 ns
-# after the mean of the core_clk port registers at sign-off, against 0.5. The
-# chain above the latest port register's tree is shortened until that
-# register is within port_skew_target of the mean.
+# The port budgets count from the mean register arrival of each clock, and
+# sign-off holds every register on a port path within 500 ps of that mean at
+# every corner. Without latency balancing these registers keep the depth of
+# their own branch. Each is aligned at the highest buffer of its branch that
+# drives registers only (register_branch), so that the registers around it
+# move too and no gate or SRAM does. A branch with a port register further
+# than port_skew_target from the clock's mean (slow corner, placement
+# estimates) gets a delay in front of that buffer if it lies early, or moves
+# a level up the tree if it lies late, as far as its other port registers
+# stay within port_skew_limit.
 set port_skew_target 0.20
-set port_ends {}
-foreach path_end [find_timing_paths -path_delay max -from [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}] \
-                    -group_path_count 1000 -endpoint_path_count 1] {
-  lappend port_ends [get_full_name [get_property [lindex [get_property $path_end points] end] pin]]
-}
-foreach path_end [find_timing_paths -path_delay max -to [get_ports s_axis_tready] \
-                    -group_path_count 1000 -endpoint_path_count 1] {
-  lappend port_ends [get_full_name [get_property [lindex [get_property $path_end points] 0] pin]]
-}
-set port_clock_pins {}
-foreach name $port_ends {
-  set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
-  if { [$inst findITerm CLK] ne "NULL" } {
-    dict set port_clock_pins [$inst getName]/CLK 1
-  }
-}
-if { [dict size $port_clock_pins] == 0 } {
-  error "cts: no port registers of s_axis found"
-}
-set port_steps 0
-while { $port_steps < 12 } {
-  set sum 0.0
-  set latest ""
-  set latest_arrival -1.0
-  foreach name [dict keys $port_clock_pins] {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    set sum [expr { $sum + $arrival }]
-    if { $arrival > $latest_arrival } {
-      set latest $name
-      set latest_arrival $arrival
+set port_skew_limit  0.45
+set port_patterns    {s_axis_* m_axis_* scan_in* scan_out*}
+
+proc port_register_pins { patterns } {
+  set pins [dict create]
+  foreach port [get_ports $patterns] {
+    set direction [get_property $port direction]
+    if { $direction eq "input" } {
+      set ends [find_timing_paths -path_delay max -from $port -group_path_count 1000 -endpoint_path_count 1]
+    } else {
+      set ends [find_timing_paths -path_delay max -to $port -group_path_count 1000 -endpoint_path_count 1]
+    }
+    foreach path_end $ends {
+      if { $direction eq "input" } {
+        set pin [get_property $path_end endpoint]
+        set clock [get_property $path_end endpoint_clock]
+      } else {
+        set pin [get_property $path_end startpoint]
+        set clock [get_property $path_end startpoint_clock]
+      }
+      # A port at the far end (a path from port to port) has no register.
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || $iterm eq "" || $clock eq "" || $clock eq "NULL" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [$inst findITerm CLK] ne "NULL" } {
+        dict set pins [get_name $clock] [get_full_name [get_pins [$inst getName]/CLK]] 1
+      }
     }
   }
-  set mean [expr { $sum / [dict size $port_clock_pins] }]
-  puts [format "cts: port registers %d, mean %.3f, latest %s at %.3f" \
-    [dict size $port_clock_pins] $mean $latest $latest_arrival]
-  if { $latest_arrival - $mean <= $port_skew_target } {
-    break
-  }
-  set iterm [sta::sta_to_db_pin [get_pins $latest]]
-  set below ""
-  while { 1 } {
-    set driver [net_driver [$iterm getNet]]
-    if { $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+  return $pins
+}
+
+set port_pins [port_register_pins $port_patterns]
+if { [dict size $port_pins] == 0 } {
+  error "cts: no registers on the port paths of $port_patterns"
+}
+set port_chains 0
+set port_cells  0
+set port_moves  0
+dict for {clock pins} $port_pins {
+  set names [dict keys $pins]
+  for { set round 0 } { $round < 8 } { incr round } {
+    set mean [mean_clock_arrival $clock slow]
+    set branches [dict create]
+    set worst 0.0
+    foreach name $names {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set off [expr { [get_property [get_pins $name] arrival_max_rise] - $mean }]
+      if { abs($off) > abs($worst) } {
+        set worst $off
+      }
+      set top [register_branch $iterm]
+      # A branch behind a clock gate that is itself on a port path moves
+      # with that gate, and both are judged together.
+      if { $top ne "NULL" && [is_clock_buffer $top] } {
+        set feed [net_driver [[$top findITerm A] getNet]]
+        if { $feed ne "NULL" && [string match {sg13g2_*lgcp*} [[[$feed getInst] getMaster] getName]]
+             && [dict exists $pins [get_full_name [get_pins [[$feed getInst] getName]/CLK]]] } {
+          set top [$feed getInst]
+        }
+      }
+      if { $top ne "NULL" } {
+        dict lappend branches [$top getName] $off
+      } elseif { abs($off) > $port_skew_target } {
+        puts [format "cts:   %s %+.3f has no branch of its own, left" $name $off]
+      }
+    }
+    puts [format "cts: %s port registers %d, mean %.3f, furthest %+.3f" \
+      $clock [llength $names] $mean $worst]
+    if { abs($worst) <= $port_skew_target } {
       break
     }
-    if { [string match delaybuf_* [[$driver getInst] getName]] } {
-      set below $iterm
+    set acted 0
+    set moves {}
+    dict for {key offs} $branches {
+      set least [tcl::mathfunc::min {*}$offs]
+      set most  [tcl::mathfunc::max {*}$offs]
+      set off   [expr { ($least + $most) / 2.0 }]
+      # A branch is centred on the mean, only as far as its latest (or
+      # earliest) port register allows.
+      if { $least >= -$port_skew_target && $most <= $port_skew_target } {
+        continue
+      }
+      if { $off < 0 } {
+        set gap [expr { min(-($least + $most) / 2.0, $port_skew_limit - $most) }]
+        if { $gap >= 0.08 } {
+          puts [format "cts:   %s: %d port registers %+.3f to %+.3f, delayed %.3f" $key [llength $offs] $least $most $gap]
+          incr port_cells [delay_branch [$block findInst $key] $gap portdelay_$port_chains]
+          incr port_chains
+          incr acted
+        }
+      } elseif { $least - 0.15 >= -$port_skew_limit } {
+        puts [format "cts:   %s: %d port registers %+.3f to %+.3f, one level up" $key [llength $offs] $least $most]
+        lappend moves $key
+      } else {
+        puts [format "cts:   %s: %d port registers %+.3f to %+.3f, left" $key [llength $offs] $least $most]
+      }
+    }
+    foreach key $moves {
+      set inst [$block findInst $key]
+      set input [$inst findITerm A]
+      if { $input eq "NULL" } {
+        set input [$inst findITerm CLK]
+      }
+      if { [advance_pin $input] } {
+        incr port_moves
+        incr acted
+      }
+    }
+    estimate_parasitics -placement
+    if { $acted == 0 } {
       break
     }
-    set iterm [[$driver getInst] findITerm A]
   }
-  if { $below eq "" || ![advance_one_level [$below getInst] [[$below getMTerm] getName]] } {
-    puts "cts: no delay chain above $latest to shorten"
-    break
-  }
-  estimate_parasitics -placement
-  incr port_steps
 }
-puts "cts: port register chains shortened by $port_steps levels"
+puts "cts: port registers: $port_chains delays of $port_cells cells, $port_moves moves up"
+
+# -----------------------------------------------------------------------------
+# Setup skew
+# -----------------------------------------------------------------------------
+
+# Without balancing, a path from a deep branch into a shallow one loses the
+# difference. In the trial that led here (record tree-01) the worst path at
+# global route ran from the FFT multiplier, clocked at 3.70 ns, into the
+# quantizer's power register at 2.66 ns, and missed by 0.49 ns after repair.
+# A register branch that captures setup misses with such a skew is delayed,
+# by at most the skew and only as far as the paths that leave the branch
+# allow (their worst slack less skew_margin).
+set skew_margin 0.15
+set skew_branches [dict create]
+# Arrival queries invalidate the path ends, so the ends are read first.
+set skew_ends {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+                    -group_path_count 500 -endpoint_path_count 1] {
+  set capture [get_property $path_end endpoint_clock_pin]
+  if { $capture eq "" || $capture eq "NULL" } {
+    continue
+  }
+  set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+  if { $start eq "NULL" || $start eq "" || [[$start getInst] findITerm CLK] eq "NULL" } {
+    continue
+  }
+  lappend skew_ends [list [$start getInst] [sta::sta_to_db_pin $capture] [get_property $path_end slack]]
+}
+foreach entry $skew_ends {
+  lassign $entry start_inst capture_iterm slack
+  set launch  [get_pins [$start_inst getName]/CLK]
+  set capture [get_pins [[$capture_iterm getInst] getName]/[[$capture_iterm getMTerm] getName]]
+  set skew [expr { [get_property $launch arrival_max_rise] - [get_property $capture arrival_max_rise] }]
+  if { $skew < 0.1 } {
+    continue
+  }
+  set top [register_branch $capture_iterm]
+  if { $top eq "NULL" || ![is_clock_buffer $top] } {
+    continue
+  }
+  dict lappend skew_branches [$top getName] [list $slack $skew]
+}
+set skew_delays 0
+set skew_cells  0
+dict for {name ends} $skew_branches {
+  set worst [tcl::mathfunc::min {*}[lmap entry $ends { lindex $entry 0 }]]
+  set least_skew [tcl::mathfunc::min {*}[lmap entry $ends { lindex $entry 1 }]]
+  set top [$block findInst $name]
+  set pins [branch_clock_pins $top]
+  # Port registers stay where the alignment above put them.
+  set aligned 0
+  foreach pin $pins {
+    dict for {clock port_set} $port_pins {
+      if { [dict exists $port_set [get_full_name $pin]] } {
+        set aligned 1
+      }
+    }
+  }
+  if { $aligned } {
+    puts "cts: setup skew $name: holds port registers, left"
+    continue
+  }
+  set leaving [find_timing_paths -path_delay max -corner slow -from $pins -group_path_count 1]
+  set room [expr { [llength $leaving] ? [get_property [lindex $leaving 0] slack] - $skew_margin : $least_skew }]
+  set gap [expr { min(-$worst + 0.05, $least_skew, $room) }]
+  puts [format "cts: setup skew %s: %d ends to %.3f, skew %.3f, room %.3f, delayed %.3f" \
+    $name [llength $ends] $worst $least_skew $room [expr { max($gap, 0.0) }]]
+  if { $gap >= 0.1 } {
+    incr skew_cells [delay_branch $top $gap skewdelay_$skew_delays]
+    incr skew_delays
+  }
+}
+puts "cts: setup skew: $skew_delays delays of $skew_cells cells"
 
 # -----------------------------------------------------------------------------
 # Repair

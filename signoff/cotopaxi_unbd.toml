@@ -99,3 +99,39 @@ reason = "lockup latches where a scan chain passes from one clock to the other"
 what   = "constant_output"
 names  = ["m_axis_tdata[31]"]
 reason = "the record types are 0x1 to 0x5, so bit 31 of the four-bit type field is 0 in every word"
+
+# -----------------------------------------------------------------------------
+# Release 1.1 targets
+# -----------------------------------------------------------------------------
+
+# Release 1.0 (run release-10) measured 11.20 mW of clock power, 21.95 mW in
+# all, a mean core_clk register arrival of 3.305 ns at the slow corner and
+# final slacks of +0.179 ns (setup) and +0.027 ns (hold).
+[[goal]]
+figure = "clock_power_mw"
+max    = 9.0
+
+[[goal]]
+figure = "power_mw"
+max    = 20.0
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
+max    = 2.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_typ_1p20V_25C_ns"
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_fast_1p32V_m40C_ns"
+
+[[goal]]
+figure = "clock_skew_ns"
