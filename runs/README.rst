@@ -40,6 +40,8 @@ folder under its name.
    release-09 8241549    final   +0.032    0.000      +0.019    0          0         1,088,254  release-09.rst
    views-01   9bffee8    views   -         -          -         -          -         -          views-01.rst
    release-10 b229d6e    final   +0.179    0.000      +0.027    0          0         1,094,789  release-10.rst
+   diag-01    b229d6e    probe   -         -          -         -          -         -          diag-01.rst
+   tree-01    395e431+   grt     -0.368    -1.775     +0.023    0          -         -          tree-01.rst
    ========== ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -53,3 +55,7 @@ from the routed databases of release-03 (04 to 06) or the ECO database of
 release-06 (07), whose stage stamps matched. The row of cts-03 holds its
 chosen tree (swap8), built from a scratch copy of ``flow/`` with one
 change to the tree step, which commit 3536e16 then made.
+
+The row of tree-01 holds its trial c6 at global route, run from a scratch
+clone whose tree stage differed from commit 395e431 in comments and in the
+two port branches that the setup skew step now leaves alone.
