@@ -179,7 +179,7 @@ gds: $(FLOW_BUILD)/final.gds
 
 FLOW_VIEWS ?= build/views
 
-.PHONY: handoff-tables clock-diagnosis
+.PHONY: handoff-tables clock-diagnosis clock-image
 
 # Timing model and SPEF of each corner, netlist and abstract, one corner a
 # session, then the SDC of each mode from the slow and fast SPEFs. Views of
@@ -286,6 +286,12 @@ final-image:
 	@test -n "$(RUN)" || { echo "final-image: name the run, RUN=NAME"; exit 1; }
 	@test -s $(RUN_FLOW)/final.def || { echo "final-image: no $(RUN_FLOW)/final.def"; exit 1; }
 	klayout -zz -r scripts/layout_image.py -rd def=$(RUN_FLOW)/final.def -rd out=runs/img/$(RUN).png
+
+# Picture of the clock trees of a finished run, in runs/img/NAME-clock.png
+clock-image:
+	@test -n "$(RUN)" || { echo "clock-image: name the run, RUN=NAME"; exit 1; }
+	@test -s $(RUN_FLOW)/final.odb || { echo "clock-image: no $(RUN_FLOW)/final.odb"; exit 1; }
+	openroad -python -exit scripts/clock_image.py $(RUN_FLOW)/final.odb runs/img/$(RUN)-clock.png
 
 floorplan-check: $(FLOW_BUILD)/place.odb
 	openroad -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/place.odb
