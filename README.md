@@ -7,17 +7,33 @@ wide with a windowed 1,024-point transform and a 32-row drift search, and
 demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 115 MHz (slow corner, 1.08 V, 125 C) with seven SRAM macros.
 
-![Final layout, run release-10](runs/img/release-10.png)
+![Final layout, run release-11](runs/img/release-11.png)
 
-**Status: signed off.** Run release-10 is one uninterrupted `make signoff`
-of commit b229d6e from a clean checkout with an empty `build/`, in a folder
-where the lock item is judged, with `signoff/pending` (now `tb/pending`) empty. The sign-off
-command said SIGNOFF PASS (29 groups passed, the rest not applicable), and
-its release bars (`signoff run --release`) on the same build said SIGNOFF
-PASS as well. Every own check passed on its final database (7 of 7). Its
-views were written by commit 4770347, which changes no input of a flow
-stage, on the same final database, and the integration shell passed all
-11 of its groups on them (record release-10).
+**Status: release 1.1 signed off by the sign-off command.** Run release-11
+is one uninterrupted `make signoff` of commit 395e431 from a clean checkout
+with an empty `build/`, beside the locked limits. The sign-off command said
+SIGNOFF PASS (29 groups, goals 8 of 8) and its release bars said SIGNOFF
+PASS. The views were built in the same run and the integration shell
+passed 11 of 11 groups. One own check fails: final utilization is 50.43%
+against 52% +- 1 point, since the new clock trees are 62,000 um2 smaller
+and the outline is kept (listed in `tb/pending`, record release-11).
+
+## Releases
+
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | 321f40c (flow inputs of b229d6e) | release-10 | SIGNOFF PASS, release bars PASS |
+| 1.1 | 395e431 | release-11 | SIGNOFF PASS, release bars PASS; own utilization check 50.43% (listed) |
+
+A release is rebuilt from its commit: `git checkout COMMIT`, then
+`make signoff` with an empty `build/`. The repository carries no tags.
+
+Release 1.1 rebuilt the clock trees (records diag-01, tree-01 and
+release-11): clock power 5.70 mW (release-10: 11.20), total power 16.27 mW
+(21.95), core_clk mean register arrival at the slow corner 2.198 ns
+(3.305), typical 1.376 ns, fast 0.910 ns, clock_skew_ns 2.194 (1.411),
+setup +0.180 ns, hold +0.056 ns, 608 ECO hold buffers (865). The targets
+table below still gives release 1.0's figures.
 
 RTL freeze is declared at commit 2014e86 (LANES = 2): 47,300 cells without
 buffers and 750,476 um2 of standard cells at synthesis (record release-02).
@@ -25,18 +41,6 @@ The die of 2,551.68 x 1,701.00 um comes from the 52% rule with the repair
 allowance measured in run release-07 (`doc/floorplan.rst`). Later RTL
 changes need a reason from a report, a review finding or a failing test.
 No RTL has changed since.
-
-## Release 1.0
-
-Release 1.0 is commit 321f40c (tag `v1.0`), which records run
-release-10. Later commits change documents only. Its flow stages have the same inputs as commit b229d6e, from
-which release-10 built the layout and ran the sign-off, and its views are
-the ones that release-10's final database gave at commit 4770347. Both the
-sign-off run and the release bars said SIGNOFF PASS. The views are in
-`build/views/` after `make signoff` and are listed in the integration
-notes (`doc/integration.rst`, section 8). The tag `v1.0` was first set on
-commit 8241549 (run release-09), which failed the clocks group, and was
-moved here once release-10 passed.
 
 ## Targets
 
