@@ -115,6 +115,8 @@ def main():
         for iterm in net.getITerms():
             if iterm.isOutputSignal():
                 x0, y0 = pin_xy(iterm)
+        if x0 is None:
+            sys.exit(f"clock_image: clock net {net.getName()} has neither a driver pin nor a port shape")
         for iterm in net.getITerms():
             sink = iterm.getInst()
             if not iterm.isInputSignal() or not (is_clock_cell(sink) or sink.getMaster().isBlock()):
