@@ -135,7 +135,58 @@ sg13g2_buf_4 cells in front of its top buffer, only as far as its latest
 port register allows. A branch that lies later moves one level up where the
 fanout limit allows. The alignment is measured again after each round, at
 most 8 rounds. Without it, the ungated port registers lay 1.1 ns before the
-mean on placement estimates.
+mean on placement estimates. In run release-11b the alignment inserted 8
+delays of 25 cells and moved 4 branches one level up; the core_clk port
+registers then lay from 0.384 ns before to 0.365 ns after their mean, and
+those of fabric_clk up to 0.378 ns after theirs (tree stage log, placement
+estimates). The sign-off command measures the result at every corner
+(section 2.7).
+
+2.6 Setup skew
+--------------
+
+Without balancing, some paths run from a late branch into an early one. The
+tree stage lists the setup misses at the slow corner (placement estimates)
+whose launch clock arrives at least 0.1 ns after the capture clock, and
+delays the register branch that captures them. The delay is the least of
+the worst miss plus 0.05 ns, the least skew of those paths, and the worst
+slack of the paths that leave the branch less 0.15 ns; a delay under
+0.1 ns is not inserted, and a branch that holds port registers is left as
+the alignment of 2.5 put it. In run release-11b the step delayed six
+branches of the quantizer by 0.164 to 0.430 ns with 12 cells, and left two
+branches with port registers (tree stage log, ``cts: setup skew``).
+
+2.7 The trees of release 1.1
+----------------------------
+
+The table below compares the trees of release 1.0 and release 1.1 at
+sign-off (runs release-10 and release-11; sign-off figures unless named).
+
+.. table:: Clock trees at sign-off
+
+   ============================================ ============ ============
+   Figure                                       release-10   release-11
+   ============================================ ============ ============
+   Clock power of the power group (mW)          11.20        5.70
+   core_clk mean arrival, slow (ns)             3.305        2.198
+   core_clk mean arrival, typical (ns)          2.081        1.376
+   core_clk mean arrival, fast (ns)             1.395        0.910
+   fabric_clk mean arrival, slow (ns)           1.367        0.972
+   Port skew, func slow, core_clk (ns)          0.270        0.283
+   Clock-pin slew at typical (ps)               92.73        61.90
+   clock_skew_ns                                1.411        2.194
+   ECO hold buffers                             865          608
+   ============================================ ============ ============
+
+``make clock-diagnosis`` on the final database of run release-11b (the same
+sign-off figures as release-11) sorts the 5.70 mW of the clock group as
+follows: 4.54 mW in 2,400 buffers below the gates (1,921 of them
+sg13g2_buf_8 and 395 sg13g2_buf_16), 0.57 mW in the trunk and the ungated
+tree (27 buffers), 0.33 mW in 293 clock gates, 0.12 mW in the 37 alignment
+and setup-skew delay cells, 0.09 mW in 407 dummy loads of the tree builder
+and 0.06 mW in the port buffer and the roots. No balancing chain is left.
+The FFT engine's branch is now the deepest (3.06 ns mean, 3.31 ns latest at
+the slow corner), and the other gated branches lie between 1.9 and 2.4 ns.
 
 3. Routing
 ==========

@@ -57,4 +57,7 @@ with no balancing chains left.
 ==========
 
 The EM figure and the class table of ``make power-classes`` were not copied
-into this record. The integration notes still quote release-10's figures.
+into this record, and the build was lost with a change of machine. Run
+release-11b repeated this run from commit 25c317e (same flow inputs) with
+the same sign-off figures, and its record gives the EM figure (14.4% of the
+limit), the power table of the own check and the clock classes.

@@ -126,6 +126,11 @@ proc cell_class { inst } {
   if { [string match clkload* $name] } {
     return "dummy loads of the tree builder"
   }
+  # Delay cells of the tree stage (flow/cts.tcl): port-register alignment and
+  # the setup-skew step, above or below a gate
+  if { [string match portdelay_* $name] || [string match skewdelay_* $name] } {
+    return "alignment and setup-skew delays"
+  }
   if { [gated_above $inst] } {
     if { [string match delaybuf_* $name] } {
       return "balancing chains below a gate"
@@ -317,7 +322,8 @@ proc clock_path { pin_name } {
 
 # Segment of each stage: port to root, trunk, balancing, gate, subtree, leaf
 proc segments { stages arrival } {
-  set result [dict create "port to root" 0.0 trunk 0.0 "balancing chains" 0.0 gates 0.0 subtrees 0.0 leaf 0.0]
+  set result [dict create "port to root" 0.0 trunk 0.0 "balancing chains" 0.0 \
+                "alignment delays" 0.0 gates 0.0 subtrees 0.0 leaf 0.0]
   set previous 0.0
   set count [llength $stages]
   for { set i 0 } { $i < $count } { incr i } {
@@ -330,6 +336,8 @@ proc segments { stages arrival } {
       set segment "port to root"
     } elseif { [string match balancing* $class] || $class eq "SRAM delay chains" } {
       set segment "balancing chains"
+    } elseif { $class eq "alignment and setup-skew delays" } {
+      set segment "alignment delays"
     } elseif { $class eq "clock gates" } {
       set segment gates
     } elseif { $class eq "buffers below the gates" } {
@@ -393,8 +401,9 @@ puts $out ""
 # Which branch sets the depth
 # -----------------------------------------------------------------------------
 
-# A register's arrival without the balancing chains on its path, grouped by
-# the first clock gate on the path (or none)
+# A register's arrival without the balancing chains and the tree stage's
+# alignment and setup-skew delays on its path, grouped by the first clock
+# gate on the path (or none)
 set branches [dict create]
 foreach entry $registers {
   lassign $entry arrival pin_name
@@ -404,7 +413,8 @@ foreach entry $registers {
   set branch "ungated"
   foreach stage $stages {
     lassign $stage name master class time
-    if { [string match balancing* $class] || $class eq "SRAM delay chains" } {
+    if { [string match balancing* $class] || $class eq "SRAM delay chains"
+         || $class eq "alignment and setup-skew delays" } {
       set chain [expr { $chain + $time - $previous }]
     }
     if { $class eq "clock gates" && $branch eq "ungated" } {
@@ -432,7 +442,7 @@ dict for {branch b} $branches {
   lappend rows [list [dict get $b bare_max] $branch $n [expr { [dict get $b arrival] / $n }] \
                   [expr { [dict get $b chain] / $n }] [expr { [dict get $b bare_sum] / $n }]]
 }
-puts $out "== Branches of core_clk by their depth without balancing chains (first clock gate on the path)"
+puts $out "== Branches of core_clk by their depth without balancing chains and alignment delays (first clock gate on the path)"
 puts $out [format "%-64s %6s %10s %10s %10s %10s" branch registers mean_arr mean_chain mean_bare max_bare]
 foreach row [lsort -real -decreasing -index 0 $rows] {
   lassign $row bare_max branch n mean_arrival mean_chain mean_bare

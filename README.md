@@ -16,24 +16,24 @@ SIGNOFF PASS (29 groups, goals 8 of 8) and its release bars said SIGNOFF
 PASS. The views were built in the same run and the integration shell
 passed 11 of 11 groups. One own check fails: final utilization is 50.43%
 against 52% +- 1 point, since the new clock trees are 62,000 um2 smaller
-and the outline is kept (listed in `tb/pending`, record release-11).
+and the outline is kept (listed in `tb/pending`, record release-11). Run
+release-11b repeated the clean run on a new machine from commit 25c317e,
+whose flow inputs are those of 395e431, and gave the same sign-off figures
+(record release-11b).
 
 ## Releases
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 321f40c (flow inputs of b229d6e) | release-10 | SIGNOFF PASS, release bars PASS |
-| 1.1 | 395e431 | release-11 | SIGNOFF PASS, release bars PASS; own utilization check 50.43% (listed) |
+| 1.1 | 395e431 | release-11, repeated by release-11b | SIGNOFF PASS, release bars PASS; own utilization check 50.43% (listed) |
 
 A release is rebuilt from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`. The repository carries no tags.
 
-Release 1.1 rebuilt the clock trees (records diag-01, tree-01 and
-release-11): clock power 5.70 mW (release-10: 11.20), total power 16.27 mW
-(21.95), core_clk mean register arrival at the slow corner 2.198 ns
-(3.305), typical 1.376 ns, fast 0.910 ns, clock_skew_ns 2.194 (1.411),
-setup +0.180 ns, hold +0.056 ns, 608 ECO hold buffers (865). The targets
-table below still gives release 1.0's figures.
+Release 1.1 rebuilt the clock trees without latency balancing (records
+diag-01, tree-01 and release-11, and `doc/flow.rst`, section 2). The RTL,
+the outline and the locked limits are those of release 1.0.
 
 RTL freeze is declared at commit 2014e86 (LANES = 2): 47,300 cells without
 buffers and 750,476 um2 of standard cells at synthesis (record release-02).
@@ -45,35 +45,45 @@ No RTL has changed since.
 ## Targets
 
 Each figure names the run that made it. Records of the runs are in `runs/`.
+Release 1.0's column is run release-10 of commit b229d6e, and release
+1.1's is run release-11 of commit 395e431, unless a row names another run.
+Figures marked (11b) were read in run release-11b (commit 25c317e, the
+same flow inputs), whose sign-off figures equal release-11's.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.179 ns, sign-off | release-10, b229d6e |
-| Fabric clock | 20 ns (50 MHz) | met, included in the func figure above | release-10, b229d6e |
-| Hold, every mode and corner | slack >= 0 | worst +0.027 ns, sign-off | release-10, b229d6e |
-| Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | release-10, b229d6e |
-| Clock-pin slew at typical | 150 ps | 92.73 ps, clocks 16 of 16 items | release-10, b229d6e |
-| Port skew, core_clk, slow corner | 0.5 ns | 0.270 ns | release-10, b229d6e |
-| Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | release-10 goals, b229d6e |
-| Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | release-10 goals, b229d6e |
-| Die area | 4,345,000 um2 | 4,340,408 um2 (2,551.68 x 1,701.00 um, 1.5:1) | release-10 goals, b229d6e |
-| Cells | about 33,000, ceiling 66,000 | 47,300 without buffers at synthesis (LANES = 2), 60,847 placed | release-02, 2014e86 RTL; release-10 |
-| Standard-cell area | | 750,476 um2 at synthesis, 1,094,789 um2 final | release-02; release-10, b229d6e |
-| Utilization, measured on the final database | 52% +- 1 point | 52.41% | release-10 own check, b229d6e |
-| Global-route overflow, routing DRC | none | 0 overflow, 0 router violations, routing 6 of 6 items | release-10, b229d6e |
-| Layout DRC, LVS, antenna | clean | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 | release-10, b229d6e |
-| Static IR drop per rail | 3% | 0.064% on VDD and 0.067% on VSS | release-10, b229d6e |
-| Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | release-10, b229d6e |
-| Scan | eight chains | eight chains of 985 to 986 flops, each shifts exactly its length | release-10 own check, b229d6e |
-| Flops behind clock gates | at least 90% | 99.5% of 7,887 flops | release-10 own check, b229d6e |
-| Idle power / full load | at most 12% | 9.1% of 27.21 mW (extracted, typical) | release-10 own check, b229d6e |
-| Partial-load power / full load | at most 25% | 19.5% | release-10 own check, b229d6e |
-| Multiplier inputs toggling without valid data | none | none in 6 multipliers | release-10 own check, b229d6e |
-| Grid electromigration | DC limits | worst 27.5% of the limit | release-10 own check, b229d6e |
-| Unknown control outputs after reset | none | 0 of 5,842 samples | release-10 own check, b229d6e |
-| Coverage, lines and branches | at least 90% | 99.43%, 98.09% | release-10, b229d6e |
-| Mutants caught, all and control | 85%, 70% | 100%, 80%; the four survivors are compared output by output in `doc/mutants.rst` | release-10, b229d6e |
-| Hand-off views as a hardened block | integration shell | 11 of 11 groups (macros, corners, levels and the shell's layout) | release-10 views, 4770347 |
+| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.179 ns | WNS +0.180 ns |
+| Fabric clock | 20 ns (50 MHz) | met, within the func figure above | met, within the func figure above |
+| Hold, every mode and corner | slack >= 0 | worst +0.027 ns | worst +0.056 ns |
+| Clock power of the sign-off power group (release 1.1 target) | 9.0 mW | 11.20 mW | 5.70 mW |
+| Total power of the sign-off power group (release 1.1 target) | 20.0 mW | 21.95 mW | 16.27 mW |
+| core_clk mean register arrival, func, slow (release 1.1 target) | 2.6 ns | 3.305 ns | 2.198 ns |
+| core_clk mean register arrival, typical and fast | recorded | 2.081 ns, 1.395 ns | 1.376 ns, 0.910 ns |
+| clock_skew_ns | recorded | 1.411 | 2.194 |
+| ECO hold buffers | recorded | 865 | 608 |
+| Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | electrical 19 of 19 items (11b) |
+| Clock-pin slew at typical | 150 ps | 92.73 ps, clocks 16 of 16 items | 61.90 ps, clocks 16 of 16 items |
+| Port skew, core_clk, func, slow corner | 0.5 ns | 0.270 ns | 0.283 ns |
+| Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | 33,993 cycles |
+| Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | 45,241 cycles |
+| Die area | 4,345,000 um2 | 4,340,408 um2 (2,551.68 x 1,701.00 um, 1.5:1) | the same outline |
+| Cells | about 33,000, ceiling 66,000 | 47,300 without buffers at synthesis (LANES = 2, release-02, RTL of 2014e86), 60,847 placed | 58,555 placed (11b) |
+| Standard-cell area | | 750,476 um2 at synthesis (release-02), 1,094,789 um2 final | 1,016,603 um2 final |
+| Utilization, measured on the final database | 52% +- 1 point | 52.41% (own check) | **50.43%, fails** (own check, listed in `tb/pending`) |
+| Global-route overflow, routing DRC | none | 0 overflow, routing 6 of 6 items | 0 overflow, routing 6 of 6 items |
+| Layout DRC, LVS, antenna | clean | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 (11b) |
+| Static IR drop per rail | 3% | 0.064% on VDD, 0.067% on VSS | 0.071% on VDD, 0.069% on VSS |
+| Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 (11b) |
+| Scan | eight chains | eight chains of 985 to 986 flops, each shifts exactly its length (own check) | eight chains of 985 to 986 flops, each shifts exactly its length (own check, 11b) |
+| Flops behind clock gates | at least 90% | 99.5% of 7,887 flops (own check) | 99.5% of 7,887 flops (own check) |
+| Idle power / full load | at most 12% | 9.1% of 27.21 mW (own check, extracted, typical) | 4.8% of 20.04 mW (own check) |
+| Partial-load power / full load | at most 25% | 19.5% | 12.6% |
+| Multiplier inputs toggling without valid data | none | none in 6 multipliers (own check) | none in 6 multipliers (own check, 11b) |
+| Grid electromigration | DC limits | worst 27.5% of the limit (own check) | worst 14.4% of the limit (own check, 11b) |
+| Unknown control outputs after reset | none | 0 of 5,842 samples (own check) | 0 of 5,842 samples (own check, 11b) |
+| Coverage, lines and branches | at least 90% | 99.43%, 98.09% | 99.43%, 98.09% (11b) |
+| Mutants caught, all and control | 85%, 70% | 100%, 80%; the four survivors are compared output by output in `doc/mutants.rst` | 100%, 80% (11b) |
+| Hand-off views as a hardened block | integration shell | 11 of 11 groups (views of commit 4770347) | 11 of 11 groups (views built in the same run) |
 
 ## Required tools
 
@@ -119,16 +129,26 @@ Other targets:
 | `make power-classes` | idle, partial and full-load power by class of cell, after `make check-power` |
 | `make ci-flow` | the flow through placement with the early sign-off and floorplan check |
 | `make final-image RUN=NAME` | picture of the final database for a run record, in `runs/img/` (`RUN_FLOW=DIR` as above) |
+| `make clock-image RUN=NAME` | picture of the clock trees of the final database (trunk, gated trees, gates, alignment and skew delays), in `runs/img/` (`RUN_FLOW=DIR` as above) |
+| `make clock-diagnosis RUN_FLOW=DIR RUN_SIGNOFF=DIR` | clock-network power by class from the sign-off power group, and the core_clk insertion delay by segment and branch, of a finished run (record diag-01); it starts no stage |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 generated file and is never committed.
 
 ## Closed and open
 
-Closed in release-10: every sign-off group (SIGNOFF PASS, and the release
+Closed in release-11: every sign-off group (SIGNOFF PASS, and the release
 bars), the views judged as a hardened block, and the own checks listed
-above. Nothing stands in `tb/pending`, the one list of open items (it was `signoff/pending` up to release 1.0). The own checks run by `make
-signoff` are described in `doc/checks.rst`.
+above but one. `tb/pending` is the one list of open items (it was
+`signoff/pending` up to release 1.0); it holds one row, the project's own:
+
+- `utilization`: the own check reads 50.43% against 52% +- 1 point
+  (release-11). The requirements fix the outline at the area of RTL freeze
+  and ask for 52% at the end; the clock trees of release 1.1 are 62,000 um2
+  smaller than release 1.0's, so both cannot hold. No cell was added to
+  reach a size.
+
+The own checks run by `make signoff` are described in `doc/checks.rst`.
 
 Open, and not items of the sign-off command:
 
@@ -141,6 +161,10 @@ Open, and not items of the sign-off command:
 - The integration shell leaves out slack, drc and lvs (`integration/shell.mk`).
 - The tracker model's burst matrix fails 21 of its 432 bursts, as its
   specification describes (a listed miss of `make unit`).
+- clock_skew_ns rose from 1.411 to 2.194 ns, since the branches are no
+  longer balanced; setup and hold are met with it (release-11), and the
+  SoC sees only the port registers' arrivals, which the port-skew items
+  hold within 0.5 ns of the mean.
 
 ## Contents
 
