@@ -18,8 +18,9 @@ passed 11 of 11 groups. One own check fails: final utilization is 50.43%
 against 52% +- 1 point, since the new clock trees are 62,000 um2 smaller
 and the outline is kept (listed in `tb/pending`, record release-11). Run
 release-11b repeated the clean run on a new machine from commit 25c317e,
-whose flow inputs are those of 395e431, and gave the same sign-off figures
-(record release-11b).
+whose flow inputs are those of 395e431, and gave the same sign-off figures;
+its release bars said SIGNOFF PASS (30 passed) with the utilization row in
+`tb/pending` (record release-11b).
 
 ## Releases
 
