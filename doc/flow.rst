@@ -69,6 +69,20 @@ of release 1.1 is therefore built without latency balancing
 (``-no_insertion_delay``), and each branch keeps the depth that its gates
 and its own fanout give.
 
+The trunk is the tree builder's own, from the west port: sg13g2_buf_8
+buffers up to 300 um apart over the whole core, down to the gates, the
+SRAMs and the ungated registers (section 2.2). The clock gates stay where
+the global placer put them, beside their enable logic, and are not cloned.
+Without balancing, a branch's depth matters only where a path crosses
+between branches, and the paths that the skew then breaks are few and lie
+in the quantizer (section 2.6), so neither a hand-built H-tree to the gates
+nor gates moved to the centre of their registers was taken: both serve to
+equalize branches, which the timing no longer asks for. The deepest branch
+of release 1.1 is the FFT engine's gate with 595 registers (3.06 ns mean
+against 1.9 to 2.4 ns for the others, section 2.7); moving or cloning that
+gate is the next step if the mean arrival has to fall further, and was not
+tried.
+
 2.2 Tree builder settings
 -------------------------
 
