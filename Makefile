@@ -55,6 +55,33 @@ cases-check:
 -include integration/shell.mk
 
 # -----------------------------------------------------------------------------
+# ECO 1 on release 1.2
+# -----------------------------------------------------------------------------
+
+-include eco/eco1/eco.mk
+
+# -----------------------------------------------------------------------------
+# Release
+# -----------------------------------------------------------------------------
+
+# Release 1.3 is release 1.2's database with ECO 1. Both configurations are
+# judged side by side, then the views, the integration shell, the flat
+# timing comparison and the own checks run on the ECO's database. Every
+# step runs, and any failure fails the target. A run whose ECO figures are
+# to become the record is made with SIGNOFF_ARGS=--record.
+signoff: $(FLOW_BUILD)/final.gds $(ECO1_FLOW)/final.gds power-sources-check
+	@mkdir -p build/signoff $(ECO1_BUILD)/signoff
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run > build/signoff/full.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco1-signoff-run > $(ECO1_BUILD)/signoff/full.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; cat build/signoff/full.log; \
+	wait $$eco || status=1; cat $(ECO1_BUILD)/signoff/full.log; \
+	for step in views eco1-views eco1-views-compare eco1-shell-check eco1-flat-check eco1-own-checks; do \
+	  $(MAKE) --no-print-directory $$step || { status=1; echo "$$step FAILED"; }; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 

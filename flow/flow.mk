@@ -177,27 +177,34 @@ gds: $(FLOW_BUILD)/final.gds
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-FLOW_VIEWS ?= build/views
+FLOW_VIEWS      ?= build/views
+FLOW_VIEWS_FROM ?= $(FLOW_BUILD)
 
-.PHONY: handoff-tables clock-diagnosis clock-image
+.PHONY: views-write handoff-tables clock-diagnosis clock-image
 
 # Timing model and SPEF of each corner, netlist and abstract, one corner a
 # session, then the SDC of each mode from the slow and fast SPEFs. Views of
 # an earlier run are removed first, so none can be handed off by mistake.
 views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/views.tcl flow/extract.tcl flow/extract_spef.tcl $(FLOW_SDC)
-	@mkdir -p $(FLOW_VIEWS) $(FLOW_LOGS)
+	$(MAKE) --no-print-directory views-write
+
+# The views of another finished database, FLOW_VIEWS_FROM=DIR FLOW_VIEWS=DIR.
+# It starts no stage.
+views-write:
+	@test -s $(FLOW_VIEWS_FROM)/final.odb || { echo "views: no $(FLOW_VIEWS_FROM)/final.odb"; exit 1; }
+	@test -s $(FLOW_VIEWS_FROM)/final.gds || { echo "views: no $(FLOW_VIEWS_FROM)/final.gds"; exit 1; }
+	@mkdir -p $(FLOW_VIEWS) $(FLOW_VIEWS_FROM)/logs
 	rm -f $(FLOW_VIEWS)/cotopaxi_unbd*
 	for session in FLOW_CORNER=slow FLOW_CORNER=typ FLOW_CORNER=fast FLOW_MODE=func FLOW_MODE=shift; do \
-	  log=$(FLOW_LOGS)/views_$${session#*=}.log; \
-	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) $$session \
+	  log=$(FLOW_VIEWS_FROM)/logs/views_$${session#*=}.log; \
+	  env FLOW_BUILD=$(FLOW_VIEWS_FROM) FLOW_VIEWS=$(FLOW_VIEWS) $$session \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
 	    > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	  if grep -E '$(FLOW_FATAL)|^Error' $$log; then \
 	    echo "views: stopped on the messages above"; exit 1; fi; \
 	done
-	grep -h '^views:' $(FLOW_LOGS)/views_slow.log $(FLOW_LOGS)/views_typ.log $(FLOW_LOGS)/views_fast.log \
-	  $(FLOW_LOGS)/views_func.log $(FLOW_LOGS)/views_shift.log
-	cp $(FLOW_BUILD)/final.gds $(FLOW_VIEWS)/cotopaxi_unbd.gds
+	grep -h '^views:' $(addprefix $(FLOW_VIEWS_FROM)/logs/views_,slow.log typ.log fast.log func.log shift.log)
+	cp $(FLOW_VIEWS_FROM)/final.gds $(FLOW_VIEWS)/cotopaxi_unbd.gds
 	ls -l $(FLOW_VIEWS)
 
 # Tables of the integration notes and the picture of a run record, from the
@@ -251,22 +258,14 @@ power-sources: $(FLOW_BUILD)/pdn.odb
 power-sources-check: $(FLOW_BUILD)/pdn.odb
 	openroad -python -exit scripts/power_sources.py $< $(FLOW_SOURCES) --check
 
-# The whole sign-off on the layout as built, in its own folder. A run whose
-# figures are to become the record is made with SIGNOFF_ARGS=--record.
-SIGNOFF_ARGS ?=
+# The whole sign-off of release 1.2's configuration on the layout as built,
+# in its own folder. Its figures were recorded in run release-12, so
+# SIGNOFF_BASE_ARGS stays empty in a release run of an ECO.
+SIGNOFF_ARGS      ?=
+SIGNOFF_BASE_ARGS ?=
 
 signoff-run:
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full
-
-# Sign-off, hand-off views, the integration shell on those views and the own
-# checks all run, and any failure fails the target.
-signoff: $(FLOW_BUILD)/final.gds power-sources-check
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory shell-check || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	signoff run $(CONFIG) $(SIGNOFF_BASE_ARGS) --out build/signoff/full
 
 # -----------------------------------------------------------------------------
 # Reports and checks
