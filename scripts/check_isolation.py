@@ -4,7 +4,6 @@
 # =============================================================================
 
 import argparse
-import json
 import os
 import re
 import sys
@@ -99,8 +98,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--rtl-build", required=True, help="folder of the bench's RTL build")
-    parser.add_argument("--root", default=".", help="tree that holds the RTL of design.json")
+    parser.add_argument("--root", default=".", help="tree that holds the RTL of the design file")
+    parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
+
+    simulate.DESIGN = args.design
 
     os.makedirs(args.build, exist_ok=True)
     binary = simulate.rtl_probe(args.rtl_build, args.root)
@@ -119,7 +121,7 @@ def main():
             raise ReadError(f"{test}: other mult_iso instances than in the run before")
         instances = found
         start_ns, end_ns = read_window(output, test)
-        period = json.load(open("design.json"))["clocks"][0]["period_ns"]
+        period = simulate.read_design()["clocks"][0]["period_ns"]
         if abs((end_ns - start_ns) / period - WINDOW_CYCLES) > 1:
             raise ReadError(f"{test}: the window is not {WINDOW_CYCLES} cycles long")
 

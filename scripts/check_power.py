@@ -147,12 +147,14 @@ def main():
     parser.add_argument("--spef", default="", help="extracted parasitics; without, placement estimates")
     parser.add_argument("--sdc", default="flow/constraints/func.sdc")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--design", default="design.json", help="bench and clock of the workloads")
     args = parser.parse_args()
 
     for path in (args.netlist, args.odb, args.sdc) + ((args.spef,) if args.spef else ()):
         if not os.path.exists(path):
             raise ReadError(f"{path} not found")
     os.makedirs(args.build, exist_ok=True)
+    simulate.DESIGN = args.design
     cells = read_liberty(simulate.liberty_files())
     netlist = read_netlist(args.netlist)
     plain = os.path.join(args.build, "plain.v")

@@ -4,7 +4,6 @@
 # =============================================================================
 
 import argparse
-import json
 import os
 import re
 import sys
@@ -18,15 +17,18 @@ CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.re
 @checked("xprop")
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--root", default=".", help="tree that holds the RTL of design.json")
+    parser.add_argument("--root", default=".", help="tree that holds the RTL of the design file")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
 
-    design = json.load(open("design.json"))
+    simulate.DESIGN = args.design
+    design = simulate.read_design()
     sources = [os.path.join(args.root, name) for name in design["files"]]
     for source in sources:
         if not os.path.exists(source):
             raise ReadError(f"{source} not found")
+    print(simulate.describe(sources))
     os.makedirs(args.build, exist_ok=True)
 
     # Icarus reads neither the concurrent assertions nor the packed-struct

@@ -4,6 +4,8 @@
 
 CHECKS_BUILD   ?= build/checks
 CHECKS_FLOW    ?= build/flow
+CHECKS_DESIGN  ?= design.json
+CHECKS_SIGNOFF ?= build/signoff/*
 CHECKS_PYTHON  ?= python3
 CHECKS_TESTS    = $(CHECKS_BUILD)/tests
 
@@ -15,7 +17,7 @@ CHECKS_NETLIST  = $(CHECKS_BUILD)/netlist/$(CHECKS_STAGE).v
 # Typical-corner parasitics of the sign-off run. The placed database has
 # none and is analysed with placement estimates.
 CHECKS_SPEF    ?= $(if $(filter final,$(CHECKS_STAGE)),$(firstword \
-                  $(wildcard build/signoff/*/parasitics/*typ*.spef)))
+                  $(wildcard $(CHECKS_SIGNOFF)/parasitics/*typ*.spef)))
 
 CHECKS_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
@@ -71,10 +73,10 @@ $(CHECKS_TESTS)/%.v: $(CHECKS_TESTS)/%.odb scripts/write_netlist.tcl
 # -----------------------------------------------------------------------------
 
 check-xprop:
-	$(CHECKS_PYTHON) scripts/check_xprop.py --build $(CHECKS_BUILD)/xprop
+	$(CHECKS_PYTHON) scripts/check_xprop.py --design $(CHECKS_DESIGN) --build $(CHECKS_BUILD)/xprop
 
 check-isolation:
-	$(CHECKS_PYTHON) scripts/check_isolation.py --rtl-build $(CHECKS_BUILD)/rtl \
+	$(CHECKS_PYTHON) scripts/check_isolation.py --design $(CHECKS_DESIGN) --rtl-build $(CHECKS_BUILD)/rtl \
 	  --build $(CHECKS_BUILD)/isolation
 
 check-gating: $(CHECKS_NETLIST)
@@ -89,7 +91,7 @@ check-power: $(CHECKS_NETLIST)
 	@if [ $(CHECKS_STAGE) = final ] && [ -z "$(CHECKS_SPEF)" ]; then \
 	  echo "FAIL power no typical-corner SPEF of the sign-off run for final.odb"; exit 1; fi
 	$(CHECKS_PYTHON) scripts/check_power.py --netlist $< --odb $(CHECKS_ODB) \
-	  --spef "$(CHECKS_SPEF)" --build $(CHECKS_BUILD)/power/$(CHECKS_STAGE)
+	  --spef "$(CHECKS_SPEF)" --design $(CHECKS_DESIGN) --build $(CHECKS_BUILD)/power/$(CHECKS_STAGE)
 
 # Grid currents at the full-load activity of check-power.
 check-em:
@@ -215,6 +217,47 @@ views-diffusion-test: $(CHECKS_FINAL)
 	  FLOW_VIEWS_DROP_DRIVER=$(CHECKS_DROPPED_OUTPUT) openroad -exit -no_init -threads 4 flow/views.tcl \
 	  > $(CHECKS_TESTS)/views/slow.log 2>&1
 	grep '^Error: .*views: output $(CHECKS_DROPPED_OUTPUT) has no kit cell driver' $(CHECKS_TESTS)/views/slow.log
+
+# The abstract of the views must stay equal when one pin shape is moved in a
+# copy of the LEF, and a comparison with itself must show no move.
+CHECKS_MOVED_PIN ?= fabric_clk
+OLD_VIEWS        ?= build/views
+NEW_VIEWS        ?= build/eco1/views
+VIEWS_COMPARE    ?= build/eco1/views_compare.rst
+
+.PHONY: views-compare-test
+
+views-compare-test:
+	@rm -rf $(CHECKS_TESTS)/views_compare && mkdir -p $(CHECKS_TESTS)/views_compare/moved
+	cp $(OLD_VIEWS)/cotopaxi_unbd_slow.lib $(OLD_VIEWS)/cotopaxi_unbd_fast.lib $(CHECKS_TESTS)/views_compare/moved/
+	awk -v pin=$(CHECKS_MOVED_PIN) '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1; print "        " $$0; next } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } { print } END { exit !moved }' \
+	  $(OLD_VIEWS)/cotopaxi_unbd.lef > $(CHECKS_TESTS)/views_compare/moved/cotopaxi_unbd.lef
+	$(CHECKS_PYTHON) scripts/compare_views.py $(OLD_VIEWS) $(OLD_VIEWS) \
+	  --rst $(CHECKS_TESTS)/views_compare/same.rst > $(CHECKS_TESTS)/views_compare/same.txt
+	! $(CHECKS_PYTHON) scripts/compare_views.py $(OLD_VIEWS) $(CHECKS_TESTS)/views_compare/moved \
+	  --rst $(CHECKS_TESTS)/views_compare/moved.rst > $(CHECKS_TESTS)/views_compare/moved.txt
+	cat $(CHECKS_TESTS)/views_compare/same.txt $(CHECKS_TESTS)/views_compare/moved.txt
+	grep -q '^PASS views 0 LEF differences.* 0 of [0-9]* slow arc tables moved, 0 of [0-9]* fast' \
+	  $(CHECKS_TESTS)/views_compare/same.txt
+	grep -q '^FAIL views 1 LEF differences' $(CHECKS_TESTS)/views_compare/moved.txt
+	grep -q '^  LEF pin $(CHECKS_MOVED_PIN): shapes' $(CHECKS_TESTS)/views_compare/moved.txt
+
+# -----------------------------------------------------------------------------
+# ECO 1
+# -----------------------------------------------------------------------------
+
+.PHONY: eco1-own-checks eco1-views-compare
+
+# The ECO has a final database only, so the stage is fixed.
+eco1-own-checks: build/eco1/design.json
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks \
+	  CHECKS_DESIGN=build/eco1/design.json CHECKS_FLOW=build/eco1/flow CHECKS_BUILD=build/eco1/checks \
+	  CHECKS_SIGNOFF=build/eco1/signoff/full CHECKS_STAGE=final
+
+eco1-views-compare:
+	$(CHECKS_PYTHON) scripts/compare_views.py $(OLD_VIEWS) $(NEW_VIEWS) --rst $(VIEWS_COMPARE)
 
 # -----------------------------------------------------------------------------
 # Power by class

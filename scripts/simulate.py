@@ -15,6 +15,7 @@ KIT_LIB = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram")
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
 JOBS = int(os.environ.get("CHECKS_JOBS", "4"))
+DESIGN = "design.json"
 
 
 def liberty_files(corner="typ_1p20V_25C"):
@@ -89,6 +90,16 @@ def verilate(top, sources, directory, extra=(), timeout=3600):
         digest.update(os.path.basename(source).encode())
         with open(source, "rb") as file:
             digest.update(file.read())
+
+    # Included files are hashed too, so that a bench whose test list alone
+    # changes is built again.
+    for folder in sorted(word[2:] for word in extra if word.startswith("-I")):
+        for name in sorted(os.listdir(folder)):
+            if name.endswith((".svh", ".vh")):
+                digest.update(name.encode())
+                with open(os.path.join(folder, name), "rb") as file:
+                    digest.update(file.read())
+
     stamp = os.path.join(directory, "sources.sha256")
     binary = os.path.join(directory, "obj", "sim")
     if os.path.exists(binary) and os.path.exists(stamp) \
@@ -109,36 +120,54 @@ def verilate(top, sources, directory, extra=(), timeout=3600):
 # Bench with the activity probe
 # -----------------------------------------------------------------------------
 
-def bench_sources():
+def read_design():
+    if not os.path.exists(DESIGN):
+        raise ReadError(f"{DESIGN} not found")
+    try:
+        return json.load(open(DESIGN))
+    except ValueError as error:
+        raise ReadError(f"{DESIGN}: {error}")
 
-    design = json.load(open("design.json"))
+
+def bench_sources():
+    design = read_design()
     bench = design["bench"]
-    if bench["inc"] != ["tb"]:
-        raise ReadError("design.json: the bench's include folders changed, update simulate.py")
+    if len(bench["inc"]) != 1:
+        raise ReadError(f"{DESIGN}: the bench's include folders changed, update simulate.py")
     return [os.path.abspath(path) for path in bench["files"]], design
+
+
+def describe(sources):
+    """Detail line naming the design file and the folders simulated."""
+    folders = sorted({os.path.relpath(os.path.dirname(path)) for path in sources})
+    return f"  {DESIGN}: sources in {', '.join(folders)}"
 
 
 def rtl_probe(directory, root="."):
     """The bench on the RTL, tracing the multiplier wrappers into a VCD."""
     bench, design = bench_sources()
+    rtl = [os.path.abspath(os.path.join(root, path)) for path in design["files"]]
+    print(describe(rtl + bench))
     sources = [os.path.join(SCRIPTS, "isolation.vlt"), os.path.join(SCRIPTS, "cell_models.v")]
-    sources += sram_models() + [os.path.abspath(os.path.join(root, path)) for path in design["files"]]
+    sources += sram_models() + rtl
     sources += bench + [os.path.join(SCRIPTS, "activity_probe.sv"),
                         os.path.join(SCRIPTS, "isolation_tap.sv")]
-    return verilate("activity_probe", sources, directory, extra=["--trace-vcd", "-Itb"])
+    return verilate("activity_probe", sources, directory,
+                    extra=["--trace-vcd", "-I" + design["bench"]["inc"][0]])
 
 
 def netlist_probe(netlist, directory):
     """The bench on a netlist, tracing its top-level nets into a SAIF file."""
-    bench, _design = bench_sources()
+    bench, design = bench_sources()
+    print(describe(bench))
     sources = [os.path.join(SCRIPTS, "power.vlt")] + cell_models(os.path.join(directory, "models"))
     sources += sram_models() + [os.path.abspath(netlist)] + bench
     sources += [os.path.join(SCRIPTS, "activity_probe.sv")]
-    return verilate("activity_probe", sources, directory, extra=["--trace-saif", "-Itb"])
+    return verilate("activity_probe", sources, directory,
+                    extra=["--trace-saif", "-I" + design["bench"]["inc"][0]])
 
 
 def bench_run(binary, test, log, plusargs=(), timeout=3600):
-    """One bench run, with the clock period of design.json."""
-
-    period = json.load(open("design.json"))["clocks"][0]["period_ns"]
+    """One bench run, with the clock period of the design file."""
+    period = read_design()["clocks"][0]["period_ns"]
     return run([binary, f"+test={test}", *plusargs, f"+period_ns={period}"], log, timeout)
