@@ -16,6 +16,11 @@ A check that cannot run (a missing tool, file or report section, a line it
 cannot read, a crash or a time-out) fails too, with the verdict ``FAIL NAME
 cannot run`` and the reason.
 
+A further check, flat-check, compares the block's timing models with its
+netlist in the integration shell (section 10). It reads the hand-off views
+and the shell's build rather than a stage of the flow, so it is run from
+``integration/shell.mk`` and not by ``make own-checks``.
+
 The checks and their limits are listed below.
 
 .. table:: Checks
@@ -35,6 +40,8 @@ The checks and their limits are listed below.
                      as a share of the technology LEF's limit                                      activity
    check-utilization Standard-cell and SRAM area over the core less   52% within 1 point           Final database
                      the keep-out
+   flat-check        Setup, hold and clock-to-output at each shell    Allowance of section 10      Views, shell build
+                     port, timing model less flat netlist
    ================= ================================================ ============================ ==========================
 
 2. Running
@@ -42,8 +49,9 @@ The checks and their limits are listed below.
 
 The targets are in ``scripts/checks.mk``. ``make own-checks`` runs all seven
 and counts the passes and failures, and ``make own-checks-test`` plants one
-fault for each check and requires that check to fail on it (section 10). Files
-are written under ``build/checks/``.
+fault for each check and requires that check to fail on it (section 11). Files
+are written under ``build/checks/``. ``make flat-check`` and ``make
+flat-check-test`` are run on their own and write under ``build/flat/``.
 
 The stage is ``final`` once ``build/flow/final.odb`` exists, else ``place``
 (``CHECKS_STAGE`` overrides it). The database is written out as Verilog to
@@ -55,6 +63,36 @@ grid currents are computed with placement-estimated parasitics, and every
 verdict line names the database and the parasitics it used. check-utilization
 reads ``build/flow/final.odb`` at every stage and fails while that database is
 missing.
+
+Another build of the block is checked by pointing the variables at its own
+files. ``CHECKS_DESIGN`` names the design file that gives the RTL, the bench
+and the clock period of the simulations (``design.json`` by default),
+``CHECKS_SIGNOFF`` the sign-off run whose typical-corner SPEF is read
+(``build/signoff/*`` by default), ``CHECKS_FLOW`` the folder of the databases
+and ``CHECKS_BUILD`` the output folder. check-xprop takes only the RTL from the
+design file, since it has its own bench. Every check that simulates prints the
+folders of the design file's sources that it read, for example
+``build/eco1/design.json: sources in build/eco1/src/rtl, build/eco1/src/tb``.
+
+``make eco1-own-checks`` runs the seven checks on ECO 1 with the settings
+below. The patched sources and their design file are written by ``make
+eco1-sources``, and the bench of the copy reads its cases from the copy.
+
+.. table:: Settings of ECO 1
+
+   ================ ==========================
+   Variable         Value
+   ================ ==========================
+   CHECKS_DESIGN    build/eco1/design.json
+   CHECKS_FLOW      build/eco1/flow
+   CHECKS_SIGNOFF   build/eco1/signoff/full
+   CHECKS_BUILD     build/eco1/checks
+   CHECKS_STAGE     final
+   ================ ==========================
+
+The stage is fixed because the ECO has no placed database. The planted faults
+of check-xprop, check-isolation and check-power (section 11) always use the
+sources of ``design.json``.
 
 3. Scan shift
 =============
@@ -224,7 +262,111 @@ check passed at 51.80% and 52.24% (records release-08 and release-09, section
 4). Note that ``runs/signoff.csv`` holds the main figures of the last recorded
 clean run only, so it is not a source for the figures of an earlier run.
 
-10. Planted faults
+10. Flat timing of the integration shell
+========================================
+
+flat-check times the integration shell (cotopaxi_unbd integration
+datasheet, section 8.4) twice at the slow and at the fast corner, in one
+OpenSTA session for each view and corner (``scripts/flat_timing.tcl``). In
+the flat view the shell's netlist is linked with the block's netlist
+``cotopaxi_unbd.v``, and the block's SPEF of the corner is read under
+``u_unbd``. In the model view the block is its timing model of the corner.
+Both views read the shell's own parasitics, which ``flow/extract_spef.tcl``
+extracts from ``shell.odb`` with the kit's rules and which are scaled to the
+corner as the block's SPEF files are. A session stops when a driver other
+than a clock tree's dummy load or a supply has no parasitics.
+
+Both views take the clocks of the views' functional SDC on the shell's clock
+ports, propagated and asynchronous to each other, with sg13g2_buf_4 driving
+every input and 20 fF on every output. The scan and test ports are left
+free, as they were when the models were written, so the arcs of both modes
+are compared. No derate and no clock uncertainty is set, because
+write_timing_model sets the derates aside while it builds a model, and an
+uncertainty would be added alike to both views. The resets are timed as
+synchronous inputs with no hold check, since the model's reset arcs are
+setup arcs from the clock pin with the clock insertion delay taken off.
+
+Each figure is taken at a port buffer's pin on the block side and counted
+from the rising clock at the output of the clock port's buffer, so the port
+buffers' own delays are left out. The four figures are given below.
+
+.. table:: Figures of flat-check
+
+   ====== ======= =================================================================
+   Figure Ports   Value
+   ====== ======= =================================================================
+   setup  Inputs  Time before the clock edge by which the data must reach the pin
+   hold   Inputs  Time after the clock edge for which the data must stay at the pin
+   late   Outputs Latest arrival at the pin
+   early  Outputs Earliest arrival at the pin
+   ====== ======= =================================================================
+
+The difference is the model's figure less the flat one. The model was
+written with ideal transitions at the block's pins and its arcs do not
+depend on the transition, while every pin in the shell has its port
+buffer's transition. A slower input transition delays the first kit cells
+behind the block's pins by at most 0.53 ns per ns (sg13g2_dlygate4sd3_1
+falling, slow Liberty, transitions of 0.02 to 0.33 ns), so the flat timing
+may be later than the model by 0.55 times the transition at each pin. A slow
+data pin raises the flat setup and lowers the flat hold. A slow clock pin
+lowers the flat setup, raises the flat hold and delays every output. Each
+limit also holds 30 ps for the wires from the port buffers to the data and
+clock pins, which the model sees as a lumped pin capacitance (at most 12 ps
+each at the slow corner on the views of release-12), and for the
+interpolation of the model's clock-to-output tables between load points.
+The limits are given below, with the transitions of the flat view at the
+port buffers' outputs.
+
+.. table:: Allowed difference of flat-check, model less flat, in ns
+
+   ====== ====================================== ======================================
+   Figure Lower limit                            Upper limit
+   ====== ====================================== ======================================
+   setup  -(0.030 + 0.55 x data pin transition)  0.030 + 0.55 x clock pin transition
+   hold   -(0.030 + 0.55 x clock pin transition) 0.030 + 0.55 x data pin transition
+   late   -(0.030 + 0.55 x clock pin transition) 0.030
+   early  -(0.030 + 0.55 x clock pin transition) 0.030
+   ====== ====================================== ======================================
+
+``scripts/flat_timing.py`` compares the records of the two sessions and
+prints every figure and the verdict. The check fails on a figure outside its
+limits, on a port or figure that one view lacks, on a port without any
+figure unless it is named constant (``m_axis_tdata[31]``, which the block
+ties low), on a record line it cannot read and on a record without its
+closing line. ``make flat-check RUN=NAME`` also writes the tables into
+``doc/flat_timing.rst``, which the integration datasheet includes.
+``VIEWS``, ``SHELL_BUILD`` and ``FLAT_BUILD`` name the views, the shell's
+build and the output folder.
+
+On the views and shell of release-12 the check passed::
+
+    PASS flat-check 91 of 91 compared ports within their allowance (slow 184 figures, worst -0.1493 ns (setup scan_en); fast 184 figures, worst -0.0433 ns (setup scan_en))
+
+The largest difference lies within its limit of -0.290 ns, because the port
+buffer of scan_en drives the 0.29 pF of the block's net with a transition of
+0.473 ns. The figures closest to a limit were the early arrivals of
+``scan_out`` at the slow corner, -0.108 ns against -0.131 ns. The model's
+outputs come 0.05 to 0.11 ns earlier than the flat ones at the slow corner,
+because of the transitions of 0.184 ns at the core_clk pin and 0.116 ns at
+the fabric_clk pin.
+
+Two sessions with a constraint changed were run on the same views at the
+slow corner. With the block's derates (5% early and late on cells and nets)
+set in both views, the model was optimistic by up to 0.336 ns in setup
+(scan_en) and 0.307 ns in hold (test_mode), and 49 of 91 ports failed, while
+its clock-to-output arcs, which are derated as cell delays, stayed within
+their limits. With the block's reset constraint, a maximum delay from the
+port that ignores clock latency, the model's setup of core_rst_n was
+1.028 ns and that of fabric_rst_n 0.305 ns shorter than the flat one. A SoC
+that times the block through its models must therefore cover the block's
+own derates in its margins and time the resets against the block's clock
+pins. These sessions, like the run above, have no record in ``runs/``.
+
+The typical corner, the models' combinational arcs (``scan_en`` to
+``scan_out``), their clock insertion arcs, transitions and pin limits are
+not compared.
+
+11. Planted faults
 ==================
 
 Each check must fail on the fault below, planted by a script in
@@ -259,6 +401,26 @@ target failed. The views written from the same copy without the variable were
 identical to those of release-10 apart from the SPEF date lines. These runs
 have no record in ``runs/`` either.
 
+``make flat-check-test`` shifts both delay tables of the clock-to-output arc
+of ``m_axis_tvalid`` by 0.2 ns in a copy of the slow model
+(``scripts/shift_arc.py``) and compares it with a flat session of its own.
+On the views of release-12 the unchanged model passed first. The shifted
+copy failed on ``m_axis_tvalid`` alone, with the late figure 0.138 ns above
+its limit of 0.030 ns. A model record cut before its closing line failed as
+``cannot run``. These runs have no record in ``runs/``.
+
+The views comparison (section 12) is tested by ``make views-compare-test``,
+which compares ``OLD_VIEWS`` with itself and with a copy in which the first
+shape of one pin (``CHECKS_MOVED_PIN``, ``fabric_clk`` by default) is moved
+0.48 um along x. The first comparison must pass with no arc moved, the second
+must fail on that pin alone. On the views of release-12 both did, and the
+second printed::
+
+    LEF pin fabric_clk: shapes only in old Metal2 RECT 2112.84 0 2113.08 1.2, only in new Metal2 RECT 2113.32 0 2113.56 1.2
+    FAIL views 1 LEF differences in outline, 96 pins and obstruction layers, limit 0; 0 of 408 slow arc tables moved, 0 of 408 fast arc tables moved [build/checks/tests/views_compare/moved.rst]
+
+This run has no record in ``runs/``.
+
 .. table:: Planted faults
 
    ================= =================================================== ===============================================
@@ -274,4 +436,32 @@ have no record in ``runs/`` either.
                      decap cells                                         area alone
    views             Driver of ``m_axis_tvalid`` left out of the         Slow corner session stops on that output
                      antenna sums
+   flat-check        Clock-to-output of ``m_axis_tvalid`` 0.2 ns later   Fails on ``m_axis_tvalid`` alone
+                     in a copy of the slow model
+   views comparison  First shape of ``fabric_clk`` moved 0.48 um in a    One LEF difference, on ``fabric_clk``
+                     copy of the LEF
    ================= =================================================== ===============================================
+
+12. Views comparison
+====================
+
+``make eco1-views-compare`` compares the views of two builds of the block,
+``OLD_VIEWS`` (``build/views`` by default) and ``NEW_VIEWS``
+(``build/eco1/views``), with ``scripts/compare_views.py``. A functional ECO
+must leave the abstract as it was, so the comparison fails on any difference
+of the LEF macro's outline (``SIZE`` and ``ORIGIN``), of its pins (names,
+directions, uses and port shapes with their layers), or of its set of
+obstruction layers. Antenna figures and obstruction shapes are not compared.
+A missing or unreadable LEF or Liberty file fails as ``cannot run``.
+
+The timing arcs of the slow and fast Liberty models are listed, not limited.
+Each table of an arc (pin, related pin, timing type and table name) is
+represented by its entry that moved most, and the moves are written largest
+first, up to 15 for each model, as RST tables in ``VIEWS_COMPARE``
+(``build/eco1/views_compare.rst``) for a run record to include. A table found
+in one model only is listed first. The verdict line counts the LEF differences
+and the arc tables that moved. The views of release-12 compared with
+themselves (section 11) gave::
+
+    PASS views 0 LEF differences in outline, 96 pins and obstruction layers, limit 0; 0 of 408 slow arc tables moved, 0 of 408 fast arc tables moved [build/checks/tests/views_compare/same.rst]
+
