@@ -127,3 +127,37 @@ release 1.1.
                  52% +- 1 point were worked out by hand, and a    the band and the headroom to the next row; the generator       ``planned_die_*``
                  hand-made table can drift from the rule          stops when a run's die is not the rule's
    ==== ======== ================================================ ============================================================== ===================================
+
+5. Band power registers of release 1.3
+======================================
+
+The plan of ECO 1 (the band power registers at 0x14 and 0x15, made on the
+database of release 1.2) was read against the quantizer, the parser, the
+testbench and the interface specification before the work began. The cases
+below were found by that reading.
+
+.. table:: Band power ECO
+
+   ==== ======== ================================================ ============================================================== ===================================
+   Case Severity Failing case                                     Fix                                                            Covered by
+   ==== ======== ================================================ ============================================================== ===================================
+   E-1  serious  A tap on each ``mean`` bit loads the quantizer's The only new load on a ``mean`` net is one sg13g2_buf_4 beside  Slack of the ``mean`` paths before
+                 trial subtractors, whose paths were among the    its flop, which drives the long wire; a net that would pass    and after in the ECO stage's
+                 worst before repair (-0.78 to -0.93 ns at global the fanout limit hands its scan-chain load to the tap; every   report; setup and hold slack of the
+                 route, record tree-02). A 1 mm branch adds about path through a touched net is repaired before the             ECO's sign-off run
+                 0.24 pF and 1 ns at the slow corner              incremental route
+   E-2  moderate ``M`` is not 0 when ``CONTROL`` is written but   The interface specification (section 3) and the              Enable test of the patched
+                 only at the end of the enable flush, so a hop    specification (sections 5.4 and 6) say that the flush clears   testbench
+                 already due can change it once more              ``M`` and that a hop already due can change it before
+   E-3  moderate ``M`` was described as a noise floor from which  The register table calls ``M`` the mean bin power of the last  Register table of the interface
+                 to set the detection threshold, but the codes    computed row with any signals in it, and says that the         specification
+                 are relative to ``M`` already and ``M`` includes thresholds are not set from it
+                 signal power
+   E-4  moderate The testbench's register-read check expects 0 at The patched config run expects ``M`` from the model at 0x14    Config run of the patched testbench
+                 0x14 after a computed hop, so the ECO's bench    and 0x15, and accepts either value only where a quantize can
+                 fails on a correct design                        end before the read
+   E-5  minor    HIGH, LOW, HIGH accepts a torn value when ``M``  The read rule repeats the sequence while the high halves       Read rule of the interface
+                 changes twice, falling and rising, between the   differ or the sequence took longer than one search, since two  specification; HIGH-LOW-HIGH test
+                 two reads of the high half                       changes are at least one search apart                          under backpressure in the patched
+                                                                                                                                 testbench
+   ==== ======== ================================================ ============================================================== ===================================

@@ -152,12 +152,37 @@ write takes effect at the next hop and a hop never uses a half-updated set.
    0x11    MALFORMED_COUNT      RO   0x0000   Malformed packets, saturating
    0x12    HOP_COUNT            RO   0x0000   Hops since enable (computed and skipped), low 16 bits
    0x13    IDENTITY             RO   0xC07A   Constant
+   0x14    BAND_POWER_LOW       RO   0x0000   Bits 15:0 of the mean bin power M (release 1.3 and later)
+   0x15    BAND_POWER_HIGH      RO   0x0000   Bits 31:16 of M (release 1.3 and later)
    ======= ==================== ==== ======== ==============================================================
 
 Writing ``CONTROL`` bit 0 to 0 stops the ring from taking samples (they are
 accepted and dropped), lets every stage already started finish and send its
 records, releases every tracker and clears the row valid bits. Writing it to 1
 starts a new sample count at 0.
+
+``BAND_POWER_LOW`` and ``BAND_POWER_HIGH`` return the quantizer's ``M``
+(specification, section 5.4), the mean bin power of the last computed row with
+any signals in it. The payload controller reads it for telemetry and for the
+front end's gain setting. The detection thresholds are relative to ``M``
+already and are not set from it. ``M`` is 0 after a core reset. It changes at
+most once per computed hop, when that hop's quantize ends, and two changes are
+at least one search (32,768 cycles) apart. A skipped hop leaves it unchanged.
+``M`` is cleared at the end of the flush that starts when ``CONTROL`` bit 0 is
+cleared (specification, section 6), not by the write. A hop that is already
+due can therefore change it once more before it reads 0, also when bit 0 is
+set again during the flush. A read returns ``M`` as it
+stands in the cycle in which the parser takes the reply value. Writes to both
+addresses are ignored.
+
+A consistent 32-bit value is read as ``BAND_POWER_HIGH`` alone, then one read
+packet of two words from 0x14 (``BAND_POWER_LOW`` and ``BAND_POWER_HIGH``).
+The sequence is repeated while the two high halves differ or while it took
+longer than one search, because ``M`` can fall as well as rise and two changes
+with the same high half would otherwise go unnoticed.
+
+The two registers are present from release 1.3. Release 1.2 returns 0 at both
+addresses, as at every address that holds no register.
 
 4. Output records
 =================
@@ -287,4 +312,7 @@ below.
    Records while the fabric side is in reset     Dropped and counted in the next hop status
    Sample in the cycle a tracker is armed        Not accepted in that cycle, taken in a later one
    Core reset during a coefficient packet        Both tables must be loaded again, section 2.3
+   Read of 0x14 or 0x15 as a quantize ends       ``M`` as it stands in the cycle in which the reply value is taken
+   Read of 0x14 or 0x15 during an enable flush   ``M``, which a hop already due can change once before it is cleared
+   Write to 0x14 or 0x15                         Ignored
    ============================================= ========================================================================

@@ -205,10 +205,18 @@ After pass 9, bin ``k`` is at position ``bitrev10(k)``. The total scale is
 -------------
 
 Bin power is ``P[k] = Xr[k]^2 + Xi[k]^2``, an unsigned 32-bit value. ``M`` is
-``floor(sum of P over the previous computed row / 1024)``. ``M`` is 0 after a
-reset and after ``enable`` is set. The code of bin ``k`` is
-``min(15, floor(4 P[k] / M))``, and 0 when ``M = 0``. A skipped hop leaves
-``M`` unchanged.
+``floor(sum of P over the previous computed row / 1024)``, the mean bin power
+of that row with any signals in it. The code of bin ``k`` is
+``min(15, floor(4 P[k] / M))``, and 0 when ``M = 0``. ``M`` takes its new
+value when the quantize of a computed hop ends. A skipped hop leaves ``M``
+unchanged.
+
+``M`` is 0 after a core reset. The flush that starts when ``enable`` is
+cleared clears ``M`` at its end (section 6), not the write itself. A hop
+already due can therefore change ``M`` once more before it reads 0, also when
+``enable`` is set again during the flush. From release
+1.3, ``M`` is read at ``BAND_POWER_LOW`` and ``BAND_POWER_HIGH`` (interface
+specification, section 3). Release 1.2 returns 0 at both addresses.
 
 5.5 History and drift search
 ----------------------------
