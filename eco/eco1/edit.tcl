@@ -97,7 +97,11 @@ proc add_cell { master_name name near } {
   return $inst
 }
 
+# A net never takes a cell's name, since the Verilog netlist cannot hold both.
 proc add_net { name } {
+  if { [$::block findInst $name] ne "NULL" } {
+    error "eco1: net $name has a cell's name"
+  }
   set net [odb::dbNet_create $::block $name]
   $net setSigType SIGNAL
   return $net
@@ -147,7 +151,7 @@ lassign $address_nets a0 a1 a2 a3 a4 a5 a6 a7
 set near [lindex $address_registers 2]
 
 set upper_zero [add_cell sg13g2_nor4_1 eco1_decode_upper $near]
-set upper_net  [add_net eco1_decode_upper]
+set upper_net  [add_net eco1_decode_upper_out]
 connect $upper_zero A $a7
 connect $upper_zero B $a6
 connect $upper_zero C $a5
@@ -155,20 +159,20 @@ connect $upper_zero D $a3
 connect $upper_zero Y $upper_net
 
 set middle      [add_cell sg13g2_nor2b_1 eco1_decode_middle $near]
-set middle_net  [add_net eco1_decode_middle]
+set middle_net  [add_net eco1_decode_middle_out]
 connect $middle A $a1
 connect $middle B_N $a4
 connect $middle Y $middle_net
 
 set common      [add_cell sg13g2_and3_1 eco1_decode_common $near]
-set common_net  [add_net eco1_decode_common]
+set common_net  [add_net eco1_decode_common_out]
 connect $common A $upper_net
 connect $common B $middle_net
 connect $common C $a2
 connect $common X $common_net
 
 set address_copy     [add_cell sg13g2_buf_1 eco1_decode_address $near]
-set address_copy_net [add_net eco1_decode_address]
+set address_copy_net [add_net eco1_decode_address_out]
 connect $address_copy A $a0
 connect $address_copy X $address_copy_net
 
@@ -176,14 +180,14 @@ set low_selects  {}
 set high_selects {}
 foreach copy {0 1} {
   set low      [add_cell sg13g2_nor2b_1 eco1_select_low_$copy $near]
-  set low_net  [add_net eco1_select_low_$copy]
+  set low_net  [add_net eco1_select_low_${copy}_out]
   connect $low A $address_copy_net
   connect $low B_N $common_net
   connect $low Y $low_net
   lappend low_selects $low_net
 
   set high     [add_cell sg13g2_and2_1 eco1_select_high_$copy $near]
-  set high_net [add_net eco1_select_high_$copy]
+  set high_net [add_net eco1_select_high_${copy}_out]
   connect $high A $address_copy_net
   connect $high B $common_net
   connect $high X $high_net
@@ -196,7 +200,7 @@ set bit 0
 foreach inst $reply_registers data_net $data_nets {
   set copy [expr { $bit / 8 }]
   set term      [add_cell sg13g2_a22oi_1 eco1_band_term_$bit $inst]
-  set term_net  [add_net eco1_band_term_$bit]
+  set term_net  [add_net eco1_band_term_${bit}_out]
   connect $term A1 [lindex $low_selects $copy]
   connect $term A2 [lindex $tap_nets $bit]
   connect $term B1 [lindex $high_selects $copy]
@@ -204,7 +208,7 @@ foreach inst $reply_registers data_net $data_nets {
   connect $term Y $term_net
 
   set merge     [add_cell sg13g2_nand2b_1 eco1_reply_data_$bit $inst]
-  set merge_net [add_net eco1_reply_data_$bit]
+  set merge_net [add_net eco1_reply_data_${bit}_out]
   [$inst findITerm D] disconnect
   connect $merge A_N $data_net
   connect $merge B $term_net
@@ -311,9 +315,8 @@ clear_touched_wires
 # -----------------------------------------------------------------------------
 
 # The fill cells go back after detailed routing, as in the flow's finishing
-# stage: the router takes their Metal1 for obstructions that the routed
-# wires of release 1.2 would break. Each is listed for the routing step
-# unless a new cell now covers its sites.
+# stage, so that antenna repair still finds free sites for its diodes. Each
+# is listed for the finishing step unless a new cell now covers its sites.
 set new_rows [dict create]
 foreach inst [new_cells] {
   set bbox [$inst getBBox]
