@@ -382,3 +382,105 @@ structure, constrained). Slack is left out, because the top has no
 registers: its port budgets count from its clock ports, while the block's
 Liberty arcs hold the block's clock insertion delay, which a SoC's tree
 must allow for. ``make signoff`` runs it after the views.
+
+8. ECO 1, band power registers
+==============================
+
+Release 1.3 is release 1.2's final database with ECO 1, which adds the
+read-only registers ``BAND_POWER_LOW`` and ``BAND_POWER_HIGH`` (interface
+specification, section 3). The RTL and the scripts of release 1.2 stay as
+they are, so that make rebuilds release 1.2's database, which is the ECO's
+start (``build/flow/final.odb``). The RTL, model and testbench changes are
+patches in ``eco/eco1/``. ``make eco1-sources`` applies them to a copy of
+the sources in ``build/eco1/src``, generates the copy's test cases again and
+writes ``build/eco1/design.json``, and ``make eco1-synth`` synthesizes the
+copy with the frozen synthesis script. That netlist is the reference of the
+ECO's equivalence check. The ECO's own steps are listed below.
+
+.. table:: Steps of ECO 1
+
+   =========== ======================== =========== ==================================================
+   Target      Script                   Database    Work
+   =========== ======================== =========== ==================================================
+   eco1-edit   ``eco/eco1/edit.tcl``    edit        Netlist edit, placement into freed fill sites,
+                                                    repair of the touched nets, incremental global
+                                                    route
+   eco1-route  ``eco/eco1/route.tcl``   routed      Detailed route of the touched nets with every
+                                                    other wire held, antenna rounds
+   eco1-finish ``eco/eco1/finish.tcl``  final       Fill back, DEF, netlist, timing on an extracted
+                                                    SPEF
+   eco1-gds    ``eco/eco1/eco.mk``      final.gds   DEF streamed with the cell and SRAM GDS
+   =========== ======================== =========== ==================================================
+
+8.1 Netlist change
+------------------
+
+In release 1.2 each ``reply_value`` flop of the parser is clocked through the
+parser's clock gate and takes the register read data on its D pin, and the
+read logic gives 0 at 0x14 and 0x15. The edit step finds by name the 16
+``reply_value`` flops and their D nets, the 32 ``mean`` flops of the
+quantizer and the low eight bits of the parser's address register (named
+``coef_address`` in the netlist, after the output that synthesis kept), and
+stops unless each bus is complete and made of flops. It then adds the cells
+below, 72 in all.
+
+.. table:: Cells of the edit
+
+   ============================== ===== ===============================================================
+   Cell                           Count Function
+   ============================== ===== ===============================================================
+   sg13g2_buf_4                   32    Tap beside each ``mean`` flop, which drives the long wire
+   sg13g2_nor4_1, sg13g2_nor2b_1, 3     Address bits 7 to 1 equal to 0001010
+   sg13g2_and3_1
+   sg13g2_buf_1                   1     Copy of address bit 0, so that bit 0 gets one load
+   sg13g2_nor2b_1, sg13g2_and2_1  4     Two copies of each select (0x14, 0x15), eight terms each
+   sg13g2_a22oi_1                 16    Inverted term, select 0x14 with ``mean[n]`` or select 0x15
+                                        with ``mean[n + 16]``
+   sg13g2_nand2b_1                16    New D of ``reply_value[n]``: the old D or the term
+   ============================== ===== ===============================================================
+
+The only new load on a ``mean`` net is its tap, because those nets also
+drive the quantizer's trial subtractors (design review, case E-1). A
+``mean`` net that already drives eight inputs would pass the fanout limit
+of 8 with the tap, so it hands its scan-chain load (the next flop's SCD) to
+the tap. The edit step counts its plan before it edits: 72 cells and 128
+touched nets (32 ``mean`` bits, eight address bits, 16 old D nets and 72 new
+nets). The goals of the ECO's sign-off configuration are set from that plan.
+
+8.2 Placement and repair
+------------------------
+
+The fill cells are taken out and their names and places kept. Each new cell
+starts at the flop it serves (the decode at the address register) and is
+legalized by ``detailed_placement`` with every start cell locked, so no
+cell of release 1.2 moves. The touched nets lose their wires and the design
+is extracted again, so that the touched nets are timed on placement
+estimates and every other net on extracted parasitics. Every start cell and
+every untouched net is then marked dont-touch, and ``repair_design`` and
+``repair_timing`` (setup margin 0.10 ns, hold margin 0.12 ns at the fast
+corner) can change only the touched nets. The marks are taken off again.
+Global routing runs incrementally over the edit. The report
+``eco1_edit.rpt`` gives the slack of the ``mean`` paths and of the reply
+paths before the edit, after it and after the repair.
+
+8.3 Routing and fill
+--------------------
+
+Detailed routing of the database as it stands reads 4,690 violations on
+release 1.2's own wires (4,247 of them Metal1 spacing, which the sign-off
+deck does not find) and reroutes about 880 nets that the ECO does not touch
+(record eco1-01). The routing step therefore holds every net that has a
+wire: the wire is detached and its shapes stand as fixed special wiring.
+Only the touched nets are routed. A held net that is still in a violation
+with a new route after a round is let go, gets new guides from a global
+route of the nets that are not held and is routed in the next round, for at
+most three rounds. The pin access that the earlier routing stored is cleared before
+each round, because the router stopped on a stored point that it had not
+made (record eco1-02). At the end every held wire goes back to its net.
+
+Fill goes back after routing, as in the flow's finishing stage, so that
+antenna repair still finds free sites. Each fill cell of release 1.2 that
+no new cell or diode covers is placed again under its own name, and the
+freed sites that are left get new fill cells, widest first.
+``filler_placement`` cannot be used for that, since it does not see fill
+cells that are already placed.

@@ -17,6 +17,19 @@ PASS (30 passed). The views were built in the same run, the integration
 shell passed 11 of 11 groups, every own check passed (utilization 51.97%)
 and `make signoff` exited 0. `tb/pending` is empty (record release-12).
 
+**Release 1.3 is in progress and not signed off.** It is release 1.2's
+database with ECO 1, the band power registers at 0x14 and 0x15 (interface
+specification, section 3), made as patches in `eco/eco1/` and a scripted
+ECO stage (`doc/flow.rst`, section 8) with its own sign-off configuration,
+`signoff/cotopaxi_unbd_eco1.toml`. A clean clone of b65a3c9 rebuilt release
+1.2's final database byte for byte equal to release-12's, which is the
+ECO's start. The patched testbench passes the ECO configuration's bench,
+mutants and coverage (CI). The ECO stage's routing is still being closed:
+with every wire free, detailed routing moved 935 nets and sign-off found
+-0.016 ns on an untouched path (record eco1-01); the routing step now holds
+the wires away from the edit (record eco1-02). No clean release run of 1.3
+has been made, so no figure of release 1.3 is given below.
+
 ## Releases
 
 | Release | Commit | Run | Verdict |
@@ -24,6 +37,7 @@ and `make signoff` exited 0. `tb/pending` is empty (record release-12).
 | 1.0 | 321f40c (flow inputs of b229d6e) | release-10 | SIGNOFF PASS, release bars PASS |
 | 1.1 | 395e431 | release-11, repeated by release-11b | SIGNOFF PASS, release bars PASS; own utilization check 50.43% (listed) |
 | 1.2 | b5e9af5 | release-12 | SIGNOFF PASS, release bars PASS, every own check passed |
+| 1.3 | not yet released (ECO 1 on 1.2) | none | development runs eco1-01, eco1-02 |
 
 A release is rebuilt from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`. The repository carries no tags.
@@ -128,7 +142,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every flow stage from a clean checkout to GDS, then the whole sign-off run, the hand-off views, the integration shell on those views and the own checks; `THREADS=N` sets the thread count of every stage (8 by default) |
+| `make signoff` | every flow stage from a clean checkout to GDS and ECO 1, then the sign-off runs of release 1.2's configuration and of ECO 1's side by side, the hand-off views of both, the views comparison, and the integration shell, flat timing and own checks on ECO 1's views and database; `THREADS=N` sets the thread count of every stage (8 by default) |
 | `make lock` | `signoff lock`: the locked limits against the copies in `signoff/`; it is judged only where the locked limits stand beside the checkout, and says N/A elsewhere |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests also run with a planted fault that must fail; the tracker model's burst matrix is a listed miss (411 of 432) |
@@ -141,6 +155,11 @@ Other targets:
 | `make handoff-tables RUN=NAME` | regenerates the tables of the integration notes from the final database; `RUN_FLOW=DIR` names a finished run's `build/flow` kept elsewhere, `COMPARE_FLOW=DIR COMPARE_RUN=NAME` adds the comparison with an earlier release, and no stage is started |
 | `make planned-die RUN=NAME` | regenerates the planned-die table of `doc/floorplan.rst` from the floorplan rule and a run's floorplan report (`RUN_FLOW=DIR` as above) |
 | `make own-checks`, `make own-checks-test` | the project's own checks on the final database, and each check on a planted fault |
+| `make eco1-sources`, `make eco1-synth` | ECO 1: the patched copy of the sources in `build/eco1/src` with its `design.json`, and its synthesis by the frozen script |
+| `make eco1-edit eco1-route eco1-finish eco1-gds` | the steps of ECO 1 on `build/flow/final.odb` (`ECO1_START=FILE` names another start), each with its database in `build/eco1/flow/` |
+| `make eco1-signoff-run`, `make eco1-views`, `make eco1-views-compare`, `make eco1-shell-check`, `make eco1-flat-check`, `make eco1-own-checks` | the ECO's sign-off, views, views against release 1.2's, integration shell, flat timing and own checks |
+| `make eco1-start-compare START_REFERENCE=FILE`, `make eco1-image RUN=NAME` | the rebuilt start against a kept database; picture of the ECO's layout with the new cells marked |
+| `make flat-check`, `make flat-check-test` | the integration shell timed flat and with the timing models, port by port (`doc/checks.rst`, section 10) |
 | `make power-classes` | idle, partial and full-load power by class of cell, after `make check-power` |
 | `make ci-flow` | the flow through placement with the early sign-off and floorplan check |
 | `make final-image RUN=NAME` | picture of the final database for a run record, in `runs/img/` (`RUN_FLOW=DIR` as above) |
@@ -174,9 +193,16 @@ Open, and not items of the sign-off command:
 - The views' Liberty models take the raw resets' test-mode arcs, which are
   pessimistic in the func mode (record views-01). The abstract gives gate
   and diffusion antenna areas only. No SoC-level router other than
-  OpenROAD's has read the abstract, and the models have not been compared
-  with the flat netlist's timing.
-- The integration shell leaves out slack, drc and lvs (`integration/shell.mk`).
+  OpenROAD's has read the abstract. The models were compared with the flat
+  netlist at the slow and fast corners, without derates (flat-check on the
+  views of release-12, 91 of 91 ports within their allowance).
+- The integration shell leaves out drc and lvs, and slack: on release-12's
+  views its slack group failed every hold item (for example -1.282 ns on
+  `s_axis_tdata[0]`), because the shell's budgets count from its clock
+  ports while the models' arcs hold the block's insertion delay
+  (`integration/shell.mk`).
+- Release 1.3 (ECO 1) is open: its routing step and a clean release run
+  remain (records eco1-01 and eco1-02).
 - The tracker model's burst matrix fails 21 of its 432 bursts, as its
   specification describes (a listed miss of `make unit`).
 - clock_skew_ns is 2.019 ns, since the branches are not balanced; setup
@@ -194,6 +220,7 @@ Open, and not items of the sign-off command:
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, unit interfaces, floorplan, flow, FIFO, own checks, integration, design review, mutant survivors |
+| `eco/` | ECO 1: patches of the RTL, model and testbench, and the ECO stage's scripts |
 | `rtl/` | SystemVerilog, one module per file, top `cotopaxi_unbd` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the test-case generator |
