@@ -59,11 +59,22 @@ The ``mean`` nets lose their whole wire in the edit, because a net whose
 pins change is routed again in full, so every branch to the quantizer's
 trial subtractors is routed anew among the densest logic of the block.
 
+A sixth trial (h6, not committed) kept the wires of the ``mean`` nets and
+address bits in the edit, so that only the branch to each new pin would be
+routed. The routing step still found 128 nets without wires, so those
+wires were gone after the edit's connections; why was not looked into. Its
+passes read 1,718, 1,195, 1,173, 120, 49, 46, 46, 40 and 40, and it was
+stopped after the ninth. The violations that stay are Metal2 spacing
+between free wires and held ones near the quantizer and the parser, where
+the router cannot move the held side; with every wire free (record
+eco1-01) the same kind of violation cleared by moving about 880 nets.
+
 4. Next
 =======
 
-The ECO's routing is not closed. The next attempt keeps the wire of each
-net that only gains a load (the 32 ``mean`` nets and the eight address
-bits) and routes only the new branch, so that no wire in the quantizer
-moves. The state of the run when this record was written is given in
-section 3; it had not reached a routed database.
+The ECO's routing is not closed, and no trial reached a routed database
+with held wires. Two ways remain untried: letting go the held nets that
+stay in violations, with guides that the router accepts (trials h3 and h4
+stopped on DRT-0218), and routing with every wire free, then putting back
+the old wire of every net that was moved but not touched, followed by a
+check of the result by the sign-off deck.
