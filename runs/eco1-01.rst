@@ -13,6 +13,12 @@ b65a3c9 rebuilt ``build/flow/final.odb`` with the same SHA-256 as release-12
 masters, places and connections equal (208,934 instances, 58,710 nets). The
 steps ran with four to six threads beside other runs.
 
+.. figure:: img/eco1-01.png
+
+   Final layout of eco1-01 (``make eco1-image``): the 72 new cells in black,
+   the mean taps beside the quantizer on the left and the decode and reply
+   terms beside the parser on the right.
+
 2. Edit
 =======
 
