@@ -469,14 +469,14 @@ paths before the edit, after it and after the repair.
 Detailed routing of the database as it stands reads 4,690 violations on
 release 1.2's own wires (4,247 of them Metal1 spacing, which the sign-off
 deck does not find) and reroutes about 880 nets that the ECO does not touch
-(record eco1-01). The routing step therefore holds every net that has a
-wire: the wire is detached and its shapes stand as fixed special wiring.
-Only the touched nets are routed. A held net that is still in a violation
-with a new route after a round is let go, gets new guides from a global
-route of the nets that are not held and is routed in the next round, for at
-most three rounds. The pin access that the earlier routing stored is cleared before
-each round, because the router stopped on a stored point that it had not
-made (record eco1-02). At the end every held wire goes back to its net.
+(record eco1-01). The routing step therefore holds every wire that has no
+shape within 10 um of a cell on a touched net: the wire is detached from its
+net and its shapes stand as fixed special wiring, so that the router routes
+only the touched nets and the wires near the edit. The pin access that the
+earlier routing stored is cleared first, because the router stopped on a
+stored point that it had not made. At the end every held wire goes back to
+its net. This step has not yet reached a routed database: its passes came
+down to 39 violations and stayed there (record eco1-02).
 
 Fill goes back after routing, as in the flow's finishing stage, so that
 antenna repair still finds free sites. Each fill cell of release 1.2 that

@@ -21,10 +21,6 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
-# Detailed route
-# -----------------------------------------------------------------------------
-
-# -----------------------------------------------------------------------------
 # Held wires
 # -----------------------------------------------------------------------------
 
@@ -32,7 +28,7 @@ foreach inst [$block getInsts] {
 # own wires (4,247 of them Metal1 spacing, which sign-off's deck does not
 # find) and reroutes about 880 nets that the ECO does not touch. One of them
 # cost the path from the peak allocator to a tracker clock gate 0.18 ns, and
-# sign-off then found -0.016 ns (records eco1-01 and eco1-02). Every net
+# sign-off then found -0.016 ns (record eco1-01). Every net
 # that keeps its wire is therefore held: its wire is detached and its
 # shapes stand as fixed special wiring. Only the touched nets and the wires
 # that pass within 10 um of a cell on a touched net are routed.
@@ -75,21 +71,15 @@ proc hold_net { net } {
   $net setSpecial
 }
 
-# A held net goes back with its wire and guides once routing is over. One
-# that is let go earlier is routed again from new guides, since its stored
-# guides are older than its wire.
-proc release_net { name { keep 1 } } {
+# A held net goes back with its wire and guides once routing is over.
+proc release_net { name } {
   set net [$::block findNet $name]
   lassign [dict get $::held $name] wire guides
   $net destroySWires
   $net clearSpecial
-  if { $keep } {
-    $wire attach $net
-    foreach guide $guides {
-      odb::dbGuide_create $net {*}$guide
-    }
-  } else {
-    odb::dbWire_destroy $wire
+  $wire attach $net
+  foreach guide $guides {
+    odb::dbGuide_create $net {*}$guide
   }
   dict unset ::held $name
 }
