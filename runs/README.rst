@@ -46,6 +46,7 @@ folder under its name.
    release-11b 25c317e    final   +0.180    0.000      +0.056    0          0         1,016,603  release-11b.rst
    tree-02     70e7ddc+   grt     -0.103    -0.428     +0.022    0          -         1,006,482  tree-02.rst
    release-12  b5e9af5    final   +0.162    0.000      +0.035    0          0         1,022,186  release-12.rst
+   start-13    b65a3c9    final   +0.162    0.000      +0.035    0          0         1,022,186  eco1-01.rst
    eco1-01     86dcc87+   final   -0.017    -0.017     +0.051    -          0         -          eco1-01.rst
    eco1-02     dbeddf5    route   -         -          -         -          -         -          eco1-02.rst
    =========== ========== ======= ========= ========== ========= ========== ========= ========== ===============================
@@ -70,7 +71,9 @@ The row of tree-01 holds its trial c6 at global route, run from a scratch
 clone whose tree stage differed from commit 395e431 in comments and in the
 two port branches that the setup skew step now leaves alone.
 
-The rows of eco1-01 and eco1-02 are ECO 1 on release-12's final database.
+start-13 is the rebuild of release 1.2's database from a clean clone of
+b65a3c9 and its sign-off run, described in record eco1-01. The rows of
+eco1-01 and eco1-02 are ECO 1 on release-12's final database.
 eco1-01's WNS, TNS and hold are the flow's own timing of the ECO's final
 database (the sign-off command read -0.016 ns), and its DRC is the router's
 count. eco1-02 did not reach a final database (record eco1-02).

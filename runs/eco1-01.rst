@@ -10,8 +10,17 @@ below) ran on release-12's final database, which is byte for byte the
 database that make rebuilds as the ECO's start: a clean clone of commit
 b65a3c9 rebuilt ``build/flow/final.odb`` with the same SHA-256 as release-12
 (a21bf97d...), and ``scripts/compare_databases.py`` found the instances,
-masters, places and connections equal (208,934 instances, 58,710 nets). The
-steps ran with four to six threads beside other runs.
+masters, places and connections equal (208,934 instances, 58,710 nets).
+Release 1.2's configuration then ran on that rebuilt start (run start-13,
+the full sign-off without ``--record``) and said:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cotopaxi_unbd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.16223 ns, hold +0.035006 ns and 16.515 mW, the figures of
+release-12. The ECO's steps ran with four to six threads beside other runs.
 
 .. figure:: img/eco1-01.png
 

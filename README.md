@@ -23,7 +23,8 @@ specification, section 3), made as patches in `eco/eco1/` and a scripted
 ECO stage (`doc/flow.rst`, section 8) with its own sign-off configuration,
 `signoff/cotopaxi_unbd_eco1.toml`. A clean clone of b65a3c9 rebuilt release
 1.2's final database byte for byte equal to release-12's, which is the
-ECO's start. The patched testbench passes the ECO configuration's bench,
+ECO's start, and release 1.2's configuration said SIGNOFF PASS (30 passed)
+on it (run start-13, record eco1-01). The patched testbench passes the ECO configuration's bench,
 mutants and coverage (CI). The ECO stage's routing is still being closed:
 with every wire free, detailed routing moved 935 nets and sign-off found
 -0.016 ns on an untouched path (record eco1-01); the routing step now holds
