@@ -37,9 +37,9 @@ FORCE:
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
 # checksums of the inputs and is rewritten only when they differ, so make's
-# dates follow the content.
+# dates follow the content. A fourth argument names another stamp folder.
 define flow_stamp
-$(FLOW_STAMPS)/$(1): $(2) FORCE
+$(or $(4),$(FLOW_STAMPS))/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2) && echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

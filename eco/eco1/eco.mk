@@ -13,14 +13,6 @@ ECO1_COPIED    = design.json $(shell find rtl tb model tests/cases -type f | sor
 .PHONY: eco1-sources eco1-synth eco1-edit eco1-route eco1-finish eco1-gds eco1-signoff-run eco1-views eco1-shell-check \
         eco1-flat-check eco1-start-compare eco1-image
 
-# A step reruns when the content of its inputs changes, as in flow/flow.mk
-define eco1_stamp
-$(ECO1_STAMPS)/$(1): $(2) FORCE
-	@mkdir -p $$(@D)
-	@{ sha256sum $(2) && echo "$(3)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
-
 # -----------------------------------------------------------------------------
 # Patched copy of the sources
 # -----------------------------------------------------------------------------
@@ -28,7 +20,7 @@ endef
 # The frozen sources are copied, the patches applied, and the test cases
 # generated again by the patched model. design.json of the copy names the
 # copy's files from the project's root.
-$(eval $(call eco1_stamp,sources,$(ECO1_COPIED) $(ECO1_PATCHES) eco/eco1/eco.mk))
+$(eval $(call flow_stamp,sources,$(ECO1_COPIED) $(ECO1_PATCHES) eco/eco1/eco.mk,,$(ECO1_STAMPS)))
 
 $(ECO1_BUILD)/design.json: $(ECO1_STAMPS)/sources
 	rm -rf $(ECO1_SRC)
@@ -65,7 +57,7 @@ ECO1_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ab
 
 $(ECO1_RTL): $(ECO1_BUILD)/design.json ;
 
-$(eval $(call eco1_stamp,synth,$(ECO1_RTL) flow/config.mk flow/synth.tcl $(FLOW_SDC),LANES=$(LANES)))
+$(eval $(call flow_stamp,synth,$(ECO1_RTL) flow/config.mk flow/synth.tcl $(FLOW_SDC),LANES=$(LANES),$(ECO1_STAMPS)))
 
 $(ECO1_BUILD)/synth.v: $(ECO1_STAMPS)/synth
 	$(ECO1_ORFS_MAKE) clean_synth
@@ -93,20 +85,20 @@ define eco1_step
 	  echo "eco1 $(1): stopped on the messages above"; rm -f $(ECO1_FLOW)/$(1).odb; exit 1; fi
 endef
 
-$(eval $(call eco1_stamp,edit,$(ECO1_START) eco/eco1/edit.tcl $(ECO1_TCL)))
+$(eval $(call flow_stamp,edit,$(ECO1_START) eco/eco1/edit.tcl $(ECO1_TCL),,$(ECO1_STAMPS)))
 $(ECO1_FLOW)/edit.odb: $(ECO1_STAMPS)/edit
 	$(call eco1_step,edit,eco/eco1/edit.tcl)
 eco1-edit: $(ECO1_FLOW)/edit.odb
 
-$(eval $(call eco1_stamp,route,$(ECO1_FLOW)/edit.odb eco/eco1/route.tcl $(ECO1_TCL)))
+$(eval $(call flow_stamp,route,$(ECO1_FLOW)/edit.odb eco/eco1/route.tcl $(ECO1_TCL),,$(ECO1_STAMPS)))
 $(ECO1_FLOW)/routed.odb: $(ECO1_STAMPS)/route
 	$(call eco1_step,routed,eco/eco1/route.tcl)
 $(ECO1_FLOW)/edit_fills.txt $(ECO1_FLOW)/edit_fills_removed.txt: $(ECO1_FLOW)/edit.odb
 $(ECO1_FLOW)/route_added.txt: $(ECO1_FLOW)/routed.odb
 eco1-route: $(ECO1_FLOW)/routed.odb
 
-$(eval $(call eco1_stamp,finish,$(ECO1_FLOW)/routed.odb $(ECO1_FLOW)/route_added.txt $(ECO1_FLOW)/edit_fills.txt \
-  $(ECO1_FLOW)/edit_fills_removed.txt eco/eco1/finish.tcl $(ECO1_TCL)))
+$(eval $(call flow_stamp,finish,$(ECO1_FLOW)/routed.odb $(ECO1_FLOW)/route_added.txt $(ECO1_FLOW)/edit_fills.txt \
+  $(ECO1_FLOW)/edit_fills_removed.txt eco/eco1/finish.tcl $(ECO1_TCL),,$(ECO1_STAMPS)))
 $(ECO1_FLOW)/final.odb: $(ECO1_STAMPS)/finish
 	$(call eco1_step,final,eco/eco1/finish.tcl)
 $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v: $(ECO1_FLOW)/final.odb
