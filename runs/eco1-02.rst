@@ -73,7 +73,7 @@ eco1-01) the same kind of violation cleared by moving about 880 nets.
 =======
 
 The ECO's routing is not closed, and no trial reached a routed database
-with held wires. Two ways remain untried: letting go the held nets that
+with held wires, so this record has no layout picture and no sign-off run. Two ways remain untried: letting go the held nets that
 stay in violations, with guides that the router accepts (trials h3 and h4
 stopped on DRT-0218), and routing with every wire free, then putting back
 the old wire of every net that was moved but not touched, followed by a
