@@ -53,9 +53,20 @@ handshake of the specification (section 8) has completed.
 
 A word with ``s_axis_tuser[0]`` low is a sample. I is in ``s_axis_tdata[15:0]``
 and Q in ``[31:16]``, both two's complement. ``s_axis_tuser[1]`` and
-``s_axis_tlast`` are ignored on a sample. While ``enable`` is clear, samples
-are accepted and dropped. The block accepts at most one sample every ten core
-clock cycles, the tracker bank's sample slot.
+``s_axis_tlast`` are ignored on a sample.
+
+``s_axis_tready`` takes words into a two-word input buffer, so it can accept
+up to two words ahead of the word that the parser is handling. A sample is
+taken from the buffer into the ring and the trackers at most once every ten
+core clock cycles (the tracker bank's sample slot), never while the loader
+reads the ring and never in the cycle in which a tracker is armed
+(specification, sections 5.6 and 6). These limits apply to the cycle in which
+the sample is taken into the ring, not to the handshake, and no sample is
+lost. Offered back to back, the first three samples after the write that
+sets ``enable`` are therefore accepted in three consecutive cycles and taken
+into the ring ten cycles apart. While ``enable`` is clear, samples are accepted and dropped one
+a cycle, without spacing. A register read that waits for FIFO room holds the
+buffer, so ``s_axis_tready`` falls after at most two more words.
 
 Samples may stand between the words of a configuration packet. They are
 processed in stream order with the packet's words.
@@ -94,12 +105,14 @@ The packets are:
 A packet is malformed when its opcode is not 1 to 3, its count is 0, a
 coefficient range passes word 511, a register read header lacks
 ``s_axis_tlast``, ``s_axis_tlast`` comes before the last data word, or the
-last data word lacks it. A header that arrives while a packet is open closes
-that packet as malformed and is then taken as a new header. A malformed packet
-increments ``MALFORMED_COUNT``. Words written before the fault stay written.
-After a malformed packet, and after a core reset, the parser discards
-configuration words up to the next header, so a packet cut by a reset must be
-sent again.
+last data word lacks it. The opcode, the count and the coefficient range are
+checked at the header, and a packet that fails there writes none of its
+words. A header that arrives while a packet is open closes that packet as
+malformed and is then taken as a new header. A malformed packet increments
+``MALFORMED_COUNT``. Words written before the fault stay written. After a
+malformed packet, and after a core reset, the parser discards configuration
+words up to the next header, so a packet cut by a reset must be sent again. A
+data word outside any packet is discarded and is not counted as malformed.
 
 A data word that makes its packet malformed (one with an early
 ``s_axis_tlast``, or the last data word without it) is still written. A
@@ -148,9 +161,10 @@ write takes effect at the next hop and a hop never uses a half-updated set.
    0x05    TRACK_LOSS           RW   0x0803   Loss floor and count, section 7.1.1 of the specification
    0x06    TRACK_MAX_SYMBOLS    RW   0x0400   Longest burst in symbols
    0x10    STATUS               RO   0x0000   Bit 0 twiddles loaded, bit 1 window loaded, bit 3 enable,
-                                              bits 15:8 busy trackers
+                                              bit 8 + n set while tracker n is busy
    0x11    MALFORMED_COUNT      RO   0x0000   Malformed packets, saturating
-   0x12    HOP_COUNT            RO   0x0000   Hops since enable (computed and skipped), low 16 bits
+   0x12    HOP_COUNT            RO   0x0000   Hops since enable (computed and skipped), low 16 bits,
+                                              raised when a hop falls due
    0x13    IDENTITY             RO   0xC07A   Constant
    0x14    BAND_POWER_LOW       RO   0x0000   Bits 15:0 of the mean bin power M (release 1.3 and later)
    0x15    BAND_POWER_HIGH      RO   0x0000   Bits 31:16 of M (release 1.3 and later)
@@ -158,8 +172,9 @@ write takes effect at the next hop and a hop never uses a half-updated set.
 
 Writing ``CONTROL`` bit 0 to 0 stops the ring from taking samples (they are
 accepted and dropped), lets every stage already started finish and send its
-records, releases every tracker and clears the row valid bits. Writing it to 1
-starts a new sample count at 0.
+records, releases every tracker and clears the row valid bits. Writing it to
+1 while it is clear starts a new sample count at 0, and writing 1 while it is
+set changes nothing.
 
 ``BAND_POWER_LOW`` and ``BAND_POWER_HIGH`` return the quantizer's ``M``
 (specification, section 5.4), the mean bin power of the last computed row with
@@ -310,7 +325,7 @@ below.
    Records from several sources in one cycle     Fixed priority of section 4.1
    Register read while the FIFO is full          The reply waits and the input stream stalls
    Records while the fabric side is in reset     Dropped and counted in the next hop status
-   Sample in the cycle a tracker is armed        Not accepted in that cycle, taken in a later one
+   Sample in the cycle a tracker is armed        Waits in the input buffer and enters the ring in a later cycle
    Core reset during a coefficient packet        Both tables must be loaded again, section 2.3
    Read of 0x14 or 0x15 as a quantize ends       ``M`` as it stands in the cycle in which the reply value is taken
    Read of 0x14 or 0x15 during an enable flush   ``M``, which a hop already due can change once before it is cleared

@@ -75,9 +75,12 @@ before a hop is computed (interface specification, section 2.3).
 
 A fabric reset alone clears the read side of the output FIFO and the output
 port registers, and holds ``m_axis_tvalid`` low. The core keeps processing
-samples. Records finished while the fabric side is in reset are dropped and
-counted, and the count is reported in the first hop status after the fabric
-side is back. Records are never dropped while the fabric side is out of reset.
+samples. Records finished while the fabric side is in reset, and until the
+FIFO handshake that follows its release has completed, are dropped and
+counted. With ``fabric_clk`` at 50 MHz these are the records finished at most
+56 core cycles after ``fabric_rst_n`` is released (RTL simulation, run
+fabric-reset-01). The count is reported in the first hop status after the
+fabric side is back.
 
 The output FIFO is cleared by a two-way handshake, described in section 8.
 
@@ -168,7 +171,8 @@ an arithmetic shift (floor). Bin arithmetic is modulo 1,024.
 Samples are numbered from 0 in the order they are written to the ring, from
 the moment the ``enable`` bit is set. Hop ``h`` uses the frame of samples
 ``512h`` to ``512h + 1023``, so its last sample is ``E(h) = 512h + 1023``.
-Hop ``h`` falls due when sample ``E(h)`` is accepted.
+Hop ``h`` falls due when sample ``E(h)`` is taken into the ring (interface
+specification, section 2.1).
 
 5.2 Window
 ----------
@@ -260,9 +264,9 @@ seeded with
 where ``n0`` is the index of its first sample, carried in the burst report.
 One frequency unit is 2^-32 cycles per sample, so one bin is 2^22 units and a
 drift of ``delta`` units per sample moves the frequency by ``(16 - d) / 64``
-bins a hop. The tracker starts with the first sample accepted after the cycle
-in which the last word of its burst report enters the output FIFO, and no
-sample is accepted in that cycle.
+bins a hop. The tracker starts with the first sample taken into the ring
+after the cycle in which the last word of its burst report enters the output
+FIFO, and no sample is taken into the ring in that cycle.
 
 5.7 Tracker
 -----------
@@ -272,23 +276,23 @@ The tracker is specified in section 7.
 6. Hop schedule
 ===============
 
-A hop falls due when sample ``E(h)`` is accepted (section 5.1). The frame side
-(load and transform) and the history side (quantize, search and allocation)
-form a two-stage pipeline, so the frame side of hop ``h + 1`` runs during the
-search of hop ``h``.
+A hop falls due when sample ``E(h)`` is taken into the ring (section 5.1).
+The frame side (load and transform) and the history side (quantize, search
+and allocation) form a two-stage pipeline, so the frame side of hop ``h + 1``
+runs during the search of hop ``h``.
 
 The rules below set the order and the overlap:
 
-1. The sample that makes a hop due is accepted only in a cycle in which the
-   hop can be started or skipped at once. A hop is started when the frame side
+1. The sample that makes a hop due is taken into the ring only in a cycle in
+   which the hop can be started or skipped at once. A hop is started when the frame side
    is idle, the frame memory holds no spectrum that is waiting to be
    quantized, and either the history side is idle or the search in progress
    has at most ``FRAME_SIDE_CYCLES`` cycles left. It is skipped when a
    coefficient packet is open or a coefficient table is not loaded.
-2. While the loader reads the ring, no sample is accepted. Because the hop's
-   last sample is held back until the frame side can start, a frame never
-   waits with its samples accepted, and with samples offered back to back the
-   transform ends as the previous search ends.
+2. While the loader reads the ring, no sample is taken into the ring. Because
+   the hop's last sample is held back until the frame side can start, a frame
+   never waits with its samples in the ring, and with samples offered back to
+   back the transform ends as the previous search ends.
 3. Quantize of hop ``h`` starts when its transform has ended and the search of
    hop ``h - 1`` has ended, because it overwrites the oldest row.
 4. The search of hop ``h`` starts when its quantize has ended and the
