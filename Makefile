@@ -7,7 +7,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/cotopaxi_unbd.toml
 THREADS ?= 8
 
-.PHONY: all ci lock bench unit mutants mutant-signatures coverage cases cases-check signoff clean
+.PHONY: all ci lock bench-sources bench unit mutants mutant-signatures coverage cases cases-check signoff clean
 
 all: ci
 
@@ -18,13 +18,24 @@ all: ci
 lock:
 	signoff lock
 
-bench:
+# The testbench of the design is the locked testbench with the patches in
+# bench/, applied to a copy in build/bench that design.json names.
+BENCH_PATCHES = $(sort $(wildcard bench/*.patch))
+
+bench-sources:
+	rm -rf build/bench/tb
+	mkdir -p build/bench
+	cp -r tb build/bench/
+	for patch in $(BENCH_PATCHES); do \
+	  patch -s -p1 -d build/bench --no-backup-if-mismatch < $$patch || exit 1; done
+
+bench: bench-sources
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 unit:
 	tests/unit/run.sh build/unit
 
-mutants:
+mutants: bench-sources
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
 
 # Outside CI: the draw of the mutants run must still hold the edited survivors.
@@ -32,7 +43,7 @@ mutant-signatures: mutants
 	$(PYTHON) scripts/mutant_signatures.py --draw build/signoff/mutants/mutants/mutants.csv \
 	  --build build/mutant_signatures
 
-coverage:
+coverage: bench-sources
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
 cases:
@@ -55,28 +66,16 @@ cases-check:
 -include integration/shell.mk
 
 # -----------------------------------------------------------------------------
-# ECO 1 on release 1.2
-# -----------------------------------------------------------------------------
-
--include eco/eco1/eco.mk
-
-# -----------------------------------------------------------------------------
 # Release
 # -----------------------------------------------------------------------------
 
-# Release 1.3 is release 1.2's database with ECO 1. Both configurations are
-# judged side by side, then the views, the integration shell, the flat
-# timing comparison and the own checks run on the ECO's database. Every
-# step runs, and any failure fails the target. A run whose ECO figures are
-# to become the record is made with SIGNOFF_ARGS=--record.
-signoff: $(FLOW_BUILD)/final.gds $(ECO1_FLOW)/final.gds power-sources-check
-	@mkdir -p build/signoff $(ECO1_BUILD)/signoff
+# Sign-off, hand-off views, the integration shell on those views, the flat
+# timing comparison and the own checks all run, and any failure fails the
+# target. A run whose figures are to become the record is made with
+# SIGNOFF_ARGS=--record.
+signoff: $(FLOW_BUILD)/final.gds power-sources-check bench-sources
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run > build/signoff/full.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco1-signoff-run > $(ECO1_BUILD)/signoff/full.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; cat build/signoff/full.log; \
-	wait $$eco || status=1; cat $(ECO1_BUILD)/signoff/full.log; \
-	for step in views eco1-views eco1-views-compare eco1-shell-check eco1-flat-check eco1-own-checks; do \
+	for step in signoff-run views shell-check flat-check own-checks; do \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "$$step FAILED"; }; \
 	done; \
 	exit $$status

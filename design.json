@@ -54,10 +54,10 @@
   "bench": {
     "top": "cotopaxi_unbd_tb",
     "files": [
-      "tb/cotopaxi_unbd_tb.sv"
+      "build/bench/tb/cotopaxi_unbd_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/bench/tb"
     ],
     "data": [
       "tests/cases"

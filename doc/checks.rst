@@ -74,8 +74,8 @@ design file, since it has its own bench. Every check that simulates prints the
 folders of the design file's sources that it read, for example
 ``build/eco1/design.json: sources in build/eco1/src/rtl, build/eco1/src/tb``.
 
-``make eco1-own-checks`` runs the seven checks on ECO 1 with the settings
-below. The patched sources and their design file are written by ``make
+``make eco1-own-checks`` (``eco/eco1/eco.mk``, which runs at commit d337519)
+runs the seven checks on ECO 1 with the settings below. The patched sources and their design file are written by ``make
 eco1-sources``, and the bench of the copy reads its cases from the copy.
 
 .. table:: Settings of ECO 1
@@ -445,7 +445,8 @@ This run has no record in ``runs/``.
 12. Views comparison
 ====================
 
-``make eco1-views-compare`` compares the views of two builds of the block,
+``make eco1-views-compare`` (``eco/eco1/eco.mk``, at commit d337519)
+compares the views of two builds of the block,
 ``OLD_VIEWS`` (``build/views`` by default) and ``NEW_VIEWS``
 (``build/eco1/views``), with ``scripts/compare_views.py``. A functional ECO
 must leave the abstract as it was, so the comparison fails on any difference

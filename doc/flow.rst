@@ -386,7 +386,12 @@ must allow for. ``make signoff`` runs it after the views.
 8. ECO 1, band power registers
 ==============================
 
-Release 1.3 is release 1.2's final database with ECO 1, which adds the
+ECO 1 was set aside before its routing closed, and the band power registers
+are now in the RTL for a run from it. The stage below is outside the build
+and CI (``eco/eco1/eco.mk`` is not included by the Makefile) and runs as
+described at commit d337519.
+
+Release 1.3 was to be release 1.2's final database with ECO 1, which adds the
 read-only registers ``BAND_POWER_LOW`` and ``BAND_POWER_HIGH`` (interface
 specification, section 3). The RTL and the scripts of release 1.2 stay as
 they are, so that make rebuilds release 1.2's database, which is the ECO's

@@ -59,8 +59,9 @@ and Q in ``[31:16]``, both two's complement. ``s_axis_tuser[1]`` and
 up to two words ahead of the word that the parser is handling. A sample is
 taken from the buffer into the ring and the trackers at most once every ten
 core clock cycles (the tracker bank's sample slot), never while the loader
-reads the ring and never in the cycle in which a tracker is armed
-(specification, sections 5.6 and 6). These limits apply to the cycle in which
+reads the ring, never in the cycle in which a tracker is armed, and never
+from the arming of a tracker assigned after ``enable`` is cleared until the
+trackers are released (specification, sections 5.6 and 6). These limits apply to the cycle in which
 the sample is taken into the ring, not to the handshake, and no sample is
 lost. Offered back to back, the first three samples after the write that
 sets ``enable`` are therefore accepted in three consecutive cycles and taken
@@ -166,8 +167,8 @@ write takes effect at the next hop and a hop never uses a half-updated set.
    0x12    HOP_COUNT            RO   0x0000   Hops since enable (computed and skipped), low 16 bits,
                                               raised when a hop falls due
    0x13    IDENTITY             RO   0xC07A   Constant
-   0x14    BAND_POWER_LOW       RO   0x0000   Bits 15:0 of the mean bin power M (release 1.3 and later)
-   0x15    BAND_POWER_HIGH      RO   0x0000   Bits 31:16 of M (release 1.3 and later)
+   0x14    BAND_POWER_LOW       RO   0x0000   Bits 15:0 of the mean bin power M (release 1.4 and later)
+   0x15    BAND_POWER_HIGH      RO   0x0000   Bits 31:16 of M (release 1.4 and later)
    ======= ==================== ==== ======== ==============================================================
 
 Writing ``CONTROL`` bit 0 to 0 stops the ring from taking samples (they are
@@ -196,7 +197,7 @@ The sequence is repeated while the two high halves differ or while it took
 longer than one search, because ``M`` can fall as well as rise and two changes
 with the same high half would otherwise go unnoticed.
 
-The two registers are present from release 1.3. Release 1.2 returns 0 at both
+The two registers are present from release 1.4. Release 1.2 returns 0 at both
 addresses, as at every address that holds no register.
 
 4. Output records
@@ -241,13 +242,14 @@ record type, and ``m_axis_tlast`` marks the last word. Reserved bits are 0.
 
 .. table:: Burst report, word 1
 
-   ======= ============ ====================================================================
+   ======= ============ =================================================================================
    Bits    Field        Meaning
-   ======= ============ ====================================================================
+   ======= ============ =================================================================================
    27:22   recent       Recent sum
    21:16   hop          Hop number, low six bits
-   15:0    start        Index of the tracker's first sample, low 16 bits (0 when unassigned)
-   ======= ============ ====================================================================
+   15:0    start        Index of the tracker's first sample, low 16 bits (0 when unassigned or assigned
+                        after ``enable`` is cleared, specification, section 6, rule 6)
+   ======= ============ =================================================================================
 
 .. table:: End of burst
 

@@ -219,7 +219,7 @@ unchanged.
 cleared clears ``M`` at its end (section 6), not the write itself. A hop
 already due can therefore change ``M`` once more before it reads 0, also when
 ``enable`` is set again during the flush. From release
-1.3, ``M`` is read at ``BAND_POWER_LOW`` and ``BAND_POWER_HIGH`` (interface
+1.4, ``M`` is read at ``BAND_POWER_LOW`` and ``BAND_POWER_HIGH`` (interface
 specification, section 3). Release 1.2 returns 0 at both addresses.
 
 5.5 History and drift search
@@ -259,7 +259,8 @@ A tracker assigned from hop ``h`` with peak bin ``b`` and line ``d`` is
 seeded with
 
 - drift ``delta = (16 - d) x 128`` in frequency units per sample,
-- frequency ``f = (b << 22) + delta x (n0 - E(h) + 511)`` modulo 2^32,
+- frequency ``f = (b << 22) + delta x (n0 - E(h) + 511)`` modulo 2^32, or
+  ``b << 22`` when it is assigned in an enable flush (section 6, rule 6),
 
 where ``n0`` is the index of its first sample, carried in the burst report.
 One frequency unit is 2^-32 cycles per sample, so one bin is 2^22 units and a
@@ -303,9 +304,12 @@ The rules below set the order and the overlap:
    skipped hop waits for the history side, no frame side is started.
 6. Clearing ``enable`` lets every hop already due finish and send its
    records. Then every tracker is released and the row valid bits, the ring
-   fill and ``M`` are cleared, and hop numbers start again from 0. No hop
-   falls due until 1,024 new samples have been accepted after ``enable`` is
-   set again.
+   fill and ``M`` are cleared, and hop numbers start again from 0. A tracker
+   whose burst report enters the output FIFO after ``enable`` is cleared
+   reports start 0, is seeded at its peak bin (frequency ``b << 22``) and
+   takes no sample, because no sample is taken into the ring from then until
+   the trackers are released. No hop falls due until 1,024 new samples have
+   been accepted after ``enable`` is set again.
 
 The register shadows (interface specification, section 3) are loaded at the
 start of each search.

@@ -66,7 +66,7 @@ unless marked unsigned.
    move                  2 + 8    Direction and size of the next timing move
    mode, coarse          2, 1     Mode (pull-in, search, track), coarse timing still open
    direction, amount     1, 7     Timing measured at the last middle event
-   updates               3        Corrections counted in pull-in, saturating, unsigned
+   updates               3        Corrections counted, saturating, unsigned
    symbols               16       Symbols decided, saturating, unsigned
    loss                  8        Consecutive lost symbols, saturating, unsigned
    decisions             16 + 5   Decoded bits waiting for a record, and their count
@@ -205,10 +205,11 @@ correction is the frequency error ``e``, or 0 when the event leaves it out
    Search and track            second    drift       ``16 + Gu``
    =========================== ========= =========== ==========================
 
-``updates`` counts the end events of the pull-in whose correction was not
-left out, and it is read when the passes start. ``slow`` is 1 once it has
-reached 7, so the first counted correction moves the frequency alone and
-from the seventh on both pull-in gains are halved.
+``updates`` counts the end events whose correction was not left out, in
+every mode, and it is read when the passes start. Cases 2 and 3 of section
+7.1.7 can therefore end the coarse search in search mode. ``slow`` is 1 once
+it has reached 7, so the first counted correction moves the frequency alone
+and from the seventh on both pull-in gains are halved.
 
 The turn between two halves is ``pi / 2`` for each bin of frequency error,
 so with ``Ga = 9`` a pull-in pass corrects about 0.79 of the measured error,
@@ -233,8 +234,9 @@ event after the first.
 1. Pull-in. The frequency error of the pair within each window drives the
    loop at the pull-in gains. Such a pair straddles no phase change when
    the window starts within 128 samples of a symbol start, and the coarse
-   timing search below puts it there. Pull-in ends when the symbols decided
-   reach ``TRACK_ACQUIRE``. No decision is made in pull-in.
+   timing search below puts it there. Pull-in ends at the end event that
+   brings the symbols decided to ``TRACK_ACQUIRE`` or more, so 0 acts as 1.
+   No decision is made in pull-in.
 2. Search. The loop runs at the tracking gains, and the tracker waits for
    the coarse timing search to end.
 3. Track. The loop runs at the tracking gains, and every end event sends its
@@ -261,8 +263,8 @@ end event after the first moves the window by the ``amount`` of its middle
 event when that is 8 or more, earlier when ``direction`` is 1 and later
 otherwise, unless the window was already moved. In track a ``change`` with a
 smaller amount moves the window by one sample in the same way. The
-correction is also left out after a move of 256 samples and when the inner
-imbalance is 64 or more.
+correction is also left out at the end event of a window that was moved by
+256 samples and when the inner imbalance is 64 or more.
 
 Decision ``k`` is 1 when symbol ``k`` differs in phase from symbol ``k - 1``,
 that is when ``change`` is set. The decisions of search are not sent. With
@@ -284,10 +286,12 @@ below the number of decisions sent. This count, saturating at 65,535, is
 the ``symbols`` field of the end-of-burst record and the count compared with
 ``TRACK_ACQUIRE`` and ``TRACK_MAX_SYMBOLS``.
 
-After an end event, a symbol is lost when its level is below the
-``TRACK_LOSS`` floor. The tracker releases, in this order of precedence, when
+After an end event other than the first, a symbol is lost when its level is
+below the ``TRACK_LOSS`` floor. The tracker releases, in this order of
+precedence, when
 
-1. the lost count reaches the ``TRACK_LOSS`` count (reason 0),
+1. the ``TRACK_LOSS`` count is not 0 and the lost count reaches it
+   (reason 0),
 2. the symbols decided reach ``TRACK_MAX_SYMBOLS`` (reason 1),
 3. ``release_all`` arrives (reason 2).
 

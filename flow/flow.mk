@@ -258,14 +258,11 @@ power-sources: $(FLOW_BUILD)/pdn.odb
 power-sources-check: $(FLOW_BUILD)/pdn.odb
 	openroad -python -exit scripts/power_sources.py $< $(FLOW_SOURCES) --check
 
-# The whole sign-off of release 1.2's configuration on the layout as built,
-# in its own folder. Its figures were recorded in run release-12, so
-# SIGNOFF_BASE_ARGS stays empty in a release run of an ECO.
-SIGNOFF_ARGS      ?=
-SIGNOFF_BASE_ARGS ?=
+# The whole sign-off on the layout as built, in its own folder.
+SIGNOFF_ARGS ?=
 
 signoff-run:
-	signoff run $(CONFIG) $(SIGNOFF_BASE_ARGS) --out build/signoff/full
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full
 
 # -----------------------------------------------------------------------------
 # Reports and checks

@@ -64,6 +64,8 @@ STATUS = 0x10
 MALFORMED_COUNT = 0x11
 HOP_COUNT = 0x12
 IDENTITY = 0x13
+BAND_POWER_LOW = 0x14
+BAND_POWER_HIGH = 0x15
 
 IDENTITY_VALUE = 0xC07A
 
@@ -302,6 +304,7 @@ class Hop:
         self.skipped = skipped
         self.spectrum = spectrum
         self.search = None
+        self.mean = 0
 
 
 class CotopaxiModel:
@@ -331,6 +334,7 @@ class CotopaxiModel:
         self.trackers = [tracker.Tracker(number) for number in range(TRACKERS)]
         self.armed = [None] * TRACKERS
         self.seeded = set()
+        self.clearing = False
 
         # outputs
         self.records = []
@@ -458,6 +462,10 @@ class CotopaxiModel:
             return self.hop_count & 0xFFFF
         if address == IDENTITY:
             return IDENTITY_VALUE
+        if address == BAND_POWER_LOW:
+            return self.mean & 0xFFFF
+        if address == BAND_POWER_HIGH:
+            return (self.mean >> 16) & 0xFFFF
         return 0
 
     def write_register(self, address, value):
@@ -478,7 +486,12 @@ class CotopaxiModel:
         self.mean = 0
 
     def _enable_cleared(self):
-        self._drain()
+        # A word behind the sample before a due one waits until that hop can
+        # start, so the allocation placed at that sample comes first.
+        self.clearing = True
+        self._advance(len(self.samples))
+        self._drain(flush=True)
+        self.clearing = False
         self.enable = False
         for number, unit in enumerate(self.trackers):
             if unit.active:
@@ -540,11 +553,11 @@ class CotopaxiModel:
                 break
             self._allocate(self.searched.popleft(), index)
 
-    def _drain(self):
+    def _drain(self, flush=False):
         while self.pipeline:
             self._search(self.pipeline.popleft())
         while self.searched:
-            self._allocate(self.searched.popleft(), len(self.samples))
+            self._allocate(self.searched.popleft(), len(self.samples), flush)
 
     # -------------------------------------------------------------------------
     # Frame side
@@ -572,9 +585,11 @@ class CotopaxiModel:
     def _search(self, hop):
         if hop.skipped:
             self.rows.append(None)
+            hop.mean = self.mean
         else:
             codes, total = frame_side.quantize(hop.spectrum, self.mean)
             self.mean = total // BINS
+            hop.mean = self.mean
             self.rows.append(codes)
             self.shadows = {address: self.registers[address] for address in SHADOWED}
             best, line, recent = history_side.search(list(self.rows))
@@ -592,10 +607,17 @@ class CotopaxiModel:
         difference = (first - second) % BINS
         return min(difference, BINS - difference)
 
-    def _allocate(self, hop, start):
+    def _allocate(self, hop, start, flush=False):
+        """Allocation of one hop.
+
+        A tracker assigned after enable is cleared takes no sample, so it
+        reports start 0 and is seeded at its peak bin. With the design's timing,
+        a report of a hop allocated at the clear whose start is not 0 was sent
+        before it.
+        """
         if hop.skipped:
             record = hop_status(hop.number, True, 0, 0)
-            self.hops.append({"hop": hop.number, "skipped": True, "peaks": [], "near": 0})
+            self.hops.append({"hop": hop.number, "skipped": True, "peaks": [], "near": 0, "mean": hop.mean})
             self._emit("allocator", record)
             return
 
@@ -618,22 +640,25 @@ class CotopaxiModel:
                 self._emit("allocator", record)
                 continue
             number = free[0]
-            first_sample = start
+            first_sample = None if flush else start
             if design is not None and design.start is not None and not design.unassigned:
                 first_sample = full_start(design.start, hop.due_sample)
+                if self.clearing and design.start == 0:
+                    first_sample = None
             frequency, drift = history_side.seed(peak_bin, line, first_sample, hop.number)
             unit = self.trackers[number]
             unit.arm(frequency, drift)
             self.seeded.add(number)
             self.armed[number] = first_sample
             busy.add(number)
-            record = burst_report(False, number, peak_bin, line, best, recent, hop.number, first_sample)
+            record = burst_report(False, number, peak_bin, line, best, recent, hop.number,
+                                  0 if first_sample is None else first_sample)
             reports.append(record)
             self._emit("allocator", record)
 
         record = hop_status(hop.number, False, len(hop.search), near)
         self.hops.append({"hop": hop.number, "skipped": False, "peaks": hop.search,
-                          "near": near, "reports": reports})
+                          "near": near, "reports": reports, "mean": hop.mean})
         self._emit("allocator", record)
 
 

@@ -36,7 +36,7 @@ REPORT_MASK1 = 0xFFFF0000
 HOP_MASK0 = 0xFFFFFFFF
 HOP_MASK1 = 0xFFFFFFFF
 
-FORMAT = 2
+FORMAT = 3
 PARAM_NAMES = ["FORMAT", "STIMULUS_WORDS", "PACE_START", "SAMPLE_PERIOD", "TAIL_CYCLES", "MAX_CYCLES",
                "HOPS", "REPORTS", "REGISTER_RECORDS", "BURSTS", "BURST_WORDS", "REPORT_MASK0",
                "REPORT_MASK1", "HOP_MASK0", "HOP_MASK1", "DETECT_THRESHOLD", "RECENT_THRESHOLD", "SAMPLES",
@@ -107,6 +107,7 @@ class Stimulus:
     def __init__(self):
         self.words = []
         self.pace_start = None
+        self.sample_period = PACED_PERIOD
         self.samples = 0
 
     def _put(self, data, tuser, tlast=False):
@@ -140,8 +141,9 @@ class Stimulus:
         for value in values:
             self.sample(value)
 
-    def pace(self):
+    def pace(self, period=PACED_PERIOD):
         self.pace_start = len(self.words)
+        self.sample_period = period
 
     def load_tables(self):
         self.coefficients(0, model.twiddle_words())
@@ -172,13 +174,14 @@ class Stimulus:
 class Burst:
     """A DBPSK burst whose carrier drifts linearly, in model frequency units."""
 
-    def __init__(self, start, symbols, frequency, drift, polarity=1, modulated=True):
+    def __init__(self, start, symbols, frequency, drift, polarity=1, modulated=True, amplitude=AMPLITUDE):
         self.start = start
         self.symbols = symbols
         self.frequency = frequency & model.FREQUENCY_MASK
         self.drift = drift
         self.polarity = polarity
         self.modulated = modulated
+        self.amplitude = amplitude
         self.bits = []
 
     @property
@@ -214,8 +217,12 @@ def gaussian(generator):
     return total - 6 * 65536
 
 
-def synthesize(count, bursts, seed):
-    """Noise plus bursts for samples 0 to count - 1 after enable."""
+def synthesize(count, bursts, seed, noise=None):
+    """Noise plus bursts for samples 0 to count - 1 after enable.
+
+    noise lists (first, end, sigma) stretches, by default sigma NOISE on every
+    sample. Samples outside every stretch are clean.
+    """
     generator = random.Random(seed)
     for burst in bursts:
         if burst.modulated:
@@ -233,15 +240,20 @@ def synthesize(count, bursts, seed):
             if offset and offset % model.HOP == 0 and burst.bits[offset // model.HOP - 1]:
                 sign = -sign
             angle = 2 * math.pi * phase / (1 << 32)
-            total_i[index] += sign * AMPLITUDE * math.cos(angle)
-            total_q[index] += sign * AMPLITUDE * math.sin(angle)
+            total_i[index] += sign * burst.amplitude * math.cos(angle)
+            total_q[index] += sign * burst.amplitude * math.sin(angle)
             phase = (phase + burst.carrier(index)) & model.FREQUENCY_MASK
 
+    sigma = [0] * count
+    for first, end, level in [(0, count, NOISE)] if noise is None else noise:
+        for index in range(first, min(end, count)):
+            sigma[index] = level
     samples = []
-    scale = NOISE / 65536
     for index in range(count):
-        noise_i = gaussian(generator) * scale
-        noise_q = gaussian(generator) * scale
+        noise_i = noise_q = 0
+        if sigma[index]:
+            noise_i = gaussian(generator) * sigma[index] / 65536
+            noise_q = gaussian(generator) * sigma[index] / 65536
         samples.append((clamp16(model.round_half_away(total_i[index] + noise_i)),
                         clamp16(model.round_half_away(total_q[index] + noise_q))))
     return samples
@@ -271,6 +283,7 @@ class Case:
         self.recent = 0x001E
         self.tail = 1000
         self.checks = []
+        self.reach = PLATEAU
 
 
 def fast_after(stimulus, samples, last_hop):
@@ -564,6 +577,130 @@ def case_comb(name, seed):
     return case
 
 
+# Band power runs two enable sessions with DETECT_THRESHOLD above every sum,
+# so that only hop status records leave. The mean changes at each hop, rises
+# and falls, and drops below 65,536 at hop 3, so both halves change. Enable
+# is cleared 100 samples after the due sample of hop 3, while the search of
+# hop 2 runs, and set again at once. In the second session the window is
+# unloaded after hop 1 and loaded again after hop 2, so hop 2 is skipped.
+# Both halves are read right after every due sample, where the mean is that
+# of the hop before.
+BAND_HOPS = 4
+BAND_SECOND_HOPS = 5
+BAND_CLEAR_AFTER = 100
+BAND_QUIET_SCALE = 8
+
+
+def band_samples(stimulus, samples, first, end):
+    for index in range(first, end):
+        stimulus.sample(samples[index])
+        if index >= model.FRAME - 1 and (index - (model.FRAME - 1)) % model.HOP == 0:
+            stimulus.read(model.BAND_POWER_LOW, 2)
+
+
+def case_band_power():
+    case = Case("band_power", 110)
+    case.detect, case.recent = QUIET_DETECT, 30
+    stimulus = case.stimulus
+    stimulus.prologue(case.detect, case.recent)
+
+    # first session: a tone in blocks 1 and 2, quiet noise from block 3
+    count = samples_for_hops(BAND_HOPS) + BAND_CLEAR_AFTER
+    tone = [Burst(model.HOP, 2, bin_frequency(100.0), 0, modulated=False)]
+    samples = synthesize(count, tone, case.seed)
+    quiet = samples_for_hops(BAND_HOPS - 2)
+    samples[quiet:] = [(i // BAND_QUIET_SCALE, q // BAND_QUIET_SCALE) for i, q in samples[quiet:]]
+    band_samples(stimulus, samples, 0, count)
+    stimulus.write(model.CONTROL, [0])
+    stimulus.write(model.CONTROL, [1])
+
+    # second session: two tones from block 2, hop 2 skipped
+    count = samples_for_hops(BAND_SECOND_HOPS)
+    tones = [Burst(2 * model.HOP, 2, bin_frequency(300.0), 0, modulated=False),
+             Burst(2 * model.HOP, 3, bin_frequency(700.0), 0, modulated=False)]
+    samples = synthesize(count, tones, case.seed + 1)
+    unload = samples_for_hops(2)
+    reload = samples_for_hops(3)
+    band_samples(stimulus, samples, 0, unload)
+    stimulus.unload_window()
+    band_samples(stimulus, samples, unload, reload)
+    stimulus.coefficients(model.TABLE_WORDS, model.window_words())
+    band_samples(stimulus, samples, reload, count)
+    case.checks.append(("skipped", [2]))
+    return case
+
+
+# The cases loss_never and clear_arming start with half a hop of strong noise, so that hop 1
+# codes its row against a large mean and finds each signal at one peak, on
+# line 0 and so with the seed drift of 2,048 units. Trackers armed from hop 1
+# start with sample E(3). Later rows are coded against the mean of a clean
+# row, so at these thresholds the side lobes of a modulated burst give peaks
+# up to SIDE_REACH bins away, which take trackers too.
+STRONG_START = [(0, model.HOP, 20_000)]
+ARMED_DETECT = 2
+ARMED_RECENT = 1
+SEED_DRIFT = 16 * 128
+SIDE_REACH = 40
+
+
+def quiet_end(stimulus, samples):
+    """Samples of whole hops, the last two finding no peak, then enable cleared.
+
+    Clearing enable sends the decisions still buffered, and no tracker is
+    armed in the flush.
+    """
+    quiet = len(samples) - model.HOP
+    stimulus.sample_list(samples[:quiet])
+    stimulus.write(model.DETECT_THRESHOLD, [QUIET_DETECT])
+    stimulus.sample_list(samples[quiet:])
+    stimulus.write(model.CONTROL, [0])
+
+
+# TRACK_LOSS with count 0 never releases, whatever the floor. The burst's
+# tracker must decide four symbols or more before enable is cleared.
+LOSS_NEVER_HOPS = 10
+
+
+def case_loss_never(seed=112):
+    case = Case("loss_never", seed)
+    case.detect, case.recent = ARMED_DETECT, ARMED_RECENT
+    case.reach = SIDE_REACH
+    count = samples_for_hops(LOSS_NEVER_HOPS)
+    case.bursts.append(Burst(model.HOP, symbols_until(model.HOP, count), bin_frequency(421.3), SEED_DRIFT,
+                             amplitude=1200))
+    stimulus = case.stimulus
+    stimulus.load_tables()
+    stimulus.write(model.DETECT_THRESHOLD, [case.detect, case.recent])
+    stimulus.write(model.TRACK_LOSS, [0x0000])
+    stimulus.write(model.TRACK_MAX_SYMBOLS, [0x0000])
+    stimulus.write(model.CONTROL, [1])
+    quiet_end(stimulus, synthesize(count, case.bursts, case.seed, STRONG_START))
+    case.checks.append(("tracked", None))
+    case.checks.append(("released", tracker_module.DISABLED))
+    case.checks.append(("symbols before release", 4))
+    return case
+
+
+# Six tones found at hop 1, whose allocation the bench cuts by clearing
+# enable. The samples end with E(2), so the input takes words while hop 1 is
+# allocated, and the flush lasts for the search of hop 2. With a due sample
+# next, s_axis_tready would stay low until its hop could start.
+CLEAR_TONES = 6
+
+
+def case_clear_arming(seed=115):
+    case = Case("clear_arming", seed)
+    case.detect, case.recent = ARMED_DETECT, ARMED_RECENT
+    count = samples_for_hops(3)
+    for position in (97.2, 230.0, 371.7, 512.4, 655.9, 803.1):
+        case.bursts.append(Burst(model.HOP, symbols_until(model.HOP, count) + 1, bin_frequency(position), 0,
+                                 modulated=False))
+    case.stimulus.prologue(case.detect, case.recent)
+    case.stimulus.sample_list(synthesize(count, case.bursts, case.seed, STRONG_START))
+    case.checks.append(("tracked", None))
+    case.checks.append(("reports", [1, CLEAR_TONES]))
+    return case
+
 CASES = {
     "sustained": case_sustained,
     "acquisition": case_acquisition,
@@ -574,6 +711,9 @@ CASES = {
     "edges_a": lambda: case_edges("edges_a", 107, [0.0, 511.0]),
     "edges_b": lambda: case_edges("edges_b", 108, [1.0, 512.0]),
     "edges_c": lambda: case_comb("edges_c", 109),
+    "band_power": case_band_power,
+    "loss_never": case_loss_never,
+    "clear_arming": case_clear_arming,
 }
 
 
@@ -660,6 +800,22 @@ def check_case(case, result):
             check_ended(case, result)
         elif kind == "released":
             check_released(case, result, value)
+        elif kind == "symbols before release":
+            first = {}
+            for burst, _, end in tracker_sessions(case, result):
+                first.setdefault(burst, end)
+            for burst, end in first.items():
+                if burst is not None and (end is None or end & 0xFFFF < value):
+                    raise RuntimeError(f"{case.name}: the first tracker of burst {burst} ends with {end}, "
+                                       f"{value} symbols decided intended")
+        elif kind == "reports":
+            hop, count = value
+            found = [len(entry["reports"]) for entry in result.hops if entry["hop"] == hop and not entry["skipped"]]
+            assigned = [record for entry in result.hops if entry["hop"] == hop for record in entry.get("reports", [])
+                        if not unassigned(record)]
+            if found != [count] or len(assigned) != count:
+                raise RuntimeError(f"{case.name}: hop {hop} gives {found} reports, {len(assigned)} assigned, "
+                                   f"{count} intended")
         elif kind == "seeds":
             for number, error in enumerate(seed_errors(case, result)):
                 if error is None or not 0.5 <= abs(error) <= 1.5:
@@ -670,7 +826,7 @@ def check_case(case, result):
 
     for hop in result.hops:
         for record in hop.get("reports", []):
-            if not any(on_track(burst, hop["hop"], report_bin(record), PLATEAU) for burst in case.bursts):
+            if not any(on_track(burst, hop["hop"], report_bin(record), case.reach) for burst in case.bursts):
                 raise RuntimeError(f"{case.name}: hop {hop['hop']} reports bin {report_bin(record)}, "
                                    f"which is near no burst")
 
@@ -708,6 +864,33 @@ def seed_errors(case, result):
                     difference = (burst.carrier(first) - frequency) & model.FREQUENCY_MASK
                     errors[number] = model.signed32(difference) / (1 << model.BIN_SHIFT)
     return errors
+
+
+def tracker_sessions(case, result):
+    """[burst number or None, decisions, end of burst word or None] of every assigned tracker, in report
+    order."""
+    report_hops = [entry["hop"] for entry in result.hops for _ in entry.get("reports", [])]
+    sessions = []
+    current = {}
+    reports = 0
+    for _, words in result.records:
+        kind = model.record_type(words[0])
+        number = (words[0] >> 25) & 7
+        if kind == model.RECORD_REPORT:
+            hop = report_hops[reports]
+            reports += 1
+            if unassigned(words):
+                continue
+            found = [index for index, burst in enumerate(case.bursts)
+                     if on_track(burst, hop, report_bin(words), 2)]
+            current[(words[0] >> 24) & 7] = [found[0] if found else None, [], None]
+            sessions.append(current[(words[0] >> 24) & 7])
+        elif kind == model.RECORD_BITS and number in current:
+            count = (words[0] >> 20) & 0x1F
+            current[number][1] += [(words[0] >> offset) & 1 for offset in range(count)]
+        elif kind == model.RECORD_END and number in current:
+            current.pop(number)[2] = words[0]
+    return sessions
 
 
 def check_released(case, result, reason):
@@ -789,6 +972,7 @@ def write_case(case, folder):
     stimulus = case.stimulus
     reports = record_lines(result.records_of({model.RECORD_REPORT}))
     hops = record_lines(result.records_of({model.RECORD_HOP}))
+    means = [hop["mean"] for hop in result.hops]
     registers = [record[0] for record in result.records_of({model.RECORD_REGISTER})]
     trackers = tracker_lines(result)
     bursts = []
@@ -798,12 +982,12 @@ def write_case(case, folder):
     pace_start = len(stimulus.words) if stimulus.pace_start is None else stimulus.pace_start
     paced = sum(1 for word in stimulus.words[pace_start:] if not (word >> 32) & 1)
     estimate = (len(stimulus.words) * 2 + stimulus.samples * 10 + len(hops) * HOP_CYCLES_BOUND
-                + paced * PACED_PERIOD + case.tail)
+                + paced * stimulus.sample_period + case.tail)
     params = {
         "FORMAT": FORMAT,
         "STIMULUS_WORDS": len(stimulus.words),
         "PACE_START": pace_start,
-        "SAMPLE_PERIOD": PACED_PERIOD if stimulus.pace_start is not None else 0,
+        "SAMPLE_PERIOD": stimulus.sample_period if stimulus.pace_start is not None else 0,
         "TAIL_CYCLES": case.tail,
         "MAX_CYCLES": 2 * estimate + 100_000,
         "HOPS": len(hops),
@@ -826,6 +1010,7 @@ def write_case(case, folder):
         "params.hex": hex_lines([params[name] for name in PARAM_NAMES], 8),
         "stimulus.hex": hex_lines(stimulus.words, 9),
         "hops.hex": hex_lines(hops, 16),
+        "means.hex": hex_lines(means, 8),
         "reports.hex": hex_lines(reports, 16),
         "registers.hex": hex_lines(registers, 8),
         "bursts.hex": hex_lines(bursts, 8),

@@ -86,8 +86,13 @@ def peaks(best, recent, detect_threshold, recent_threshold):
 # -----------------------------------------------------------------------------
 
 def seed(peak_bin, line, n0, hop):
-    """Frequency and drift words of a tracker armed from hop `hop`."""
+    """Frequency and drift words of a tracker armed from hop `hop`.
+
+    n0 is None for a tracker that takes no sample, which is seeded at its peak bin.
+    """
     drift = (16 - line) * DRIFT_STEP
+    if n0 is None:
+        return (peak_bin << BIN_SHIFT) & FREQUENCY_MASK, drift & FREQUENCY_MASK
     last_sample = HOP * hop + FRAME - 1
     frequency = ((peak_bin << BIN_SHIFT) + drift * (n0 - last_sample + 511)) & FREQUENCY_MASK
     return frequency, drift & FREQUENCY_MASK

@@ -379,7 +379,7 @@ class Tracker:
         if self.mode == SEARCH and not self.coarse:
             self.mode = TRACK
         self.loss = min(self.loss + 1, 255) if level < settings.loss_floor else 0
-        if self.loss == settings.loss_count:
+        if settings.loss_count and self.loss == settings.loss_count:
             records += self.release(LOST)
         elif self.symbols == settings.max_symbols:
             records += self.release(LONGEST)

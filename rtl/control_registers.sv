@@ -21,6 +21,7 @@ module control_registers #(
   input  logic [15:0] malformed_count,
   input  logic [7:0]  busy,
   input  logic [15:0] hop_count,
+  input  logic [31:0] band_power,
   input  logic        shadow_load,
 
   output logic        enable,
@@ -43,6 +44,8 @@ module control_registers #(
   localparam logic [7:0] MALFORMED_COUNT   = 8'h11;
   localparam logic [7:0] HOP_COUNT         = 8'h12;
   localparam logic [7:0] IDENTITY          = 8'h13;
+  localparam logic [7:0] BAND_POWER_LOW    = 8'h14;
+  localparam logic [7:0] BAND_POWER_HIGH   = 8'h15;
 
   localparam logic [15:0] DETECT_RESET      = 16'h00F0;
   localparam logic [15:0] RECENT_RESET      = 16'h001E;
@@ -143,6 +146,8 @@ module control_registers #(
       MALFORMED_COUNT:   reg_read_data = malformed_count;
       HOP_COUNT:         reg_read_data = hop_count;
       IDENTITY:          reg_read_data = IDENTITY_VALUE;
+      BAND_POWER_LOW:    reg_read_data = band_power[15:0];
+      BAND_POWER_HIGH:   reg_read_data = band_power[31:16];
       default:           reg_read_data = 16'h0000;
     endcase
   end

@@ -95,6 +95,7 @@ module cotopaxi_unbd #(
   logic [15:0] track_max_symbols;
   logic [7:0]  busy;
   logic [15:0] hop_count;
+  logic [31:0] band_power;
 
   // ===========================================================================
   // Hop control
@@ -113,6 +114,7 @@ module cotopaxi_unbd #(
   logic        alloc_done;
   logic [26:0] hop_number;
   logic        release_all;
+  logic        flush;
 
   // ===========================================================================
   // Records
@@ -185,6 +187,7 @@ module cotopaxi_unbd #(
     .malformed_count   (malformed_count),
     .busy              (busy),
     .hop_count         (hop_count),
+    .band_power        (band_power),
     .shadow_load       (shadow_load),
     .enable            (enable),
     .detect_threshold  (detect_threshold),
@@ -220,6 +223,7 @@ module cotopaxi_unbd #(
     .hop_number       (hop_number),
     .hop_count        (hop_count),
     .release_all      (release_all),
+    .flush            (flush),
     .shadow_load      (shadow_load)
   );
 
@@ -366,6 +370,7 @@ module cotopaxi_unbd #(
     .quant_imag     (quant_imag),
     .product0       (product0),
     .product1       (product1),
+    .mean           (band_power),
     .hist_write     (hist_write),
     .hist_word      (hist_word),
     .hist_data      (hist_data)
@@ -425,6 +430,8 @@ module cotopaxi_unbd #(
     .busy              (busy),
     .tracker_bin       (tracker_bin),
     .sample_index      (sample_index),
+    .flush             (flush),
+    .release_all       (release_all),
     .arm_valid         (arm_valid),
     .arm_tracker       (arm_tracker),
     .arm_frequency     (arm_frequency),

@@ -32,6 +32,7 @@ module hop_sequencer #(
   output logic [26:0] hop_number,
   output logic [15:0] hop_count,
   output logic        release_all,
+  output logic        flush,
   output logic        shadow_load
 );
 
@@ -227,6 +228,9 @@ module hop_sequencer #(
       end
     end
   end
+
+  // from the clearing write to the end of the flush
+  assign flush = enable_fall | flushing;
 
   // ===========================================================================
   // Hop numbers

@@ -23,6 +23,8 @@ module peak_allocator (
   input  logic [7:0]   busy,
   input  logic [79:0]  tracker_bin,
   input  logic [31:0]  sample_index,
+  input  logic         flush,
+  input  logic         release_all,
   output logic         arm_valid,
   output logic [2:0]   arm_tracker,
   output logic [31:0]  arm_frequency,
@@ -79,7 +81,7 @@ module peak_allocator (
   assign gate_enable = search_start | row_skip | group_valid | search_done
                      | scan_run | ~queue_empty | insert_active
                      | ((state != IDLE) & (state != SEARCH))
-                     | ((state == SEARCH) & scan_finished) | ~rst_n;
+                     | ((state == SEARCH) & scan_finished) | release_all | ~rst_n;
 
   clock_gate u_clock_gate (
     .clk       (clk),
@@ -545,6 +547,25 @@ module peak_allocator (
   // Records and arming
   // ===========================================================================
 
+  // A tracker armed once enable is cleared takes no sample. It reports start
+  // 0, is seeded at its peak bin and holds the input until release_all. The
+  // start field may change while the second word waits for the FIFO, so that
+  // it always agrees with the arming.
+  logic [15:0] report_start;
+  logic        flush_hold;
+
+  assign report_start = (assign_tracker & ~flush) ? start : 16'd0;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_hold <= 1'b0;
+    end else if (release_all) begin
+      flush_hold <= 1'b0;
+    end else if ((state == REPORT_TAIL) & assign_tracker & flush) begin
+      flush_hold <= 1'b1;
+    end
+  end
+
   always_comb begin
     alloc_valid = 1'b0;
     alloc_last  = 1'b0;
@@ -557,7 +578,7 @@ module peak_allocator (
       REPORT_TAIL: begin
         alloc_valid = 1'b1;
         alloc_last  = 1'b1;
-        alloc_data  = {RECORD_REPORT, list[0].recent, hop[5:0], assign_tracker ? start : 16'd0};
+        alloc_data  = {RECORD_REPORT, list[0].recent, hop[5:0], report_start};
       end
       STATUS_HEAD: begin
         alloc_valid = 1'b1;
@@ -575,13 +596,15 @@ module peak_allocator (
 
   // The ring holds sample_index from the first hold cycle until the tracker
   // is armed, so the start field and the seed use the same first sample.
-  assign arm_hold = assign_tracker
-                  & ((state == HOLD) | (state == LOAD) | (state == MULTIPLY)
-                   | (state == REPORT_HEAD) | (state == REPORT_TAIL));
+  assign arm_hold = flush_hold
+                  | (assign_tracker
+                   & ((state == HOLD) | (state == LOAD) | (state == MULTIPLY)
+                    | (state == REPORT_HEAD) | (state == REPORT_TAIL)));
 
   assign arm_valid     = (state == REPORT_TAIL) & alloc_ready & assign_tracker;
   assign arm_tracker   = chosen;
-  assign arm_frequency = {list[0].bin + product[24:15], product[14:0], 7'd0};
+  assign arm_frequency = flush ? {list[0].bin, 22'd0}
+                               : {list[0].bin + product[24:15], product[14:0], 7'd0};
   assign arm_drift     = {{19{drift_units[5]}}, drift_units, 7'd0};
   assign dropped_clear = (state == STATUS_TAIL) & alloc_ready;
   assign alloc_done    = state == DONE;
@@ -603,11 +626,12 @@ module peak_allocator (
     else $error("peak queue overflow");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   alloc_valid & ~alloc_ready |=> alloc_valid & $stable(alloc_data) & $stable(alloc_last))
+                   alloc_valid & ~alloc_ready |=> alloc_valid & $stable(alloc_last) & $stable(alloc_data[31:16])
+                                                  & ($stable(alloc_data[15:0]) | (state == REPORT_TAIL) & $rose(flush)))
     else $error("allocator record word changed before it was taken");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (state == REPORT_TAIL) & assign_tracker |-> (sample_index[15:0] == start))
+                   (state == REPORT_TAIL) & assign_tracker & ~flush |-> (sample_index[15:0] == start))
     else $error("sample_index moved while a tracker was being armed");
 
 endmodule

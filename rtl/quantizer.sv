@@ -20,7 +20,8 @@ module quantizer (
   output logic [15:0] quant_real,
   output logic [15:0] quant_imag,
   input  logic [31:0] product0,
-  input  logic [31:0] product1
+  input  logic [31:0] product1,
+  output logic [31:0] mean
 );
 
   // Bin n of the read order is read in step n and squared two steps later.
@@ -45,7 +46,6 @@ module quantizer (
   logic [31:0] sum_low;
   logic        sum_carry;
   logic [9:0]  sum_high;
-  logic [31:0] mean;
   logic        mean_zero;
 
   logic [33:0] trial_a;

@@ -393,7 +393,7 @@ module tracker_symbol (
       end else begin
         next_loss = '0;
       end
-      lost    = (next_loss == track_loss[15:8]);
+      lost    = (track_loss[15:8] != 8'd0) & (next_loss == track_loss[15:8]);
       longest = (next_symbols == track_max_symbols);
     end
   end

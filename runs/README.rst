@@ -13,43 +13,44 @@ folder under its name.
 
 .. table:: Runs
 
-   =========== ========== ======= ========= ========== ========= ========== ========= ========== ===============================
-   Run         Commit     Stage   WNS (ns)  TNS (ns)   Hold (ns) Overflow   DRC       Area (um2) Record
-   =========== ========== ======= ========= ========== ========= ========== ========= ========== ===============================
-   place-01    5eeb4c3+   place   -         -          -         -          -         909,476    place-01.rst
-   place-02    f0065b5    place   +0.204    0.000      -0.222    -          -         917,034    place-02.rst
-   place-03    f0065b5    place   +0.108    0.000      -0.237    -          -         917,831    place-03.rst
-   place-04    f0065b5+   place   +0.108    0.000      -0.209    -          -         909,555    place-04.rst
-   place-05    e3f5ccc    place   +0.205    0.000      -0.164    0          -         904,150    place-05.rst
-   cts-01      e3f5ccc    cts     -0.014    -0.014     +0.024    -          -         1,049,126  cts-01.rst
-   grt-01      e3f5ccc    grt     -0.343    -1.511     -0.268    0          -         1,055,326  grt-01.rst
-   route-01    e3f5ccc    final   -1.495    -10.25     -0.110    0          0         1,055,424  route-01.rst
-   place-06    aae3bb8    place   +0.054    0.000      -0.252    -          -         917,555    place-06.rst
-   cts-02      8f31881    cts     -0.238    -0.238     +0.040    -          -         -          cts-02.rst
-   release-01  0c3dbc8    route   +1.019    0.000      -0.431    0          0         -          release-01.rst
-   release-02  2014e86    final   -0.297    -0.469     -0.105    0          0         -          release-02.rst
-   eco-01      241826d    probe   -         -          -         -          -         -          eco-01.rst
-   release-03  241826d+   final   -0.256    -0.380     -0.031    0          0         1,070,840  release-03.rst
-   release-04  54532c2    final   -0.507    -2.048     +0.019    0          0         1,077,410  release-04.rst
-   release-05  6958f7e    final   -0.261    -0.343     -0.041    0          0         1,078,770  release-05.rst
-   release-06  c7c9b6e    final   -0.114    -0.114     +0.030    0          0         1,078,100  release-06.rst
-   release-07  dce18b8    final   +0.101    0.000      +0.034    0          0         1,078,140  release-07.rst
-   cts-03      4ca55e5+   cts     -0.055    -0.055     +0.033    -          -         -          cts-03.rst
-   release-08  3536e16    final   +0.069    0.000      -0.003    0          0         1,070,783  release-08.rst
-   exp10       5c1dc22    route   -         -          -         -          -         -          release-09.rst
-   release-09  8241549    final   +0.032    0.000      +0.019    0          0         1,088,254  release-09.rst
-   views-01    9bffee8    views   -         -          -         -          -         -          views-01.rst
-   release-10  b229d6e    final   +0.179    0.000      +0.027    0          0         1,094,789  release-10.rst
-   diag-01     b229d6e    probe   -         -          -         -          -         -          diag-01.rst
-   tree-01     395e431+   grt     -0.368    -1.775     +0.023    0          -         -          tree-01.rst
-   release-11  395e431    final   +0.180    0.000      +0.056    0          0         1,016,603  release-11.rst
-   release-11b 25c317e    final   +0.180    0.000      +0.056    0          0         1,016,603  release-11b.rst
-   tree-02     70e7ddc+   grt     -0.103    -0.428     +0.022    0          -         1,006,482  tree-02.rst
-   release-12  b5e9af5    final   +0.162    0.000      +0.035    0          0         1,022,186  release-12.rst
-   start-13    b65a3c9    final   +0.162    0.000      +0.035    0          0         1,022,186  eco1-01.rst
-   eco1-01     86dcc87+   final   -0.017    -0.017     +0.051    -          0         -          eco1-01.rst
-   eco1-02     dbeddf5    route   -         -          -         -          -         -          eco1-02.rst
-   =========== ========== ======= ========= ========== ========= ========== ========= ========== ===============================
+   ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
+   Run              Commit     Stage   WNS (ns)  TNS (ns)   Hold (ns) Overflow   DRC       Area (um2) Record
+   ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
+   place-01         5eeb4c3+   place   -         -          -         -          -         909,476    place-01.rst
+   place-02         f0065b5    place   +0.204    0.000      -0.222    -          -         917,034    place-02.rst
+   place-03         f0065b5    place   +0.108    0.000      -0.237    -          -         917,831    place-03.rst
+   place-04         f0065b5+   place   +0.108    0.000      -0.209    -          -         909,555    place-04.rst
+   place-05         e3f5ccc    place   +0.205    0.000      -0.164    0          -         904,150    place-05.rst
+   cts-01           e3f5ccc    cts     -0.014    -0.014     +0.024    -          -         1,049,126  cts-01.rst
+   grt-01           e3f5ccc    grt     -0.343    -1.511     -0.268    0          -         1,055,326  grt-01.rst
+   route-01         e3f5ccc    final   -1.495    -10.25     -0.110    0          0         1,055,424  route-01.rst
+   place-06         aae3bb8    place   +0.054    0.000      -0.252    -          -         917,555    place-06.rst
+   cts-02           8f31881    cts     -0.238    -0.238     +0.040    -          -         -          cts-02.rst
+   release-01       0c3dbc8    route   +1.019    0.000      -0.431    0          0         -          release-01.rst
+   release-02       2014e86    final   -0.297    -0.469     -0.105    0          0         -          release-02.rst
+   eco-01           241826d    probe   -         -          -         -          -         -          eco-01.rst
+   release-03       241826d+   final   -0.256    -0.380     -0.031    0          0         1,070,840  release-03.rst
+   release-04       54532c2    final   -0.507    -2.048     +0.019    0          0         1,077,410  release-04.rst
+   release-05       6958f7e    final   -0.261    -0.343     -0.041    0          0         1,078,770  release-05.rst
+   release-06       c7c9b6e    final   -0.114    -0.114     +0.030    0          0         1,078,100  release-06.rst
+   release-07       dce18b8    final   +0.101    0.000      +0.034    0          0         1,078,140  release-07.rst
+   cts-03           4ca55e5+   cts     -0.055    -0.055     +0.033    -          -         -          cts-03.rst
+   release-08       3536e16    final   +0.069    0.000      -0.003    0          0         1,070,783  release-08.rst
+   exp10            5c1dc22    route   -         -          -         -          -         -          release-09.rst
+   release-09       8241549    final   +0.032    0.000      +0.019    0          0         1,088,254  release-09.rst
+   views-01         9bffee8    views   -         -          -         -          -         -          views-01.rst
+   release-10       b229d6e    final   +0.179    0.000      +0.027    0          0         1,094,789  release-10.rst
+   diag-01          b229d6e    probe   -         -          -         -          -         -          diag-01.rst
+   tree-01          395e431+   grt     -0.368    -1.775     +0.023    0          -         -          tree-01.rst
+   release-11       395e431    final   +0.180    0.000      +0.056    0          0         1,016,603  release-11.rst
+   release-11b      25c317e    final   +0.180    0.000      +0.056    0          0         1,016,603  release-11b.rst
+   tree-02          70e7ddc+   grt     -0.103    -0.428     +0.022    0          -         1,006,482  tree-02.rst
+   release-12       b5e9af5    final   +0.162    0.000      +0.035    0          0         1,022,186  release-12.rst
+   start-13         b65a3c9    final   +0.162    0.000      +0.035    0          0         1,022,186  eco1-01.rst
+   eco1-01          86dcc87+   final   -0.017    -0.017     +0.051    -          0         -          eco1-01.rst
+   eco1-02          dbeddf5    route   -         -          -         -          -         -          eco1-02.rst
+   tracker-model-01 ab1c18e    model   -         -          -         -          -         -          tracker-model-01.rst
+   ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
 ``+`` means that the run read RTL from the work tree, ahead of that commit.
@@ -77,3 +78,7 @@ eco1-01 and eco1-02 are ECO 1 on release-12's final database.
 eco1-01's WNS, TNS and hold are the flow's own timing of the ECO's final
 database (the sign-off command read -0.016 ns), and its DRC is the router's
 count. eco1-02 did not reach a final database (record eco1-02).
+
+tracker-model-01 is a study of the tracker model's timing and
+frequency loops at commit ab1c18e of branch ``tracker-timing-wip``, with no
+layout.

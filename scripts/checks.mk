@@ -223,7 +223,6 @@ views-diffusion-test: $(CHECKS_FINAL)
 CHECKS_MOVED_PIN ?= fabric_clk
 OLD_VIEWS        ?= build/views
 NEW_VIEWS        ?= build/eco1/views
-VIEWS_COMPARE    ?= build/eco1/views_compare.rst
 
 .PHONY: views-compare-test
 
@@ -243,21 +242,6 @@ views-compare-test:
 	  $(CHECKS_TESTS)/views_compare/same.txt
 	grep -q '^FAIL views 1 LEF differences' $(CHECKS_TESTS)/views_compare/moved.txt
 	grep -q '^  LEF pin $(CHECKS_MOVED_PIN): shapes' $(CHECKS_TESTS)/views_compare/moved.txt
-
-# -----------------------------------------------------------------------------
-# ECO 1
-# -----------------------------------------------------------------------------
-
-.PHONY: eco1-own-checks eco1-views-compare
-
-# The ECO has a final database only, so the stage is fixed.
-eco1-own-checks: build/eco1/design.json
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks \
-	  CHECKS_DESIGN=build/eco1/design.json CHECKS_FLOW=build/eco1/flow CHECKS_BUILD=build/eco1/checks \
-	  CHECKS_SIGNOFF=build/eco1/signoff/full CHECKS_STAGE=final
-
-eco1-views-compare:
-	$(CHECKS_PYTHON) scripts/compare_views.py $(OLD_VIEWS) $(NEW_VIEWS) --rst $(VIEWS_COMPARE)
 
 # -----------------------------------------------------------------------------
 # Power by class

@@ -26,13 +26,10 @@ step() {
 
 # front end
 step lock       signoff lock
+step sources    make --no-print-directory bench-sources
 step bench      signoff run signoff/cotopaxi_unbd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 step cases      make --no-print-directory cases-check
 step unit       make --no-print-directory unit
-
-# ECO 1: the patched copy's bench, coverage and mutants
-step eco1       make --no-print-directory eco1-sources
-step eco1_bench signoff run signoff/cotopaxi_unbd_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_bench
 
 # flow through global placement, early sign-off, floorplan targets
 step flow       make --no-print-directory ci-flow

@@ -145,3 +145,20 @@ eco1-image:
 	@test -n "$(RUN)" || { echo "eco1-image: name the run, RUN=NAME"; exit 1; }
 	@test -s $(ECO1_FLOW)/final.def || { echo "eco1-image: no $(ECO1_FLOW)/final.def"; exit 1; }
 	klayout -zz -r scripts/layout_image.py -rd def=$(ECO1_FLOW)/final.def -rd out=runs/img/$(RUN).png -rd mark=eco1_
+
+# -----------------------------------------------------------------------------
+# ECO 1
+# -----------------------------------------------------------------------------
+
+.PHONY: eco1-own-checks eco1-views-compare
+
+VIEWS_COMPARE ?= build/eco1/views_compare.rst
+
+# The ECO has a final database only, so the stage is fixed.
+eco1-own-checks: build/eco1/design.json
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks \
+	  CHECKS_DESIGN=build/eco1/design.json CHECKS_FLOW=build/eco1/flow CHECKS_BUILD=build/eco1/checks \
+	  CHECKS_SIGNOFF=build/eco1/signoff/full CHECKS_STAGE=final
+
+eco1-views-compare:
+	$(CHECKS_PYTHON) scripts/compare_views.py $(OLD_VIEWS) $(NEW_VIEWS) --rst $(VIEWS_COMPARE)

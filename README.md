@@ -17,19 +17,17 @@ PASS (30 passed). The views were built in the same run, the integration
 shell passed 11 of 11 groups, every own check passed (utilization 51.97%)
 and `make signoff` exited 0. `tb/pending` is empty (record release-12).
 
-**Release 1.3 is in progress and not signed off.** It is release 1.2's
-database with ECO 1, the band power registers at 0x14 and 0x15 (interface
-specification, section 3), made as patches in `eco/eco1/` and a scripted
-ECO stage (`doc/flow.rst`, section 8) with its own sign-off configuration,
-`signoff/cotopaxi_unbd_eco1.toml`. A clean clone of b65a3c9 rebuilt release
-1.2's final database byte for byte equal to release-12's, which is the
-ECO's start, and release 1.2's configuration said SIGNOFF PASS (30 passed)
-on it (run start-13, record eco1-01). The patched testbench passes the ECO configuration's bench,
-mutants and coverage (CI). The ECO stage's routing is still being closed:
-with every wire free, detailed routing moved 935 nets and sign-off found
--0.016 ns on an untouched path (record eco1-01); the routing step now holds
-the wires away from the edit (record eco1-02). No clean release run of 1.3
-has been made, so no figure of release 1.3 is given below.
+**The RTL at this commit has not been laid out.** Since release 1.2 it
+has the band power registers at 0x14 and 0x15 (interface specification,
+section 3), a `TRACK_LOSS` count of 0 that never releases (tracker
+arithmetic, section 7.1.8), and a tracker assigned after `enable` is
+cleared that reports start 0 and takes no sample (specification, section 6,
+rule 6). The next release, 1.4, will be one run from this RTL once the
+tracker's timing search is mended as well; none of its figures exist yet.
+Release 1.3, release 1.2's database with the band power registers as ECO 1,
+was set aside before its routing closed (records eco1-01 and eco1-02). Its
+patches and stage scripts stay in `eco/eco1/`, outside the build and CI,
+and run at commit d337519.
 
 ## Releases
 
@@ -38,7 +36,7 @@ has been made, so no figure of release 1.3 is given below.
 | 1.0 | 321f40c (flow inputs of b229d6e) | release-10 | SIGNOFF PASS, release bars PASS |
 | 1.1 | 395e431 | release-11, repeated by release-11b | SIGNOFF PASS, release bars PASS; own utilization check 50.43% (listed) |
 | 1.2 | b5e9af5 | release-12 | SIGNOFF PASS, release bars PASS, every own check passed |
-| 1.3 | not yet released (ECO 1 on 1.2) | none | development runs eco1-01, eco1-02 |
+| 1.3 | not released (ECO 1 on 1.2, scripts at d337519) | none | development runs eco1-01, eco1-02 |
 
 A release is rebuilt from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`. The repository carries no tags.
@@ -66,7 +64,8 @@ die-area figure (4,345,000 um2) is a ceiling, not an outline
 (`doc/floorplan.rst`, section 1). The outline moved: the SoC must take
 release 1.2's outline, keep-out and pins (`doc/integration.rst`, section
 1). Later RTL changes need a reason from a report, a review finding or a
-failing test. No RTL has changed since.
+failing test. The RTL changes since release 1.2 are those named in the
+status above, each with a failing test of its own in the testbench.
 
 ## Targets
 
@@ -131,19 +130,26 @@ The test command is
 
     bash .ci/run
 
-which installs missing distribution packages and runs `make ci`: the lock,
-design, testbench, coverage and mutant checks of `signoff`, the check that
+which installs missing distribution packages and runs `make ci`: the
+testbench copy (below), the lock, design, testbench, coverage and mutant
+checks of `signoff`, the check that
 the committed test cases equal a fresh generation, the unit testbenches
 and the unit tests of the floorplan plan readers and the planned-die
 generator (`make unit`), and the flow through
 global placement with `signoff run --early` on the placed database and the
 floorplan check.
 
+The testbench that judges the design is the locked testbench in `tb/` with
+the patches in `bench/` (the band power reads, a `TRACK_LOSS` count of 0
+and `enable` cleared while a tracker is armed), applied by
+`make bench-sources` to a copy in `build/bench/` that `design.json` names.
+
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every flow stage from a clean checkout to GDS and ECO 1, then the sign-off runs of release 1.2's configuration and of ECO 1's side by side, the hand-off views of both, the views comparison, and the integration shell, flat timing and own checks on ECO 1's views and database; `THREADS=N` sets the thread count of every stage (8 by default) |
+| `make signoff` | every flow stage from a clean checkout to GDS, the sign-off run, the hand-off views, the integration shell, the flat timing comparison and the own checks; `THREADS=N` sets the thread count of every stage (8 by default) |
+| `make bench-sources` | the patched testbench copy in `build/bench/` |
 | `make lock` | `signoff lock`: the locked limits against the copies in `signoff/`; it is judged only where the locked limits stand beside the checkout, and says N/A elsewhere |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests also run with a planted fault that must fail; the tracker model's burst matrix is a listed miss (411 of 432) |
@@ -156,10 +162,6 @@ Other targets:
 | `make handoff-tables RUN=NAME` | regenerates the tables of the integration notes from the final database; `RUN_FLOW=DIR` names a finished run's `build/flow` kept elsewhere, `COMPARE_FLOW=DIR COMPARE_RUN=NAME` adds the comparison with an earlier release, and no stage is started |
 | `make planned-die RUN=NAME` | regenerates the planned-die table of `doc/floorplan.rst` from the floorplan rule and a run's floorplan report (`RUN_FLOW=DIR` as above) |
 | `make own-checks`, `make own-checks-test` | the project's own checks on the final database, and each check on a planted fault |
-| `make eco1-sources`, `make eco1-synth` | ECO 1: the patched copy of the sources in `build/eco1/src` with its `design.json`, and its synthesis by the frozen script |
-| `make eco1-edit eco1-route eco1-finish eco1-gds` | the steps of ECO 1 on `build/flow/final.odb` (`ECO1_START=FILE` names another start), each with its database in `build/eco1/flow/` |
-| `make eco1-signoff-run`, `make eco1-views`, `make eco1-views-compare`, `make eco1-shell-check`, `make eco1-flat-check`, `make eco1-own-checks` | the ECO's sign-off, views, views against release 1.2's, integration shell, flat timing and own checks |
-| `make eco1-start-compare START_REFERENCE=FILE`, `make eco1-image RUN=NAME` | the rebuilt start against a kept database; picture of the ECO's layout with the new cells marked |
 | `make flat-check`, `make flat-check-test` | the integration shell timed flat and with the timing models, port by port (`doc/checks.rst`, section 10) |
 | `make power-classes` | idle, partial and full-load power by class of cell, after `make check-power` |
 | `make ci-flow` | the flow through placement with the early sign-off and floorplan check |
@@ -202,10 +204,22 @@ Open, and not items of the sign-off command:
   `s_axis_tdata[0]`), because the shell's budgets count from its clock
   ports while the models' arcs hold the block's insertion delay
   (`integration/shell.mk`).
-- Release 1.3 (ECO 1) is open: its routing step and a clean release run
-  remain (records eco1-01 and eco1-02).
+- The RTL of this commit has not been laid out or signed off, and the
+  tracker's timing search still follows the noise at 10 to 15 dB Es/N0
+  (9.0e-2 bit error rate at 12 dB, record tracker-model-01). A reworked
+  timing and frequency loop reached 3.2e-5 at 12 dB in the model but lost
+  a clean burst of the `sustained` case whose seed drift is 1,408 units
+  off, so it is not in this RTL (same record).
 - The tracker model's burst matrix fails 21 of its 432 bursts, as its
   specification describes (a listed miss of `make unit`).
+- A tracker assigned after `enable` is cleared holds the input from its
+  arming until the flush ends, about 34,000 core cycles at `LANES = 2`, so
+  the front end must buffer about 15 samples when `enable` is set again at
+  once (specification, section 6, rule 6).
+- The output FIFO's reset handshake did not complete, in RTL simulation, at
+  some release phases with fabric_clk periods from 97.5 ns to 120 ns and at
+  15 of 90 periods from 130 ns to 1 us (run fabric-reset-01). The
+  integration notes limit the period to 75 ns; the RTL is unchanged.
 - clock_skew_ns is 2.019 ns, since the branches are not balanced; setup
   and hold are met with it (release-12), and the SoC sees only the port
   registers' arrivals, which the port-skew items hold within 0.5 ns of the
@@ -221,9 +235,10 @@ Open, and not items of the sign-off command:
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, unit interfaces, floorplan, flow, FIFO, own checks, integration, design review, mutant survivors |
-| `eco/` | ECO 1: patches of the RTL, model and testbench, and the ECO stage's scripts |
+| `eco/` | ECO 1 on release 1.2: patches and ECO stage scripts, outside the build and CI (they run at d337519) |
 | `rtl/` | SystemVerilog, one module per file, top `cotopaxi_unbd` |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, locked |
+| `bench/` | patches of the testbench for the RTL changes since release 1.2 |
 | `model/` | bit-exact reference model and the test-case generator |
 | `tests/cases/` | generated test cases, and inputs of the project's own checks |
 | `tests/unit/` | unit testbenches of the RTL units, run by `tests/unit/run.sh` |
