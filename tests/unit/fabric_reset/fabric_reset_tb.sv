@@ -189,6 +189,20 @@ module fabric_reset_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
+  // CONTROL written, edges counted from the cycle that takes its data word
+  task automatic write_control_counted(logic [31:0] value);
+    send(WRITE_CONTROL, USER_HEADER, 1'b0);
+    s_axis_tdata  = value;
+    s_axis_tuser  = USER_DATA;
+    s_axis_tlast  = 1'b1;
+    s_axis_tvalid = 1'b1;
+    do @(posedge core_clk); while (!s_axis_tready);
+    #0.01;
+    origin        = core_cycle;
+    count_samples = 1'b1;
+    @(negedge core_clk);
+  endtask
+
   task automatic release_at_offset(output longint mark);
     @(posedge core_clk);
     #(release_offset);
@@ -333,16 +347,7 @@ module fabric_reset_tb;
     // both tables, then enable with samples back to back
     send(LOAD_TABLES, USER_HEADER, 1'b0);
     for (int word = 0; word < 512; word++) send(32'h0, USER_DATA, word == 511);
-    send(WRITE_CONTROL, USER_HEADER, 1'b0);
-    s_axis_tdata  = 32'h0000_0001;
-    s_axis_tuser  = USER_DATA;
-    s_axis_tlast  = 1'b1;
-    s_axis_tvalid = 1'b1;
-    do @(posedge core_clk); while (!s_axis_tready);
-    #0.01;
-    origin        = core_cycle;
-    count_samples = 1'b1;
-    @(negedge core_clk);
+    write_control_counted(32'h0000_0001);
     for (int sample = 0; sample < 1560; sample++) send(32'h0, USER_SAMPLE, 1'b0);
     wait_core(40);
     count_samples = 1'b0;
@@ -381,16 +386,7 @@ module fabric_reset_tb;
     // enable cleared: samples taken without spacing
     sample_accept.delete();
     sample_ring.delete();
-    send(WRITE_CONTROL, USER_HEADER, 1'b0);
-    s_axis_tdata  = 32'h0000_0000;
-    s_axis_tuser  = USER_DATA;
-    s_axis_tlast  = 1'b1;
-    s_axis_tvalid = 1'b1;
-    do @(posedge core_clk); while (!s_axis_tready);
-    #0.01;
-    origin        = core_cycle;
-    count_samples = 1'b1;
-    @(negedge core_clk);
+    write_control_counted(32'h0000_0000);
     for (int sample = 0; sample < 8; sample++) send(32'h0, USER_SAMPLE, 1'b0);
     wait_core(20);
     count_samples = 1'b0;
