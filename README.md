@@ -210,6 +210,10 @@ Open, and not items of the sign-off command:
   timing and frequency loop reached 3.2e-5 at 12 dB in the model but lost
   a clean burst of the `sustained` case whose seed drift is 1,408 units
   off, so it is not in this RTL (same record).
+- Run bandpower-01 laid out release 1.2's flow on release 1.2's RTL with
+  the band power registers alone: sign-off read setup +0.096 ns, below the
+  +0.10 ns goal of release 1.2, and one SRAM data pin 3.4 ps over its slew
+  limit. The run from this RTL must meet both.
 - The tracker model's burst matrix fails 21 of its 432 bursts, as its
   specification describes (a listed miss of `make unit`).
 - A tracker assigned after `enable` is cleared holds the input from its
