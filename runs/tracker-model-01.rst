@@ -123,7 +123,16 @@ The new first records leave at most 43.3 symbols after the arming (old
   model and either did not decode that burst or raised the 12 dB error
   rate (14 of 100 noise-free bursts lost with a seed drift 1,408 units off
   at field 5; 27 of 400 bursts with errors at 12 dB with the release 1.2
-  schedule; the drift estimate lost 90 of 400 at 12 dB).
+  schedule; the drift estimate lost 90 of 400 at 12 dB). Two more tries
+  in the model: corrections during the gathering (frequency error of the
+  pair within the window, left out when the pair across the window start
+  disagrees) lost 80 of 100 noise-free bursts at 1,408 units with the reset
+  drift field, and 2 of 100 with field 5 and the release 1.2 halving, but
+  then 15 of 400 bursts had errors at 12 dB; a drift estimate from squared
+  products of consecutive turns, applied when their coherence is 0.9 or
+  more, still lost 55 of 100 noise-free bursts at 1,408 units, because the
+  carrier is 1.5 bins off by the eighth window and the pairs that straddle
+  a phase change then turn by less than the others.
 - The figures are of the model. The RTL of commit ab1c18e matches it record
   for record in the bank test (section 7.1.11 of the specification), which
   was run on its default stimulus seed, seeds 3 and 7 and the aligned run,
