@@ -107,7 +107,6 @@ class Stimulus:
     def __init__(self):
         self.words = []
         self.pace_start = None
-        self.sample_period = PACED_PERIOD
         self.samples = 0
 
     def _put(self, data, tuser, tlast=False):
@@ -141,9 +140,8 @@ class Stimulus:
         for value in values:
             self.sample(value)
 
-    def pace(self, period=PACED_PERIOD):
+    def pace(self):
         self.pace_start = len(self.words)
-        self.sample_period = period
 
     def load_tables(self):
         self.coefficients(0, model.twiddle_words())
@@ -982,12 +980,12 @@ def write_case(case, folder):
     pace_start = len(stimulus.words) if stimulus.pace_start is None else stimulus.pace_start
     paced = sum(1 for word in stimulus.words[pace_start:] if not (word >> 32) & 1)
     estimate = (len(stimulus.words) * 2 + stimulus.samples * 10 + len(hops) * HOP_CYCLES_BOUND
-                + paced * stimulus.sample_period + case.tail)
+                + paced * PACED_PERIOD + case.tail)
     params = {
         "FORMAT": FORMAT,
         "STIMULUS_WORDS": len(stimulus.words),
         "PACE_START": pace_start,
-        "SAMPLE_PERIOD": stimulus.sample_period if stimulus.pace_start is not None else 0,
+        "SAMPLE_PERIOD": PACED_PERIOD if stimulus.pace_start is not None else 0,
         "TAIL_CYCLES": case.tail,
         "MAX_CYCLES": 2 * estimate + 100_000,
         "HOPS": len(hops),

@@ -51,8 +51,8 @@ Release 1.1 rebuilt the clock trees without latency balancing (records
 diag-01, tree-01 and release-11, and `doc/flow.rst`, section 2). Release
 1.2 sizes the die again by the floorplan rule for the cells that release
 1.1 has, and keeps a clock gate from driving anything but its own root
-buffer (record tree-02). The RTL and the locked limits are those of
-release 1.0.
+buffer (record tree-02). The RTL of releases 1.1 and 1.2 and the locked
+limits are those of release 1.0.
 
 RTL freeze is declared at commit 2014e86 (LANES = 2): 47,300 cells without
 buffers and 750,476 um2 of standard cells at synthesis (record release-02).
