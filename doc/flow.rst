@@ -254,8 +254,11 @@ leads on those parasitics. It repairs slew to 1.75 ns, 70% of the library's
 limit, and capacitance with a 15% margin, and gives every net that still
 misses a sg13g2_buf_4 at its driver, as well as every SRAM output whose
 farthest load is more than 180 um away. Both kinds are inserted by
-``drive_buffer`` of ``flow/eco.tcl``. Setup is then repaired with a 0.10 ns
-margin and hold with 0.12 ns, without giving up setup. Cells that kept
+``drive_buffer`` of ``flow/eco.tcl``. Setup is then repaired with a 0.20 ns
+margin and hold with 0.12 ns, without giving up setup. The setup margin was
+0.10 ns until run bandpower-01, whose routed design stood at +0.118 ns, so
+nothing was repaired, and whose reroute ended at +0.096 ns, under the
+sign-off goal of +0.10 ns (record bandpower-01). Cells that kept
 their master and place are locked during legalization, so only new and
 resized cells move.
 
@@ -280,15 +283,19 @@ detailed router began at 427,072 violations.
 
 On the routed ECO database ``repair_timing`` stops on RSZ-0074, a net whose
 global route reaches only one of its pins, so the post stage mends the last
-setup misses and the last hold misses directly. On each failing setup path,
-a logic gate whose stage takes more than 0.6 ns gets a sg13g2_buf_4 at its
-output. An endpoint whose hold slack at the fast corner is under 0.02 ns
+setup misses and the last hold misses directly. On each setup path under
++0.15 ns, a logic gate whose stage takes more than 0.6 ns gets a
+sg13g2_buf_4 at its output. The bound of +0.15 ns leaves 0.05 ns above the
+sign-off goal for the reroute that follows. An SRAM input whose slew at the
+slow corner exceeds 0.50 ns, against the 0.5952 ns limit of the SRAM views,
+gets a sg13g2_buf_4 at the pin (run bandpower-01 ended with one input ring
+``A_DIN`` pin at 0.5986 ns). An endpoint whose hold slack at the fast corner is under 0.02 ns
 gets a sg13g2_dlygate4sd1_1 in front of its pin, placed at the pin, when
 its setup slack is more than 1 ns or unconstrained. An endpoint without that
 setup room is only reported, and port endpoints are skipped. The hold path
 ends are read out before any other timing query, which would free them.
 
-Both kinds of cell are inserted by ``buffer_pins``. The new cells are
+Every such cell is inserted by ``buffer_pins``. The new cells are
 legalized with every other cell locked, global routing renews the guides of
 the changed nets incrementally, and the design is routed again on the kept
 guides.

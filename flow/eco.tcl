@@ -210,7 +210,11 @@ set_max_transition 2.5074 [current_design]
 # -0.083 ns in release-08 (an input ring A_DIN pin repaired to +0.080 ns
 # ended at -0.003 ns). Hold repair keeps setup: in release-04 two delay
 # cells of 0.65 and 0.78 ns on one quantizer path left it -0.35 ns short.
-repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_last_gasp
+# In run bandpower-01 the routed design stood at +0.118 ns before repair,
+# above the setup margin of 0.10 then used, so nothing was repaired and
+# the reroute ended at +0.096 ns, under sign-off's goal of +0.10 ns: the
+# setup margin is 0.20 ns.
+repair_timing -setup -setup_margin 0.20 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.12
 
 # Cells that kept their master and place stay locked, so that only new and

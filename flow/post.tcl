@@ -32,9 +32,16 @@ close $file
 # a sg13g2_nand3_1, which has no stronger size, took 1.015 ns into a tracker
 # clock gate). It gets a sg13g2_buf_4 at its output, which then drives the
 # wire.
+#
+# Paths under setup_goal count as failing here. Sign-off's goal for setup
+# slack is +0.10 ns, and in run bandpower-01 the full reroute of the ECO
+# left the worst path at +0.096 ns, with two such stages on it (a
+# sg13g2_nand3_1 of 0.796 ns and a sg13g2_xnor2_1 of 0.823 ns, each into a
+# long wire).
 set stage_limit 0.6
+set setup_goal  0.15
 set drivers {}
-foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_goal \
                     -group_path_count 100 -endpoint_path_count 1] {
   set previous ""
   foreach point [get_property $path_end points] {
@@ -82,9 +89,38 @@ foreach { name hold_slack } $hold_ends {
   }
 }
 
+# -----------------------------------------------------------------------------
+# SRAM input slew
+# -----------------------------------------------------------------------------
+
+# The SRAMs' views limit the slew at each input to 0.5952 ns, the end of
+# their tables. In run bandpower-01 the ECO's reroute left one input ring
+# data pin at 0.5986 ns after repair_design had met the limit on the
+# global-route estimate. An SRAM input whose slew exceeds sram_slew_limit
+# gets a sg13g2_buf_4 beside the pin, which then drives only the pin.
+set sram_slew_limit 0.50
+set sram_pins {}
+foreach sram [$block getInsts] {
+  if { ![[$sram getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set name "[$sram getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if { $slew > $sram_slew_limit } {
+      dict set sram_pins $name [format "slew %.4f ns" $slew]
+    }
+  }
+}
+
 global_route -start_incremental
 set added 0
 set delayed 0
+set sram_buffered 0
 set new_cells {}
 foreach { name slacks } $hold_pins {
   set load [sta::sta_to_db_pin [get_pins $name]]
@@ -94,6 +130,16 @@ foreach { name slacks } $hold_pins {
   dict set new_cells post_hold_$delayed {}
   puts "post: delay cell at $name ($slacks)"
   incr delayed
+}
+foreach { name slew } $sram_pins {
+  set load [sta::sta_to_db_pin [get_pins $name]]
+  set net  [$load getNet]
+  lassign [$load getAvgXY] found x y
+  buffer_pins $block sg13g2_buf_4 post_sram_$sram_buffered post_sram_net_$sram_buffered $net \
+    [list $load] $x $y
+  dict set new_cells post_sram_$sram_buffered {}
+  puts "post: SRAM input buffer at $name ($slew)"
+  incr sram_buffered
 }
 foreach { name stage } $drivers {
   set driver [sta::sta_to_db_pin [get_pins $name]]
@@ -129,7 +175,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/post_congestion.rpt
-puts "post: $added drive buffers, $delayed hold delay cells"
+puts "post: $added drive buffers, $delayed hold delay cells, $sram_buffered SRAM input buffers"
 
 # -----------------------------------------------------------------------------
 # Route on the kept guides
@@ -138,7 +184,7 @@ puts "post: $added drive buffers, $delayed hold delay cells"
 # As in the ECO, every signal wire is removed and detailed routing follows
 # the guides, which the incremental global route renewed for changed nets.
 set antenna_rounds 0
-if { $added + $delayed > 0 } {
+if { $added + $delayed + $sram_buffered > 0 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -173,8 +219,12 @@ foreach { name stage } $drivers {
 foreach { name slacks } $hold_pins {
   puts $file "hold_pin            $name $slacks"
 }
+foreach { name slew } $sram_pins {
+  puts $file "sram_pin            $name $slew"
+}
 puts $file "drive_buffers       $added"
 puts $file "hold_delay_cells    $delayed"
+puts $file "sram_input_buffers  $sram_buffered"
 puts $file "antenna_rounds      $antenna_rounds"
 puts $file "antenna_nets        [check_antennas -report_file $build_dir/reports/post_antennas.rpt]"
 puts $file [format "setup_wns_slow_ns   %.3f" [sta::worst_slack -max -corner slow]]
