@@ -283,9 +283,18 @@ detailed router began at 427,072 violations.
 
 On the routed ECO database ``repair_timing`` stops on RSZ-0074, a net whose
 global route reaches only one of its pins, so the post stage mends the last
-setup misses and the last hold misses directly. On each setup path under
-+0.15 ns, a logic gate whose stage takes more than 0.6 ns gets a
-sg13g2_buf_4 at its output. The bound of +0.15 ns leaves 0.05 ns above the
+setup misses and the last hold misses directly. Its setup paths are found
+with ``scan_en`` and ``test_mode`` held low, as in the func mode of
+sign-off, since the flow's own SDC leaves them free and in run release-14
+hundreds of scan-enable paths, which no sign-off mode times, came ahead of
+the functional ones. On each setup path under +0.15 ns, a logic gate whose
+stage takes more than 0.6 ns gets a sg13g2_buf_4 at its output, and every
+run of four or more ``rebuffer`` cells in series is taken out, its loads
+moved to its input net. The global-route repair of release-14 had left 32
+sg13g2_buf_1 in series (3.4 ns) on an FFT product bit, which stood at
++0.00 ns after the ECO. ``remove_buffers`` stops on GRT-0703 inside the
+incremental global route of a routed design, so the cells are taken out
+with odb calls. The bound of +0.15 ns leaves 0.05 ns above the
 sign-off goal for the reroute that follows. An SRAM input whose slew at the
 slow corner exceeds 0.50 ns, against the 0.5952 ns limit of the SRAM views,
 gets a sg13g2_buf_4 at the pin (run bandpower-01 ended with one input ring

@@ -38,17 +38,40 @@ close $file
 # left the worst path at +0.096 ns, with two such stages on it (a
 # sg13g2_nand3_1 of 0.796 ns and a sg13g2_xnor2_1 of 0.823 ns, each into a
 # long wire).
+#
+# The global-route repair can leave a chain of rebuffer cells of one input
+# each on a path (release-14: 31 sg13g2_buf_1 in series, 3.4 ns, on an FFT
+# product bit). Every run of chain_least or more such cells on a path under
+# setup_goal is removed.
+#
+# The paths are searched with scan_en and test_mode held low, as in the
+# func mode of sign-off. The flow's own SDC leaves them free, and in
+# release-14 hundreds of scan-enable paths, which no sign-off mode times,
+# filled the search ahead of the functional ones.
 set stage_limit 0.6
 set setup_goal  0.15
+set chain_least 4
 set drivers {}
+set chains  {}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_goal \
                     -group_path_count 100 -endpoint_path_count 1] {
   set previous ""
+  set run {}
   foreach point [get_property $path_end points] {
     set pin     [get_property $point pin]
     set arrival [get_property $point arrival]
     if { $previous ne "" && [get_property $pin direction] eq "output"
          && ![catch { get_property [get_cells -of_objects $pin] ref_name } master] } {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if { [string match {rebuffer*} $cell] && [string match {sg13g2_buf_*} $master] } {
+        lappend run $cell
+      } else {
+        if { [llength $run] >= $chain_least } {
+          dict set chains [lindex $run 0] $run
+        }
+        set run {}
+      }
       if { $arrival - $previous > $stage_limit && ![string match {sg13g2_buf_*} $master]
            && ![string match {sg13g2_*df*} $master] && ![string match {sg13g2_*lgcp*} $master] } {
         dict set drivers [get_full_name $pin] [format "%.3f ns, %s" [expr { $arrival - $previous }] $master]
@@ -56,7 +79,11 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $set
     }
     set previous $arrival
   }
+  if { [llength $run] >= $chain_least } {
+    dict set chains [lindex $run 0] $run
+  }
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # -----------------------------------------------------------------------------
 # Hold delay cells
@@ -118,6 +145,35 @@ foreach sram [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# remove_buffers stops on GRT-0703 inside the incremental global route of
+# a routed design, so each chain cell is taken out by hand: the loads of its
+# output move to its input net, and the cell and its output net go.
+set removed {}
+foreach { first run } $chains {
+  foreach name $run {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [lsearch -exact $removed $name] >= 0 } {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if { $input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0 } {
+      continue
+    }
+    foreach load [$output getITerms] {
+      if { [$load getInst] ne $inst } {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend removed $name
+  }
+  puts "post: chain of [llength $run] rebuffer cells from $first"
+}
+
 set added 0
 set delayed 0
 set sram_buffered 0
@@ -175,7 +231,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/post_congestion.rpt
-puts "post: $added drive buffers, $delayed hold delay cells, $sram_buffered SRAM input buffers"
+puts "post: $added drive buffers, $delayed hold delay cells, $sram_buffered SRAM input buffers,\
+  [llength $removed] chain cells removed"
 
 # -----------------------------------------------------------------------------
 # Route on the kept guides
@@ -184,7 +241,7 @@ puts "post: $added drive buffers, $delayed hold delay cells, $sram_buffered SRAM
 # As in the ECO, every signal wire is removed and detailed routing follows
 # the guides, which the incremental global route renewed for changed nets.
 set antenna_rounds 0
-if { $added + $delayed + $sram_buffered > 0 } {
+if { $added + $delayed + $sram_buffered + [llength $removed] > 0 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -225,6 +282,7 @@ foreach { name slew } $sram_pins {
 puts $file "drive_buffers       $added"
 puts $file "hold_delay_cells    $delayed"
 puts $file "sram_input_buffers  $sram_buffered"
+puts $file "chain_cells_removed [llength $removed]"
 puts $file "antenna_rounds      $antenna_rounds"
 puts $file "antenna_nets        [check_antennas -report_file $build_dir/reports/post_antennas.rpt]"
 puts $file [format "setup_wns_slow_ns   %.3f" [sta::worst_slack -max -corner slow]]
