@@ -294,7 +294,11 @@ moved to its input net. The global-route repair of release-14 had left 32
 sg13g2_buf_1 in series (3.4 ns) on an FFT product bit, which stood at
 +0.00 ns after the ECO. ``remove_buffers`` stops on GRT-0703 inside the
 incremental global route of a routed design, so the cells are taken out
-with odb calls. The bound of +0.15 ns leaves 0.05 ns above the
+with odb calls. Every net whose slew exceeds 80% of the library's limit of
+2.507 ns gets a sg13g2_buf_4 at its driver: in release-14 a drift-search
+net at 2.49 ns on the ECO database, driven by a sg13g2_o21ai_1 round the
+middle SRAM row, read 2.735 ns at sign-off after the reroute and its
+antenna rounds. The bound of +0.15 ns leaves 0.05 ns above the
 sign-off goal for the reroute that follows. An SRAM input whose slew at the
 slow corner exceeds 0.50 ns, against the 0.5952 ns limit of the SRAM views,
 gets a sg13g2_buf_4 at the pin (run bandpower-01 ended with one input ring

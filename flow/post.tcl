@@ -144,6 +144,36 @@ foreach sram [$block getInsts] {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Slew
+# -----------------------------------------------------------------------------
+
+# The reroute of the ECO can lengthen a net that repair left just under the
+# library's slew limit of 2.507 ns, and its antenna round can add a diode on
+# it. In release-14 a sg13g2_o21ai_1 of the drift search drove 0.18 pF
+# round the middle SRAM row at 2.735 ns after this stage. Every net over 80%
+# of the limit gets a sg13g2_buf_4 at its driver.
+set slew_share 0.8
+set_max_transition [expr { $slew_share * 2.5074 }] [current_design]
+with_output_to_variable text { report_check_types -max_slew -violators }
+set_max_transition 2.5074 [current_design]
+set slew_nets {}
+foreach line [split $text "\n"] {
+  if { ![regexp {^(\S+/\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" || [dict exists $sram_pins $name] } {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [net_driver $net] eq "NULL"
+       || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  dict set slew_nets [$net getName] [format "slew %s ns at %s" $slew $name]
+}
+
 global_route -start_incremental
 
 # remove_buffers stops on GRT-0703 inside the incremental global route of
@@ -197,6 +227,25 @@ foreach { name slew } $sram_pins {
   puts "post: SRAM input buffer at $name ($slew)"
   incr sram_buffered
 }
+set slew_buffered 0
+foreach { name slew } $slew_nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set driver [net_driver $net]
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if { $iterm ne $driver } {
+      lappend loads $iterm
+    }
+  }
+  lassign [$driver getAvgXY] found x y
+  buffer_pins $block sg13g2_buf_4 post_slew_$slew_buffered post_slew_net_$slew_buffered $net $loads $x $y
+  dict set new_cells post_slew_$slew_buffered {}
+  puts "post: slew buffer on $name ($slew)"
+  incr slew_buffered
+}
 foreach { name stage } $drivers {
   set driver [sta::sta_to_db_pin [get_pins $name]]
   set net    [$driver getNet]
@@ -232,7 +281,7 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/post_congestion.rpt
 puts "post: $added drive buffers, $delayed hold delay cells, $sram_buffered SRAM input buffers,\
-  [llength $removed] chain cells removed"
+  [llength $removed] chain cells removed, $slew_buffered slew buffers"
 
 # -----------------------------------------------------------------------------
 # Route on the kept guides
@@ -241,7 +290,7 @@ puts "post: $added drive buffers, $delayed hold delay cells, $sram_buffered SRAM
 # As in the ECO, every signal wire is removed and detailed routing follows
 # the guides, which the incremental global route renewed for changed nets.
 set antenna_rounds 0
-if { $added + $delayed + $sram_buffered + [llength $removed] > 0 } {
+if { $added + $delayed + $sram_buffered + $slew_buffered + [llength $removed] > 0 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -283,6 +332,7 @@ puts $file "drive_buffers       $added"
 puts $file "hold_delay_cells    $delayed"
 puts $file "sram_input_buffers  $sram_buffered"
 puts $file "chain_cells_removed [llength $removed]"
+puts $file "slew_buffers        $slew_buffered"
 puts $file "antenna_rounds      $antenna_rounds"
 puts $file "antenna_nets        [check_antennas -report_file $build_dir/reports/post_antennas.rpt]"
 puts $file [format "setup_wns_slow_ns   %.3f" [sta::worst_slack -max -corner slow]]
