@@ -133,7 +133,12 @@ $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final
 	  flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/finish.log
 	@if grep -E '$(FLOW_FATAL)' $(FLOW_LOGS)/finish.log; then \
 	  echo "finish: stopped on the messages above"; rm -f $@; exit 1; fi
+# The empty recipe makes make read the new dates of the files that the
+# finishing stage writes. Without it a rebuilt final.def kept the date of the
+# last build in make's eyes and the GDS was not streamed again (run
+# release-14, whose first sign-off of 12cfd9a read the previous GDS).
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+	@:
 finish: $(FLOW_BUILD)/final.odb
 
 # -----------------------------------------------------------------------------
@@ -169,7 +174,7 @@ set -o pipefail; GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_
 mv $(4:.gds=.tmp.gds) $(4)
 endef
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/klayout.lyt
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
 	$(call def2stream,cotopaxi_unbd,$(FLOW_BUILD)/final.def,$(FLOW_GDS_IN),$@,$(FLOW_LOGS)/gds.log)
 gds: $(FLOW_BUILD)/final.gds
 
