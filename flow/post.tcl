@@ -40,7 +40,7 @@ close $file
 # long wire).
 #
 # The global-route repair can leave a chain of rebuffer cells of one input
-# each on a path (release-14: 31 sg13g2_buf_1 in series, 3.4 ns, on an FFT
+# each on a path (release-14: 32 sg13g2_buf_1 in series, 3.4 ns, on an FFT
 # product bit). Every run of chain_least or more such cells on a path under
 # setup_goal is removed.
 #

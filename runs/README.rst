@@ -53,6 +53,7 @@ folder under its name.
    bandpower-01     33bfe7a+   final   +0.096    0.000      +0.059    -          0         1,020,327  bandpower-01.rst
    fabric-reset-01  d337519+   rtl-sim -         -          -         -          -         -          tests/unit/fabric_reset/README.rst
    tracker-model-02 2d7cbd7    model   -         -          -         -          -         -          tracker-model-02.rst
+   release-14       6c968b3+   final   +0.190    0.000      +0.093    -          0         1,023,372  release-14.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -85,7 +86,10 @@ count. eco1-02 did not reach a final database (record eco1-02).
 tracker-model-01 is a study of the tracker model's timing and
 frequency loops at commit ab1c18e of branch ``tracker-timing-wip``, with no
 layout, and tracker-model-02 its sequel at commit 2d7cbd7 of that branch,
-with the RTL, the testbench and the floorplan stage of that RTL. bandpower-01 is release 1.2's flow on release 1.2's RTL with the
+with the RTL, the testbench and the floorplan stage of that RTL.
+release-14 is release 1.4; its stages up to the ECO ran from d8656d1 and
+the clone was brought forward to 6c968b3 during the run (its record,
+section 1). bandpower-01 is release 1.2's flow on release 1.2's RTL with the
 band power registers only; its WNS and hold are sign-off's. fabric-reset-01 is
 the RTL simulation of records around reset releases whose figures the
 interface specification and the integration notes quote; its record is the

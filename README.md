@@ -7,27 +7,41 @@ wide with a windowed 1,024-point transform and a 32-row drift search, and
 demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 115 MHz (slow corner, 1.08 V, 125 C) with seven SRAM macros.
 
-![Final layout, run release-12](runs/img/release-12.png)
+![Final layout, run release-14](runs/img/release-14.png)
 
-**Status: release 1.2 signed off by the sign-off command.** Run release-12
-is one uninterrupted `make signoff` of commit b5e9af5 from a clean checkout
-with an empty `build/`, beside the locked limits. The sign-off command said
-SIGNOFF PASS (29 groups, goals 9 of 9) and its release bars said SIGNOFF
-PASS (30 passed). The views were built in the same run, the integration
-shell passed 11 of 11 groups, every own check passed (utilization 51.97%)
-and `make signoff` exited 0. `tb/pending` is empty (record release-12).
+**Status: release 1.4 signed off by the sign-off command.** Run release-14
+is `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone with an
+empty `build/`, brought forward from d8656d1 to 6c968b3 during the run as
+record release-14 describes. The sign-off command said SIGNOFF PASS (29
+groups, goals 9 of 9, drc 3 of 3, lvs 11 of 11). The views, the
+integration shell (11 of 11 groups) and the own checks (7 of 7,
+utilization 52.25%) were run as separate make targets on the same build
+beside the sign-off run, which was stopped after its verdict. The flat
+timing check could not run: its flat session stopped on one driver without
+parasitics, a buffer (`place22385`) whose output the global-route repair
+left with no load. The release bars (`signoff run --release`) were not
+run. `tb/pending` is empty.
 
-**The RTL at this commit has not been laid out.** Since release 1.2 it
-has the band power registers at 0x14 and 0x15 (interface specification,
-section 3), a `TRACK_LOSS` count of 0 that never releases (tracker
-arithmetic, section 7.1.8), and a tracker assigned after `enable` is
-cleared that reports start 0 and takes no sample (specification, section 6,
-rule 6). The next release, 1.4, will be one run from this RTL once the
-tracker's timing search is mended as well; none of its figures exist yet.
-Release 1.3, release 1.2's database with the band power registers as ECO 1,
-was set aside before its routing closed (records eco1-01 and eco1-02). Its
-patches and stage scripts stay in `eco/eco1/`, outside the build and CI,
-and run at commit d337519.
+Release 1.4 is release 1.2's RTL with the band power registers at 0x14 and
+0x15 (interface specification, section 3), a `TRACK_LOSS` count of 0 that
+never releases (tracker arithmetic, section 7.1.8), and a tracker assigned
+after `enable` is cleared that reports start 0 and takes no sample until
+the flush ends (specification, section 6, rule 6). Its die follows from the
+floorplan rule for that RTL, 2,511.84 x 1,674.54 um, so its outline, pins
+and feed points differ from release 1.2's (`doc/integration.rst`, section
+1).
+
+The tracker's timing search and frequency loops are release 1.2's, which
+follow the noise at 10 to 15 dB Es/N0 (9.0e-2 bit error rate at 12 dB in
+the model, record tracker-model-01). Their mend is not in this release: on
+branch `tracker-timing-wip` at commit 2d7cbd7 the model reaches no error
+at 12 dB and acquires seed drifts 1,408 units off, and its RTL passes the
+testbench, but that RTL's die (4,574,361 um2) is over the locked ceiling
+of 4,345,000 um2 (record tracker-model-02). Release 1.3, release 1.2's
+database with the band power registers as ECO 1, was set aside before its
+routing closed (records eco1-01 and eco1-02). Its patches and stage
+scripts stay in `eco/eco1/`, outside the build and CI, and run at commit
+d337519.
 
 ## Releases
 
@@ -37,80 +51,84 @@ and run at commit d337519.
 | 1.1 | 395e431 | release-11, repeated by release-11b | SIGNOFF PASS, release bars PASS; own utilization check 50.43% (listed) |
 | 1.2 | b5e9af5 | release-12 | SIGNOFF PASS, release bars PASS, every own check passed |
 | 1.3 | not released (ECO 1 on 1.2, scripts at d337519) | none | development runs eco1-01, eco1-02 |
+| 1.4 | 6c968b3 (stages up to the ECO run from d8656d1) | release-14 | SIGNOFF PASS; own checks 7 of 7; flat-check could not run (listed); release bars not run |
 
 A release is rebuilt from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`. The repository carries no tags.
-Release 1.1 stays buildable from 395e431. The commits after b5e9af5 change
-documents, records, generators, tests and the input checks of the plan
-readers, the path-class report and comments of the tree stage and the clock
-walk; the floorplan, tree and global-route stages of commit 22186a0 gave
-databases equal to release-12's (records release-12, section 5, and
-tree-02), and the later commits change no flow stage but for a comment.
+Releases 1.1 and 1.2 stay buildable from 395e431 and b5e9af5. Release 1.4's
+commit 6c968b3 differs from d8656d1, where its run began, in the post stage,
+the feed points and the GDS rule of `flow/flow.mk` only, so every stage
+before the post stage builds the same databases from either (record
+release-14, section 1). The commits after 6c968b3 change documents,
+records and one comment of the post stage (the count of the rebuffer chain,
+32 not 31).
 
 Release 1.1 rebuilt the clock trees without latency balancing (records
 diag-01, tree-01 and release-11, and `doc/flow.rst`, section 2). Release
 1.2 sizes the die again by the floorplan rule for the cells that release
 1.1 has, and keeps a clock gate from driving anything but its own root
 buffer (record tree-02). The RTL of releases 1.1 and 1.2 and the locked
-limits are those of release 1.0.
+limits are those of release 1.0. Release 1.4 changes the RTL as the status
+above says, and its post stage takes out rebuffer chains and buffers nets
+near their slew limit (record release-14, section 4).
 
 RTL freeze is declared at commit 2014e86 (LANES = 2): 47,300 cells without
 buffers and 750,476 um2 of standard cells at synthesis (record release-02).
 The die follows from the 52% rule and the repair allowance g, the growth
 from the scan netlist to the final database, which `flow/floorplan.plan`
-holds once for the flow and the checks. Release 1.2 uses g = 0.1753,
-measured in run release-11, and gets 2,517.60 x 1,678.32 um; the locked
+holds once for the flow and the checks. Releases 1.2 and 1.4 use
+g = 0.1753, measured in run release-11, and get 2,517.60 x 1,678.32 um and
+2,511.84 x 1,674.54 um; the locked
 die-area figure (4,345,000 um2) is a ceiling, not an outline
-(`doc/floorplan.rst`, section 1). The outline moved: the SoC must take
-release 1.2's outline, keep-out and pins (`doc/integration.rst`, section
-1). Later RTL changes need a reason from a report, a review finding or a
-failing test. The RTL changes since release 1.2 are those named in the
+(`doc/floorplan.rst`, section 1). The outline moved again: the SoC must
+take release 1.4's outline, keep-out and pins (`doc/integration.rst`,
+section 1). Later RTL changes need a reason from a report, a review finding
+or a failing test. The RTL changes of release 1.4 are those named in the
 status above, each with a failing test of its own in the testbench.
 
 ## Targets
 
 Each figure names the run that made it. Records of the runs are in `runs/`.
-Release 1.1's column is run release-11 of commit 395e431 (figures marked
-(11b) were read in release-11b, which repeated it), and release 1.2's is
-run release-12 of commit b5e9af5. Release 1.0's figures are in record
-release-10.
+Release 1.2's column is run release-12 of commit b5e9af5 and release 1.4's
+is run release-14 (record release-14, section 1). Earlier releases'
+figures are in their records.
 
-| Target | Limit | Release 1.1 | Release 1.2 |
+| Target | Limit | Release 1.2 | Release 1.4 |
 |---|---|---|---|
-| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.180 ns | WNS +0.162 ns |
+| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.162 ns | WNS +0.190 ns |
 | Fabric clock | 20 ns (50 MHz) | met, within the func figure above | met, within the func figure above |
-| Setup slack (release 1.1 target) | at least +0.10 ns | +0.180 ns | +0.162 ns |
-| Hold, every mode and corner | slack >= 0 | worst +0.056 ns | worst +0.035 ns |
-| Clock power of the sign-off power group (release 1.1 target) | 9.0 mW | 5.70 mW | 5.81 mW |
-| Total power of the sign-off power group (release 1.1 target) | 20.0 mW | 16.27 mW | 16.51 mW |
-| core_clk mean register arrival, func, slow (release 1.1 target) | 2.6 ns | 2.198 ns | 2.251 ns |
-| core_clk mean register arrival, typical and fast | recorded | 1.376 ns, 0.910 ns | 1.421 ns, 0.947 ns |
-| clock_skew_ns | recorded | 2.194 | 2.019 |
-| Global-route setup before and after repair | recorded | -0.964 ns, -0.353 ns | -0.820 ns, -0.103 ns |
-| ECO hold buffers | recorded | 608 | 315 |
-| Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items (11b) | electrical 19 of 19 items |
-| Clock-pin slew at typical | 150 ps | 61.90 ps, clocks 16 of 16 items | 115.19 ps, clocks 16 of 16 items |
-| Port skew, core_clk, func, slow corner | 0.5 ns | 0.283 ns | 0.275 ns |
+| Setup slack (release 1.1 target) | at least +0.10 ns | +0.162 ns | +0.190 ns |
+| Hold, every mode and corner | slack >= 0 | worst +0.035 ns | worst +0.093 ns |
+| Clock power of the sign-off power group (release 1.1 target) | 9.0 mW | 5.81 mW | 5.85 mW |
+| Total power of the sign-off power group (release 1.1 target) | 20.0 mW | 16.51 mW | 16.50 mW |
+| core_clk mean register arrival, func, slow (release 1.1 target) | 2.6 ns | 2.251 ns | 2.225 ns |
+| core_clk mean register arrival, typical and fast | recorded | 1.421 ns, 0.947 ns | 1.396 ns, 0.924 ns |
+| clock_skew_ns | recorded | 2.019 | 1.589 |
+| Global-route setup before and after repair | recorded | -0.820 ns, -0.103 ns | -0.848 ns, -0.458 ns |
+| ECO hold buffers | recorded | 315 | 817 |
+| Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | electrical 19 of 19 items |
+| Clock-pin slew at typical | 150 ps | 115.19 ps, clocks 16 of 16 items | 73.75 ps, clocks 16 of 16 items |
+| Port skew, core_clk, func, slow corner | 0.5 ns | 0.275 ns | 0.395 ns (port_skew_ns, the largest of the clocks group) |
 | Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | 33,993 cycles |
 | Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | 45,241 cycles |
-| Die area | 4,345,000 um2 (release 1.2 goal: the rule's die, 4,225,400 um2) | 4,340,408 um2 (2,551.68 x 1,701.00 um) | 4,225,338 um2 (2,517.60 x 1,678.32 um, 1.5:1) |
-| Cells | about 33,000, ceiling 66,000 | 58,555 placed (11b) | 58,745 placed; 47,300 without buffers at synthesis (release-02) |
-| Standard-cell area, final | | 1,016,603 um2 | 1,022,186 um2 |
-| Utilization, measured on the final database | 52% +- 1 point | **50.43%, failed** (own check) | 51.97% (own check) |
-| Global-route overflow, routing DRC | none | 0 overflow, routing 6 of 6 items | 0 overflow, routing 6 of 6 items |
-| Layout DRC, LVS, antenna | clean | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 (11b) | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 |
-| Static IR drop per rail | 3% | 0.071% on VDD, 0.069% on VSS | 0.052% on VDD, 0.052% on VSS |
-| Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 (11b) | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 |
-| Scan | eight chains | eight chains of 985 to 986 flops, each shifts exactly its length (own check, 11b) | the same (own check) |
-| Flops behind clock gates | at least 90% | 99.5% of 7,887 flops (own check) | 99.5% of 7,887 flops (own check) |
-| Idle power / full load | at most 12% | 4.8% of 20.04 mW (own check) | 4.6% of 20.42 mW (own check) |
+| Die area | 4,345,000 um2 (release 1.2 goal: the rule's die, 4,225,400 um2) | 4,225,338 um2 (2,517.60 x 1,678.32 um, 1.5:1) | 4,206,177 um2 (2,511.84 x 1,674.54 um, 1.5:1) |
+| Cells | about 33,000, ceiling 66,000 | 58,745 placed; 47,300 without buffers at synthesis (release-02) | 58,795 counted (own check); 46,787 without buffers at synthesis |
+| Standard-cell area, final |  | 1,022,186 um2 | 1,023,372 um2 |
+| Utilization, measured on the final database | 52% +- 1 point | 51.97% (own check) | 52.25% (own check) |
+| Global-route overflow, routing DRC | none | 0 overflow, routing 6 of 6 items | routing 6 of 6 items (overflow not read) |
+| Layout DRC, LVS, antenna | clean | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 |
+| Static IR drop per rail | 3% | 0.052% on VDD, 0.052% on VSS | 0.047% on VDD, 0.050% on VSS |
+| Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 |
+| Scan | eight chains | the same (own check) | eight chains of 986 flops, each shifts exactly its length (own check) |
+| Flops behind clock gates | at least 90% | 99.5% of 7,887 flops (own check) | 99.5% of 7,888 flops (own check) |
+| Idle power / full load | at most 12% | 4.6% of 20.42 mW (own check) | 4.5% of 20.60 mW (own check) |
 | Partial-load power / full load | at most 25% | 12.6% | 12.6% |
-| Multiplier inputs toggling without valid data | none | none in 6 multipliers (own check, 11b) | none in 6 multipliers (own check) |
-| Grid electromigration | DC limits | worst 14.4% of the limit (own check, 11b) | worst 15.3% of the limit (own check) |
-| Unknown control outputs after reset | none | 0 of 5,842 samples (own check, 11b) | 0 of 5,842 samples (own check) |
-| Coverage, lines and branches | at least 90% | 99.43%, 98.09% (11b) | 99.43%, 98.09% |
-| Mutants caught, all and control | 85%, 70% | 100%, 80% (11b) | 100%, 80%; the four survivors are compared output by output in `doc/mutants.rst` |
-| Hand-off views as a hardened block | integration shell | 11 of 11 groups | 11 of 11 groups (views built in the same run) |
+| Multiplier inputs toggling without valid data | none | none in 6 multipliers (own check) | none in 6 multipliers (own check) |
+| Grid electromigration | DC limits | worst 15.3% of the limit (own check) | worst 13.8% of the limit (own check) |
+| Unknown control outputs after reset | none | 0 of 5,842 samples (own check) | 0 of 5,842 samples (own check) |
+| Coverage, lines and branches | at least 90% | 99.43%, 98.09% | 99.44%, 98.34% |
+| Mutants caught, all and control | 85%, 70% | 100%, 80%; the four survivors are compared output by output in `doc/mutants.rst` | 100%, 75% |
+| Hand-off views as a hardened block | integration shell | 11 of 11 groups (views built in the same run) | 11 of 11 groups (views, shell and own checks run as separate targets on the same build) |
 
 ## Required tools
 
@@ -174,46 +192,55 @@ generated file and is never committed.
 
 ## Closed and open
 
-Closed in release-12: every sign-off group (SIGNOFF PASS, and the release
-bars), the views judged as a hardened block, and every own check listed
-above, utilization included. `tb/pending`, the one list of open items, is
-empty. The own checks run by `make signoff` are described in
+Closed in release-14: every sign-off group (SIGNOFF PASS), the views judged as a hardened block, and every own check listed above, utilization included. `tb/pending`, the one list of open
+items, is empty. The own checks run by `make signoff` are described in
 `doc/checks.rst`.
 
 Open, and not items of the sign-off command:
 
-- After detailed routing, 35 drift-search nets that cross the middle SRAM
-  row are routed at two to four times their half-perimeter, and the ECO
-  stage starts from -0.818 ns (release-12, section 4.2). The ECO repairs
-  them; placing that logic on one side of the row, or a wider gap between
-  the two middle macros, was not tried.
+- After detailed routing, drift-search nets that cross the middle SRAM
+  row are routed at two to four times their half-perimeter (release-12,
+  section 4.2), and one of them, driven by a sg13g2_o21ai_1, ended at
+  2.735 ns of slew in release-14 before the post stage buffered it
+  (release-14, section 4.2). Placing that logic on one side of the row, or
+  a wider gap between the two middle macros, was not tried.
+- The global-route repair can string rebuffer cells in series on a path
+  (32 on an FFT product bit in release-14); the post stage takes them out,
+  but the repair that makes them was not changed (release-14, section
+  4.1).
 - The deepest clock branch is the peak allocator's (976 registers,
   3.218 ns latest at the slow corner, release-12); cloning its gate by
   region was not tried.
-- The clock-pin slew at typical rose from 61.90 to 115.19 ps
-  (`u_core_reset.sync`, release-12); it is within the 150 ps limit and was
-  not looked into.
+- The flat timing check (`make flat-check`) could not run on release-14:
+  its flat session stopped on `u_unbd/place22385/X`, a buffer whose output
+  net the global-route repair left without a load and so without
+  parasitics (the same on the routed, ECO and post databases). The views
+  were therefore not compared with the flat netlist port by port in this
+  release. Removing such buffers in the post stage was not done.
+- The clock-pin slew at typical was 115.19 ps in release-12
+  (`u_core_reset.sync`) and 73.75 ps in release-14; the limit is 150 ps.
 - The views' Liberty models take the raw resets' test-mode arcs, which are
   pessimistic in the func mode (record views-01). The abstract gives gate
   and diffusion antenna areas only. No SoC-level router other than
   OpenROAD's has read the abstract. The models were compared with the flat
-  netlist at the slow and fast corners, without derates (flat-check on the
-  views of release-12, 91 of 91 ports within their allowance).
+  netlist at the slow and fast corners, without derates, on release-12's
+  views (91 of 91 ports within their allowance), not on release-14's.
 - The integration shell leaves out drc and lvs, and slack: on release-12's
-  views its slack group failed every hold item (for example -1.282 ns on
+  views (not run on release-14's) its slack group failed every hold item (for example -1.282 ns on
   `s_axis_tdata[0]`), because the shell's budgets count from its clock
   ports while the models' arcs hold the block's insertion delay
   (`integration/shell.mk`).
-- The RTL of this commit has not been laid out or signed off, and the
-  tracker's timing search still follows the noise at 10 to 15 dB Es/N0
-  (9.0e-2 bit error rate at 12 dB, record tracker-model-01). A reworked
-  timing and frequency loop reached 3.2e-5 at 12 dB in the model but lost
-  a clean burst of the `sustained` case whose seed drift is 1,408 units
-  off, so it is not in this RTL (same record).
-- Run bandpower-01 laid out release 1.2's flow on release 1.2's RTL with
-  the band power registers alone: sign-off read setup +0.096 ns, below the
-  +0.10 ns goal of release 1.2, and one SRAM data pin 3.4 ps over its slew
-  limit. The run from this RTL must meet both.
+- The tracker's timing search still follows the noise at 10 to 15 dB
+  Es/N0 (9.0e-2 bit error rate at 12 dB in the model, record
+  tracker-model-01). The mend on branch `tracker-timing-wip` (commit
+  2d7cbd7, record tracker-model-02) has no bit error at 12 dB in the model
+  and its RTL passes the testbench, but its die of 4,574,361 um2 is over
+  the locked ceiling, its bank test with stimulus seed 7 stops on a re-arm
+  of a burst that its model still tracks with bit errors (seed one bin off
+  at the largest drift line), its engine's worst event (about 146 cycles)
+  can overrun the sample slot when eight trackers end their search
+  together, and the generator's DR-6 check lists a report of an ended
+  burst in the `ended` case.
 - The tracker model's burst matrix fails 21 of its 432 bursts, as its
   specification describes (a listed miss of `make unit`).
 - A tracker assigned after `enable` is cleared holds the input from its
@@ -224,8 +251,8 @@ Open, and not items of the sign-off command:
   some release phases with fabric_clk periods from 97.5 ns to 120 ns and at
   15 of 90 periods from 130 ns to 1 us (run fabric-reset-01). The
   integration notes limit the period to 75 ns; the RTL is unchanged.
-- clock_skew_ns is 2.019 ns, since the branches are not balanced; setup
-  and hold are met with it (release-12), and the SoC sees only the port
+- clock_skew_ns is 1.589 ns, since the branches are not balanced; setup
+  and hold are met with it (release-14), and the SoC sees only the port
   registers' arrivals, which the port-skew items hold within 0.5 ns of the
   mean.
 - `scripts/clock_image.py` stops on a clock net with neither a driver pin
