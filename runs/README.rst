@@ -53,7 +53,7 @@ folder under its name.
    bandpower-01     33bfe7a+   final   +0.096    0.000      +0.059    -          0         1,020,327  bandpower-01.rst
    fabric-reset-01  d337519+   rtl-sim -         -          -         -          -         -          tests/unit/fabric_reset/README.rst
    tracker-model-02 2d7cbd7    model   -         -          -         -          -         -          tracker-model-02.rst
-   release-14       6c968b3+   final   +0.190    0.000      +0.093    -          0         1,023,372  release-14.rst
+   release-14       6c968b3+   final   +0.190    0.000      +0.093    0          0         1,023,372  release-14.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by

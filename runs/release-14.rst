@@ -116,6 +116,7 @@ checks and stage reports of each run).
    clock_skew_ns                                2.019                  1.589
    Clock-pin slew at typical (ps)               115.19                 73.75
    Global route setup, before / after (ns)      -0.820 / -0.103        -0.848 / -0.458
+   Global-route overflow                        0                      0
    ECO stage setup on arrival, flow SDC (ns)    -0.818                 -0.448
    ECO hold buffers                             315                    817
    Wire length (um)                             3,382,470              3,364,020
@@ -193,7 +194,11 @@ finish of 98c5ec3 (12:36), while the database was 12cfd9a's (13:53):
 ``final.def`` had a rule without a recipe, so ``make`` kept the date that it
 had read before the finishing stage rewrote the file and did not stream
 the GDS again. From 6c968b3 that rule has an empty recipe and the GDS
-depends on ``final.odb`` as well. A build from an empty ``build/``, as in
+depends on ``final.odb`` as well. A three-rule makefile of the same shape
+streamed nothing in one invocation with the old rule and streamed with the
+empty recipe, with or without the second dependency, so the recipe alone
+mends it. The fix was not exercised on the flow itself, since the run of
+6c968b3 found ``final.def`` already newer than the GDS. A build from an empty ``build/``, as in
 every earlier release, was never affected. That run passed every other
 group that had reported when it was stopped, electrical 19 of 19 and
 slack 39 of 39 among them.
@@ -203,7 +208,6 @@ slack 39 of 39 among them.
 
 The release bars (``signoff run --release``) were not run on this build.
 The flat timing check could not run (section 2). The integration shell ran
-without drc, lvs and slack, as before. The global-route overflow of this
-run was not read. ``make signoff`` did not end on its own, since it was
+without drc, lvs and slack, as before. ``make signoff`` did not end on its own, since it was
 stopped after the sign-off verdict, so no exit code of the whole target
 exists; each step's own exit code is given above.

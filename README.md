@@ -108,14 +108,14 @@ figures are in their records.
 | ECO hold buffers | recorded | 315 | 817 |
 | Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | electrical 19 of 19 items |
 | Clock-pin slew at typical | 150 ps | 115.19 ps, clocks 16 of 16 items | 73.75 ps, clocks 16 of 16 items |
-| Port skew, core_clk, func, slow corner | 0.5 ns | 0.275 ns | 0.395 ns (port_skew_ns, the largest of the clocks group) |
+| Port skew, core_clk, func, slow corner | 0.5 ns | 0.275 ns | 0.295 ns (clocks group, core_clk func slow; fabric_clk 0.286 ns) |
 | Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | 33,993 cycles |
 | Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | 45,241 cycles |
 | Die area | 4,345,000 um2 (release 1.2 goal: the rule's die, 4,225,400 um2) | 4,225,338 um2 (2,517.60 x 1,678.32 um, 1.5:1) | 4,206,177 um2 (2,511.84 x 1,674.54 um, 1.5:1) |
 | Cells | about 33,000, ceiling 66,000 | 58,745 placed; 47,300 without buffers at synthesis (release-02) | 58,795 counted (own check); 46,787 without buffers at synthesis |
 | Standard-cell area, final |  | 1,022,186 um2 | 1,023,372 um2 |
 | Utilization, measured on the final database | 52% +- 1 point | 51.97% (own check) | 52.25% (own check) |
-| Global-route overflow, routing DRC | none | 0 overflow, routing 6 of 6 items | routing 6 of 6 items (overflow not read) |
+| Global-route overflow, routing DRC | none | 0 overflow, routing 6 of 6 items | 0 overflow (global-route log), routing 6 of 6 items |
 | Layout DRC, LVS, antenna | clean | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 |
 | Static IR drop per rail | 3% | 0.052% on VDD, 0.052% on VSS | 0.047% on VDD, 0.050% on VSS |
 | Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 |
