@@ -41,6 +41,26 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 detailed_placement
+
+# Repair can leave a buffer whose loads it moved to another driver
+# (release-14: place22385, kept through every later stage). Its net then
+# has no parasitics, and the flat timing session stops on it, so such
+# buffers and their nets are removed.
+set unloaded {}
+foreach inst [$block getInsts] {
+  if { ![string match {sg13g2_buf_*} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if { $output eq "NULL" || [llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1 } {
+    continue
+  }
+  lappend unloaded [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "place: [llength $unloaded] buffers without a load removed ([join $unloaded {, }])"
+
 optimize_mirroring
 check_placement -verbose
 
