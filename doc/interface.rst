@@ -59,9 +59,11 @@ and Q in ``[31:16]``, both two's complement. ``s_axis_tuser[1]`` and
 up to two words ahead of the word that the parser is handling. A sample is
 taken from the buffer into the ring and the trackers at most once every ten
 core clock cycles (the tracker bank's sample slot), never while the loader
-reads the ring, never in the cycle in which a tracker is armed, and never
+reads the ring, never in the cycle in which a tracker is armed, never
 from the arming of a tracker assigned after ``enable`` is cleared until the
-trackers are released (specification, sections 5.6 and 6). These limits apply to the cycle in which
+trackers are released (specification, sections 5.6 and 6), and never while
+a tracker waits for a result of its symbol engine (tracker arithmetic,
+section 7.1.6). These limits apply to the cycle in which
 the sample is taken into the ring, not to the handshake, and no sample is
 lost. Offered back to back, the first three samples after the write that
 sets ``enable`` are therefore accepted in three consecutive cycles and taken
@@ -157,8 +159,8 @@ write takes effect at the next hop and a hop never uses a half-updated set.
    0x00    CONTROL              RW   0x0000   Bit 0 enable
    0x01    DETECT_THRESHOLD     RW   0x00F0   Bits 8:0 threshold on the best sum
    0x02    RECENT_THRESHOLD     RW   0x001E   Bits 5:0 threshold on the recent sum
-   0x03    TRACK_GAIN           RW   0x5A59   Loop gain shifts, section 7.1.1 of the specification
-   0x04    TRACK_ACQUIRE        RW   0x000A   Acquisition settings, section 7.1.1 of the specification
+   0x03    TRACK_GAIN           RW   0x5A79   Loop gain shifts, section 7.1.1 of the specification
+   0x04    TRACK_ACQUIRE        RW   0x0018   Acquisition settings, section 7.1.1 of the specification
    0x05    TRACK_LOSS           RW   0x0803   Loss floor and count, section 7.1.1 of the specification
    0x06    TRACK_MAX_SYMBOLS    RW   0x0400   Longest burst in symbols
    0x10    STATUS               RO   0x0000   Bit 0 twiddles loaded, bit 1 window loaded, bit 3 enable,
@@ -248,7 +250,9 @@ record type, and ``m_axis_tlast`` marks the last word. Reserved bits are 0.
    27:22   recent       Recent sum
    21:16   hop          Hop number, low six bits
    15:0    start        Index of the tracker's first sample, low 16 bits (0 when unassigned or assigned
-                        after ``enable`` is cleared, specification, section 6, rule 6)
+                        after ``enable`` is cleared, and for a tracker that has taken no sample at
+                        the clear the index that the next sample would have had, specification,
+                        section 6, rule 6)
    ======= ============ =================================================================================
 
 .. table:: End of burst

@@ -12,10 +12,13 @@ products on whichever multiplier has no mixer product due. The bit-exact
 reference is ``model/tracker.py``. Every rule below is in that model, and the
 RTL matches it record for record (section 7.1.11).
 
-The frequency is held by a frequency-locked loop of second order in every
-mode. It acquires at a high gain for ``TRACK_ACQUIRE`` symbols while the
-symbol timing is searched at the same time, and then tracks at a lower gain
-while the decisions are sent.
+The frequency is held by a loop of second order in every mode. For its first
+three to eight windows, or more when the search starts again, a tracker only
+gathers the turns between its halves, which place the symbol boundaries and
+give first estimates of the frequency and the drift. It then pulls in at falling gains until ``TRACK_ACQUIRE``
+symbols are decided, and tracks on the turn between decided symbols while
+the decisions are sent. The symbol timing follows the power imbalance of
+the halves at each phase change.
 
 7.1.1 Registers
 ~~~~~~~~~~~~~~~
@@ -29,17 +32,17 @@ the fields below. Unlisted bits are reserved, written as 0 and ignored.
    Register           Bits    Field            Reset  Meaning
    ================== ======= ================ ====== ========================================================
    TRACK_GAIN         3:0     pull-in freq.    9      Pull-in frequency correction shift ``Ga``
-   TRACK_GAIN         7:4     pull-in drift    5      Pull-in drift correction shift ``16 + Gb``
+   TRACK_GAIN         7:4     pull-in drift    7      Pull-in drift correction shift ``16 + Gb``
    TRACK_GAIN         11:8    track freq.      10     Tracking frequency correction shift ``Gt``
    TRACK_GAIN         15:12   track drift      5      Tracking drift correction shift ``16 + Gu``
-   TRACK_ACQUIRE      7:0     symbols          10     Symbols decided in pull-in
+   TRACK_ACQUIRE      7:0     symbols          24     Symbols decided in pull-in
    TRACK_LOSS         3:0     floor            3      Level below which a symbol counts as lost
    TRACK_LOSS         15:8    count            8      Consecutive lost symbols that release, 0 never
    TRACK_MAX_SYMBOLS  15:0    symbols          1024   Symbols decided that release, 0 never
    ================== ======= ================ ====== ========================================================
 
-The reset values are therefore ``TRACK_GAIN = 0x5A59``,
-``TRACK_ACQUIRE = 0x000A``, ``TRACK_LOSS = 0x0803`` and
+The reset values are therefore ``TRACK_GAIN = 0x5A79``,
+``TRACK_ACQUIRE = 0x0018``, ``TRACK_LOSS = 0x0803`` and
 ``TRACK_MAX_SYMBOLS = 0x0400``. All four are read from the shadows, so a
 write takes effect at the next search.
 
@@ -47,7 +50,8 @@ write takes effect at the next search.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each tracker holds the state listed below. All values are two's complement
-unless marked unsigned.
+unless marked unsigned. Arming loads the frequency and the drift from the
+seed (section 7.1.3), sets the mode to pull-in and clears all other state.
 
 .. table:: Tracker state
 
@@ -61,12 +65,26 @@ unless marked unsigned.
    hold real, imag       26 each  Sum at the last middle or end of a window
    position              10       Sample position in the window, 0 to 511, unsigned
    stored half           16 + 16  Previous half sum, mantissas, and a 4-bit exponent
-   stored value          8 + 8    Previous symbol sum, or in pull-in the turn of the last pair
+   stored value          8 + 8    Previous symbol sum
    correction            16       Frequency error awaiting its passes
+   drift step            16       Drift estimate awaiting its passes
    move                  2 + 8    Direction and size of the next timing move
-   mode, coarse          2, 1     Mode (pull-in, search, track), coarse timing still open
+   mode                  2        Pull-in, search or track
    direction, amount     1, 7     Timing measured at the last middle event
+   edge flip             1        Phase change across the window start at the last middle event
+   gathered              4        Windows gathered by the coarse search, 0 to 8, unsigned
+   gathered all          1        The coarse search gathered all eight windows
+   inner sum, edge sum   14 x 4   Sums of unit turns, real and imaginary
+   inner turn, edge turn 10 x 4   Last unit turns of the coarse search, real and imaginary
+   drift sum             14 + 15  Sum of folded turn products, real part unsigned
+   drift products        4        Products in the drift sum, 0 to 15, unsigned
+   drift rising          4        Products with a positive imaginary part, 0 to 15, unsigned
+   lean                  11       Sum of the signed inner imbalances of the coarse search
+   leaned                1        The coarse search ended with a quarter move
+   votes                 3        Half-turn votes, unsigned
+   count, lag            4, 9     Timing measurements since the last half turn, and the remainder
    updates               3        Corrections counted, saturating, unsigned
+   run, run negative     3, 1     Large pull-in corrections of one sign in a row, and their sign
    symbols               16       Symbols decided, saturating, unsigned
    loss                  8        Consecutive lost symbols, saturating, unsigned
    decisions             16 + 5   Decoded bits waiting for a record, and their count
@@ -75,9 +93,9 @@ unless marked unsigned.
 7.1.3 NCO and mixer
 ~~~~~~~~~~~~~~~~~~~
 
-The tracker starts with the first sample accepted after it is armed, with
-phase 0, ``f`` and ``delta`` from the arming and an empty window. Sample
-``n`` is mixed at phase ``phase(n)``, and then
+The tracker starts with the first sample accepted after it is armed, unless
+``enable`` is cleared before that sample (specification, section 6, rule 6).
+Sample ``n`` is mixed at phase ``phase(n)``, and then
 
 - ``phase(n + 1) = phase(n) + f(n)``,
 - ``f(n + 1) = f(n) + delta(n) + A_frequency``,
@@ -151,15 +169,18 @@ when ``n >= max(d, 1)``:
   small error at any angle;
 - the imbalance is ``quotient(|D| >> 16, P >> 16) >> 8``, 0 to 127, which is
   128 times the power difference over the power sum;
-- the turn is ``(dot >> 25, cross >> 25)``.
+- the unit turn is ``(dot >> u, cross >> u)`` (arithmetic), with ``u`` the
+  bit length of ``P`` less 10 and at least 0, so that a pair counts by the
+  share of its power that the turn holds and not by its level.
 
 At a middle event, with ``w = norm(h1)``:
 
 1. Unless this is the first window, align ``w`` with the stored half ``b``
    (the second half of the previous window), which gives the pair across
    the window start. Its power difference gives ``direction = (D > 0)``,
-   and its imbalance gives the ``amount``, or 0 when this window was moved.
-   In pull-in its turn becomes the stored value.
+   its imbalance gives the ``amount``, or 0 when this window was moved, and
+   ``dot < 0`` gives the edge flip. While the coarse search gathers
+   (section 7.1.7), its unit turn goes to the edge sum and the drift sum.
 2. Store ``w`` as the new half, with the aligned mantissas and exponent
    ``E`` (with ``kw`` in the first window).
 
@@ -168,13 +189,18 @@ At an end event, with ``(sr, si, ks) = norm(s)``:
 1. Unless this is the first window or the tracker is in pull-in, the
    decision is ``change = (sr pr + si pi < 0)`` with ``(pr, pi)`` the stored
    value.
-2. ``cancelled = (ks + 2 <= kb)``, the window sum is far below its first half.
-3. Align ``s`` with the stored half ``h1``. ``(dr, di, kd) = norm(s - h1)``
+2. Align ``s`` with the stored half ``h1``. ``(dr, di, kd) = norm(s - h1)``
    in the aligned scale is the second half, and ``h1`` is shifted right by
    ``kd`` with it. This pair within the window gives the frequency error
-   ``e`` (its turn error), the inner imbalance, and in pull-in after the
-   first window ``disagree``, which is set when its turn and the stored
-   turn have a negative dot product.
+   ``e`` (its turn error), the inner imbalance, the inner flip
+   (``dot < 0``) and, while the coarse search gathers, a unit turn for the
+   inner sum and the drift sum and a term of the lean.
+3. In track, the decided error is formed from ``s`` and the stored value:
+   with ``dot8 = sr pr + si pi`` and ``cross8 = si pr - sr pi``, it is
+   ``quotient(|cross8| >> 8, |dot8| >> 7)``, negative when ``cross8`` and
+   ``dot8`` differ in sign, shifted right by 2 (arithmetic). It is about
+   ``2^12 tan`` of the turn from the previous symbol to this one with the
+   data removed.
 4. ``(dr, di)`` is stored as the new half with exponent ``E + kd``, and
    ``(sr >> 8, si >> 8)`` as the stored value.
 5. The level is the larger of ``ks`` and ``E + kd - m``, where ``m`` is the
@@ -187,42 +213,71 @@ Each quotient is formed by restoring division, one bit a cycle.
 7.1.6 Loop corrections
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The result of an end event is applied by one or two NCO updates, called
-passes, starting with the sample after position 112 of the next window.
-The addend of a pass with shift ``G`` is ``A = (c << 16) >> G``
-(arithmetic) on the 16-bit correction ``c``, sign-extended to 32 bits. The
-correction is the frequency error ``e``, or 0 when the event leaves it out
-(section 7.1.7). The passes follow the mode at the event.
+The result of an end event is applied by one to four NCO updates, called
+passes, one a sample in the order below, starting with the sample after
+position 112 of the next window. Each pass carries a 16-bit value ``v``,
+and its addend with shift ``G`` is ``A = (v << 16) >> G``
+(arithmetic), with ``v`` sign-extended to 32 bits. The value is either the
+correction ``c`` or the drift step ``d``. The correction is the frequency
+error ``e`` in pull-in and search and the decided error in track, or 0 when
+the event leaves it out (section 7.1.7). The drift step is set only by the
+event that ends the coarse search (section 7.1.7). The passes follow the
+mode at the event.
 
 .. table:: Correction passes
 
-   =========================== ========= =========== ==========================
-   Mode at the event           Pass      Register    Shift ``G``
-   =========================== ========= =========== ==========================
-   Pull-in                     first     frequency   ``Ga``, plus ``slow``
-   Pull-in, ``updates >= 2``   second    drift       ``16 + Gb``, plus ``slow``
-   Search and track            first     frequency   ``Gt``
-   Search and track            second    drift       ``16 + Gu``
-   =========================== ========= =========== ==========================
+   =========================== ========= =========== ======================================== =======
+   Mode at the event           Pass      Register    Shift ``G``                              Value
+   =========================== ========= =========== ======================================== =======
+   Pull-in                     first     frequency   ``Ga + slow``, ``Ga`` in a run           ``c``
+   Pull-in, ``updates >= 2``   second    drift       ``16 + Gb + slow``, ``14 + Gb`` in a run ``c``
+   Pull-in, ``d`` not 0        second    drift       19                                       ``d``
+   Pull-in, ``d`` not 0        third     drift       21                                       ``d``
+   Pull-in, ``d`` not 0        fourth    frequency   8, or 9 after an early end               ``d``
+   Search and track            first     frequency   ``Gt``                                   ``c``
+   Search and track            second    drift       ``16 + Gu``                              ``c``
+   =========================== ========= =========== ======================================== =======
 
 ``updates`` counts the end events whose correction was not left out, in
-every mode, and it is read when the passes start. Cases 2 and 3 of section
-7.1.7 can therefore end the coarse search in search mode. ``slow`` is 1 once
-it has reached 7, so the first counted correction moves the frequency alone
-and from the seventh on both pull-in gains are halved.
+every mode, and it is read when the passes start. ``slow`` is the bit length
+of ``updates - 1``, at most 2. The first counted correction, which is the
+one of the coarse search, moves the frequency alone at ``Ga``, the second
+moves both at half the gains, and from the third on both gains are
+quartered, so that the pull-in averages over the symbols instead of
+following the noise of the last one. An event is in a run when ``run`` is 4
+or more after it (section 7.1.7). A carrier that the pull-in lags, as after
+a seed drift far off, gives large errors of one sign, where noise seldom
+gives four in a row, so a run restores ``Ga`` and makes the drift pass four
+times stronger than at ``16 + Gb``.
+
+The drift step passes follow the first pass of the event that ends the
+coarse search, for which ``updates`` is 1, so they never meet the drift pass
+of ``c``. A coarse search that ends in search mode drops its drift step.
 
 The turn between two halves is ``pi / 2`` for each bin of frequency error,
 so with ``Ga = 9`` a pull-in pass corrects about 0.79 of the measured error,
-and at most one bin. With ``Gb = 5`` the drift correction of a pass is an
-eighth of the frequency correction spread over the 512 samples of a symbol.
-With the reset values the tracking frequency gain is half the pull-in one,
-and the drift gains are equal.
+and at most one bin. With ``Gb = 7`` the drift correction of a pass is a
+32nd of the frequency correction spread over the 512 samples of a symbol.
+The turn between two symbols is ``pi`` for each bin, so with ``Gt = 10`` a
+track pass corrects about 0.2 of the error of the decided pair, which is
+unambiguous within half a bin. The drift estimate is about ``2 pi`` times
+the drift error, and the two drift passes of the step add 5/32 of it, close
+to ``1 / (2 pi)``. Its frequency pass adds ``d << 8``, or ``d << 7`` after an
+early end, for the frequency that the drift error has run up since the
+middle of the search.
 
-The results of a window end are applied 113 samples after it. In the bank
-test of section 7.1.11 an event took at most 94 engine cycles. With all
-eight trackers armed together (``run_bank.py --aligned``), the longest wait
-from an event to its results was 621 cycles, or 62 samples. Assertions in
-``tracker`` check that the engine is never late.
+The results of a window end are applied 113 samples after it, which at the
+fastest sample rate of section 7.1.9 leaves the engine about 1,130 cycles
+for the events of all eight trackers. The longest event of the bank tests
+took 135 cycles, and eight such events take 1,080. So that no mix of events
+can overrun that time, a tracker holds ``tracker_sample_ready``
+low while the result of an event not yet written is due within two samples
+(window position 110 to 112 after an end event, 509 to 511 after a middle
+event), and the input waits for the engine. Assertions in ``tracker`` check
+that the engine is never late. In the bank test with all eight trackers
+armed together the longest wait from an event to its result was 911
+cycles (91 samples), and with the engine held off its multiplier for 3,000
+cycles the input waited and every record matched the model.
 
 7.1.7 Acquisition and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,45 +287,122 @@ decides what the event does, and the symbol count is raised at every end
 event after the first.
 
 1. Pull-in. The frequency error of the pair within each window drives the
-   loop at the pull-in gains. Such a pair straddles no phase change when
-   the window starts within 128 samples of a symbol start, and the coarse
-   timing search below puts it there. Pull-in ends at the end event that
-   brings the symbols decided to ``TRACK_ACQUIRE`` or more, so 0 acts as 1.
-   No decision is made in pull-in.
-2. Search. The loop runs at the tracking gains, and the tracker waits for
-   the coarse timing search to end.
-3. Track. The loop runs at the tracking gains, and every end event sends its
-   decision.
+   loop at the pull-in gains once the coarse search has ended. No decision
+   is made. Pull-in ends at the end event that brings the symbols decided
+   to ``TRACK_ACQUIRE`` or more, so 0 acts as 1.
+2. Search. The loop runs at the tracking gains on the frequency error, and
+   the tracker waits for the coarse search to end. Search is passed through
+   in the same event when the coarse search has ended by the event that
+   ends pull-in, which without a restart of the search is the case for a
+   ``TRACK_ACQUIRE`` of 8 or more.
+3. Track. Every end event sends its decision, and the decided error drives
+   the loop at the tracking gains.
 
-The timing search starts at arming and runs in every mode. While ``coarse``
-is set, each end event is taken in this order of precedence:
+The coarse search gathers at the end events after the first window. With
+random data, only one of the two sets of pairs is free of phase changes:
+the pairs within the windows when the windows start within 128 samples of
+the symbol starts, and the pairs across the window starts otherwise. The
+unit turns of the free set add up, and those of the other set cancel in
+part. With ``|z|`` standing for ``|re| + |im|``, the sums are decisive when
+``|inner + edge| >= (|inner| + |edge|) >> 1`` and the larger of ``|inner|``
+and ``|edge|`` is more than twice the smaller. The search ends at the
+event that gathers its third to seventh window when the sums are decisive
+after it, and otherwise at the event that gathers its eighth. An early end
+leaves a strong carrier on a seed drift far off less time to run away.
 
-1. An inner imbalance of 8 or more shows a phase change inside the window.
-   The window moves by 128 samples, earlier when the second half is the
-   weaker, later otherwise, and ``coarse`` clears.
-2. ``cancelled``, after the first window and once ``updates`` is at least 2,
-   shows a phase change at the middle of the window. The window moves 256
-   samples later and ``coarse`` clears.
-3. ``disagree`` or ``change`` shows a phase change at one of the two pair
-   junctions. Once ``updates`` is at least 2, ``coarse`` clears, and the
-   window moves 256 samples later when the pair within the window has a
-   negative ``dot``, which places the phase change at its middle.
-4. In the first window, with no pair across the window start yet, nothing
-   is known.
+At the end, the search starts again from empty inner, edge and lean sums
+when ``|inner + edge| < (|inner| + |edge|) >> 3``. Sums that cancel come
+from a run of ones, which turns every pair across a phase change by a half
+turn and cannot be told from a carrier two bins away. Sums that only partly
+oppose still point the way, because a window without a phase change adds to
+both. Otherwise the edge sum wins when ``|edge| > |inner| + (|inner| >> 2)``,
+and the window then moves 256 samples later.
 
-The correction is left out in all four cases. Once ``coarse`` is clear, an
-end event after the first moves the window by the ``amount`` of its middle
-event when that is 8 or more, earlier when ``direction`` is 1 and later
-otherwise, unless the window was already moved. In track a ``change`` with a
-smaller amount moves the window by one sample in the same way. The
-correction is also left out at the end event of a window that was moved by
-256 samples and when the inner imbalance is 64 or more.
+The lean is the sum of the inner imbalances of the search, each added when
+the second half has the more power (``D > 0``) and subtracted otherwise. A
+half that holds a phase change loses power, so the lean tells which half
+the symbol edges fall in. When ``|lean|`` is 128 or more at the end, the
+window moves 128 samples later for a positive lean and 128 samples earlier
+for a negative one, in place of any half move, and ``leaned`` is set. With
+a quarter move the winning sum becomes ``inner + edge`` unless the sums are
+decisive.
+
+The winning sum gives the first correction, ``quotient(|cross| >> 1, |dot|)``
+with the sign of its ``cross``, which is about ``2^14 tan`` of the mean turn.
+Before that event no correction is applied and the window does not move.
+
+While the search gathers, every unit turn ``t`` after the first of a search
+is multiplied with the previous unit turn ``p`` of the same set, inner with
+inner and edge with edge. The product ``(x, y)``, with
+``x = (tr pr + ti pi) >> 8`` and ``y = (ti pr - tr pi) >> 8``, is the turn
+of the frequency error over one window. Data turns it by a half turn and a
+phase change within a half by about a quarter, while the drift of the
+search range turns it by less, so the product is folded into the eighth of
+a turn around the positive real axis. It is negated when ``x < 0``, and
+then becomes ``(y, -x)`` when ``y > x`` or ``(-y, x)`` when ``-y > x``. The
+folded product is added to the drift sum, and ``drift rising`` counts the
+products with ``y > 0``. Only the first 15 products after arming are added,
+whatever restarts occur. The drift estimate ``q`` is ``quotient(|y|, x)`` on
+the drift sum ``(x, y)``, with the sign of ``y``. It is about ``2 pi`` times
+the drift error, which is the drift of the carrier less that of the NCO.
+
+At the end of the search, the drift step ``d`` is chosen from ``q`` and the
+first correction ``c`` by the first of these rules that applies. The
+products agree when ``drift rising`` is 0 or equal to ``drift products``.
+
+1. ``d = q`` when the products agree, the sums are decisive,
+   ``|c| = 32,767`` and ``|lean|`` is 63 or less.
+2. ``d = q`` when the products agree and the search gathered all eight
+   windows.
+3. ``d = q >> 1`` (arithmetic) when the search gathered all eight windows,
+   ``|q|`` is 4,096 or more and ``|c| = 32,767``.
+4. ``d = 0`` otherwise.
+
+A window a quarter symbol off mixes data into the products, and a few
+products in noise point anywhere, so the estimate is taken whole only when
+its products agree.
+
+After the coarse search, an end event after the first in a window that was
+not moved takes the timing in this order of precedence:
+
+1. Half-turn votes. A phase change at the window start is the edge flip in
+   pull-in and ``change`` otherwise. When the inner imbalance and the
+   ``amount`` are both below 96, a phase change within the window with none
+   at its start adds a vote, and one at its start with none within takes
+   one away, not below 0. Two votes, or four in track, move the window 256
+   samples later and clear the votes, ``count`` and ``lag``. In pull-in the
+   votes are left as they are while ``leaned`` is set and ``run`` is not 0,
+   because past a bin the inner pair flips on every symbol, as it does at a
+   half-symbol offset.
+2. Timing step. At a phase change at the window start, the ``amount``,
+   positive when ``direction`` is 1, is the measured offset ``m``. ``count``
+   rises, saturating at 8, the shift ``g`` is the bit length of ``count``
+   less 1, and ``lag + m`` gives the move
+   ``M = (lag + m + (2^g >> 1)) >> g``, limited to 128 either way, with
+   ``lag = lag + m - (M << g)`` kept for the next step. A positive ``M`` moves
+   the window earlier. The first step after arming or a half turn moves the
+   whole offset, and later steps move a half, a quarter and from the eighth
+   on an eighth of it.
+
+The correction is left out for the first window, in the coarse search
+except at its last event, in a window that was moved, when the inner
+imbalance is 64 or more, and at a half turn. In track it is never left out
+after the first window.
+
+In pull-in, a correction that is not left out is counted in the run. Before
+that, while ``run`` is not 0, the correction becomes 32,767 with the sign
+held in ``run negative`` when the inner pair has ``dot < 0`` and a ``cross``
+of that sign. Past a quarter turn the turn error falls again, so within a
+run the loop takes the largest error of the run's sign instead. The
+correction ``c`` then clears ``run`` when ``|c|`` is below 12,288, raises it
+by 1, up to 7, when ``c < 0`` equals ``run negative``, and sets it to 1
+otherwise. ``run negative`` then takes ``c < 0``.
 
 Decision ``k`` is 1 when symbol ``k`` differs in phase from symbol ``k - 1``,
 that is when ``change`` is set. The decisions of search are not sent. With
-the reset values the first decision is sent at the eleventh end event after
-the first, and the first record of 16 decoded bits leaves about 27 symbols
-after the arming (section 7.1.11).
+the reset values the first decision is sent at the 25th end event after the
+first, and the first record of 16 decoded bits leaves about 41 symbols after
+the arming (section 7.1.11).
 
 7.1.8 Records and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,42 +461,118 @@ second sample register when the next sample has already arrived.
 7.1.10 Limits
 ~~~~~~~~~~~~~
 
+The bit error rate of the model was measured with the reset values and no
+release, on bursts of 128 random symbols with the first symbol anywhere in
+the first window. A burst counts as lost when more than a fifth of its bits
+are wrong. The last column of each table gives differential detection's
+theoretical ``0.5 exp(-Es/N0)`` for comparison.
+
+The table below gives the rate for a carrier without drift and a tracker
+armed on its frequency, as measured by the model's BER harness,
+``tests/unit/tracker/ber_curve.py``, with the arguments
+``--esn0 10.7 12.0 13.5 15.0 18.0 --bursts 200 --seed 2 --jobs 4``.
+
+.. table:: Bit error rate of the model, seed on the carrier
+
+   ========= ============= ======== ========== ======= =========================
+   Es/N0     Bits          Errors   Rate       Lost    Differential detection
+   ========= ============= ======== ========== ======= =========================
+   10.7 dB   20,572        43       2.1e-3     1/200   4.0e-6
+   12.0 dB   20,575        0        0          0/200   6.5e-8
+   13.5 dB   20,580        0        0          0/200   9.5e-11
+   15.0 dB   20,585        0        0          0/200   9.2e-15
+   18.0 dB   20,594        0        0          0/200   2.0e-28
+   ========= ============= ======== ========== ======= =========================
+
+The next table is for a carrier drifting 2,048 units a sample, with the seed
+alternately 0.5 bins above and below it and a seed drift one row (128 units)
+below the carrier's. It was measured by the model's BER harness,
+``tests/unit/tracker/ber_curve.py``, with the arguments
+``--esn0 10.7 12.0 15.0 --bursts 200 --seed 3 --seed-error 0.5 --drift 2048 --drift-error 128 --jobs 4``.
+
+.. table:: Bit error rate of the model, seed half a bin and one row off
+
+   ========= ============= ======== ========== ======= =========================
+   Es/N0     Bits          Errors   Rate       Lost    Differential detection
+   ========= ============= ======== ========== ======= =========================
+   10.7 dB   20,582        190      9.2e-3     5/200   4.0e-6
+   12.0 dB   20,591        1        4.9e-5     0/200   6.5e-8
+   15.0 dB   20,593        0        0          0/200   9.2e-15
+   ========= ============= ======== ========== ======= =========================
+
+At 10.7 dB most of the errors fall in the lost bursts, whose acquisition
+failed.
+
+The table below is for the same carrier and seed frequency at an Es/N0 of 40
+dB, with the seed drift further below the carrier's, as measured by the
+model's BER harness, ``tests/unit/tracker/ber_curve.py``, with the arguments
+``--esn0 40 --bursts 100 --seed 5 --seed-error 0.5 --drift 2048 --jobs 4``
+and the ``--drift-error`` of each row.
+
+.. table:: Bit error rate of the model at 40 dB, seed drift far off
+
+   ================ ============= ======== ========== =======
+   Seed drift off   Bits          Errors   Rate       Lost
+   ================ ============= ======== ========== =======
+   1,024 units      10,328        0        0          0/100
+   1,408 units      10,326        0        0          0/100
+   2,048 units      10,292        805      7.8e-2     20/100
+   ================ ============= ======== ========== =======
+
 The loop reads the frequency error from the turn between two halves, which
-is unambiguous to two bins (100 Hz). A tracker whose seed is further off, or
-whose seed drift is so far off that the carrier passes two bins before the
-loop has caught it, does not acquire. In the burst matrix of section 7.1.11,
-21 of 432 bursts fail. Twenty of them have a seed drift 1,024 or 2,048 units
-from the carrier's and a seed frequency error on the side to which the
-carrier runs, and 19 of those decode with bit errors. The other two decode
-without error but late: their first records leave 29.0 and 30.5 symbols
-after the arming.
+is unambiguous to two bins (100 Hz), and the decided error, which is
+unambiguous to half a bin. A tracker acquires when the coarse search and
+the pull-in bring the carrier within half a bin before track starts. A seed
+drift far off moves the carrier during the coarse search, and the drift
+step and the runs of the pull-in (section 7.1.7) follow it. With a seed
+drift 2,048 units off, which arms a tracker with drift 0 on a carrier at
+the largest drift of the search, a fifth of the bursts above are still lost.
+The burst matrix of section 7.1.11 shows the same limit, worst with the seed
+1.25 bins behind the carrier.
 
 A run of DBPSK ones is a pair of tones one bin either side of the carrier,
-and with the window starting at the middle of a symbol it cannot be told
-from a carrier two bins away. The timing search waits for a phase change
-that it can place, so a burst that starts with a long run of ones is
-acquired late. A burst must be longer than its acquisition.
+and it cannot be told from a carrier two bins away. The coarse search then
+starts again (section 7.1.7), so a burst that starts with a long run of ones
+is acquired late, and one made of ones is not acquired. A burst must be
+longer than its acquisition.
 
 7.1.11 Verification
 ~~~~~~~~~~~~~~~~~~~
 
-``tests/unit/tracker/test_model_bursts.py`` decodes 432 bursts of 48
-symbols with the model: 100 bps DBPSK with random data, amplitude 2,000 per
-component, with and without complex noise of 1,000 per component, true
-drift +2,048 and -2,048 units, seed drift 0, 1,024 and 2,048 units off
+``tests/unit/tracker/test_model_bursts.py`` decodes 720 bursts of 48 symbols
+with the model: 100 bps DBPSK with random data, amplitude 2,000 per
+component, with and without complex noise of 1,000 per component, true drift
++2,048 and -2,048 units, seed drift 0, 128, 256, 1,024 and 2,048 units off
 towards the other end of the range, seed frequency 0.5 and 1.25 bins above
 and below, and first symbols 0, 64, 128, 192, 255, 256, 320, 384 and 448
 samples after the arming. A burst passes when at least 16 bits are decoded
-with no bit error and the first record leaves within 28 symbols of the
-arming. 411 of the 432 pass (section 7.1.10 describes the others). 429
-bursts start sending decisions after 10 symbols decided, one after 12, one
-after 13 and one after 19, and the latest first record of a passing burst
-leaves 27.5 symbols after the arming.
+with no bit error and the first record leaves within 44 symbols of the
+arming. Run as ``python3 tests/unit/tracker/test_model_bursts.py --jobs 4``,
+664 of the 720 pass, so the test fails. All 432 bursts with a seed drift up
+to 256 units off pass, 133 of 144 at 1,024 units and 99 of 144 at 2,048
+units. 719 bursts start sending decisions after 24 symbols decided, and the
+latest first record leaves 42.8 symbols after the arming. The remaining
+burst is released by its loss count after 23 symbols, before it sends a
+decision.
+
+The table below gives the failing bursts of that run by seed drift and by
+seed frequency in bins. A seed is behind when it lies on the side that the
+carrier drifts away from, as below a carrier whose frequency rises. Each
+entry counts the two drifts, both noise levels and the nine first symbols.
+
+.. table:: Failing bursts of the model burst matrix
+
+   ================ ============= ============= ============= =============
+   Seed drift off   1.25 behind   0.5 behind    0.5 ahead     1.25 ahead
+   ================ ============= ============= ============= =============
+   1,024 units      11/36         0/36          0/36          0/36
+   2,048 units      34/36         7/36          3/36          1/36
+   ================ ============= ============= ============= =============
 
 ``tests/unit/tracker/run_bank.py`` drives ``tracker_bank`` in Verilator with
 one stream that carries nine bursts on eight trackers, two pairs of trackers
 armed between the same two samples, a re-armed tracker, 40,000 cycles of
-output backpressure and ``release_all``. Every record of every tracker
-matches the model, and releases of all three reasons occur. The same holds
-for stimulus seeds 3 and 7 and for the ``--aligned`` run, in which all eight
-trackers are armed between the same two samples.
+output backpressure and ``release_all``. It passes when every record of
+every tracker matches the model and releases of all three reasons occur. It
+is also run with stimulus seeds 3 and 7 and with ``--aligned``, in which all
+eight trackers are armed between the same two samples.

@@ -17,16 +17,43 @@ SINE_SCALE = 32767
 QUOTIENT_LARGEST = 32767
 
 # Timing search
-COARSE_MOVE = 128
 HALF_TURN_MOVE = 256
-FINE_SMALLEST = 8
+QUARTER_TURN_MOVE = 128
+LEAN_LEAST = 128
+RESTART_SHIFT = 3
 SETTLED_LARGEST = 64
-WARM_UPDATES = 2
+VOTE_IMBALANCE_LARGEST = 96
+COARSE_WINDOWS = 8
+EARLY_WINDOWS = 3
+TURN_BITS = 10
+FINE_COUNT_LARGEST = 8
+HALF_TURN_VOTES = 2
+HALF_TURN_VOTES_TRACK = 4
+MOVE_LARGEST = 128
 
 # Pull-in gain schedule, in counted corrections
 UPDATES_LARGEST = 7
 FIRST_DRIFT_UPDATE = 1
-SLOW_UPDATE = 6
+SLOW_LARGEST = 2
+
+# Pull-in boost on a run of like-signed large errors
+RUN_LEAST = 4
+RUN_LARGEST = 7
+RUN_ERROR_LEAST = 12288
+BOOST_FREQUENCY = 2
+BOOST_DRIFT = 4
+
+# Drift from the turn between windows of the coarse search
+DRIFT_PRODUCT_SHIFT = 8
+DRIFT_SHIFTS = (19, 21)
+DRIFT_LAG_SHIFT_EARLY = 9
+DRIFT_LAG_SHIFT = 8
+DRIFT_LEAN_LARGEST = 63
+DRIFT_PRODUCTS_LARGEST = 15
+DRIFT_LEAST = 4096
+
+# Decision-directed correction in track
+DECIDED_SHIFT = 2
 
 # Modes
 PULL_IN = 0
@@ -43,8 +70,8 @@ FREQUENCY = 1
 DRIFT = 2
 
 # Register reset values
-GAIN_RESET = 0x5A59
-ACQUIRE_RESET = 0x000A
+GAIN_RESET = 0x5A79
+ACQUIRE_RESET = 0x0018
 LOSS_RESET = 0x0803
 MAX_SYMBOLS_RESET = 0x0400
 
@@ -150,6 +177,22 @@ def frequency_error(dot, cross, power_sum):
     return -size if cross < 0 else size
 
 
+def unit_turn(dot, cross, power_sum):
+    """Turn of a pair scaled by the leading one of its power sum, within 10 bits."""
+    shift = max(power_sum.bit_length() - TURN_BITS, 0)
+    return dot >> shift, cross >> shift
+
+
+def decided_error(real, imag, previous_real, previous_imag):
+    """About 2^12 tan of the turn from the previous symbol to this one, data removed."""
+    dot = real * previous_real + imag * previous_imag
+    cross = imag * previous_real - real * previous_imag
+    size = quotient(abs(cross) >> 8, abs(dot) >> 7)
+    if (cross < 0) != (dot < 0):
+        size = -size
+    return size >> DECIDED_SHIFT
+
+
 def imbalance(power_difference, power_sum):
     """128 times the power difference of a pair over its sum, 0 to 127."""
     return quotient(abs(power_difference) >> 16, power_sum >> 16) >> 8
@@ -195,10 +238,27 @@ class Tracker:
         self.move = 0
         self.mode = PULL_IN
         self.first = True
-        self.coarse = True
+        self.gathered = 0
+        self.gathered_all = False
+        self.lean = 0
+        self.leaned = False
+        self.sum_inner = (0, 0)
+        self.sum_edge = (0, 0)
+        self.edge_flip = False
+        self.turn_inner = (0, 0)
+        self.turn_edge = (0, 0)
+        self.sum_drift = (0, 0)
+        self.drift_products = 0
+        self.drift_rising = 0
+        self.drift_step = 0
+        self.halfway = 0
+        self.count = 0
+        self.lag = 0
         self.direction = False
         self.amount = 0
         self.updates = 0
+        self.run = 0
+        self.run_negative = False
         self.symbols = 0
         self.loss = 0
         self.bits = []
@@ -237,8 +297,8 @@ class Tracker:
             self.real = signed(self.real + real, SUM_BITS)
             self.imag = signed(self.imag + imag, SUM_BITS)
 
-        target, shift = self.passes.pop(0) if self.passes else (None, 0)
-        correction = addend(self.correction, shift) if target is not None else 0
+        target, shift, value = self.passes.pop(0) if self.passes else (None, 0, 0)
+        correction = addend(value, shift) if target is not None else 0
         phase = self.phase + self.frequency
         frequency = self.frequency + self.drift + (correction if target == FREQUENCY else 0)
         drift = self.drift + (correction if target == DRIFT else 0)
@@ -270,13 +330,22 @@ class Tracker:
     def apply(self, settings):
         if self.pending_pull_in:
             index = max(self.updates - 1, 0)
-            slow = int(index >= SLOW_UPDATE)
-            self.passes = [(FREQUENCY, settings.pull_frequency_shift + slow)]
-            if index >= FIRST_DRIFT_UPDATE:
-                self.passes.append((DRIFT, settings.pull_drift_shift + slow))
+            slow = min(index.bit_length(), SLOW_LARGEST)
+            running = self.run >= RUN_LEAST
+            frequency_slow = max(slow - BOOST_FREQUENCY, 0) if running else slow
+            drift_shift = settings.pull_drift_shift + slow - (BOOST_DRIFT if running else 0)
+            self.passes = [(FREQUENCY, settings.pull_frequency_shift + frequency_slow, self.correction)]
+            if index >= FIRST_DRIFT_UPDATE or running:
+                self.passes.append((DRIFT, drift_shift, self.correction))
+            # drift estimate and the frequency it ran up since mid-search
+            if self.drift_step:
+                lag = DRIFT_LAG_SHIFT if self.gathered_all else DRIFT_LAG_SHIFT_EARLY
+                self.passes += [(DRIFT, shift, self.drift_step) for shift in DRIFT_SHIFTS]
+                self.passes.append((FREQUENCY, lag, self.drift_step))
+                self.drift_step = 0
         else:
-            self.passes = [(FREQUENCY, settings.track_frequency_shift),
-                           (DRIFT, settings.track_drift_shift)]
+            self.passes = [(FREQUENCY, settings.track_frequency_shift, self.correction),
+                           (DRIFT, settings.track_drift_shift, self.correction)]
         self.pending = False
 
     # ----- symbol-rate arithmetic -----------------------------------------------
@@ -300,18 +369,139 @@ class Tracker:
                                                                     previous_real, previous_imag)
             self.direction = power_difference > 0
             self.amount = 0 if self.move else imbalance(power_difference, power_sum)
-            if self.mode == PULL_IN:
-                self.previous_symbol = (dot >> 25, cross >> 25)
+            self.edge_flip = dot < 0
+            if self.gathered < COARSE_WINDOWS:
+                turn = unit_turn(dot, cross, power_sum)
+                self.sum_edge = (self.sum_edge[0] + turn[0], self.sum_edge[1] + turn[1])
+                if self.gathered:
+                    self.add_drift(turn, self.turn_edge)
+                self.turn_edge = turn
             stored = (real, imag, block)
         self.previous_half = stored
+
+    def coarse_result(self):
+        """Half-turn choice and first correction after the coarse windows, or None."""
+        inner_size = abs(self.sum_inner[0]) + abs(self.sum_inner[1])
+        edge_size = abs(self.sum_edge[0]) + abs(self.sum_edge[1])
+        total_size = (abs(self.sum_inner[0] + self.sum_edge[0])
+                      + abs(self.sum_inner[1] + self.sum_edge[1]))
+
+        # Sums that cancel come from a run of ones, which cannot be told from
+        # a carrier two bins away: gather again. Sums that only partly oppose
+        # still point the way, as a window without a change adds to both.
+        if total_size < (inner_size + edge_size) >> RESTART_SHIFT:
+            return None
+        move = 0
+        chosen = self.sum_inner
+        if edge_size > inner_size + (inner_size >> 2):
+            move = -HALF_TURN_MOVE
+            chosen = self.sum_edge
+        # quarter-offset window
+        self.leaned = abs(self.lean) >= LEAN_LEAST
+        if self.leaned:
+            move = -QUARTER_TURN_MOVE if self.lean > 0 else QUARTER_TURN_MOVE
+            if not self.decisive():
+                chosen = (self.sum_inner[0] + self.sum_edge[0], self.sum_inner[1] + self.sum_edge[1])
+        dot, cross = chosen
+        size = quotient(abs(cross) >> 1, abs(dot))
+        return move, -size if cross < 0 else size
+
+    # Data turns a product by a half turn, and a change inside a half by
+    # about a quarter, so each product is folded to within an eighth of the
+    # positive axis; the drift of the range turns it by less. The sums keep
+    # their first 15 products, across restarts of the search.
+    def add_drift(self, turn, previous):
+        if self.drift_products == DRIFT_PRODUCTS_LARGEST:
+            return
+        dot = (turn[0] * previous[0] + turn[1] * previous[1]) >> DRIFT_PRODUCT_SHIFT
+        cross = (turn[1] * previous[0] - turn[0] * previous[1]) >> DRIFT_PRODUCT_SHIFT
+        if dot < 0:
+            dot, cross = -dot, -cross
+        if cross > dot:
+            dot, cross = cross, -dot
+        elif -cross > dot:
+            dot, cross = -cross, dot
+        self.sum_drift = (self.sum_drift[0] + dot, self.sum_drift[1] + cross)
+        self.drift_products += 1
+        self.drift_rising += cross > 0
+
+    def drift_result(self):
+        dot, cross = self.sum_drift
+        size = quotient(abs(cross), dot)
+        return -size if cross < 0 else size
+
+    # A quarter-offset window mixes data into the products, and a few
+    # products in noise point anywhere, so the estimate is taken whole only
+    # when clean and agreed, and by half after a full search that ended on a
+    # frequency error past the quotient limit.
+    def drift_choice(self, error):
+        estimate = self.drift_result()
+        unanimous = self.drift_rising in (0, self.drift_products)
+        if unanimous and self.decisive() and abs(error) == QUOTIENT_LARGEST \
+                and abs(self.lean) <= DRIFT_LEAN_LARGEST:
+            return estimate
+        if unanimous and self.gathered_all:
+            return estimate
+        if self.gathered_all and abs(estimate) >= DRIFT_LEAST and abs(error) == QUOTIENT_LARGEST:
+            return estimate >> 1
+        return 0
+
+    # Sums that already differ by a factor of two end the search early, which
+    # leaves a strong carrier less time to run away on a seed drift far off.
+    # Opposed sums wait for the full search and its restart test.
+    def decisive(self):
+        inner_size = abs(self.sum_inner[0]) + abs(self.sum_inner[1])
+        edge_size = abs(self.sum_edge[0]) + abs(self.sum_edge[1])
+        total_size = (abs(self.sum_inner[0] + self.sum_edge[0])
+                      + abs(self.sum_inner[1] + self.sum_edge[1]))
+        if total_size < (inner_size + edge_size) >> 1:
+            return False
+        return max(inner_size, edge_size) > min(inner_size, edge_size) << 1
+
+    def half_turn(self, inner_flip, edge_flip):
+        """Votes for a phase change inside the window rather than at its start."""
+        votes = HALF_TURN_VOTES_TRACK if self.mode == TRACK else HALF_TURN_VOTES
+        if inner_flip and not edge_flip:
+            self.halfway += 1
+        elif edge_flip and not inner_flip:
+            self.halfway = max(self.halfway - 1, 0)
+        if self.halfway < votes:
+            return False
+        self.halfway = 0
+        self.count = 0
+        self.lag = 0
+        return True
+
+    def fine_move(self, measured):
+        """Timing step from the junction imbalance at a phase change, gain 1/count."""
+        self.count = min(self.count + 1, FINE_COUNT_LARGEST)
+        shift = self.count.bit_length() - 1
+        self.lag += measured
+        move = (self.lag + ((1 << shift) >> 1)) >> shift
+        move = max(-MOVE_LARGEST, min(MOVE_LARGEST, move))
+        self.lag -= move << shift
+        return move
+
+    # A carrier that the pull-in lags, as after a seed drift far off, gives
+    # errors of one sign, where noise seldom gives four large ones in a row.
+    # The run raises the pull-in gains until the error turns or shrinks.
+    def count_run(self, error):
+        negative = error < 0
+        if abs(error) < RUN_ERROR_LEAST:
+            self.run = 0
+        elif negative == self.run_negative:
+            self.run = min(self.run + 1, RUN_LARGEST)
+        else:
+            self.run = 1
+        self.run_negative = negative
 
     def end_event(self, settings):
         real, imag, shift = normalize(self.real, self.imag)
         decided = not self.first
         pulling = self.mode == PULL_IN
+        tracking = self.mode == TRACK
         previous_real, previous_imag = self.previous_symbol
         change = decided and not pulling and real * previous_real + imag * previous_imag < 0
-        cancelled = shift + 2 <= self.previous_half[2]
 
         # second half and the pair within the window
         real_a, imag_a, half_real, half_imag, block = self.align(real, imag, shift)
@@ -322,45 +512,67 @@ class Tracker:
                                                                 half_real, half_imag)
         error = frequency_error(dot, cross, power_sum)
         inner = imbalance(power_difference, power_sum)
-        disagree = (pulling and decided
-                    and (dot >> 25) * previous_real + (cross >> 25) * previous_imag < 0)
 
-        moved_far = self.move == -HALF_TURN_MOVE
         self.previous_half = (second_real, second_imag, block + second_shift)
         self.previous_symbol = (real >> 8, imag >> 8)
         level = max(shift, block + second_shift - headroom(second_real, second_imag))
 
         # timing search and the corrections it leaves out
+        moved = self.move != 0
         move = 0
-        skip = moved_far or inner >= SETTLED_LARGEST
-        warm = self.updates >= WARM_UPDATES
-        if self.coarse:
-            if inner >= FINE_SMALLEST:
-                move = COARSE_MOVE if power_difference < 0 else -COARSE_MOVE
-                self.coarse = False
-                skip = True
-            elif cancelled and decided and warm:
+        skip = not decided or moved or inner >= SETTLED_LARGEST
+        if self.gathered < COARSE_WINDOWS:
+            skip = True
+            if decided:
+                turn = unit_turn(dot, cross, power_sum)
+                self.sum_inner = (self.sum_inner[0] + turn[0], self.sum_inner[1] + turn[1])
+                if self.gathered:
+                    self.add_drift(turn, self.turn_inner)
+                self.turn_inner = turn
+                # A half that holds a phase change loses power, so the
+                # signed imbalance tells which half the symbol edge is in.
+                self.lean += inner if power_difference > 0 else -inner
+                self.gathered += 1
+                self.gathered_all = self.gathered == COARSE_WINDOWS
+                if EARLY_WINDOWS <= self.gathered < COARSE_WINDOWS and self.decisive():
+                    self.gathered = COARSE_WINDOWS
+                if self.gathered == COARSE_WINDOWS:
+                    result = self.coarse_result()
+                    if result is None:
+                        self.lean = 0
+                        self.gathered = 0
+                        self.sum_inner = (0, 0)
+                        self.sum_edge = (0, 0)
+                    else:
+                        move, error = result
+                        skip = False
+                        self.drift_step = self.drift_choice(error)
+        elif decided and not moved:
+            edge_flip = self.edge_flip if pulling else change
+            balanced = inner < VOTE_IMBALANCE_LARGEST and self.amount < VOTE_IMBALANCE_LARGEST
+            # Past a bin the inner pair flips on every symbol, as a half
+            # offset would; after a quarter move the timing is trusted.
+            if pulling and self.run and self.leaned:
+                balanced = False
+            if balanced and self.half_turn(dot < 0, edge_flip):
                 move = -HALF_TURN_MOVE
-                self.coarse = False
                 skip = True
-            elif disagree or change:
-                skip = True
-                if warm:
-                    self.coarse = False
-                    if dot < 0:
-                        move = -HALF_TURN_MOVE
-            elif pulling and not decided:
-                skip = True
-        elif decided and not self.move:
-            if self.amount >= FINE_SMALLEST:
-                move = self.amount if self.direction else -self.amount
-            elif change and self.mode == TRACK:
-                move = 1 if self.direction else -1
+            elif edge_flip:
+                move = self.fine_move(self.amount if self.direction else -self.amount)
+        # Past a quarter turn the turn error falls again. Within a run the
+        # pull-in takes the largest error of the run's sign instead.
+        if pulling and not skip and self.run and dot < 0 and (cross < 0) == self.run_negative:
+            error = -QUOTIENT_LARGEST if cross < 0 else QUOTIENT_LARGEST
+        if tracking and decided:
+            error = decided_error(real, imag, previous_real, previous_imag)
+            skip = False
 
         self.move = move
         self.correction = 0 if skip else error
         if not skip:
             self.updates = min(self.updates + 1, UPDATES_LARGEST)
+            if pulling:
+                self.count_run(error)
         self.pending = True
         self.pending_pull_in = pulling
         self.first = False
@@ -376,7 +588,7 @@ class Tracker:
         self.symbols = min(self.symbols + 1, 0xFFFF)
         if self.mode == PULL_IN and self.symbols >= settings.pull_in:
             self.mode = SEARCH
-        if self.mode == SEARCH and not self.coarse:
+        if self.mode == SEARCH and self.gathered == COARSE_WINDOWS:
             self.mode = TRACK
         self.loss = min(self.loss + 1, 255) if level < settings.loss_floor else 0
         if settings.loss_count and self.loss == settings.loss_count:

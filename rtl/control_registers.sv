@@ -4,8 +4,8 @@
 
 // The TRACK_* reset values are the tracker reference model's.
 module control_registers #(
-  parameter logic [15:0] TRACK_GAIN_RESET    = 16'h5A59,
-  parameter logic [15:0] TRACK_ACQUIRE_RESET = 16'h000A,
+  parameter logic [15:0] TRACK_GAIN_RESET    = 16'h5A79,
+  parameter logic [15:0] TRACK_ACQUIRE_RESET = 16'h0018,
   parameter logic [15:0] TRACK_LOSS_RESET    = 16'h0803
 ) (
   input  logic        clk,

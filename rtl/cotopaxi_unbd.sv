@@ -466,6 +466,7 @@ module cotopaxi_unbd #(
     .arm_frequency        (arm_frequency),
     .arm_drift            (arm_drift),
     .release_all          (release_all),
+    .flush                (flush),
     .busy                 (busy),
     .tracker_bin          (tracker_bin),
     .track_valid          (track_valid),

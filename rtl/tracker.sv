@@ -14,6 +14,7 @@ module tracker #(
   input  logic [31:0]        arm_frequency,
   input  logic [15:0]        arm_drift,
   input  logic               release_all,
+  input  logic               flush,
   output logic               busy,
   output logic [9:0]         present_bin,
 
@@ -25,6 +26,7 @@ module tracker #(
   input  logic               slot_control,
   output logic [7:0]         phase_index,
   output logic               integrate,
+  output logic               urgent,
 
   // accumulator ring, stepped by the pair adder
   input  logic               ring_step,
@@ -46,15 +48,23 @@ module tracker #(
   output logic signed [7:0]  symbol_real,
   output logic signed [7:0]  symbol_imag,
   output logic [1:0]         mode,
-  output logic               coarse,
-  output logic               direction,
-  output logic [6:0]         amount,
+  output logic [3:0]         gathered,
+  output logic [3:0][12:0]   search,
   output logic [2:0]         updates,
   output logic               moved,
-  output logic               moved_far,
   output logic               first,
   output logic [15:0]        symbols,
   output logic [7:0]         loss,
+  output logic [2:0]         run,
+  output logic               run_negative,
+  output logic signed [10:0] lean,
+  output logic               leaned,
+  output logic [1:0][9:0]    turn_inner,
+  output logic [1:0][9:0]    turn_edge,
+  output logic [13:0]        sum_drift_dot,
+  output logic signed [14:0] sum_drift_cross,
+  output logic [3:0]         drift_products,
+  output logic [3:0]         drift_rising,
 
   // symbol engine writes
   input  logic               engine_select,
@@ -63,19 +73,19 @@ module tracker #(
   input  logic signed [15:0] write_half_real,
   input  logic signed [15:0] write_half_imag,
   input  logic [3:0]         write_half_shift,
-  input  logic               write_symbol,
+  input  logic               write_search,
+  input  logic [1:0]         write_search_word,
+  input  logic [12:0]        write_search_value,
+  input  logic               write_restart,
+  input  logic               write_book,
   input  logic signed [7:0]  write_symbol_real,
   input  logic signed [7:0]  write_symbol_imag,
-  input  logic               write_timing,
-  input  logic               write_direction_value,
-  input  logic [6:0]         write_amount,
-  input  logic               write_book,
   input  logic signed [15:0] write_correction_value,
   input  logic               write_pull_in,
   input  logic [1:0]         write_move,
   input  logic [7:0]         write_move_size,
   input  logic [1:0]         write_mode,
-  input  logic               write_coarse,
+  input  logic [3:0]         write_gathered,
   input  logic [2:0]         write_updates,
   input  logic [15:0]        write_symbols,
   input  logic [7:0]         write_loss,
@@ -83,6 +93,21 @@ module tracker #(
   input  logic               write_bit_value,
   input  logic               write_release,
   input  logic [1:0]         write_reason,
+  input  logic               write_turn,
+  input  logic               write_turn_inner,
+  input  logic [1:0][9:0]    write_turn_value,
+  input  logic               write_drift,
+  input  logic [13:0]        write_sum_drift_dot,
+  input  logic [14:0]        write_sum_drift_cross,
+  input  logic [3:0]         write_drift_products,
+  input  logic [3:0]         write_drift_rising,
+  input  logic               write_coarse,
+  input  logic signed [10:0] write_lean,
+  input  logic               write_gathered_all,
+  input  logic               write_leaned,
+  input  logic [2:0]         write_run,
+  input  logic               write_run_negative,
+  input  logic signed [15:0] write_drift_step,
 
   // record
   output logic               record_valid,
@@ -107,6 +132,13 @@ module tracker #(
   localparam logic [1:0] TARGET_NONE      = 2'd0;
   localparam logic [1:0] TARGET_FREQUENCY = 2'd1;
   localparam logic [1:0] TARGET_DRIFT     = 2'd2;
+
+  localparam logic [2:0] PASS_NONE       = 3'd0;
+  localparam logic [2:0] PASS_FREQUENCY  = 3'd1;
+  localparam logic [2:0] PASS_DRIFT      = 3'd2;
+  localparam logic [2:0] PASS_STEP_HIGH  = 3'd3;
+  localparam logic [2:0] PASS_STEP_LOW   = 3'd4;
+  localparam logic [2:0] PASS_STEP_LAG   = 3'd5;
 
   localparam logic [1:0] MOVE_EARLIER = 2'd1;
   localparam logic [1:0] MOVE_LATER   = 2'd2;
@@ -138,14 +170,28 @@ module tracker #(
 
   // A tracker armed while an earlier sample is still in its slot must not
   // take part in that slot, so eligibility is sampled with each sample.
+  // A sample taken during an enable flush belongs to a new count. A tracker
+  // that has taken no sample by the clear waits for the release, because
+  // its start field names a sample of the cleared count.
   logic eligible;
   logic part;
+  logic waiting;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible <= 1'b0;
     end else if (sample_valid | arm) begin
-      eligible <= sample_valid & active;
+      eligible <= sample_valid & active & ~(waiting & flush);
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else if (arm) begin
+      waiting <= 1'b1;
+    end else if (sample_valid & active & ~flush) begin
+      waiting <= 1'b0;
     end
   end
 
@@ -172,32 +218,75 @@ module tracker #(
   // Correction passes
   // ===========================================================================
 
+  logic [2:0]         pass;
   logic [1:0]         target;
   logic signed [15:0] correction;
+  logic signed [15:0] drift_step;
+  logic               gathered_all;
   logic               pending;
   logic               pending_pull_in;
   logic [1:0]         move;
   logic [7:0]         move_size;
 
-  logic               slow;
+  logic [1:0]         slow;
+  logic               running;
+  logic               stepping;
   logic               drift_pass;
   logic [5:0]         pass_shift;
+  logic signed [15:0] pass_value;
   logic signed [7:0]  digit_base;
   logic [3:0]         pass_digit;
 
   // Pull-in schedule: the first counted correction moves the frequency
-  // alone, and from the seventh both shifts are one larger.
-  assign slow       = pending_pull_in & (updates == 3'd7);
-  assign drift_pass = ~pending_pull_in | (updates >= 3'd2);
+  // alone, the second adds the drift with both shifts one larger, and from
+  // the third both shifts are two larger.
+  always_comb begin
+    if (!pending_pull_in || updates < 3'd2) begin
+      slow = 2'd0;
+    end else if (updates == 3'd2) begin
+      slow = 2'd1;
+    end else begin
+      slow = 2'd2;
+    end
+  end
+
+  // A run of four like-signed large errors takes the frequency pass back to
+  // the first shift and the drift pass four below its schedule. A coarse
+  // drift step then follows in three passes of its own.
+  assign running    = run[2];
+  assign stepping   = pending_pull_in & (drift_step != 16'sd0);
+  assign drift_pass = ~pending_pull_in | (updates >= 3'd2) | running;
 
   always_comb begin
-    unique case ({pending_pull_in, target == TARGET_DRIFT})
-      2'b10:   pass_shift = {2'b00, track_gain[3:0]} + 6'(slow);
-      2'b11:   pass_shift = {2'b01, track_gain[7:4]} + 6'(slow);
-      2'b00:   pass_shift = {2'b00, track_gain[11:8]};
-      default: pass_shift = {2'b01, track_gain[15:12]};
+    unique case (pass)
+      PASS_FREQUENCY: begin
+        if (!pending_pull_in) begin
+          pass_shift = {2'b00, track_gain[11:8]};
+        end else if (running) begin
+          pass_shift = {2'b00, track_gain[3:0]};
+        end else begin
+          pass_shift = {2'b00, track_gain[3:0]} + {4'd0, slow};
+        end
+      end
+      PASS_DRIFT: begin
+        if (!pending_pull_in) begin
+          pass_shift = {2'b01, track_gain[15:12]};
+        end else if (running) begin
+          pass_shift = {2'b00, track_gain[7:4]} + 6'd12 + {4'd0, slow};
+        end else begin
+          pass_shift = {2'b01, track_gain[7:4]} + {4'd0, slow};
+        end
+      end
+      PASS_STEP_HIGH: pass_shift = 6'd19;
+      PASS_STEP_LOW:  pass_shift = 6'd21;
+      PASS_STEP_LAG:  pass_shift = gathered_all ? 6'd8 : 6'd9;
+      default:        pass_shift = 6'd0;
     endcase
   end
+
+  assign target     = (pass == PASS_FREQUENCY || pass == PASS_STEP_LAG) ? TARGET_FREQUENCY
+                    : (pass == PASS_NONE) ? TARGET_NONE : TARGET_DRIFT;
+  assign pass_value = (pass >= PASS_STEP_HIGH) ? drift_step : correction;
 
   // Digit k of ((correction << 16) >>> shift) holds correction bits
   // 4k + shift - 16 upward, zero below bit 0 and the sign above bit 15.
@@ -210,9 +299,9 @@ module tracker #(
       if (source < 0) begin
         pass_digit[bit_index] = 1'b0;
       end else if (source > 15) begin
-        pass_digit[bit_index] = correction[15];
+        pass_digit[bit_index] = pass_value[15];
       end else begin
-        pass_digit[bit_index] = correction[source[3:0]];
+        pass_digit[bit_index] = pass_value[source[3:0]];
       end
     end
   end
@@ -386,22 +475,37 @@ module tracker #(
     end
   end
 
-  // pass sequence: frequency, then drift unless the schedule leaves it out
+  // pass sequence: frequency, then drift unless the schedule leaves it out,
+  // then the drift step
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      target <= TARGET_NONE;
+      pass <= PASS_NONE;
     end else if (arm) begin
-      target <= TARGET_NONE;
+      pass <= PASS_NONE;
     end else if (apply) begin
-      target <= TARGET_FREQUENCY;
+      pass <= PASS_FREQUENCY;
     end else if (control) begin
-      target <= (target == TARGET_FREQUENCY && drift_pass) ? TARGET_DRIFT : TARGET_NONE;
+      unique case (pass)
+        PASS_FREQUENCY: pass <= drift_pass ? PASS_DRIFT : stepping ? PASS_STEP_HIGH : PASS_NONE;
+        PASS_DRIFT:     pass <= stepping ? PASS_STEP_HIGH : PASS_NONE;
+        PASS_STEP_HIGH: pass <= PASS_STEP_LOW;
+        PASS_STEP_LOW:  pass <= PASS_STEP_LAG;
+        default:        pass <= PASS_NONE;
+      endcase
     end
   end
 
   // ===========================================================================
   // Events for the symbol engine
   // ===========================================================================
+
+  // The input waits while a result that the engine has not written is due
+  // within two samples, so that a slow engine delays samples instead of
+  // missing its position. A sample may already be accepted when the
+  // position register shows the one before it.
+  assign urgent = active & ~gap
+                & (event_end & (position >= APPLY_POSITION - 10'd2) & (position <= APPLY_POSITION)
+                 | event_mid & (position >= END_POSITION - 10'd2));
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -421,7 +525,6 @@ module tracker #(
 
   assign write_enable = engine_select & active;
   assign moved        = (move != 2'd0);
-  assign moved_far    = (move == MOVE_LATER) & (move_size == 8'd0);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -442,19 +545,21 @@ module tracker #(
     end else if (arm) begin
       symbol_real <= '0;
       symbol_imag <= '0;
-    end else if (write_enable & write_symbol) begin
+    end else if (write_enable & write_book) begin
       symbol_real <= write_symbol_real;
       symbol_imag <= write_symbol_imag;
     end
   end
 
+  // Timing search words: the coarse sums of the inner and junction turns,
+  // and once gathered reaches 8 the fine search in the junction words.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      direction <= 1'b0;
-      amount    <= '0;
-    end else if (arm | (write_enable & write_timing)) begin
-      direction <= ~arm & write_direction_value;
-      amount    <= arm ? 7'd0 : write_amount;
+      search <= '0;
+    end else if (arm | (write_enable & write_restart)) begin
+      search <= '0;
+    end else if (write_enable & write_search) begin
+      search[write_search_word] <= write_search_value;
     end
   end
 
@@ -484,26 +589,92 @@ module tracker #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode    <= PULL_IN;
-      coarse  <= 1'b0;
-      updates <= '0;
-      first   <= 1'b0;
-      symbols <= '0;
-      loss    <= '0;
+      mode     <= PULL_IN;
+      gathered <= '0;
+      updates  <= '0;
+      first    <= 1'b0;
+      symbols  <= '0;
+      loss     <= '0;
     end else if (arm) begin
-      mode    <= PULL_IN;
-      coarse  <= 1'b1;
-      updates <= '0;
-      first   <= 1'b1;
-      symbols <= '0;
-      loss    <= '0;
+      mode     <= PULL_IN;
+      gathered <= '0;
+      updates  <= '0;
+      first    <= 1'b1;
+      symbols  <= '0;
+      loss     <= '0;
     end else if (write_enable & write_book) begin
-      mode    <= write_mode;
-      coarse  <= write_coarse;
-      updates <= write_updates;
-      first   <= 1'b0;
-      symbols <= write_symbols;
-      loss    <= write_loss;
+      mode     <= write_mode;
+      gathered <= write_gathered;
+      updates  <= write_updates;
+      first    <= 1'b0;
+      symbols  <= write_symbols;
+      loss     <= write_loss;
+    end
+  end
+
+  // coarse search state and the pull-in run
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_inner <= '0;
+      turn_edge  <= '0;
+    end else if (arm) begin
+      turn_inner <= '0;
+      turn_edge  <= '0;
+    end else if (write_enable & write_turn & write_turn_inner) begin
+      turn_inner <= write_turn_value;
+    end else if (write_enable & write_turn) begin
+      turn_edge <= write_turn_value;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_drift_dot   <= '0;
+      sum_drift_cross <= '0;
+      drift_products  <= '0;
+      drift_rising    <= '0;
+    end else if (arm) begin
+      sum_drift_dot   <= '0;
+      sum_drift_cross <= '0;
+      drift_products  <= '0;
+      drift_rising    <= '0;
+    end else if (write_enable & write_drift) begin
+      sum_drift_dot   <= write_sum_drift_dot;
+      sum_drift_cross <= write_sum_drift_cross;
+      drift_products  <= write_drift_products;
+      drift_rising    <= write_drift_rising;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lean         <= '0;
+      gathered_all <= 1'b0;
+    end else if (arm) begin
+      lean         <= '0;
+      gathered_all <= 1'b0;
+    end else if (write_enable & write_coarse) begin
+      lean         <= write_lean;
+      gathered_all <= write_gathered_all;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leaned       <= 1'b0;
+      run          <= '0;
+      run_negative <= 1'b0;
+      drift_step   <= '0;
+    end else if (arm) begin
+      leaned       <= 1'b0;
+      run          <= '0;
+      run_negative <= 1'b0;
+      drift_step   <= '0;
+    end else if (write_enable & write_book) begin
+      leaned       <= write_leaned;
+      run          <= write_run;
+      run_negative <= write_run_negative;
+      drift_step   <= write_drift_step;
     end
   end
 

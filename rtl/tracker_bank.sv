@@ -18,6 +18,7 @@ module tracker_bank (
   input  logic [31:0] arm_frequency,
   input  logic [31:0] arm_drift,
   input  logic        release_all,
+  input  logic        flush,
   output logic [79:0] tracker_bin,
   output logic [7:0]  busy,
 
@@ -86,8 +87,9 @@ module tracker_bank (
   end
 
   logic [7:0] record_full;
+  logic [7:0] urgent;
 
-  assign tracker_sample_ready = ~(|token[8:0]) & ~(|record_full);
+  assign tracker_sample_ready = ~(|token[8:0]) & ~(|record_full) & ~(|urgent);
 
   // ===========================================================================
   // Tracker schedule
@@ -185,15 +187,23 @@ module tracker_bank (
   logic [7:0][7:0]         symbol_real;
   logic [7:0][7:0]         symbol_imag;
   logic [7:0][1:0]         mode;
-  logic [7:0]              coarse;
-  logic [7:0]              direction;
-  logic [7:0][6:0]         amount;
+  logic [7:0][3:0]         gathered;
+  logic [7:0][3:0][12:0]   search;
   logic [7:0][2:0]         updates;
   logic [7:0]              moved;
-  logic [7:0]              moved_far;
   logic [7:0]              first;
   logic [7:0][15:0]        symbols;
   logic [7:0][7:0]         loss;
+  logic [7:0][2:0]         run;
+  logic [7:0]              run_negative;
+  logic [7:0][10:0]        lean;
+  logic [7:0]              leaned;
+  logic [7:0][1:0][9:0]    turn_inner;
+  logic [7:0][1:0][9:0]    turn_edge;
+  logic [7:0][13:0]        sum_drift_dot;
+  logic [7:0][14:0]        sum_drift_cross;
+  logic [7:0][3:0]         drift_products;
+  logic [7:0][3:0]         drift_rising;
 
   logic [2:0]              engine_tracker;
   logic                    write_done;
@@ -201,19 +211,19 @@ module tracker_bank (
   logic signed [15:0]      write_half_real;
   logic signed [15:0]      write_half_imag;
   logic [3:0]              write_half_shift;
-  logic                    write_symbol;
+  logic                    write_search;
+  logic [1:0]              write_search_word;
+  logic [12:0]             write_search_value;
+  logic                    write_restart;
+  logic                    write_book;
   logic signed [7:0]       write_symbol_real;
   logic signed [7:0]       write_symbol_imag;
-  logic                    write_timing;
-  logic                    write_direction_value;
-  logic [6:0]              write_amount;
-  logic                    write_book;
   logic signed [15:0]      write_correction_value;
   logic                    write_pull_in;
   logic [1:0]              write_move;
   logic [7:0]              write_move_size;
   logic [1:0]              write_mode;
-  logic                    write_coarse;
+  logic [3:0]              write_gathered;
   logic [2:0]              write_updates;
   logic [15:0]             write_symbols;
   logic [7:0]              write_loss;
@@ -221,6 +231,21 @@ module tracker_bank (
   logic                    write_bit_value;
   logic                    write_release;
   logic [1:0]              write_reason;
+  logic                    write_turn;
+  logic                    write_turn_inner;
+  logic [1:0][9:0]         write_turn_value;
+  logic                    write_drift;
+  logic [13:0]             write_sum_drift_dot;
+  logic [14:0]             write_sum_drift_cross;
+  logic [3:0]              write_drift_products;
+  logic [3:0]              write_drift_rising;
+  logic                    write_coarse;
+  logic signed [10:0]      write_lean;
+  logic                    write_gathered_all;
+  logic                    write_leaned;
+  logic [2:0]              write_run;
+  logic                    write_run_negative;
+  logic signed [15:0]      write_drift_step;
 
   logic [7:0]              record_valid;
   logic [7:0]              record_end;
@@ -240,6 +265,7 @@ module tracker_bank (
       .arm_frequency          (arm_frequency),
       .arm_drift              (arm_drift[15:0]),
       .release_all            (release_all),
+      .flush                  (flush),
       .busy                   (busy[t]),
       .present_bin            (tracker_bin[10*t +: 10]),
       .sample_valid           (sample_valid),
@@ -249,6 +275,7 @@ module tracker_bank (
       .slot_control           (slot_control[t]),
       .phase_index            (phase_index[t]),
       .integrate              (integrate[t]),
+      .urgent                 (urgent[t]),
       .ring_step              (ring_step[t]),
       .ring_sum               (ring_sum[t / 2]),
       .ring_head              (ring_head[t]),
@@ -264,34 +291,42 @@ module tracker_bank (
       .symbol_real            (symbol_real[t]),
       .symbol_imag            (symbol_imag[t]),
       .mode                   (mode[t]),
-      .coarse                 (coarse[t]),
-      .direction              (direction[t]),
-      .amount                 (amount[t]),
+      .gathered               (gathered[t]),
+      .search                 (search[t]),
       .updates                (updates[t]),
       .moved                  (moved[t]),
-      .moved_far              (moved_far[t]),
       .first                  (first[t]),
       .symbols                (symbols[t]),
       .loss                   (loss[t]),
+      .run                    (run[t]),
+      .run_negative           (run_negative[t]),
+      .lean                   (lean[t]),
+      .leaned                 (leaned[t]),
+      .turn_inner             (turn_inner[t]),
+      .turn_edge              (turn_edge[t]),
+      .sum_drift_dot          (sum_drift_dot[t]),
+      .sum_drift_cross        (sum_drift_cross[t]),
+      .drift_products         (drift_products[t]),
+      .drift_rising           (drift_rising[t]),
       .engine_select          (engine_tracker == 3'(t)),
       .write_done             (write_done),
       .write_half             (write_half),
       .write_half_real        (write_half_real),
       .write_half_imag        (write_half_imag),
       .write_half_shift       (write_half_shift),
-      .write_symbol           (write_symbol),
+      .write_search           (write_search),
+      .write_search_word      (write_search_word),
+      .write_search_value     (write_search_value),
+      .write_restart          (write_restart),
+      .write_book             (write_book),
       .write_symbol_real      (write_symbol_real),
       .write_symbol_imag      (write_symbol_imag),
-      .write_timing           (write_timing),
-      .write_direction_value  (write_direction_value),
-      .write_amount           (write_amount),
-      .write_book             (write_book),
       .write_correction_value (write_correction_value),
       .write_pull_in          (write_pull_in),
       .write_move             (write_move),
       .write_move_size        (write_move_size),
       .write_mode             (write_mode),
-      .write_coarse           (write_coarse),
+      .write_gathered         (write_gathered),
       .write_updates          (write_updates),
       .write_symbols          (write_symbols),
       .write_loss             (write_loss),
@@ -299,6 +334,21 @@ module tracker_bank (
       .write_bit_value        (write_bit_value),
       .write_release          (write_release),
       .write_reason           (write_reason),
+      .write_turn             (write_turn),
+      .write_turn_inner       (write_turn_inner),
+      .write_turn_value       (write_turn_value),
+      .write_drift            (write_drift),
+      .write_sum_drift_dot    (write_sum_drift_dot),
+      .write_sum_drift_cross  (write_sum_drift_cross),
+      .write_drift_products   (write_drift_products),
+      .write_drift_rising     (write_drift_rising),
+      .write_coarse           (write_coarse),
+      .write_lean             (write_lean),
+      .write_gathered_all     (write_gathered_all),
+      .write_leaned           (write_leaned),
+      .write_run              (write_run),
+      .write_run_negative     (write_run_negative),
+      .write_drift_step       (write_drift_step),
       .record_valid           (record_valid[t]),
       .record_end             (record_end[t]),
       .record_count           (record_count[t]),
@@ -471,15 +521,23 @@ module tracker_bank (
     .symbol_real            (symbol_real),
     .symbol_imag            (symbol_imag),
     .mode                   (mode),
-    .coarse                 (coarse),
-    .direction              (direction),
-    .amount                 (amount),
+    .gathered               (gathered),
+    .search                 (search),
     .updates                (updates),
     .moved                  (moved),
-    .moved_far              (moved_far),
     .first                  (first),
     .symbols                (symbols),
     .loss                   (loss),
+    .run                    (run),
+    .run_negative           (run_negative),
+    .lean                   (lean),
+    .leaned                 (leaned),
+    .turn_inner             (turn_inner),
+    .turn_edge              (turn_edge),
+    .sum_drift_dot          (sum_drift_dot),
+    .sum_drift_cross        (sum_drift_cross),
+    .drift_products         (drift_products),
+    .drift_rising           (drift_rising),
     .product_request        (engine_request),
     .operand_a              (engine_operand_a),
     .operand_b              (engine_operand_b),
@@ -493,26 +551,41 @@ module tracker_bank (
     .write_half_real        (write_half_real),
     .write_half_imag        (write_half_imag),
     .write_half_shift       (write_half_shift),
-    .write_symbol           (write_symbol),
+    .write_search           (write_search),
+    .write_search_word      (write_search_word),
+    .write_search_value     (write_search_value),
+    .write_restart          (write_restart),
+    .write_book             (write_book),
     .write_symbol_real      (write_symbol_real),
     .write_symbol_imag      (write_symbol_imag),
-    .write_timing           (write_timing),
-    .write_direction_value  (write_direction_value),
-    .write_amount           (write_amount),
-    .write_book             (write_book),
     .write_correction_value (write_correction_value),
     .write_pull_in          (write_pull_in),
     .write_move             (write_move),
     .write_move_size        (write_move_size),
     .write_mode             (write_mode),
-    .write_coarse           (write_coarse),
+    .write_gathered         (write_gathered),
     .write_updates          (write_updates),
     .write_symbols          (write_symbols),
     .write_loss             (write_loss),
     .write_bit              (write_bit),
     .write_bit_value        (write_bit_value),
     .write_release          (write_release),
-    .write_reason           (write_reason)
+    .write_reason           (write_reason),
+    .write_turn             (write_turn),
+    .write_turn_inner       (write_turn_inner),
+    .write_turn_value       (write_turn_value),
+    .write_drift            (write_drift),
+    .write_sum_drift_dot    (write_sum_drift_dot),
+    .write_sum_drift_cross  (write_sum_drift_cross),
+    .write_drift_products   (write_drift_products),
+    .write_drift_rising     (write_drift_rising),
+    .write_coarse           (write_coarse),
+    .write_lean             (write_lean),
+    .write_gathered_all     (write_gathered_all),
+    .write_leaned           (write_leaned),
+    .write_run              (write_run),
+    .write_run_negative     (write_run_negative),
+    .write_drift_step       (write_drift_step)
   );
 
   // ===========================================================================

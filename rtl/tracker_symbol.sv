@@ -3,71 +3,94 @@
 // =============================================================================
 
 module tracker_symbol (
-  input  logic               clk,
-  input  logic               rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
   // settings
-  input  logic [15:0]        track_acquire,
-  input  logic [15:0]        track_loss,
-  input  logic [15:0]        track_max_symbols,
+  input  logic [15:0]           track_acquire,
+  input  logic [15:0]           track_loss,
+  input  logic [15:0]           track_max_symbols,
 
   // tracker state, eight of each
-  input  logic [7:0]         event_mid,
-  input  logic [7:0]         event_end,
-  input  logic [7:0][25:0]   hold_real,
-  input  logic [7:0][25:0]   hold_imag,
-  input  logic [7:0][15:0]   half_real,
-  input  logic [7:0][15:0]   half_imag,
-  input  logic [7:0][3:0]    half_shift,
-  input  logic [7:0][7:0]    symbol_real,
-  input  logic [7:0][7:0]    symbol_imag,
-  input  logic [7:0][1:0]    mode,
-  input  logic [7:0]         coarse,
-  input  logic [7:0]         direction,
-  input  logic [7:0][6:0]    amount,
-  input  logic [7:0][2:0]    updates,
-  input  logic [7:0]         moved,
-  input  logic [7:0]         moved_far,
-  input  logic [7:0]         first,
-  input  logic [7:0][15:0]   symbols,
-  input  logic [7:0][7:0]    loss,
+  input  logic [7:0]            event_mid,
+  input  logic [7:0]            event_end,
+  input  logic [7:0][25:0]      hold_real,
+  input  logic [7:0][25:0]      hold_imag,
+  input  logic [7:0][15:0]      half_real,
+  input  logic [7:0][15:0]      half_imag,
+  input  logic [7:0][3:0]       half_shift,
+  input  logic [7:0][7:0]       symbol_real,
+  input  logic [7:0][7:0]       symbol_imag,
+  input  logic [7:0][1:0]       mode,
+  input  logic [7:0][3:0]       gathered,
+  input  logic [7:0][3:0][12:0] search,
+  input  logic [7:0][2:0]       updates,
+  input  logic [7:0]            moved,
+  input  logic [7:0]            first,
+  input  logic [7:0][15:0]      symbols,
+  input  logic [7:0][7:0]       loss,
+  input  logic [7:0][2:0]       run,
+  input  logic [7:0]            run_negative,
+  input  logic [7:0][10:0]      lean,
+  input  logic [7:0]            leaned,
+  input  logic [7:0][1:0][9:0]  turn_inner,
+  input  logic [7:0][1:0][9:0]  turn_edge,
+  input  logic [7:0][13:0]      sum_drift_dot,
+  input  logic [7:0][14:0]      sum_drift_cross,
+  input  logic [7:0][3:0]       drift_products,
+  input  logic [7:0][3:0]       drift_rising,
 
   // products on a free multiplier
-  output logic               product_request,
-  output logic signed [15:0] operand_a,
-  output logic signed [15:0] operand_b,
-  input  logic               product_grant,
-  input  logic               product_valid,
-  input  logic signed [31:0] product,
+  output logic                  product_request,
+  output logic signed [15:0]    operand_a,
+  output logic signed [15:0]    operand_b,
+  input  logic                  product_grant,
+  input  logic                  product_valid,
+  input  logic signed [31:0]    product,
 
   // writes to the selected tracker
-  output logic               busy,
-  output logic [2:0]         tracker,
-  output logic               write_done,
-  output logic               write_half,
-  output logic signed [15:0] write_half_real,
-  output logic signed [15:0] write_half_imag,
-  output logic [3:0]         write_half_shift,
-  output logic               write_symbol,
-  output logic signed [7:0]  write_symbol_real,
-  output logic signed [7:0]  write_symbol_imag,
-  output logic               write_timing,
-  output logic               write_direction_value,
-  output logic [6:0]         write_amount,
-  output logic               write_book,
-  output logic signed [15:0] write_correction_value,
-  output logic               write_pull_in,
-  output logic [1:0]         write_move,
-  output logic [7:0]         write_move_size,
-  output logic [1:0]         write_mode,
-  output logic               write_coarse,
-  output logic [2:0]         write_updates,
-  output logic [15:0]        write_symbols,
-  output logic [7:0]         write_loss,
-  output logic               write_bit,
-  output logic               write_bit_value,
-  output logic               write_release,
-  output logic [1:0]         write_reason
+  output logic                  busy,
+  output logic [2:0]            tracker,
+  output logic                  write_done,
+  output logic                  write_half,
+  output logic signed [15:0]    write_half_real,
+  output logic signed [15:0]    write_half_imag,
+  output logic [3:0]            write_half_shift,
+  output logic                  write_search,
+  output logic [1:0]            write_search_word,
+  output logic [12:0]           write_search_value,
+  output logic                  write_restart,
+  output logic                  write_book,
+  output logic signed [7:0]     write_symbol_real,
+  output logic signed [7:0]     write_symbol_imag,
+  output logic signed [15:0]    write_correction_value,
+  output logic                  write_pull_in,
+  output logic [1:0]            write_move,
+  output logic [7:0]            write_move_size,
+  output logic [1:0]            write_mode,
+  output logic [3:0]            write_gathered,
+  output logic [2:0]            write_updates,
+  output logic [15:0]           write_symbols,
+  output logic [7:0]            write_loss,
+  output logic                  write_bit,
+  output logic                  write_bit_value,
+  output logic                  write_release,
+  output logic [1:0]            write_reason,
+  output logic                  write_turn,
+  output logic                  write_turn_inner,
+  output logic [1:0][9:0]       write_turn_value,
+  output logic                  write_drift,
+  output logic [13:0]           write_sum_drift_dot,
+  output logic [14:0]           write_sum_drift_cross,
+  output logic [3:0]            write_drift_products,
+  output logic [3:0]            write_drift_rising,
+  output logic                  write_coarse,
+  output logic signed [10:0]    write_lean,
+  output logic                  write_gathered_all,
+  output logic                  write_leaned,
+  output logic [2:0]            write_run,
+  output logic                  write_run_negative,
+  output logic signed [15:0]    write_drift_step
 );
 
   // ===========================================================================
@@ -82,20 +105,37 @@ module tracker_symbol (
   localparam logic [1:0] MOVE_EARLIER = 2'd1;
   localparam logic [1:0] MOVE_LATER   = 2'd2;
 
-  // timing search limits, in 128ths of a pair's power sum
-  localparam logic [6:0] FINE_SMALLEST   = 7'd8;
-  localparam logic [6:0] SETTLED_LARGEST = 7'd64;
+  // search words, coarse sums until gathered reaches 8
+  localparam logic [1:0] INNER_REAL = 2'd0;
+  localparam logic [1:0] INNER_IMAG = 2'd1;
+  localparam logic [1:0] EDGE_REAL  = 2'd2;
+  localparam logic [1:0] EDGE_IMAG  = 2'd3;
 
-  typedef enum logic [2:0] {
-    GROUP_DECIDE,
+  localparam logic [3:0] COARSE_WINDOWS  = 4'd8;
+  localparam logic [6:0] SETTLED_LARGEST = 7'd64;
+  localparam logic [6:0] VOTE_LARGEST    = 7'd96;
+  localparam logic [2:0] VOTES_PULL_IN   = 3'd2;
+  localparam logic [2:0] VOTES_TRACK     = 3'd4;
+  localparam logic [3:0] EARLY_WINDOWS   = 4'd3;
+  localparam logic [3:0] PRODUCTS_LARGEST = 4'd15;
+  localparam logic [2:0] RUN_LARGEST     = 3'd7;
+  localparam logic [14:0] RUN_ERROR_LEAST = 15'd12288;
+  localparam logic [14:0] DRIFT_LEAST    = 15'd4096;
+
+  typedef enum logic [3:0] {
     GROUP_DOT,
     GROUP_CROSS,
     GROUP_SUM,
     GROUP_DIFFERENCE,
-    GROUP_AGREE
+    GROUP_TOTAL,
+    GROUP_SIZES,
+    GROUP_COARSE_DOT,
+    GROUP_COARSE_CROSS,
+    GROUP_DRIFT_DOT,
+    GROUP_DRIFT_CROSS
   } group_t;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     LOAD,
     NORMALIZE,
@@ -107,6 +147,16 @@ module tracker_symbol (
     DIFFERENCE,
     DIVIDE,
     DIVIDED,
+    COARSE,
+    LEAN,
+    FOLD_SIGN,
+    FOLD_TURN,
+    ADD_DRIFT,
+    MEASURE,
+    DECIDE,
+    CHOOSE,
+    DRIFT_LOAD,
+    DRIFT_CHECK,
     STORE,
     BOOK,
     DONE
@@ -119,6 +169,7 @@ module tracker_symbol (
   state_t             state;
   group_t             group;
   logic               is_end;
+  logic               deciding;
   logic               after_difference;
 
   logic signed [25:0] selected_hold_real;
@@ -129,15 +180,22 @@ module tracker_symbol (
   logic signed [7:0]  selected_symbol_real;
   logic signed [7:0]  selected_symbol_imag;
   logic [1:0]         selected_mode;
-  logic               selected_coarse;
-  logic               selected_direction;
-  logic [6:0]         selected_amount;
+  logic [3:0]         selected_gathered;
+  logic [3:0][12:0]   selected_search;
   logic [2:0]         selected_updates;
   logic               selected_moved;
-  logic               selected_moved_far;
   logic               selected_first;
   logic [15:0]        selected_symbols;
   logic [7:0]         selected_loss;
+  logic [2:0]         selected_run;
+  logic               selected_run_negative;
+  logic signed [10:0] selected_lean;
+  logic               selected_leaned;
+  logic [1:0][9:0]    selected_turn;
+  logic [13:0]        selected_sum_dot;
+  logic signed [14:0] selected_sum_cross;
+  logic [3:0]         selected_products;
+  logic [3:0]         selected_rising;
 
   assign selected_hold_real   = hold_real[tracker];
   assign selected_hold_imag   = hold_imag[tracker];
@@ -147,21 +205,55 @@ module tracker_symbol (
   assign selected_symbol_real = symbol_real[tracker];
   assign selected_symbol_imag = symbol_imag[tracker];
   assign selected_mode        = mode[tracker];
-  assign selected_coarse      = coarse[tracker];
-  assign selected_direction   = direction[tracker];
-  assign selected_amount      = amount[tracker];
+  assign selected_gathered    = gathered[tracker];
+  assign selected_search      = search[tracker];
   assign selected_updates     = updates[tracker];
   assign selected_moved       = moved[tracker];
-  assign selected_moved_far   = moved_far[tracker];
   assign selected_first       = first[tracker];
   assign selected_symbols     = symbols[tracker];
   assign selected_loss        = loss[tracker];
+  assign selected_run         = run[tracker];
+  assign selected_run_negative = run_negative[tracker];
+  assign selected_lean        = lean[tracker];
+  assign selected_leaned      = leaned[tracker];
+  assign selected_turn        = is_end ? turn_inner[tracker] : turn_edge[tracker];
+  assign selected_sum_dot     = sum_drift_dot[tracker];
+  assign selected_sum_cross   = sum_drift_cross[tracker];
+  assign selected_products    = drift_products[tracker];
+  assign selected_rising      = drift_rising[tracker];
 
   logic pulling;
+  logic tracking;
   logic decided;
+  logic gathering;
+  logic completing;
+  logic testing;
+  logic drift_add;
 
-  assign pulling = (selected_mode == PULL_IN);
-  assign decided = ~selected_first;
+  assign pulling    = (selected_mode == PULL_IN);
+  assign tracking   = (selected_mode == TRACK);
+  assign decided    = ~selected_first;
+  assign gathering  = (selected_gathered != COARSE_WINDOWS);
+  assign completing = (selected_gathered == COARSE_WINDOWS - 4'd1);
+  assign testing    = (selected_gathered >= EARLY_WINDOWS - 4'd1);
+  assign drift_add  = (selected_gathered != 4'd0) & (selected_products != PRODUCTS_LARGEST);
+
+  // Once gathered reaches 8 the coarse sums are spent. The edge words then
+  // hold the fine search: EDGE_REAL is written by end events, EDGE_IMAG by
+  // middle events.
+  logic [1:0] selected_halfway;
+  logic [3:0] selected_count;
+  logic [2:0] selected_lag;
+  logic       selected_direction;
+  logic [6:0] selected_amount;
+  logic       selected_edge_flip;
+
+  assign selected_halfway   = selected_search[EDGE_REAL][8:7];
+  assign selected_count     = selected_search[EDGE_REAL][6:3];
+  assign selected_lag       = selected_search[EDGE_REAL][2:0];
+  assign selected_direction = selected_search[EDGE_IMAG][8];
+  assign selected_amount    = selected_search[EDGE_IMAG][7:1];
+  assign selected_edge_flip = selected_search[EDGE_IMAG][0];
 
   // lowest tracker with an event
   logic [7:0] events;
@@ -190,6 +282,8 @@ module tracker_symbol (
   logic [3:0]         previous_shift;
   logic [3:0]         symbol_shift;
   logic signed [33:0] accumulator;
+  logic [2:0]         issued;
+  logic [2:0]         returned;
 
   logic               fits;
   logic signed [15:0] work_real16;
@@ -201,43 +295,135 @@ module tracker_symbol (
 
   // results kept for the bookkeeping
   logic               change;
-  logic               cancelled;
-  logic               disagree;
   logic               dot_negative;
-  logic               cross_negative;
-  logic               power_negative;
+  logic               error_negative;
   logic               power_positive;
+  logic               cross_negative;
+  logic               opposed;
+  logic               decisive;
+  logic               edge_larger;
   logic signed [7:0]  keep_real;
   logic signed [7:0]  keep_imag;
-  logic signed [7:0]  turn_real;
-  logic signed [7:0]  turn_imag;
+  logic [4:0]         turn_shift;
+  logic               turn_pending;
+  logic               turn_imag;
+  logic signed [12:0] turn_sum;
   logic [14:0]        error;
   logic [6:0]         inner;
+
+  // coarse search and its drift estimate
+  logic signed [9:0]  turn_dot;
+  logic signed [9:0]  turn_cross;
+  logic signed [11:0] product_dot;
+  logic signed [11:0] product_cross;
+  logic signed [10:0] lean_next;
+  logic signed [13:0] total_real;
+  logic signed [13:0] total_imag;
+  logic [13:0]        inner_size;
+  logic [13:0]        edge_size;
+  logic [14:0]        size_sum;
+  logic [14:0]        total_size;
+  logic [14:0]        drift_size;
+  logic               divide_drift;
+
+  // ===========================================================================
+  // Search words and turns
+  // ===========================================================================
+
+  logic [1:0]         word;
+  logic signed [12:0] search_word;
+
+  always_comb begin
+    unique case (group)
+      GROUP_TOTAL,
+      GROUP_SIZES:        word = {~issued[0], issued[1]};
+      GROUP_COARSE_DOT:   word = edge_larger ? EDGE_REAL : INNER_REAL;
+      GROUP_COARSE_CROSS: word = edge_larger ? EDGE_IMAG : INNER_IMAG;
+      GROUP_CROSS:        word = is_end ? INNER_IMAG : EDGE_IMAG;
+      default:            word = is_end ? INNER_REAL : EDGE_REAL;
+    endcase
+  end
+
+  assign search_word = selected_search[word];
+
+  // Turn of a pair: dot or cross shifted right until the power sum fits
+  // 10 bits. Both are at most half the power sum, so the turn fits 10 bits
+  // and a sum of eight fits 13.
+  logic [4:0]         power_shift;
+  logic signed [9:0]  turn;
+
+  always_comb begin
+    power_shift = '0;
+    for (int position = 10; position < 33; position++) begin
+      if (accumulator[position]) begin
+        power_shift = 5'(position - 9);
+      end
+    end
+  end
+
+  assign turn = 10'(accumulator >>> turn_shift);
+
+  // The new sum is written one cycle after the result, which keeps the
+  // tracker multiplexer and the adder out of the path to the 32 word loads.
+  logic turn_result;
+
+  assign turn_result = (state == RESULT) & gathering & ~deciding & (group == GROUP_DOT || group == GROUP_CROSS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_dot   <= '0;
+      turn_cross <= '0;
+    end else if (turn_result && group == GROUP_DOT) begin
+      turn_dot <= turn;
+    end else if (turn_result) begin
+      turn_cross <= turn;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_pending <= 1'b0;
+    end else begin
+      turn_pending <= turn_result;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_imag <= 1'b0;
+      turn_sum  <= '0;
+    end else if (turn_result) begin
+      turn_imag <= (group == GROUP_CROSS);
+      turn_sum  <= search_word + 13'(turn);
+    end
+  end
 
   // ===========================================================================
   // Products
   // ===========================================================================
 
-  logic [2:0] issued;
-  logic [2:0] returned;
   logic [2:0] group_length;
   logic       subtract;
 
-  assign group_length    = (group == GROUP_SUM || group == GROUP_DIFFERENCE) ? 3'd4 : 3'd2;
+  always_comb begin
+    unique case (group)
+      GROUP_TOTAL:                group_length = 3'd5;
+      GROUP_SUM, GROUP_DIFFERENCE,
+      GROUP_SIZES:                group_length = 3'd4;
+      default:                      group_length = 3'd2;
+    endcase
+  end
+
   assign product_request = (state == PRODUCTS) & (issued != group_length);
 
+  // Coarse sums, each part 13 bits:
+  //   total  (re + 8192) + 2^14 im of the sum inner + edge
+  //   sizes  |inner| + 2^14 |edge|, with |x| = |re| + |im|
+  // Drift products take the turn of this pair against the previous one.
   always_comb begin
     operand_a = work_real16;
     operand_b = work_real16;
     unique case (group)
-      GROUP_DECIDE: begin
-        operand_a = issued[0] ? work_imag16 : work_real16;
-        operand_b = issued[0] ? 16'(selected_symbol_imag) : 16'(selected_symbol_real);
-      end
-      GROUP_AGREE: begin
-        operand_a = issued[0] ? 16'(turn_imag) : 16'(turn_real);
-        operand_b = issued[0] ? 16'(selected_symbol_imag) : 16'(selected_symbol_real);
-      end
       GROUP_DOT: begin
         operand_a = issued[0] ? work_imag16 : work_real16;
         operand_b = issued[0] ? previous_imag : previous_real;
@@ -245,6 +431,27 @@ module tracker_symbol (
       GROUP_CROSS: begin
         operand_a = issued[0] ? work_real16 : work_imag16;
         operand_b = issued[0] ? previous_imag : previous_real;
+      end
+      GROUP_TOTAL: begin
+        operand_a = issued[2] ? 16'sd8192 : 16'(search_word);
+        operand_b = (issued[1] && !issued[2]) ? 16'sd16384 : 16'sd1;
+      end
+      GROUP_SIZES: begin
+        operand_a = 16'(search_word);
+        unique case ({word[1], search_word[12]})
+          2'b00:   operand_b = 16'sd1;
+          2'b01:   operand_b = -16'sd1;
+          2'b10:   operand_b = 16'sd16384;
+          default: operand_b = -16'sd16384;
+        endcase
+      end
+      GROUP_DRIFT_DOT: begin
+        operand_a = issued[0] ? 16'(turn_cross) : 16'(turn_dot);
+        operand_b = issued[0] ? 16'($signed(selected_turn[1])) : 16'($signed(selected_turn[0]));
+      end
+      GROUP_DRIFT_CROSS: begin
+        operand_a = issued[0] ? 16'(turn_dot) : 16'(turn_cross);
+        operand_b = issued[0] ? 16'($signed(selected_turn[1])) : 16'($signed(selected_turn[0]));
       end
       default: begin
         unique case (issued[1:0])
@@ -261,24 +468,29 @@ module tracker_symbol (
   // cross: +wi*br - wr*bi; difference: +wr*wr +wi*wi -br*br -bi*bi
   always_comb begin
     unique case (group)
-      GROUP_CROSS:      subtract = returned[0];
-      GROUP_DIFFERENCE: subtract = returned[1];
-      default:          subtract = 1'b0;
+      GROUP_CROSS,
+      GROUP_DRIFT_CROSS: subtract = returned[0];
+      GROUP_DIFFERENCE:  subtract = returned[1];
+      default:           subtract = 1'b0;
     endcase
   end
 
   logic [33:0] magnitude;
   logic [17:0] magnitude_top;
+  logic [16:0] divisor_candidate;
+  logic        positive;
 
-  assign magnitude     = accumulator[33] ? 34'(-accumulator) : 34'(accumulator);
-  assign magnitude_top = magnitude[33:16];
+  assign magnitude         = accumulator[33] ? 34'(-accumulator) : 34'(accumulator);
+  assign magnitude_top     = magnitude[33:16];
+  assign divisor_candidate = (group == GROUP_SUM) ? accumulator[33:17] : magnitude[31:15];
+  assign positive          = ~accumulator[33] & (accumulator != 34'd0);
 
   // ===========================================================================
   // Divider
   // ===========================================================================
 
   // Restoring division, one quotient bit a cycle. A numerator at or above
-  // the divisor gives all ones.
+  // the divisor gives all ones. The pair divisor is held at 1 or more.
   logic [16:0] divisor_pair;
   logic [16:0] divisor_sum;
   logic        divide_error;
@@ -293,22 +505,69 @@ module tracker_symbol (
   assign quotient_bit = (doubled >= {1'b0, divisor});
 
   // ===========================================================================
+  // Fine timing step, gain 1/count
+  // ===========================================================================
+
+  logic [3:0]        fine_count;
+  logic [1:0]        fine_shift;
+  logic signed [8:0] fine_half;
+  logic signed [8:0] fine_measured;
+  logic signed [8:0] fine_rounded;
+  logic signed [8:0] fine_value;
+  logic signed [2:0] fine_lag;
+
+  assign fine_count = selected_count[3] ? selected_count : selected_count + 4'd1;
+
+  always_comb begin
+    if (fine_count[3]) begin
+      fine_shift = 2'd3;
+    end else if (fine_count[2]) begin
+      fine_shift = 2'd2;
+    end else if (fine_count[1]) begin
+      fine_shift = 2'd1;
+    end else begin
+      fine_shift = 2'd0;
+    end
+  end
+
+  // The lag left over is within -4 to 3 and the step within -127 to 127, so
+  // the model's limit of 128 is never reached and is not built.
+  assign fine_half      = (9'sd1 <<< fine_shift) >>> 1;
+  assign fine_measured  = selected_direction ? $signed({2'b00, selected_amount})
+                                             : -$signed({2'b00, selected_amount});
+  assign fine_rounded   = 9'($signed(selected_lag)) + fine_measured + fine_half;
+  assign fine_value     = fine_rounded >>> fine_shift;
+  assign fine_lag       = (fine_rounded[2:0] & ~(3'b111 << fine_shift)) - fine_half[2:0];
+
+  // ===========================================================================
   // Bookkeeping at the end of a window
   // ===========================================================================
 
   logic               skip;
-  logic               next_coarse;
   logic [1:0]         next_move;
   logic [7:0]         next_move_size;
+  logic [1:0]         next_halfway;
+  logic [3:0]         next_count;
+  logic [2:0]         next_lag;
+  logic [3:0]         next_gathered;
   logic [2:0]         next_updates;
   logic [15:0]        next_symbols;
   logic [7:0]         next_loss;
   logic [1:0]         next_mode;
-  logic               warm;
+  logic               edge_flip;
+  logic               balanced;
+  logic [2:0]         votes;
+  logic               fine_step;
   logic               decision_bit;
   logic               lost;
   logic               longest;
   logic               below_floor;
+  logic               ending;
+  logic               restart;
+  logic               coarse_end;
+  logic               leaning;
+  logic               lean_small;
+  logic               blending;
 
   // Signal level: the larger of the window sum and the second half, each as
   // its own exponent, so that a sum cancelled by a phase change mid-window
@@ -333,40 +592,117 @@ module tracker_symbol (
   assign second_level = $signed({2'b00, work_shift}) - $signed({2'b00, headroom});
   assign level        = (second_level > $signed({2'b00, symbol_shift})) ? second_level[3:0] : symbol_shift;
   assign below_floor  = level < track_loss[3:0];
-  assign warm         = (selected_updates >= 3'd2);
+
+  // half-turn votes: the inner pair flips and the junction does not, or back
+  assign edge_flip = pulling ? selected_edge_flip : change;
+  // Past a bin the inner pair flips on every symbol, as a half offset would,
+  // so a run after a quarter move holds the votes.
+  assign balanced  = (inner < VOTE_LARGEST) & (selected_amount < VOTE_LARGEST)
+                   & ~(pulling & (selected_run != 3'd0) & selected_leaned);
 
   always_comb begin
-    skip           = selected_moved_far | (inner >= SETTLED_LARGEST);
-    next_coarse    = selected_coarse;
+    votes = {1'b0, selected_halfway};
+    if (dot_negative && !edge_flip) begin
+      votes = votes + 3'd1;
+    end else if (edge_flip && !dot_negative && votes != 3'd0) begin
+      votes = votes - 3'd1;
+    end
+  end
+
+  // coarse end, early once the sums are decisive
+  assign ending     = completing | decisive;
+  assign restart    = completing & opposed;
+  assign coarse_end = gathering & decided & ending & ~restart;
+  assign leaning    = (lean_next >= 11'sd128) | (lean_next <= -11'sd128);
+  assign lean_small = (lean_next <= 11'sd63) & (lean_next >= -11'sd63);
+  assign blending   = leaning & ~decisive;
+
+  // After a quarter move on a sum that is not decisive the coarse error
+  // comes from the total of both sums.
+  logic signed [13:0] coarse_part;
+
+  assign coarse_part = !blending ? 14'(search_word)
+                     : (group == GROUP_COARSE_DOT) ? total_real : total_imag;
+
+  // drift estimate, divided only where the choice can take it
+  logic               unanimous;
+  logic               error_largest;
+  logic               estimate_wanted;
+  logic signed [15:0] drift_estimate;
+  logic signed [15:0] drift_choice;
+  logic [14:0]        cross_size;
+
+  assign unanimous       = (selected_rising == 4'd0) | (selected_rising == selected_products);
+  assign error_largest   = (error == 15'h7FFF);
+  assign estimate_wanted = (unanimous & (completing | (lean_small & error_largest)))
+                         | (completing & error_largest);
+  assign drift_estimate  = selected_sum_cross[14] ? -$signed({1'b0, drift_size}) : $signed({1'b0, drift_size});
+  assign cross_size      = selected_sum_cross[14] ? 15'(-selected_sum_cross) : 15'(selected_sum_cross);
+
+  always_comb begin
+    drift_choice = '0;
+    if (coarse_end) begin
+      if (unanimous && (completing || (decisive && error_largest && lean_small))) begin
+        drift_choice = drift_estimate;
+      end else if (completing && drift_size >= DRIFT_LEAST && error_largest) begin
+        drift_choice = drift_estimate >>> 1;
+      end
+    end
+  end
+
+  always_comb begin
+    skip           = ~decided | selected_moved | (inner >= SETTLED_LARGEST);
     next_move      = MOVE_NONE;
     next_move_size = '0;
-    if (selected_coarse) begin
-      if (inner >= FINE_SMALLEST) begin
-        next_move      = power_negative ? MOVE_EARLIER : MOVE_LATER;
-        next_move_size = 8'd128;
-        next_coarse    = 1'b0;
-        skip           = 1'b1;
-      end else if (cancelled && decided && warm) begin
-        next_move   = MOVE_LATER;
-        next_coarse = 1'b0;
-        skip        = 1'b1;
-      end else if (disagree || change) begin
-        skip = 1'b1;
-        if (warm) begin
-          next_coarse = 1'b0;
-          next_move   = dot_negative ? MOVE_LATER : MOVE_NONE;
+    next_halfway   = gathering ? 2'd0 : selected_halfway;
+    next_count     = gathering ? 4'd0 : selected_count;
+    next_lag       = gathering ? 3'd0 : selected_lag;
+    next_gathered  = selected_gathered;
+    fine_step      = 1'b0;
+    if (gathering) begin
+      skip = 1'b1;
+      if (decided) begin
+        next_gathered = selected_gathered + 4'd1;
+        if (restart) begin
+          next_gathered = '0;
+        end else if (ending) begin
+          next_gathered = COARSE_WINDOWS;
+          skip          = 1'b0;
+          if (leaning) begin
+            next_move      = lean_next[10] ? MOVE_EARLIER : MOVE_LATER;
+            next_move_size = 8'd128;
+          end else if (edge_larger) begin
+            next_move = MOVE_LATER;
+          end
         end
-      end else if (pulling && !decided) begin
-        skip = 1'b1;
       end
     end else if (decided && !selected_moved) begin
-      if (selected_amount >= FINE_SMALLEST) begin
-        next_move      = selected_direction ? MOVE_EARLIER : MOVE_LATER;
-        next_move_size = {1'b0, selected_amount};
-      end else if (change && selected_mode == TRACK) begin
-        next_move      = selected_direction ? MOVE_EARLIER : MOVE_LATER;
-        next_move_size = 8'd1;
+      if (balanced && votes >= (tracking ? VOTES_TRACK : VOTES_PULL_IN)) begin
+        next_halfway = '0;
+        next_count   = '0;
+        next_lag     = '0;
+        next_move    = MOVE_LATER;
+        skip         = 1'b1;
+      end else begin
+        if (balanced) begin
+          next_halfway = votes[1:0];
+        end
+        if (edge_flip) begin
+          fine_step  = 1'b1;
+          next_count = fine_count;
+          next_lag   = fine_lag;
+          if (fine_value > 0) begin
+            next_move      = MOVE_EARLIER;
+            next_move_size = fine_value[7:0];
+          end else if (fine_value < 0) begin
+            next_move      = MOVE_LATER;
+            next_move_size = 8'(-fine_value);
+          end
+        end
       end
+    end
+    if (tracking && decided) begin
+      skip = 1'b0;
     end
   end
 
@@ -380,12 +716,12 @@ module tracker_symbol (
     lost         = 1'b0;
     longest      = 1'b0;
     if (decided) begin
-      decision_bit = (selected_mode == TRACK);
+      decision_bit = tracking;
       next_symbols = (selected_symbols == 16'hFFFF) ? selected_symbols : selected_symbols + 16'd1;
-      if (selected_mode == PULL_IN && next_symbols >= {8'd0, track_acquire[7:0]}) begin
+      if (pulling && next_symbols >= {8'd0, track_acquire[7:0]}) begin
         next_mode = SEARCH;
       end
-      if (next_mode == SEARCH && !next_coarse) begin
+      if (next_mode == SEARCH && next_gathered == COARSE_WINDOWS) begin
         next_mode = TRACK;
       end
       if (below_floor) begin
@@ -393,7 +729,7 @@ module tracker_symbol (
       end else begin
         next_loss = '0;
       end
-      lost    = (track_loss[15:8] != 8'd0) & (next_loss == track_loss[15:8]);
+      lost    = (track_loss[15:8] != 8'd0) && (next_loss == track_loss[15:8]);
       longest = (next_symbols == track_max_symbols);
     end
   end
@@ -402,17 +738,25 @@ module tracker_symbol (
   // Sequence
   // ===========================================================================
 
-  // End of a window: decision, then the pair of halves within it (dot,
-  // power sum, cross and its division, power difference and its division,
-  // and in pull-in the agreement with the pair across the window start).
-  // Middle of a window: the pair across the window start (power sum, power
-  // difference and its division, and in pull-in its dot and cross).
+  // End of a window: outside pull-in the decision, and in track the cross
+  // with the stored value and the decided error division. Then the pair of
+  // halves within the window: power sum and dot, and in track the
+  // imbalance. Otherwise the cross follows, and once the coarse search is
+  // over the error and imbalance divisions. The coarse windows add their
+  // turn, the imbalance to the lean and the drift product instead. From the
+  // third the sums are measured; a decisive pair or the eighth ends the
+  // search unless the eighth restarts it, and the chosen sum is divided,
+  // then the drift sums where the choice needs them.
+  // Middle of a window: the pair across the window start, its power sum
+  // and dot, then the cross and drift product while gathering or the
+  // imbalance after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= IDLE;
-      group            <= GROUP_DECIDE;
+      group            <= GROUP_DOT;
       tracker          <= '0;
       is_end           <= 1'b0;
+      deciding         <= 1'b0;
       after_difference <= 1'b0;
       issued           <= '0;
       returned         <= '0;
@@ -425,22 +769,33 @@ module tracker_symbol (
       previous_shift   <= '0;
       symbol_shift     <= '0;
       change           <= 1'b0;
-      cancelled        <= 1'b0;
-      disagree         <= 1'b0;
       dot_negative     <= 1'b0;
-      cross_negative   <= 1'b0;
-      power_negative   <= 1'b0;
+      error_negative   <= 1'b0;
       power_positive   <= 1'b0;
+      cross_negative   <= 1'b0;
+      opposed          <= 1'b0;
+      decisive         <= 1'b0;
+      edge_larger      <= 1'b0;
       keep_real        <= '0;
       keep_imag        <= '0;
-      turn_real        <= '0;
-      turn_imag        <= '0;
+      turn_shift       <= '0;
       error            <= '0;
       inner            <= '0;
       divisor_pair     <= '0;
       divisor_sum      <= '0;
       divide_error     <= 1'b0;
+      divide_drift     <= 1'b0;
       steps            <= '0;
+      product_dot      <= '0;
+      product_cross    <= '0;
+      lean_next        <= '0;
+      total_real       <= '0;
+      total_imag       <= '0;
+      inner_size       <= '0;
+      edge_size        <= '0;
+      size_sum         <= '0;
+      total_size       <= '0;
+      drift_size       <= '0;
     end else begin
       unique case (state)
         IDLE: begin
@@ -451,19 +806,28 @@ module tracker_symbol (
           end
         end
 
+        // the stored symbol scaled by 256 gives the decided error the
+        // scaling of the pair turn error
         LOAD: begin
           work_real        <= selected_hold_real;
           work_imag        <= selected_hold_imag;
           work_shift       <= '0;
+          previous_real    <= {selected_symbol_real, 8'd0};
+          previous_imag    <= {selected_symbol_imag, 8'd0};
+          divisor_pair     <= 17'd1;
           after_difference <= 1'b0;
           change           <= 1'b0;
-          disagree         <= 1'b0;
           inner            <= '0;
+          opposed          <= 1'b0;
+          decisive         <= 1'b0;
           state            <= NORMALIZE;
         end
 
         // after the difference the half before it shifts along
         NORMALIZE: begin
+          issued      <= '0;
+          returned    <= '0;
+          accumulator <= '0;
           if (!fits) begin
             work_real  <= work_real >>> 1;
             work_imag  <= work_imag >>> 1;
@@ -473,17 +837,16 @@ module tracker_symbol (
               previous_imag <= previous_imag >>> 1;
             end
           end else if (after_difference) begin
-            group       <= GROUP_DOT;
-            issued      <= '0;
-            returned    <= '0;
-            accumulator <= '0;
-            state       <= PRODUCTS;
+            if (!decided) begin
+              state <= STORE;
+            end else begin
+              group <= GROUP_SUM;
+              state <= PRODUCTS;
+            end
           end else if (is_end && decided && !pulling) begin
-            group       <= GROUP_DECIDE;
-            issued      <= '0;
-            returned    <= '0;
-            accumulator <= '0;
-            state       <= PRODUCTS;
+            deciding <= 1'b1;
+            group    <= GROUP_DOT;
+            state    <= PRODUCTS;
           end else if (is_end) begin
             state <= KEEP;
           end else if (selected_first) begin
@@ -510,35 +873,50 @@ module tracker_symbol (
           issued      <= '0;
           returned    <= '0;
           accumulator <= '0;
-          unique case (group)
-            GROUP_DECIDE: begin
-              change <= accumulator[33];
-              state  <= KEEP;
+          if (group == GROUP_DOT || group == GROUP_SUM || group == GROUP_COARSE_DOT) begin
+            if (divisor_pair < divisor_candidate) begin
+              divisor_pair <= divisor_candidate;
             end
+          end
+          unique case (group)
             GROUP_DOT: begin
-              turn_real    <= accumulator[32:25];
               dot_negative <= accumulator[33];
-              divisor_pair <= magnitude[31:15];
-              group        <= is_end ? GROUP_SUM : GROUP_CROSS;
-              state        <= PRODUCTS;
+              if (deciding) begin
+                change <= accumulator[33];
+                state  <= tracking ? PRODUCTS : KEEP;
+                group  <= GROUP_CROSS;
+              end else if (!is_end && !gathering) begin
+                state <= STORE;
+              end else begin
+                group <= (is_end && tracking) ? GROUP_DIFFERENCE : GROUP_CROSS;
+                state <= PRODUCTS;
+              end
             end
             GROUP_SUM: begin
+              turn_shift  <= power_shift;
               divisor_sum <= (accumulator[32:16] == 17'd0) ? 17'd1 : accumulator[32:16];
-              if (divisor_pair < accumulator[33:17]) begin
-                divisor_pair <= accumulator[33:17];
-              end else if (divisor_pair == 17'd0) begin
-                divisor_pair <= 17'd1;
-              end
-              group <= is_end ? GROUP_CROSS : GROUP_DIFFERENCE;
-              state <= PRODUCTS;
+              group       <= (is_end || gathering) ? GROUP_DOT : GROUP_DIFFERENCE;
+              state       <= PRODUCTS;
             end
-            GROUP_CROSS: begin
-              turn_imag      <= accumulator[32:25];
-              cross_negative <= accumulator[33];
-              if (is_end) begin
-                divide_error <= 1'b1;
-                accumulator  <= 34'(magnitude_top);
-                steps        <= 4'd15;
+            GROUP_CROSS, GROUP_COARSE_CROSS: begin
+              if (group == GROUP_CROSS && !deciding) begin
+                cross_negative <= accumulator[33];
+              end
+              if (group == GROUP_CROSS && gathering && !deciding) begin
+                if (is_end) begin
+                  group <= GROUP_DIFFERENCE;
+                  state <= PRODUCTS;
+                end else if (drift_add) begin
+                  group <= GROUP_DRIFT_DOT;
+                  state <= PRODUCTS;
+                end else begin
+                  state <= STORE;
+                end
+              end else begin
+                error_negative <= accumulator[33] ^ (deciding & dot_negative);
+                divide_error   <= 1'b1;
+                accumulator    <= 34'(magnitude_top);
+                steps          <= 4'd15;
                 if (magnitude_top >= {1'b0, divisor_pair}) begin
                   error <= '1;
                   state <= DIVIDED;
@@ -546,13 +924,10 @@ module tracker_symbol (
                   error <= '0;
                   state <= DIVIDE;
                 end
-              end else begin
-                state <= STORE;
               end
             end
             GROUP_DIFFERENCE: begin
-              power_negative <= accumulator[33];
-              power_positive <= ~accumulator[33] & (accumulator != 34'd0);
+              power_positive <= positive;
               divide_error   <= 1'b0;
               accumulator    <= 34'(magnitude_top);
               steps          <= 4'd7;
@@ -564,16 +939,38 @@ module tracker_symbol (
                 state <= DIVIDE;
               end
             end
+            GROUP_TOTAL: begin
+              total_real <= {~accumulator[13], accumulator[12:0]};
+              total_imag <= accumulator[27:14];
+              group      <= GROUP_SIZES;
+              state      <= PRODUCTS;
+            end
+            GROUP_SIZES: begin
+              inner_size <= accumulator[13:0];
+              edge_size  <= accumulator[27:14];
+              state      <= MEASURE;
+            end
+            GROUP_DRIFT_DOT: begin
+              product_dot <= accumulator[19:8];
+              group       <= GROUP_DRIFT_CROSS;
+              state       <= PRODUCTS;
+            end
+            GROUP_DRIFT_CROSS: begin
+              product_cross <= accumulator[19:8];
+              state         <= FOLD_SIGN;
+            end
             default: begin
-              disagree <= accumulator[33];
-              state    <= STORE;
+              group <= GROUP_COARSE_CROSS;
+              state <= COARSE;
             end
           endcase
         end
 
         DIVIDE: begin
           accumulator <= {16'd0, quotient_bit ? doubled - {1'b0, divisor} : doubled};
-          if (divide_error) begin
+          if (divide_drift) begin
+            drift_size <= {drift_size[13:0], quotient_bit};
+          end else if (divide_error) begin
             error <= {error[13:0], quotient_bit};
           end else begin
             inner <= {inner[5:0], quotient_bit};
@@ -586,22 +983,123 @@ module tracker_symbol (
 
         DIVIDED: begin
           accumulator <= '0;
-          if (divide_error) begin
+          if (divide_drift) begin
+            divide_drift <= 1'b0;
+            state        <= STORE;
+          end else if (divide_error && deciding) begin
+            state <= KEEP;
+          end else if (divide_error && group == GROUP_COARSE_CROSS) begin
+            state <= estimate_wanted ? DRIFT_LOAD : STORE;
+          end else if (divide_error) begin
             group <= GROUP_DIFFERENCE;
             state <= PRODUCTS;
+          end else if (is_end && gathering) begin
+            state <= LEAN;
+          end else if (is_end) begin
+            state <= STORE;
           end else begin
-            if (is_end) begin
-              group <= GROUP_AGREE;
-              state <= (pulling && decided) ? PRODUCTS : STORE;
-            end else begin
-              group <= GROUP_DOT;
-              state <= pulling ? PRODUCTS : STORE;
-            end
+            group <= GROUP_DOT;
+            state <= PRODUCTS;
+          end
+        end
+
+        // the chosen sum times 2^15, so the pair results see |dot| and
+        // |cross| >> 1
+        COARSE: begin
+          accumulator <= 34'(coarse_part) <<< 15;
+          state       <= RESULT;
+        end
+
+        LEAN: begin
+          lean_next <= selected_lean + (power_positive ? 11'(inner) : -11'(inner));
+          if (drift_add) begin
+            group <= GROUP_DRIFT_DOT;
+            state <= PRODUCTS;
+          end else if (testing) begin
+            group <= GROUP_TOTAL;
+            state <= PRODUCTS;
+          end else begin
+            state <= STORE;
+          end
+        end
+
+        // drift product folded to within an eighth of the positive axis
+        FOLD_SIGN: begin
+          if (product_dot < 0) begin
+            product_dot   <= -product_dot;
+            product_cross <= -product_cross;
+          end
+          state <= FOLD_TURN;
+        end
+
+        FOLD_TURN: begin
+          if (product_cross > product_dot) begin
+            product_dot   <= product_cross;
+            product_cross <= -product_dot;
+          end else if (-product_cross > product_dot) begin
+            product_dot   <= -product_cross;
+            product_cross <= product_dot;
+          end
+          state <= ADD_DRIFT;
+        end
+
+        ADD_DRIFT: begin
+          if (is_end && testing) begin
+            group <= GROUP_TOTAL;
+            state <= PRODUCTS;
+          end else begin
+            state <= STORE;
+          end
+        end
+
+        // |inner| + |edge| against |inner + edge|
+        MEASURE: begin
+          size_sum   <= {1'b0, inner_size} + {1'b0, edge_size};
+          total_size <= (total_real < 0 ? -15'(total_real) : 15'(total_real))
+                      + (total_imag < 0 ? -15'(total_imag) : 15'(total_imag));
+          state      <= DECIDE;
+        end
+
+        DECIDE: begin
+          opposed     <= (size_sum >> 3) > total_size;
+          decisive    <= ((size_sum >> 1) <= total_size)
+                       & (({1'b0, edge_size} > {inner_size, 1'b0}) | ({1'b0, inner_size} > {edge_size, 1'b0}));
+          edge_larger <= {1'b0, edge_size} > {1'b0, inner_size} + {3'd0, inner_size[13:2]};
+          state       <= CHOOSE;
+        end
+
+        CHOOSE: begin
+          if (ending && !restart) begin
+            divisor_pair <= 17'd1;
+            group        <= GROUP_COARSE_DOT;
+            state        <= COARSE;
+          end else begin
+            state <= STORE;
+          end
+        end
+
+        // drift quotient of the folded sums
+        DRIFT_LOAD: begin
+          accumulator  <= 34'(cross_size);
+          divisor_pair <= (selected_sum_dot == 14'd0) ? 17'd1 : 17'(selected_sum_dot);
+          divide_error <= 1'b1;
+          divide_drift <= 1'b1;
+          steps        <= 4'd15;
+          state        <= DRIFT_CHECK;
+        end
+
+        DRIFT_CHECK: begin
+          if (accumulator[16:0] >= divisor_pair) begin
+            drift_size <= '1;
+            state      <= DIVIDED;
+          end else begin
+            drift_size <= '0;
+            state      <= DIVIDE;
           end
         end
 
         KEEP: begin
-          cancelled    <= (5'(work_shift) + 5'd2 <= 5'(selected_half_shift));
+          deciding     <= 1'b0;
           symbol_shift <= work_shift;
           keep_real    <= work_real16[15:8];
           keep_imag    <= work_imag16[15:8];
@@ -612,6 +1110,7 @@ module tracker_symbol (
           previous_real  <= selected_half_real;
           previous_imag  <= selected_half_imag;
           previous_shift <= selected_half_shift;
+          divisor_pair   <= 17'd1;
           state          <= ALIGN;
         end
 
@@ -666,30 +1165,73 @@ module tracker_symbol (
   // ===========================================================================
 
   logic signed [15:0] signed_error;
+  logic               edge_write;
+  logic               fine_write;
 
-  assign signed_error = cross_negative ? -$signed({1'b0, error}) : $signed({1'b0, error});
+  // Within a run, a pull-in pair past a quarter turn takes the largest error
+  // of the run's sign, as its turn error falls again there.
+  logic               unwrap;
+  logic               final_negative;
+  logic               final_large;
 
-  assign write_done         = (state == DONE);
-  assign write_half         = (state == STORE);
-  assign write_half_real    = work_real16;
-  assign write_half_imag    = work_imag16;
-  assign write_half_shift   = work_shift;
+  assign unwrap         = pulling & ~skip & (selected_run != 3'd0) & dot_negative
+                        & (cross_negative == selected_run_negative);
+  assign final_negative = unwrap ? cross_negative : error_negative & (error != 15'd0);
+  assign final_large    = unwrap | (error >= RUN_ERROR_LEAST);
+  assign signed_error   = unwrap ? (cross_negative ? -16'sd32767 : 16'sd32767)
+                        : error_negative ? -$signed({1'b0, error}) : $signed({1'b0, error});
 
-  assign write_symbol       = ((state == STORE) & ~is_end & decided & pulling) | (state == BOOK);
-  assign write_symbol_real  = is_end ? keep_real : turn_real;
-  assign write_symbol_imag  = is_end ? keep_imag : turn_imag;
+  // run of like-signed large pull-in errors
+  always_comb begin
+    write_run          = selected_run;
+    write_run_negative = selected_run_negative;
+    if (pulling && !skip) begin
+      write_run_negative = final_negative;
+      if (!final_large) begin
+        write_run = '0;
+      end else if (final_negative == selected_run_negative) begin
+        write_run = (selected_run == RUN_LARGEST) ? selected_run : selected_run + 3'd1;
+      end else begin
+        write_run = 3'd1;
+      end
+    end
+  end
 
-  assign write_timing          = (state == STORE) & ~is_end & decided;
-  assign write_direction_value = power_positive;
-  assign write_amount          = selected_moved ? 7'd0 : inner;
+  assign write_done       = (state == DONE);
+  assign write_half       = (state == STORE);
+  assign write_half_real  = work_real16;
+  assign write_half_imag  = work_imag16;
+  assign write_half_shift = work_shift;
+
+  // a turn into a coarse sum, the junction of a middle event, the fine search
+  assign edge_write = (state == STORE) & ~is_end & decided & ~gathering;
+  assign fine_write = (state == BOOK) & (~gathering | (decided & ending));
+
+  assign write_search  = turn_pending | edge_write | fine_write;
+  assign write_restart = (state == BOOK) & decided & restart;
+
+  always_comb begin
+    if (edge_write) begin
+      write_search_word  = EDGE_IMAG;
+      write_search_value = {4'd0, power_positive, selected_moved ? 7'd0 : inner, dot_negative};
+    end else if (fine_write) begin
+      write_search_word  = EDGE_REAL;
+      write_search_value = {4'd0, next_halfway, next_count, next_lag};
+    end else begin
+      write_search_word  = is_end ? (turn_imag ? INNER_IMAG : INNER_REAL) : (turn_imag ? EDGE_IMAG : EDGE_REAL);
+      write_search_value = turn_sum;
+    end
+  end
 
   assign write_book             = (state == BOOK);
-  assign write_correction_value = skip ? 16'sd0 : signed_error;
+  assign write_symbol_real      = keep_real;
+  assign write_symbol_imag      = keep_imag;
+  assign write_correction_value = skip ? 16'sd0 : tracking ? signed_error >>> 2 : signed_error;
   assign write_pull_in          = pulling;
   assign write_move             = next_move;
   assign write_move_size        = next_move_size;
   assign write_mode             = next_mode;
-  assign write_coarse           = next_coarse;
+  assign write_gathered         = next_gathered;
   assign write_updates          = next_updates;
   assign write_symbols          = next_symbols;
   assign write_loss             = next_loss;
@@ -698,5 +1240,29 @@ module tracker_symbol (
   assign write_bit_value = change;
   assign write_release   = (state == BOOK) & (lost | longest);
   assign write_reason    = lost ? 2'd0 : 2'd1;
+
+  assign write_turn       = (state == STORE) & gathering & decided;
+  assign write_turn_inner = is_end;
+  assign write_turn_value = {turn_cross, turn_dot};
+
+  assign write_drift           = (state == ADD_DRIFT);
+  assign write_sum_drift_dot   = selected_sum_dot + 14'(product_dot);
+  assign write_sum_drift_cross = selected_sum_cross + 15'(product_cross);
+  assign write_drift_products  = selected_products + 4'd1;
+  assign write_drift_rising    = selected_rising + 4'(product_cross > 0);
+
+  assign write_coarse       = (state == BOOK) & gathering & decided;
+  assign write_lean         = restart ? 11'sd0 : lean_next;
+  assign write_gathered_all = completing;
+  assign write_leaned       = coarse_end ? leaning : selected_leaned;
+  assign write_drift_step   = drift_choice;
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (state == BOOK) & fine_step |-> (fine_value >= -9'sd128) && (fine_value <= 9'sd128))
+    else $error("fine timing step beyond 128 samples");
 
 endmodule

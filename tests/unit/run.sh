@@ -187,6 +187,11 @@ expect pass tracker_seed5 python3 tests/unit/tracker/run_bank.py --seed 5 --buil
 expect pass tracker_seed7 python3 tests/unit/tracker/run_bank.py --seed 7 --build "$build/tracker/seed7"
 expect pass tracker_aligned python3 tests/unit/tracker/run_bank.py --seed 5 --aligned \
   --build "$build/tracker/aligned"
+
+# The engine held off its multiplier for 3,000 cycles with eight events
+# waiting: the input must wait instead of the engine being late.
+expect pass tracker_engine_hold python3 tests/unit/tracker/run_bank.py --seed 5 --aligned \
+  --engine-hold 6130 3000 --build "$build/tracker/engine_hold"
 expect fail tracker_flipped python3 tests/unit/tracker/run_bank.py --seed 5 --flip-model-bit \
   --build "$build/tracker/flipped"
 
@@ -194,13 +199,14 @@ expect fail tracker_flipped python3 tests/unit/tracker/run_bank.py --seed 5 --fl
 # Listed miss
 # ----------------------------------------------------------------------------
 
-# test_model_bursts.py fails by design: 21 of its 432 bursts are acquired
-# late or not at all (tracker document, section 7.1.10). It stays a miss, and
-# fewer than 411 decoded bursts would be a regression.
+# test_model_bursts.py fails by design: 56 of its 720 bursts, all with a
+# seed drift 1,024 or 2,048 units off, are acquired late or not at all
+# (tracker document, section 7.1.10). It stays a miss, and fewer than 664
+# decoded bursts would be a regression.
 python3 tests/unit/tracker/test_model_bursts.py > "$build/model_bursts.log" 2>&1
-summary=$(grep -E '^[0-9]+ of 432 bursts' "$build/model_bursts.log")
+summary=$(grep -E '^[0-9]+ of 720 bursts' "$build/model_bursts.log")
 decoded=${summary%% *}
-if [ -n "$summary" ] && [ "$decoded" -ge 411 ]; then
+if [ -n "$summary" ] && [ "$decoded" -ge 664 ]; then
   echo "unit model_bursts: listed miss, $summary"
 else
   failed=$((failed + 1))

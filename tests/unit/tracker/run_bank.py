@@ -67,20 +67,38 @@ def build(seed):
     return bursts.quantize(stream), arms, sent
 
 
+# The allocator arms only a free tracker. A planned arm of a tracker that the
+# model still holds waits until REARM_GAP samples after the model's release,
+# so that the bank's end record has left before the arm.
+REARM_GAP = 64
+
+
 def model_records(samples, arms, release_at, settings):
     trackers = [tracker.Tracker(number) for number in range(8)]
     records = {number: [] for number in range(8)}
+    waiting = sorted(arms)
+    placed = []
+    free_since = [-REARM_GAP] * 8
     for index, (in_phase, quadrature) in enumerate(samples):
-        for start, number, frequency, drift in arms:
-            if start == index:
+        for arm in list(waiting):
+            start, number, frequency, drift = arm
+            if start <= index and not trackers[number].active and index - free_since[number] >= REARM_GAP:
                 trackers[number].arm(frequency, drift)
+                placed.append((index, number, frequency, drift))
+                waiting.remove(arm)
+                if index != start:
+                    print(f"tracker {number}: arm planned at sample {start} waits until {index}")
         if index == release_at:
             for unit in trackers:
                 if unit.active:
                     records[unit.number] += unit.release(tracker.DISABLED)
         for unit in trackers:
             records[unit.number] += unit.sample(in_phase, quadrature, settings)
-    return records
+            if unit.active:
+                free_since[unit.number] = index + 1
+    if waiting:
+        raise SystemExit(f"planned arms never placed: {waiting}")
+    return records, placed
 
 
 def word(record):
@@ -89,7 +107,7 @@ def word(record):
     return (0x3 << 28) | (record[1] << 25) | (record[2] << 23) | record[3]
 
 
-def write_stimulus(path, samples, arms, release_at, seed):
+def write_stimulus(path, samples, arms, release_at, seed, engine_hold=None):
     pace = random.Random(seed)
     with open(path, "w") as stimulus:
         stimulus.write("G %04x %04x %04x %04x\n" % SETTINGS)
@@ -101,6 +119,8 @@ def write_stimulus(path, samples, arms, release_at, seed):
                 stimulus.write("R\n")
             if index == 30000:
                 stimulus.write("P 40000\n")
+            if engine_hold and index == engine_hold[0]:
+                stimulus.write(f"H {engine_hold[1]}\n")
             gap = 0 if pace.random() < 0.7 else pace.randint(1, 6)
             data = ((quadrature & 0xFFFF) << 16) | (in_phase & 0xFFFF)
             stimulus.write(f"S {gap} {data:08x}\n")
@@ -123,6 +143,8 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build" / "tracker" / "bank"))
     parser.add_argument("--aligned", action="store_true",
                         help="arm all eight trackers together instead of the staggered plan")
+    parser.add_argument("--engine-hold", type=int, nargs=2, metavar=("SAMPLE", "CYCLES"),
+                        help="hold the symbol engine off its multiplier for CYCLES from SAMPLE")
     parser.add_argument("--flip-model-bit", action="store_true",
                         help="corrupt one model record, to see the comparison fail")
     arguments = parser.parse_args()
@@ -134,14 +156,14 @@ def main():
     samples, arms, sent = build(arguments.seed)
     release_at = SAMPLES - 1500
     settings = tracker.Settings(*SETTINGS)
-    expected = model_records(samples, arms, release_at, settings)
+    expected, arms = model_records(samples, arms, release_at, settings)
     if arguments.flip_model_bit:
         number = next(n for n in range(8) if expected[n])
         first = expected[number][0]
         expected[number][0] = first[:3] + (first[3] ^ 1,)
 
     stimulus = build_dir / "stimulus.txt"
-    write_stimulus(stimulus, samples, arms, release_at, arguments.seed)
+    write_stimulus(stimulus, samples, arms, release_at, arguments.seed, arguments.engine_hold)
     code, output = simulate(build_dir, stimulus)
     (build_dir / "simulation.log").write_text(output)
 
@@ -184,9 +206,11 @@ def main():
             else:
                 segments.append(current)
                 current = []
+        # In noise a release for loss came 17 symbols after a burst's end
+        # (stimulus seed 7), so up to 24 decisions past the end are not counted.
         for segment, bits in zip(segments, bits_sent):
             decoded = bursts.record_bits(segment)
-            errors, start = bursts.best_match(bits, decoded, overhang=12) if decoded else (0, None)
+            errors, start = bursts.best_match(bits, decoded, overhang=24) if decoded else (0, None)
             print(f"  burst on tracker {number}: {len(decoded)} of {len(bits)} bits decoded, "
                   f"{errors} errors")
 

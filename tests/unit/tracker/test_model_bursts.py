@@ -22,13 +22,13 @@ import tracker  # noqa: E402
 SYMBOLS = 48
 NOISE = (0.0, 1000.0)
 TRUE_DRIFTS = (2048, -2048)
-DRIFT_ERRORS = (0, 1024, 2048)
+DRIFT_ERRORS = (0, 128, 256, 1024, 2048)
 SEED_ERRORS = (0.5, -0.5, 1.25, -1.25)
 OFFSETS = (0, 64, 128, 192, 255, 256, 320, 384, 448)
 
 # The first record of 16 decoded bits must leave within this many symbols
 # of the arming.
-FIRST_RECORD_SYMBOLS = 28
+FIRST_RECORD_SYMBOLS = 44
 
 
 def matrix(seed):

@@ -39,6 +39,7 @@ module tracker_bank_tb;
     .arm_frequency        (arm_frequency),
     .arm_drift            (arm_drift),
     .release_all          (release_all),
+    .flush                (1'b0),
     .tracker_bin          (tracker_bin),
     .busy                 (busy),
     .track_gain           (track_gain),
@@ -197,6 +198,9 @@ module tracker_bank_tb;
       end else if (command == "P") begin
         count = $fscanf(file, "%d", value_a);
         hold_ready_low = value_a;
+      end else if (command == "H") begin
+        count = $fscanf(file, "%d", value_a);
+        hold_engine(value_a);
       end else begin
         $display("BENCH FAIL unknown command %s", command);
         $finish;
@@ -218,6 +222,18 @@ module tracker_bank_tb;
     $display("BENCH DONE");
     $finish;
   end
+
+  // Engine held off its multiplier, as a slower engine would be
+  task automatic hold_engine(int cycles);
+    fork
+      begin
+        force dut.engine_grant = 1'b0;
+        $display("ENGINE_HOLD from cycle %0d for %0d cycles", cycle, cycles);
+        repeat (cycles) @(negedge clk);
+        release dut.engine_grant;
+      end
+    join_none
+  endtask
 
   initial begin
     #50000000;
