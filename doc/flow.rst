@@ -43,6 +43,11 @@ netlist to the final database measured in run release-11 (cotopaxi_unbd
 floorplan, section 1). Release 1.0 and 1.1 used 24.65%, measured in run
 release-07 with release 1.0's trees.
 
+After its repair the place stage removes every buffer whose output net has
+no load, with that net. In release-14 one such buffer, left by that repair,
+reached the final database, and its net, without a wire and so without
+parasitics, stopped the flat timing check.
+
 The OpenROAD stages source ``flow/setup.tcl``, which holds the procs that
 several stages share. ``buffer_pins`` inserts a buffer through odb and moves
 the given pins behind it, for the scan port buffers at placement and the

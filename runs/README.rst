@@ -54,6 +54,7 @@ folder under its name.
    fabric-reset-01  d337519+   rtl-sim -         -          -         -          -         -          tests/unit/fabric_reset/README.rst
    tracker-model-02 2d7cbd7    model   -         -          -         -          -         -          tracker-model-02.rst
    release-14       6c968b3+   final   +0.190    0.000      +0.093    0          0         1,023,372  release-14.rst
+   tracker-rtl-01   d08d6b3    fplan   -         -          -         -          -         873,998    tracker-rtl-01.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -84,9 +85,12 @@ database (the sign-off command read -0.016 ns), and its DRC is the router's
 count. eco1-02 did not reach a final database (record eco1-02).
 
 tracker-model-01 is a study of the tracker model's timing and
-frequency loops at commit ab1c18e of branch ``tracker-timing-wip``, with no
-layout, and tracker-model-02 its sequel at commit 2d7cbd7 of that branch,
-with the RTL, the testbench and the floorplan stage of that RTL.
+frequency loops at development commit ab1c18e, with no layout, and
+tracker-model-02 its sequel at development commit 2d7cbd7, with the RTL,
+the testbench and the floorplan stage of that RTL. Neither commit is in
+this repository's history; the tracker files of the second landed in
+d08d6b3, and tracker-rtl-01 is that RTL's bank tests, testbench and
+floorplan stage, whose area is the synthesized standard-cell area.
 release-14 is release 1.4; its stages up to the ECO ran from d8656d1 and
 the clone was brought forward to 6c968b3 during the run (its record,
 section 1). bandpower-01 is release 1.2's flow on release 1.2's RTL with the

@@ -86,8 +86,9 @@ own-checks``:
    Error: flat_timing.tcl, 81 flat_timing: 1 drivers without parasitics, first u_unbd/place22385/X
 
 The output net of ``place22385`` has no load on the routed, ECO, post and
-final databases, so it has no wire and no parasitics. The global-route
-repair left it so.
+final databases, so it has no wire and no parasitics. The placement
+stage's repair left it so: it is the only such buffer on the placed
+database too, and the place stage of later commits removes it.
 
 3. Against release-12
 =====================

@@ -18,9 +18,9 @@ gains of the pull-in followed the noise of the last symbol.
 2. Change tried
 ===============
 
-The model of commit ab1c18e (branch ``tracker-timing-wip``, not in the RTL
-of main) has these timing and frequency loops, with the RTL matching it in
-the bank test:
+The model of a development commit, ab1c18e, which did not land and is not
+in this repository's history, has these timing and frequency loops, with
+the RTL matching it in the bank test:
 
 - a coarse search that gathers the unit turns of the pairs within the
   windows and across their starts for eight windows, chooses the set without
@@ -39,7 +39,7 @@ the bank test:
 3. Commands
 ===========
 
-Run from the repository root of commit ab1c18e, with the old model for the
+Run from the repository root of that commit, with the old model for the
 comparison taken from release 1.2's tree with the band power patch::
 
     python3 tests/unit/tracker/ber_curve.py --bursts 200 --jobs 5
@@ -133,7 +133,7 @@ The new first records leave at most 43.3 symbols after the arming (old
   more, still lost 55 of 100 noise-free bursts at 1,408 units, because the
   carrier is 1.5 bins off by the eighth window and the pairs that straddle
   a phase change then turn by less than the others.
-- The figures are of the model. The RTL of commit ab1c18e matches it record
+- The figures are of the model. The RTL of that commit matched it record
   for record in the bank test (section 7.1.11 of the specification), which
   was run on its default stimulus seed, seeds 3 and 7 and the aligned run,
   not on these

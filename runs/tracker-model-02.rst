@@ -19,11 +19,12 @@ locked a bin away.
 2. Fix
 ======
 
-The model, RTL, cases and tracker arithmetic of this run are at commit
-2d7cbd7 of branch ``tracker-timing-wip``, on top of those of
-tracker-model-01. The model (``model/tracker.py``, tracker arithmetic,
-sections 7.1.2 and 7.1.5 to 7.1.7, as on that branch) adds to the coarse
-search:
+The model, RTL, cases and tracker arithmetic of this run were made at a
+development commit, 2d7cbd7, which is not in this repository's history.
+Its working tree was kept, and its tracker files landed in
+commit d08d6b3 with the changes of record tracker-rtl-01. The model
+(``model/tracker.py``, tracker arithmetic, sections 7.1.2 and 7.1.5 to
+7.1.7) adds to the coarse search:
 
 - an early end from the third window on, once the inner and edge sums
   point the same way and one is more than twice the other;

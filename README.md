@@ -18,8 +18,8 @@ integration shell (11 of 11 groups) and the own checks (7 of 7,
 utilization 52.25%) were run as separate make targets on the same build
 beside the sign-off run, which was stopped after its verdict. The flat
 timing check could not run: its flat session stopped on one driver without
-parasitics, a buffer (`place22385`) whose output the global-route repair
-left with no load. The release bars (`signoff run --release`) were not
+parasitics, a buffer (`place22385`) whose output the placement stage's
+repair left with no load. The release bars (`signoff run --release`) were not
 run. `tb/pending` is empty.
 
 Release 1.4 is release 1.2's RTL with the band power registers at 0x14 and
@@ -31,17 +31,20 @@ floorplan rule for that RTL, 2,511.84 x 1,674.54 um, so its outline, pins
 and feed points differ from release 1.2's (`doc/integration.rst`, section
 1).
 
-The tracker's timing search and frequency loops are release 1.2's, which
-follow the noise at 10 to 15 dB Es/N0 (9.0e-2 bit error rate at 12 dB in
-the model, record tracker-model-01). Their mend is not in this release: on
-branch `tracker-timing-wip` at commit 2d7cbd7 the model reaches no error
-at 12 dB and acquires seed drifts 1,408 units off, and its RTL passes the
-testbench, but that RTL's die (4,574,361 um2) is over the locked ceiling
-of 4,345,000 um2 (record tracker-model-02). Release 1.3, release 1.2's
-database with the band power registers as ECO 1, was set aside before its
-routing closed (records eco1-01 and eco1-02). Its patches and stage
-scripts stay in `eco/eco1/`, outside the build and CI, and run at commit
-d337519.
+The RTL of this checkout is release 1.4's with three changes that have not
+been laid out. The tracker's new timing and frequency loops settle on the
+symbol boundaries in noise (no bit error in 20,575 bits at 12 dB Es/N0 in
+the model, against 9.0e-2 with release 1.4's loops, records tracker-model-01
+and tracker-model-02, and tracker arithmetic, section 7.1.10). A tracker
+armed before `enable` is cleared that has taken no sample by then takes
+none until the release (specification, section 6, rule 6). The input waits
+while a tracker's symbol engine result is due (tracker arithmetic, section
+7.1.6). By the floorplan rule this RTL's die is 4,574,361 um2, over the
+locked ceiling of 4,345,000 um2 (run tracker-rtl-01), so the tracker's
+state must shrink before a layout. Release 1.3, release 1.2's database
+with the band power registers as ECO 1, was set aside before its routing
+closed (records eco1-01 and eco1-02). Its patches and stage scripts stay
+in `eco/eco1/`, outside the build and CI, and run at commit d337519.
 
 ## Releases
 
@@ -170,7 +173,7 @@ Other targets:
 | `make bench-sources` | the patched testbench copy in `build/bench/` |
 | `make lock` | `signoff lock`: the locked limits against the copies in `signoff/`; it is judged only where the locked limits stand beside the checkout, and says N/A elsewhere |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests also run with a planted fault that must fail; the tracker model's burst matrix is a listed miss (411 of 432) |
+| `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests also run with a planted fault that must fail; the tracker model's burst matrix is a listed miss (664 of 720) |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make mutant-signatures` | outside CI: the surviving mutants against the original, output by output (`doc/mutants.rst`) |
 | `make cases`, `make cases-check` | regenerates `tests/cases/` from the reference model, or compares it |
@@ -213,10 +216,12 @@ Open, and not items of the sign-off command:
   region was not tried.
 - The flat timing check (`make flat-check`) could not run on release-14:
   its flat session stopped on `u_unbd/place22385/X`, a buffer whose output
-  net the global-route repair left without a load and so without
-  parasitics (the same on the routed, ECO and post databases). The views
-  were therefore not compared with the flat netlist port by port in this
-  release. Removing such buffers in the post stage was not done.
+  net the placement stage's repair left without a load and so without
+  parasitics (the same on every later database). The views were therefore
+  not compared with the flat netlist port by port in this release. The
+  place stage now removes such buffers; on release-14's placed database
+  that step removed this buffer alone, and no later stage of the changed
+  flow has been run.
 - The clock-pin slew at typical was 115.19 ps in release-12
   (`u_core_reset.sync`) and 73.75 ps in release-14; the limit is 150 ps.
 - The views' Liberty models take the raw resets' test-mode arcs, which are
@@ -230,19 +235,19 @@ Open, and not items of the sign-off command:
   `s_axis_tdata[0]`), because the shell's budgets count from its clock
   ports while the models' arcs hold the block's insertion delay
   (`integration/shell.mk`).
-- The tracker's timing search still follows the noise at 10 to 15 dB
-  Es/N0 (9.0e-2 bit error rate at 12 dB in the model, record
-  tracker-model-01). The mend on branch `tracker-timing-wip` (commit
-  2d7cbd7, record tracker-model-02) has no bit error at 12 dB in the model
-  and its RTL passes the testbench, but its die of 4,574,361 um2 is over
-  the locked ceiling, its bank test with stimulus seed 7 stops on a re-arm
-  of a burst that its model still tracks with bit errors (seed one bin off
-  at the largest drift line), its engine's worst event (about 146 cycles)
-  can overrun the sample slot when eight trackers end their search
-  together, and the generator's DR-6 check lists a report of an ended
-  burst in the `ended` case.
-- The tracker model's burst matrix fails 21 of its 432 bursts, as its
-  specification describes (a listed miss of `make unit`).
+- Release 1.4's tracker follows the noise at 10 to 15 dB Es/N0 (9.0e-2
+  bit error rate at 12 dB in the model, record tracker-model-01). The RTL
+  of this checkout mends it but is not laid out, and its die by the
+  floorplan rule (4,574,361 um2, run tracker-rtl-01) is over the locked
+  ceiling.
+- With the new tracker the generator's DR-6 check lists a report of an
+  ended burst in the `ended` case (hop 14, bin 610), once that burst's
+  tracker has released for loss.
+- The input's wait for a late symbol engine has been made to act only by
+  the bank test's held engine (run tracker-rtl-01).
+- The tracker model's burst matrix fails 56 of its 720 bursts, all with a
+  seed drift 1,024 or 2,048 units off, as its specification describes (a
+  listed miss of `make unit`).
 - A tracker assigned after `enable` is cleared holds the input from its
   arming until the flush ends, about 34,000 core cycles at `LANES = 2`, so
   the front end must buffer about 15 samples when `enable` is set again at
