@@ -312,7 +312,8 @@ The rules below set the order and the overlap:
    taken no sample by then takes none until the release, so its start field
    names the sample that would have followed in the cleared count and it
    ends with no symbol decided. No hop falls due until 1,024 new samples
-   have been accepted after ``enable`` is set again.
+   have been accepted after ``enable`` is set again, and the sample that
+   makes the first of them due waits until the flush has ended.
 
 The register shadows (interface specification, section 3) are loaded at the
 start of each search.

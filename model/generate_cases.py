@@ -762,6 +762,32 @@ def case_clear_arming(seed=115):
     case.checks.append(("reports", [1, CLEAR_TONES]))
     return case
 
+
+# One clean burst after half a hop of strong noise, found at hop 1 at one
+# peak and armed with the seed drift, as in loss_never. The bench offers
+# samples 0 to 1535 back to back and the next ones some 70 cycles apart, so
+# that hop 2 falls due during the search of hop 1. It clears enable as soon
+# as the burst report of hop 1 shows, before its tracker has taken a sample,
+# and offers the samples that follow as two new counts, each begun by
+# setting enable, while hop 2 is flushed. The samples run long enough for
+# the paced part and both counts.
+CLEAR_UNSTARTED_HOPS = 7
+
+
+def case_clear_unstarted(seed=116):
+    case = Case("clear_unstarted", seed)
+    case.detect, case.recent = ARMED_DETECT, ARMED_RECENT
+    case.reach = SIDE_REACH
+    count = samples_for_hops(CLEAR_UNSTARTED_HOPS)
+    case.bursts.append(Burst(model.HOP, symbols_until(model.HOP, count) + 1, bin_frequency(612.2), SEED_DRIFT,
+                             amplitude=1500))
+    case.stimulus.prologue(case.detect, case.recent)
+    case.stimulus.sample_list(synthesize(count, case.bursts, case.seed, STRONG_START))
+    case.checks.append(("tracked", None))
+    case.checks.append(("reports", [1, 1]))
+    return case
+
+
 CASES = {
     "sustained": case_sustained,
     "acquisition": case_acquisition,
@@ -777,6 +803,7 @@ CASES = {
     "timing_clean": case_timing_clean,
     "timing_noisy": case_timing_noisy,
     "clear_arming": case_clear_arming,
+    "clear_unstarted": case_clear_unstarted,
 }
 
 
