@@ -62,9 +62,9 @@ Releases 1.1 and 1.2 stay buildable from 395e431 and b5e9af5. Release 1.4's
 commit 6c968b3 differs from d8656d1, where its run began, in the post stage,
 the feed points and the GDS rule of `flow/flow.mk` only, so every stage
 before the post stage builds the same databases from either (record
-release-14, section 1). The commits after 6c968b3 change documents,
-records and one comment of the post stage (the count of the rebuffer chain,
-32 not 31).
+release-14, section 1). The commits after 6c968b3 change the RTL, the
+model, the cases, the testbench patches and the place stage (status above),
+so release 1.4 is rebuilt only from 6c968b3.
 
 Release 1.1 rebuilt the clock trees without latency balancing (records
 diag-01, tree-01 and release-11, and `doc/flow.rst`, section 2). Release
