@@ -227,40 +227,39 @@ foreach { name slew } $sram_pins {
   puts "post: SRAM input buffer at $name ($slew)"
   incr sram_buffered
 }
-set slew_buffered 0
-foreach { name slew } $slew_nets {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    continue
-  }
-  set driver [net_driver $net]
-  set loads  {}
-  foreach iterm [$net getITerms] {
-    if { $iterm ne $driver } {
-      lappend loads $iterm
-    }
-  }
-  lassign [$driver getAvgXY] found x y
-  buffer_pins $block sg13g2_buf_4 post_slew_$slew_buffered post_slew_net_$slew_buffered $net $loads $x $y
-  dict set new_cells post_slew_$slew_buffered {}
-  puts "post: slew buffer on $name ($slew)"
-  incr slew_buffered
-}
-foreach { name stage } $drivers {
-  set driver [sta::sta_to_db_pin [get_pins $name]]
-  set net    [$driver getNet]
-  set loads  {}
+# A sg13g2_buf_4 at the driver takes over every load of its net
+proc buffer_at_driver { block driver name net_name } {
+  set net   [$driver getNet]
+  set loads {}
   foreach iterm [$net getITerms] {
     if { $iterm ne $driver } {
       lappend loads $iterm
     }
   }
   if { [llength [$net getBTerms]] > 0 || [llength $loads] == 0 } {
+    return 0
+  }
+  lassign [$driver getAvgXY] found x y
+  buffer_pins $block sg13g2_buf_4 $name $net_name $net $loads $x $y
+  return 1
+}
+
+set slew_buffered 0
+foreach { name slew } $slew_nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL"
+       || ![buffer_at_driver $block [net_driver $net] post_slew_$slew_buffered post_slew_net_$slew_buffered] } {
+    continue
+  }
+  dict set new_cells post_slew_$slew_buffered {}
+  puts "post: slew buffer on $name ($slew)"
+  incr slew_buffered
+}
+foreach { name stage } $drivers {
+  if { ![buffer_at_driver $block [sta::sta_to_db_pin [get_pins $name]] post_drive_$added post_drive_net_$added] } {
     puts "post: $name drives a port or nothing, left as it is"
     continue
   }
-  lassign [$driver getAvgXY] found x y
-  buffer_pins $block sg13g2_buf_4 post_drive_$added post_drive_net_$added $net $loads $x $y
   dict set new_cells post_drive_$added {}
   puts "post: drive buffer on $name ($stage)"
   incr added
