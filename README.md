@@ -220,9 +220,10 @@ Open, and not items of the sign-off command:
   net the placement stage's repair left without a load and so without
   parasitics (the same on every later database). The views were therefore
   not compared with the flat netlist port by port in this release. The
-  place stage now removes such buffers; on release-14's placed database
-  that step removed this buffer alone, and no later stage of the changed
-  flow has been run.
+  place stage now removes such buffers. On a copy of release-14's final
+  database that step removed this buffer alone, and with views written
+  again the flat check passed 91 of 91 ports (run flat-probe-14, not a
+  release). No flow run of the changed place stage has been made.
 - The clock-pin slew at typical was 115.19 ps in release-12
   (`u_core_reset.sync`) and 73.75 ps in release-14; the limit is 150 ps.
 - The views' Liberty models take the raw resets' test-mode arcs, which are
