@@ -308,10 +308,11 @@ The rules below set the order and the overlap:
    whose burst report enters the output FIFO after ``enable`` is cleared
    reports start 0, is seeded at its peak bin (frequency ``b << 22``) and
    takes no sample, because no sample is taken into the ring from then until
-   the trackers are released. A tracker armed before the clear that has
-   taken no sample by then takes none until the release, so its start field
-   names the sample that would have followed in the cleared count and it
-   ends with no symbol decided. No hop falls due until 1,024 new samples
+   the trackers are released. From the clear until the release no tracker
+   takes a sample, since every sample then belongs to a count begun after
+   its arming. A tracker armed before the clear that has taken no sample by
+   then therefore reports the start that the next sample of the cleared
+   count would have had and ends with no symbol decided. No hop falls due until 1,024 new samples
    have been accepted after ``enable`` is set again, and the sample that
    makes the first of them due waits until the flush has ended.
 

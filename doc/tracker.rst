@@ -93,8 +93,9 @@ seed (section 7.1.3), sets the mode to pull-in and clears all other state.
 7.1.3 NCO and mixer
 ~~~~~~~~~~~~~~~~~~~
 
-The tracker starts with the first sample accepted after it is armed, unless
-``enable`` is cleared before that sample (specification, section 6, rule 6).
+The tracker starts with the first sample accepted after it is armed and
+takes no sample from the clearing of ``enable`` until its release
+(specification, section 6, rule 6).
 Sample ``n`` is mixed at phase ``phase(n)``, and then
 
 - ``phase(n + 1) = phase(n) + f(n)``,

@@ -170,28 +170,16 @@ module tracker #(
 
   // A tracker armed while an earlier sample is still in its slot must not
   // take part in that slot, so eligibility is sampled with each sample.
-  // A sample taken during an enable flush belongs to a new count. A tracker
-  // that has taken no sample by the clear waits for the release, because
-  // its start field names a sample of the cleared count.
+  // A sample taken during an enable flush belongs to a count begun after
+  // every arming, so no tracker takes it.
   logic eligible;
   logic part;
-  logic waiting;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible <= 1'b0;
     end else if (sample_valid | arm) begin
-      eligible <= sample_valid & active & ~(waiting & flush);
-    end
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      waiting <= 1'b0;
-    end else if (arm) begin
-      waiting <= 1'b1;
-    end else if (sample_valid & active & ~flush) begin
-      waiting <= 1'b0;
+      eligible <= sample_valid & active & ~flush;
     end
   end
 

@@ -38,6 +38,8 @@ errors in 57 bits, and the re-arm waits until sample 42,437.
   sample 6,130.
 - ``rtl/tracker.sv``: a tracker that has taken no sample when ``enable`` is
   cleared takes none until the release (specification, section 6, rule 6).
+  A later commit widens this, so that no tracker takes a sample from the clear
+  until the release.
 
 3. Results
 ==========

@@ -35,9 +35,10 @@ The RTL of this checkout is release 1.4's with three changes that have not
 been laid out. The tracker's new timing and frequency loops settle on the
 symbol boundaries in noise (no bit error in 20,575 bits at 12 dB Es/N0 in
 the model, against 9.0e-2 with release 1.4's loops, records tracker-model-01
-and tracker-model-02, and tracker arithmetic, section 7.1.10). A tracker
-armed before `enable` is cleared that has taken no sample by then takes
-none until the release (specification, section 6, rule 6). The input waits
+and tracker-model-02, and tracker arithmetic, section 7.1.10). No tracker
+takes a sample from the clearing of `enable` until the release, so a
+tracker armed just before the clear never takes a sample of the new count
+(specification, section 6, rule 6). The input waits
 while a tracker's symbol engine result is due (tracker arithmetic, section
 7.1.6). By the floorplan rule this RTL's die is 4,574,361 um2, over the
 locked ceiling of 4,345,000 um2 (run tracker-rtl-01), so the tracker's
