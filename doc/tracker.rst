@@ -62,7 +62,7 @@ seed (section 7.1.3), sets the mode to pull-in and clears all other state.
    frequency             32       ``f``, 2^-32 cycles per sample
    drift                 16       ``delta``, frequency units per sample
    sum real, imag        26 each  Sum of the window so far
-   hold real, imag       26 each  Sum at the last middle or end of a window
+   hold real, imag       16 + 16  Sum at the last middle or end, normalized, 4-bit exponent
    position              10       Sample position in the window, 0 to 511, unsigned
    stored half           16 + 16  Previous half sum, mantissas, and a 4-bit exponent
    stored value          8 + 8    Previous symbol sum
@@ -89,6 +89,19 @@ seed (section 7.1.3), sets the mode to pull-in and clears all other state.
    loss                  8        Consecutive lost symbols, saturating, unsigned
    decisions             16 + 5   Decoded bits waiting for a record, and their count
    ===================== ======== ============================================================
+
+7.1.3 NCO and mixer
+~~~~~~~~~~~~~~~~~~~
+
+The RTL holds some of this state in shared flops. The inner and edge turns
+and the lean are needed only until the end event that ends the coarse
+search, and the correction, drift step, move, updates, run, run negative,
+leaned and gathered all keep their arming values until that event, so both
+are held in the same 51 flops. The drift sum, drift products and drift
+rising share their flops with the decisions in the same way, because no
+decision is made during the search. The turns and the stored value are
+written before they are read and are not cleared at arming, and the drift
+sums and the lean are cleared at the first end event after arming.
 
 7.1.3 NCO and mixer
 ~~~~~~~~~~~~~~~~~~~
@@ -440,7 +453,10 @@ arrives gives no decision.
 A sample is taken into the bank in the cycle after its acceptance, counted
 below as cycle ``r = 0``. Each tracker has its table lookup cycle ``L``,
 which is ``i`` for tracker ``2i`` and ``i + 4`` for tracker ``2i + 1``. The
-table serves one lookup a cycle, in cycles 0 to 7.
+phase of one tracker a cycle is looked up, in cycles 0 to 7, and each pair
+reads its own copy of the table at every product. Only one tracker is in
+cycle ``L + 9`` at a time, so the bank works out the next position, pass,
+present bin and normalized hold for that tracker.
 
 .. table:: Slot schedule of one tracker
 

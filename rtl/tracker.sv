@@ -13,6 +13,7 @@ module tracker #(
   input  logic               arm,
   input  logic [31:0]        arm_frequency,
   input  logic [15:0]        arm_drift,
+  input  logic [9:0]         arm_bin,
   input  logic               release_all,
   input  logic               flush,
   output logic               busy,
@@ -32,7 +33,30 @@ module tracker #(
   input  logic               ring_step,
   input  logic signed [25:0] ring_sum,
   output logic signed [25:0] ring_head,
+  output logic signed [25:0] ring_second,
   output logic               ring_clear,
+
+  // window control, worked out by the bank in the control cycle
+  output logic [9:0]         position,
+  output logic               gap,
+  output logic               pending,
+  output logic               searched,
+  output logic [1:0]         move,
+  output logic [7:0]         move_size,
+  output logic [2:0]         pass,
+  output logic               drift_pass,
+  output logic               stepping,
+  output logic [10:0]        frequency_top,
+  input  logic [9:0]         next_position,
+  input  logic               next_gap,
+  input  logic [2:0]         next_pass,
+  input  logic [9:0]         next_bin,
+  input  logic               next_mid,
+  input  logic               next_end,
+  input  logic               next_apply,
+  input  logic signed [15:0] next_hold_real,
+  input  logic signed [15:0] next_hold_imag,
+  input  logic [3:0]         next_hold_shift,
 
   // settings
   input  logic [15:0]        track_gain,
@@ -40,8 +64,9 @@ module tracker #(
   // symbol engine reads
   output logic               event_mid,
   output logic               event_end,
-  output logic signed [25:0] hold_real,
-  output logic signed [25:0] hold_imag,
+  output logic signed [15:0] hold_real,
+  output logic signed [15:0] hold_imag,
+  output logic [3:0]         hold_shift,
   output logic signed [15:0] half_real,
   output logic signed [15:0] half_imag,
   output logic [3:0]         half_shift,
@@ -50,21 +75,11 @@ module tracker #(
   output logic [1:0]         mode,
   output logic [3:0]         gathered,
   output logic [3:0][12:0]   search,
-  output logic [2:0]         updates,
-  output logic               moved,
   output logic               first,
   output logic [15:0]        symbols,
   output logic [7:0]         loss,
-  output logic [2:0]         run,
-  output logic               run_negative,
-  output logic signed [10:0] lean,
-  output logic               leaned,
-  output logic [1:0][9:0]    turn_inner,
-  output logic [1:0][9:0]    turn_edge,
-  output logic [13:0]        sum_drift_dot,
-  output logic signed [14:0] sum_drift_cross,
-  output logic [3:0]         drift_products,
-  output logic [3:0]         drift_rising,
+  output logic [50:0]        loop_state,
+  output logic [36:0]        drift_state,
 
   // symbol engine writes
   input  logic               engine_select,
@@ -78,36 +93,22 @@ module tracker #(
   input  logic [12:0]        write_search_value,
   input  logic               write_restart,
   input  logic               write_book,
+  input  logic               write_symbol,
   input  logic signed [7:0]  write_symbol_real,
   input  logic signed [7:0]  write_symbol_imag,
-  input  logic signed [15:0] write_correction_value,
   input  logic               write_pull_in,
-  input  logic [1:0]         write_move,
-  input  logic [7:0]         write_move_size,
   input  logic [1:0]         write_mode,
   input  logic [3:0]         write_gathered,
-  input  logic [2:0]         write_updates,
   input  logic [15:0]        write_symbols,
   input  logic [7:0]         write_loss,
   input  logic               write_bit,
   input  logic               write_bit_value,
   input  logic               write_release,
   input  logic [1:0]         write_reason,
-  input  logic               write_turn,
-  input  logic               write_turn_inner,
-  input  logic [1:0][9:0]    write_turn_value,
+  input  logic [2:0]         write_loop,
+  input  logic [50:0]        write_loop_value,
   input  logic               write_drift,
-  input  logic [13:0]        write_sum_drift_dot,
-  input  logic [14:0]        write_sum_drift_cross,
-  input  logic [3:0]         write_drift_products,
-  input  logic [3:0]         write_drift_rising,
-  input  logic               write_coarse,
-  input  logic signed [10:0] write_lean,
-  input  logic               write_gathered_all,
-  input  logic               write_leaned,
-  input  logic [2:0]         write_run,
-  input  logic               write_run_negative,
-  input  logic signed [15:0] write_drift_step,
+  input  logic [36:0]        write_drift_value,
 
   // record
   output logic               record_valid,
@@ -140,8 +141,17 @@ module tracker #(
   localparam logic [2:0] PASS_STEP_LOW   = 3'd4;
   localparam logic [2:0] PASS_STEP_LAG   = 3'd5;
 
-  localparam logic [1:0] MOVE_EARLIER = 2'd1;
-  localparam logic [1:0] MOVE_LATER   = 2'd2;
+  // Loop and drift state fields after the coarse search, placed as in
+  // tracker_symbol.sv
+  localparam int LOOP_CORRECTION   = 0;
+  localparam int LOOP_STEP         = 16;
+  localparam int LOOP_MOVE         = 32;
+  localparam int LOOP_MOVE_SIZE    = 34;
+  localparam int LOOP_UPDATES      = 42;
+  localparam int LOOP_RUN          = 45;
+  localparam int LOOP_GATHERED_ALL = 50;
+  localparam int DRIFT_COUNT       = 16;
+  localparam int DRIFT_BITS        = 21;
 
   // ===========================================================================
   // Clock gate
@@ -195,8 +205,6 @@ module tracker #(
   // Window position
   // ===========================================================================
 
-  logic [9:0] position;
-  logic       gap;
   logic       clear;
 
   assign integrate   = part & ~gap;
@@ -206,23 +214,26 @@ module tracker #(
   // Correction passes
   // ===========================================================================
 
-  logic [2:0]         pass;
   logic [1:0]         target;
   logic signed [15:0] correction;
   logic signed [15:0] drift_step;
   logic               gathered_all;
-  logic               pending;
   logic               pending_pull_in;
-  logic [1:0]         move;
-  logic [7:0]         move_size;
+  logic [2:0]         updates;
+
+  assign correction   = loop_state[LOOP_CORRECTION +: 16];
+  assign drift_step   = loop_state[LOOP_STEP +: 16];
+  assign move         = loop_state[LOOP_MOVE +: 2];
+  assign move_size    = loop_state[LOOP_MOVE_SIZE +: 8];
+  assign updates      = loop_state[LOOP_UPDATES +: 3];
+  assign gathered_all = loop_state[LOOP_GATHERED_ALL];
 
   logic [1:0]         slow;
   logic               running;
-  logic               stepping;
-  logic               drift_pass;
   logic [5:0]         pass_shift;
   logic signed [15:0] pass_value;
-  logic signed [7:0]  digit_base;
+  logic [4:0]         nibble;
+  logic [7:0]         pass_window;
   logic [3:0]         pass_digit;
 
   // Pull-in schedule: the first counted correction moves the frequency
@@ -241,7 +252,7 @@ module tracker #(
   // A run of four like-signed large errors takes the frequency pass back to
   // the first shift and the drift pass four below its schedule. A coarse
   // drift step then follows in three passes of its own.
-  assign running    = run[2];
+  assign running    = loop_state[LOOP_RUN + 2];
   assign stepping   = pending_pull_in & (drift_step != 16'sd0);
   assign drift_pass = ~pending_pull_in | (updates >= 3'd2) | running;
 
@@ -276,23 +287,22 @@ module tracker #(
                     : (pass == PASS_NONE) ? TARGET_NONE : TARGET_DRIFT;
   assign pass_value = (pass >= PASS_STEP_HIGH) ? drift_step : correction;
 
-  // Digit k of ((correction << 16) >>> shift) holds correction bits
-  // 4k + shift - 16 upward, zero below bit 0 and the sign above bit 15.
-  assign digit_base = $signed({3'b000, slot_digit, 2'b00}) + $signed({2'b00, pass_shift}) - 8'sd16;
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      logic signed [7:0] source;
-      source = digit_base + 8'(bit_index);
-      if (source < 0) begin
-        pass_digit[bit_index] = 1'b0;
-      end else if (source > 15) begin
-        pass_digit[bit_index] = pass_value[15];
-      end else begin
-        pass_digit[bit_index] = pass_value[source[3:0]];
-      end
+  // Digit k of ((value << 16) >>> shift) is bits 4k + shift upward of the
+  // value placed at bit 16 of a sign-extended word. Nibble n of that word is
+  // 0 below 4, value nibble n - 4 up to 7 and the sign above, so the digit
+  // is taken from two nibbles and then shifted by the low shift bits.
+  function automatic logic [3:0] spread_nibble(input logic [4:0] index, input logic [15:0] value);
+    if (index < 5'd4) begin
+      return 4'd0;
+    end else if (index < 5'd8) begin
+      return value[4 * index[1:0] +: 4];
     end
-  end
+    return {4{value[15]}};
+  endfunction
+
+  assign nibble      = {2'b00, slot_digit} + {1'b0, pass_shift[5:2]};
+  assign pass_window = {spread_nibble(nibble + 5'd1, pass_value), spread_nibble(nibble, pass_value)};
+  assign pass_digit  = pass_window[{1'b0, pass_shift[1:0]} +: 4];
 
   // ===========================================================================
   // NCO, four bits a cycle
@@ -374,22 +384,22 @@ module tracker #(
 
   assign phase_index = phase[31:24];
 
+  assign frequency_top = frequency[31:21];
+
   // present bin, taken once the frequency word is back in place
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       present_bin <= '0;
     end else if (arm) begin
-      present_bin <= arm_frequency[31:22] + 10'(arm_frequency[21]);
+      present_bin <= arm_bin;
     end else if (slot_control & part & active) begin
-      present_bin <= frequency[31:22] + 10'(frequency[21]);
+      present_bin <= next_bin;
     end
   end
 
   // ===========================================================================
   // Accumulator ring and hold
   // ===========================================================================
-
-  logic signed [25:0] ring_second;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -406,16 +416,19 @@ module tracker #(
   logic at_end;
 
   assign control = slot_control & part & active;
-  assign at_mid  = control & ~gap & (position == MID_POSITION);
-  assign at_end  = control & ~gap & (position == END_POSITION);
+  assign at_mid  = control & next_mid;
+  assign at_end  = control & next_end;
 
+  // the hold is kept normalized, as the engine reads it
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_real <= '0;
-      hold_imag <= '0;
+      hold_real  <= '0;
+      hold_imag  <= '0;
+      hold_shift <= '0;
     end else if (at_mid | at_end) begin
-      hold_real <= ring_head;
-      hold_imag <= ring_second;
+      hold_real  <= next_hold_real;
+      hold_imag  <= next_hold_imag;
+      hold_shift <= next_hold_shift;
     end
   end
 
@@ -423,11 +436,12 @@ module tracker #(
   // Window control, once a sample after the NCO pass
   // ===========================================================================
 
-  // A later move of 256 is held as size 0, and the position then wraps
-  // through the top of its range before the gap ends.
+  // The bank works out the next position, gap and pass of the tracker in
+  // its control cycle, as only one tracker has that cycle at a time.
   logic apply;
 
-  assign apply = control & ~gap & (position == APPLY_POSITION) & pending;
+  assign searched = gathered[3];
+  assign apply    = control & next_apply;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -437,19 +451,8 @@ module tracker #(
       position <= '0;
       gap      <= 1'b0;
     end else if (control) begin
-      if (gap) begin
-        position <= position + 10'd1;
-        gap      <= (position != APPLY_POSITION);
-      end else if (at_end) begin
-        position <= '0;
-      end else if (apply && move == MOVE_EARLIER) begin
-        position <= APPLY_POSITION + 10'd1 + {2'b00, move_size};
-      end else if (apply && move == MOVE_LATER) begin
-        position <= APPLY_POSITION + 10'd1 - {(move_size == 8'd0), move_size};
-        gap      <= 1'b1;
-      end else begin
-        position <= position + 10'd1;
-      end
+      position <= next_position;
+      gap      <= next_gap;
     end
   end
 
@@ -463,23 +466,13 @@ module tracker #(
     end
   end
 
-  // pass sequence: frequency, then drift unless the schedule leaves it out,
-  // then the drift step
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass <= PASS_NONE;
     end else if (arm) begin
       pass <= PASS_NONE;
-    end else if (apply) begin
-      pass <= PASS_FREQUENCY;
     end else if (control) begin
-      unique case (pass)
-        PASS_FREQUENCY: pass <= drift_pass ? PASS_DRIFT : stepping ? PASS_STEP_HIGH : PASS_NONE;
-        PASS_DRIFT:     pass <= stepping ? PASS_STEP_HIGH : PASS_NONE;
-        PASS_STEP_HIGH: pass <= PASS_STEP_LOW;
-        PASS_STEP_LOW:  pass <= PASS_STEP_LAG;
-        default:        pass <= PASS_NONE;
-      endcase
+      pass <= next_pass;
     end
   end
 
@@ -512,7 +505,6 @@ module tracker #(
   logic write_enable;
 
   assign write_enable = engine_select & active;
-  assign moved        = (move != 2'd0);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -526,14 +518,12 @@ module tracker #(
     end
   end
 
+  // The stored value is read only after an end event has written it.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_real <= '0;
       symbol_imag <= '0;
-    end else if (arm) begin
-      symbol_real <= '0;
-      symbol_imag <= '0;
-    end else if (write_enable & write_book) begin
+    end else if (write_enable & write_symbol) begin
       symbol_real <= write_symbol_real;
       symbol_imag <= write_symbol_imag;
     end
@@ -553,23 +543,14 @@ module tracker #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      correction      <= '0;
       pending         <= 1'b0;
       pending_pull_in <= 1'b0;
-      move            <= '0;
-      move_size       <= '0;
     end else if (arm) begin
-      correction      <= '0;
       pending         <= 1'b0;
       pending_pull_in <= 1'b0;
-      move            <= '0;
-      move_size       <= '0;
     end else if (write_enable & write_book) begin
-      correction      <= write_correction_value;
       pending         <= 1'b1;
       pending_pull_in <= write_pull_in;
-      move            <= write_move;
-      move_size       <= write_move_size;
     end else if (apply) begin
       pending <= 1'b0;
     end
@@ -579,90 +560,55 @@ module tracker #(
     if (!rst_n) begin
       mode     <= PULL_IN;
       gathered <= '0;
-      updates  <= '0;
       first    <= 1'b0;
       symbols  <= '0;
       loss     <= '0;
     end else if (arm) begin
       mode     <= PULL_IN;
       gathered <= '0;
-      updates  <= '0;
       first    <= 1'b1;
       symbols  <= '0;
       loss     <= '0;
     end else if (write_enable & write_book) begin
       mode     <= write_mode;
       gathered <= write_gathered;
-      updates  <= write_updates;
       first    <= 1'b0;
       symbols  <= write_symbols;
       loss     <= write_loss;
     end
   end
 
-  // coarse search state and the pull-in run
+  // Loop state: the inner turn, the junction turn and the lean while the
+  // coarse search gathers, then the correction, drift step, move and pull-in
+  // registers. The engine writes each part whole. The first end event after
+  // arming clears the lean, and the turns are written before they are read.
+  logic [19:0] loop_low;
+  logic [19:0] loop_middle;
+  logic [10:0] loop_high;
+
+  assign loop_state = {loop_high, loop_middle, loop_low};
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn_inner <= '0;
-      turn_edge  <= '0;
-    end else if (arm) begin
-      turn_inner <= '0;
-      turn_edge  <= '0;
-    end else if (write_enable & write_turn & write_turn_inner) begin
-      turn_inner <= write_turn_value;
-    end else if (write_enable & write_turn) begin
-      turn_edge <= write_turn_value;
+      loop_low <= '0;
+    end else if (write_enable & write_loop[0]) begin
+      loop_low <= write_loop_value[19:0];
     end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_drift_dot   <= '0;
-      sum_drift_cross <= '0;
-      drift_products  <= '0;
-      drift_rising    <= '0;
-    end else if (arm) begin
-      sum_drift_dot   <= '0;
-      sum_drift_cross <= '0;
-      drift_products  <= '0;
-      drift_rising    <= '0;
-    end else if (write_enable & write_drift) begin
-      sum_drift_dot   <= write_sum_drift_dot;
-      sum_drift_cross <= write_sum_drift_cross;
-      drift_products  <= write_drift_products;
-      drift_rising    <= write_drift_rising;
+      loop_middle <= '0;
+    end else if (write_enable & write_loop[1]) begin
+      loop_middle <= write_loop_value[39:20];
     end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lean         <= '0;
-      gathered_all <= 1'b0;
-    end else if (arm) begin
-      lean         <= '0;
-      gathered_all <= 1'b0;
-    end else if (write_enable & write_coarse) begin
-      lean         <= write_lean;
-      gathered_all <= write_gathered_all;
-    end
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      leaned       <= 1'b0;
-      run          <= '0;
-      run_negative <= 1'b0;
-      drift_step   <= '0;
-    end else if (arm) begin
-      leaned       <= 1'b0;
-      run          <= '0;
-      run_negative <= 1'b0;
-      drift_step   <= '0;
-    end else if (write_enable & write_book) begin
-      leaned       <= write_leaned;
-      run          <= write_run;
-      run_negative <= write_run_negative;
-      drift_step   <= write_drift_step;
+      loop_high <= '0;
+    end else if (write_enable & write_loop[2]) begin
+      loop_high <= write_loop_value[50:40];
     end
   end
 
@@ -670,29 +616,30 @@ module tracker #(
   // Decoded bits and release
   // ===========================================================================
 
+  // Drift state: the folded drift sums while the coarse search gathers, then
+  // the decisions and their count. The engine clears it at the first end
+  // event after arming and again when the search ends, and no decision is
+  // made before that.
+  //
   // The newest decision enters at bit 15, so the first of n decisions sits at
   // bit 16 - n; the bank aligns a partial record.
   logic [15:0] bits;
   logic [4:0]  bit_count;
   logic [1:0]  reason;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bits <= '0;
-    end else if (write_enable & write_bit) begin
-      bits <= {write_bit_value, bits[15:1]};
-    end
-  end
+  assign bits      = drift_state[DRIFT_BITS +: 16];
+  assign bit_count = searched ? drift_state[DRIFT_COUNT +: 5] : 5'd0;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bit_count <= '0;
-    end else if (arm) begin
-      bit_count <= '0;
+      drift_state <= '0;
+    end else if (write_enable & write_drift) begin
+      drift_state <= write_drift_value;
     end else if (write_enable & write_bit) begin
-      bit_count <= bit_count + 5'd1;
+      drift_state[DRIFT_BITS +: 16] <= {write_bit_value, bits[15:1]};
+      drift_state[DRIFT_COUNT +: 5] <= bit_count + 5'd1;
     end else if (record_accept & ~record_end) begin
-      bit_count <= '0;
+      drift_state[DRIFT_COUNT +: 5] <= '0;
     end
   end
 
@@ -732,6 +679,13 @@ module tracker #(
   assert property (@(posedge clk) disable iff (!rst_n) arm |-> !busy)
     else $error("tracker %0d armed while busy", NUMBER);
 
+  // events and passes from the bank agree with this tracker's own position
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   control |-> (next_mid == (~gap & (position == MID_POSITION)))
+                               && (next_end == (~gap & (position == END_POSITION)))
+                               && (next_apply == (~gap & (position == APPLY_POSITION) & pending & searched)))
+    else $error("tracker %0d window control for another tracker", NUMBER);
+
   assert property (@(posedge clk) disable iff (!rst_n)
                    control & ~gap & (position == APPLY_POSITION) |-> !event_end)
     else $error("tracker %0d symbol engine late for the end of a window", NUMBER);
@@ -743,5 +697,16 @@ module tracker #(
   assert property (@(posedge clk) disable iff (!rst_n)
                    write_enable & write_bit |-> bit_count < 5'd16)
     else $error("tracker %0d decision with a full record buffer", NUMBER);
+
+  // the loop and drift state change meaning when gathered reaches 8
+  assert property (@(posedge clk) disable iff (!rst_n) gathered <= 4'd8)
+    else $error("tracker %0d gathered beyond 8 windows", NUMBER);
+
+  assert property (@(posedge clk) disable iff (!rst_n) write_enable & write_bit |-> searched)
+    else $error("tracker %0d decision during the coarse search", NUMBER);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   write_enable & write_book & first |-> write_drift && write_loop[2] && !searched)
+    else $error("tracker %0d drift state or lean not cleared at the first end event", NUMBER);
 
 endmodule

@@ -131,8 +131,6 @@ module tracker_bank (
   logic [2:0]      lookup_tracker;
   logic [7:0]      lookup_phase;
   logic [4:0]      table_address;
-  logic [14:0]     table_sine;
-  logic [14:0]     table_cosine;
   logic            swap;
 
   assign lookup_cycle   = encode8(token[7:0]);
@@ -141,27 +139,23 @@ module tracker_bank (
   assign table_address  = lookup_phase[5] ? ~lookup_phase[4:0] : lookup_phase[4:0];
   assign swap           = lookup_phase[6] ^ lookup_phase[5];
 
-  sine_table u_sine_table (
-    .address (table_address),
-    .sine    (table_sine),
-    .cosine  (table_cosine)
-  );
-
-  // magnitudes and signs of cos and sin for the pair's current tracker
-  logic [3:0][14:0] pair_cosine;
-  logic [3:0][14:0] pair_sine;
-  logic [3:0]       pair_cosine_negative;
-  logic [3:0]       pair_sine_negative;
+  // Each pair keeps the table word and signs of its current tracker and
+  // reads its own copy of the table at every product, which takes less area
+  // than holding both magnitudes.
+  logic [3:0][4:0] pair_address;
+  logic [3:0]      pair_swap;
+  logic [3:0]      pair_cosine_negative;
+  logic [3:0]      pair_sine_negative;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_cosine          <= '0;
-      pair_sine            <= '0;
+      pair_address         <= '0;
+      pair_swap            <= '0;
       pair_cosine_negative <= '0;
       pair_sine_negative   <= '0;
     end else if (|token[7:0]) begin
-      pair_cosine[lookup_cycle[1:0]]          <= swap ? table_sine : table_cosine;
-      pair_sine[lookup_cycle[1:0]]            <= swap ? table_cosine : table_sine;
+      pair_address[lookup_cycle[1:0]]         <= table_address;
+      pair_swap[lookup_cycle[1:0]]            <= swap;
       pair_cosine_negative[lookup_cycle[1:0]] <= lookup_phase[7] ^ lookup_phase[6];
       pair_sine_negative[lookup_cycle[1:0]]   <= lookup_phase[7];
     end
@@ -175,12 +169,36 @@ module tracker_bank (
   logic [7:0]              ring_step;
   logic [3:0][25:0]        ring_sum;
   logic [7:0][25:0]        ring_head;
+  logic [7:0][25:0]        ring_second;
   logic [7:0]              ring_clear;
+
+  logic [7:0][9:0]         position;
+  logic [7:0]              gap;
+  logic [7:0]              pending;
+  logic [7:0]              searched;
+  logic [7:0][1:0]         move;
+  logic [7:0][7:0]         move_size;
+  logic [7:0][2:0]         pass;
+  logic [7:0]              drift_pass;
+  logic [7:0]              stepping;
+  logic [7:0][10:0]        frequency_top;
+  logic [9:0]              arm_bin;
+  logic [9:0]              next_position;
+  logic                    next_gap;
+  logic [2:0]              next_pass;
+  logic [9:0]              next_bin;
+  logic                    next_mid;
+  logic                    next_end;
+  logic                    next_apply;
+  logic signed [15:0]      next_hold_real;
+  logic signed [15:0]      next_hold_imag;
+  logic [3:0]              next_hold_shift;
 
   logic [7:0]              event_mid;
   logic [7:0]              event_end;
-  logic [7:0][25:0]        hold_real;
-  logic [7:0][25:0]        hold_imag;
+  logic [7:0][15:0]        hold_real;
+  logic [7:0][15:0]        hold_imag;
+  logic [7:0][3:0]         hold_shift;
   logic [7:0][15:0]        half_real;
   logic [7:0][15:0]        half_imag;
   logic [7:0][3:0]         half_shift;
@@ -189,21 +207,11 @@ module tracker_bank (
   logic [7:0][1:0]         mode;
   logic [7:0][3:0]         gathered;
   logic [7:0][3:0][12:0]   search;
-  logic [7:0][2:0]         updates;
-  logic [7:0]              moved;
   logic [7:0]              first;
   logic [7:0][15:0]        symbols;
   logic [7:0][7:0]         loss;
-  logic [7:0][2:0]         run;
-  logic [7:0]              run_negative;
-  logic [7:0][10:0]        lean;
-  logic [7:0]              leaned;
-  logic [7:0][1:0][9:0]    turn_inner;
-  logic [7:0][1:0][9:0]    turn_edge;
-  logic [7:0][13:0]        sum_drift_dot;
-  logic [7:0][14:0]        sum_drift_cross;
-  logic [7:0][3:0]         drift_products;
-  logic [7:0][3:0]         drift_rising;
+  logic [7:0][50:0]        loop_state;
+  logic [7:0][36:0]        drift_state;
 
   logic [2:0]              engine_tracker;
   logic                    write_done;
@@ -216,36 +224,22 @@ module tracker_bank (
   logic [12:0]             write_search_value;
   logic                    write_restart;
   logic                    write_book;
+  logic                    write_symbol;
   logic signed [7:0]       write_symbol_real;
   logic signed [7:0]       write_symbol_imag;
-  logic signed [15:0]      write_correction_value;
   logic                    write_pull_in;
-  logic [1:0]              write_move;
-  logic [7:0]              write_move_size;
   logic [1:0]              write_mode;
   logic [3:0]              write_gathered;
-  logic [2:0]              write_updates;
   logic [15:0]             write_symbols;
   logic [7:0]              write_loss;
   logic                    write_bit;
   logic                    write_bit_value;
   logic                    write_release;
   logic [1:0]              write_reason;
-  logic                    write_turn;
-  logic                    write_turn_inner;
-  logic [1:0][9:0]         write_turn_value;
+  logic [2:0]              write_loop;
+  logic [50:0]             write_loop_value;
   logic                    write_drift;
-  logic [13:0]             write_sum_drift_dot;
-  logic [14:0]             write_sum_drift_cross;
-  logic [3:0]              write_drift_products;
-  logic [3:0]              write_drift_rising;
-  logic                    write_coarse;
-  logic signed [10:0]      write_lean;
-  logic                    write_gathered_all;
-  logic                    write_leaned;
-  logic [2:0]              write_run;
-  logic                    write_run_negative;
-  logic signed [15:0]      write_drift_step;
+  logic [36:0]             write_drift_value;
 
   logic [7:0]              record_valid;
   logic [7:0]              record_end;
@@ -264,6 +258,7 @@ module tracker_bank (
       .arm                    (arm_valid & (arm_tracker == 3'(t))),
       .arm_frequency          (arm_frequency),
       .arm_drift              (arm_drift[15:0]),
+      .arm_bin                (arm_bin),
       .release_all            (release_all),
       .flush                  (flush),
       .busy                   (busy[t]),
@@ -279,12 +274,34 @@ module tracker_bank (
       .ring_step              (ring_step[t]),
       .ring_sum               (ring_sum[t / 2]),
       .ring_head              (ring_head[t]),
+      .ring_second            (ring_second[t]),
       .ring_clear             (ring_clear[t]),
+      .position               (position[t]),
+      .gap                    (gap[t]),
+      .pending                (pending[t]),
+      .searched               (searched[t]),
+      .move                   (move[t]),
+      .move_size              (move_size[t]),
+      .pass                   (pass[t]),
+      .drift_pass             (drift_pass[t]),
+      .stepping               (stepping[t]),
+      .frequency_top          (frequency_top[t]),
+      .next_position          (next_position),
+      .next_gap               (next_gap),
+      .next_pass              (next_pass),
+      .next_bin               (next_bin),
+      .next_mid               (next_mid),
+      .next_end               (next_end),
+      .next_apply             (next_apply),
+      .next_hold_real         (next_hold_real),
+      .next_hold_imag         (next_hold_imag),
+      .next_hold_shift        (next_hold_shift),
       .track_gain             (track_gain),
       .event_mid              (event_mid[t]),
       .event_end              (event_end[t]),
       .hold_real              (hold_real[t]),
       .hold_imag              (hold_imag[t]),
+      .hold_shift             (hold_shift[t]),
       .half_real              (half_real[t]),
       .half_imag              (half_imag[t]),
       .half_shift             (half_shift[t]),
@@ -293,21 +310,11 @@ module tracker_bank (
       .mode                   (mode[t]),
       .gathered               (gathered[t]),
       .search                 (search[t]),
-      .updates                (updates[t]),
-      .moved                  (moved[t]),
       .first                  (first[t]),
       .symbols                (symbols[t]),
       .loss                   (loss[t]),
-      .run                    (run[t]),
-      .run_negative           (run_negative[t]),
-      .lean                   (lean[t]),
-      .leaned                 (leaned[t]),
-      .turn_inner             (turn_inner[t]),
-      .turn_edge              (turn_edge[t]),
-      .sum_drift_dot          (sum_drift_dot[t]),
-      .sum_drift_cross        (sum_drift_cross[t]),
-      .drift_products         (drift_products[t]),
-      .drift_rising           (drift_rising[t]),
+      .loop_state             (loop_state[t]),
+      .drift_state            (drift_state[t]),
       .engine_select          (engine_tracker == 3'(t)),
       .write_done             (write_done),
       .write_half             (write_half),
@@ -319,36 +326,22 @@ module tracker_bank (
       .write_search_value     (write_search_value),
       .write_restart          (write_restart),
       .write_book             (write_book),
+      .write_symbol           (write_symbol),
       .write_symbol_real      (write_symbol_real),
       .write_symbol_imag      (write_symbol_imag),
-      .write_correction_value (write_correction_value),
       .write_pull_in          (write_pull_in),
-      .write_move             (write_move),
-      .write_move_size        (write_move_size),
       .write_mode             (write_mode),
       .write_gathered         (write_gathered),
-      .write_updates          (write_updates),
       .write_symbols          (write_symbols),
       .write_loss             (write_loss),
       .write_bit              (write_bit),
       .write_bit_value        (write_bit_value),
       .write_release          (write_release),
       .write_reason           (write_reason),
-      .write_turn             (write_turn),
-      .write_turn_inner       (write_turn_inner),
-      .write_turn_value       (write_turn_value),
+      .write_loop             (write_loop),
+      .write_loop_value       (write_loop_value),
       .write_drift            (write_drift),
-      .write_sum_drift_dot    (write_sum_drift_dot),
-      .write_sum_drift_cross  (write_sum_drift_cross),
-      .write_drift_products   (write_drift_products),
-      .write_drift_rising     (write_drift_rising),
-      .write_coarse           (write_coarse),
-      .write_lean             (write_lean),
-      .write_gathered_all     (write_gathered_all),
-      .write_leaned           (write_leaned),
-      .write_run              (write_run),
-      .write_run_negative     (write_run_negative),
-      .write_drift_step       (write_drift_step),
+      .write_drift_value      (write_drift_value),
       .record_valid           (record_valid[t]),
       .record_end             (record_end[t]),
       .record_count           (record_count[t]),
@@ -358,6 +351,121 @@ module tracker_bank (
       .record_accept          (record_accept[t])
     );
   end
+
+  // ===========================================================================
+  // Window control
+  // ===========================================================================
+
+  // Exactly one tracker has its control cycle at a time, so its next window
+  // position, pass, present bin, events and normalized hold are worked out
+  // here for all eight.
+  localparam logic [9:0] MID_POSITION   = 10'd255;
+  localparam logic [9:0] END_POSITION   = 10'd511;
+  localparam logic [9:0] APPLY_POSITION = 10'd112;
+
+  localparam logic [2:0] PASS_NONE      = 3'd0;
+  localparam logic [2:0] PASS_FREQUENCY = 3'd1;
+  localparam logic [2:0] PASS_DRIFT     = 3'd2;
+  localparam logic [2:0] PASS_STEP_HIGH = 3'd3;
+  localparam logic [2:0] PASS_STEP_LOW  = 3'd4;
+  localparam logic [2:0] PASS_STEP_LAG  = 3'd5;
+
+  localparam logic [1:0] MOVE_EARLIER = 2'd1;
+  localparam logic [1:0] MOVE_LATER   = 2'd2;
+
+  localparam int WINDOW_BITS = 10 + 1 + 1 + 1 + 2 + 8 + 3 + 1 + 1 + 11 + 26 + 26;
+
+  logic [7:0][WINDOW_BITS-1:0] window;
+  logic [WINDOW_BITS-1:0]      selected_window;
+  logic [9:0]                  control_position;
+  logic                        control_gap;
+  logic                        control_pending;
+  logic                        control_searched;
+  logic [1:0]                  control_move;
+  logic [7:0]                  control_move_size;
+  logic [2:0]                  control_pass;
+  logic                        control_drift_pass;
+  logic                        control_stepping;
+  logic [10:0]                 control_frequency;
+  logic signed [25:0]          control_real;
+  logic signed [25:0]          control_imag;
+
+  for (genvar t = 0; t < 8; t++) begin : g_window
+    assign window[t] = {position[t], gap[t], pending[t], searched[t], move[t], move_size[t], pass[t],
+                        drift_pass[t], stepping[t], frequency_top[t], ring_head[t], ring_second[t]};
+  end
+
+  always_comb begin
+    selected_window = '0;
+    for (int index = 0; index < 8; index++) begin
+      selected_window = selected_window | (window[index] & {WINDOW_BITS{slot_control[index]}});
+    end
+  end
+
+  assign {control_position, control_gap, control_pending, control_searched, control_move,
+          control_move_size, control_pass, control_drift_pass, control_stepping, control_frequency,
+          control_real, control_imag} = selected_window;
+
+  assign arm_bin  = arm_frequency[31:22] + 10'(arm_frequency[21]);
+  assign next_bin = control_frequency[10:1] + 10'(control_frequency[0]);
+
+  // A later move of 256 is held as size 0, and the position then wraps
+  // through the top of its range before the gap ends. Until the coarse
+  // search ends every correction is 0 and no window moves, so the passes
+  // are left out then.
+  assign next_mid   = ~control_gap & (control_position == MID_POSITION);
+  assign next_end   = ~control_gap & (control_position == END_POSITION);
+  assign next_apply = ~control_gap & (control_position == APPLY_POSITION) & control_pending & control_searched;
+
+  always_comb begin
+    next_gap = 1'b0;
+    if (control_gap) begin
+      next_position = control_position + 10'd1;
+      next_gap      = (control_position != APPLY_POSITION);
+    end else if (next_end) begin
+      next_position = '0;
+    end else if (next_apply && control_move == MOVE_EARLIER) begin
+      next_position = APPLY_POSITION + 10'd1 + {2'b00, control_move_size};
+    end else if (next_apply && control_move == MOVE_LATER) begin
+      next_position = APPLY_POSITION + 10'd1 - {(control_move_size == 8'd0), control_move_size};
+      next_gap      = 1'b1;
+    end else begin
+      next_position = control_position + 10'd1;
+    end
+  end
+
+  // pass sequence: frequency, then drift unless the schedule leaves it out,
+  // then the drift step
+  always_comb begin
+    if (next_apply) begin
+      next_pass = PASS_FREQUENCY;
+    end else begin
+      unique case (control_pass)
+        PASS_FREQUENCY: next_pass = control_drift_pass ? PASS_DRIFT : control_stepping ? PASS_STEP_HIGH : PASS_NONE;
+        PASS_DRIFT:     next_pass = control_stepping ? PASS_STEP_HIGH : PASS_NONE;
+        PASS_STEP_HIGH: next_pass = PASS_STEP_LOW;
+        PASS_STEP_LOW:  next_pass = PASS_STEP_LAG;
+        default:        next_pass = PASS_NONE;
+      endcase
+    end
+  end
+
+  // hold normalized until both parts fit 16 bits
+  logic [25:0] control_spread;
+
+  assign control_spread = (control_real ^ {26{control_real[25]}}) | (control_imag ^ {26{control_imag[25]}});
+
+  always_comb begin
+    next_hold_shift = '0;
+    for (int index = 15; index < 25; index++) begin
+      if (control_spread[index]) begin
+        next_hold_shift = 4'(index - 14);
+      end
+    end
+  end
+
+  assign next_hold_real = 16'(control_real >>> next_hold_shift);
+  assign next_hold_imag = 16'(control_imag >>> next_hold_shift);
 
   // ===========================================================================
   // Pairs: mixer products, engine products, accumulation
@@ -408,6 +516,9 @@ module tracker_bank (
     logic signed [25:0] accumulate_head;
     logic signed [25:0] rounded;
     logic               rounding;
+    logic [14:0]        table_sine;
+    logic [14:0]        table_cosine;
+    logic [14:0]        magnitude;
 
     // issue at r = i + 1 .. i + 8: I*|cos|, Q*|cos|, Q*|sin|, I*|sin| for the
     // first tracker of the pair, then the same for the second
@@ -447,7 +558,16 @@ module tracker_bank (
     assign mult_valid[i]     = (mix_issue[i] & (issue_second ? integrate[2 * i + 1] : integrate[2 * i]))
                              | (~mix_issue[i] & engine_request & engine_grant & (engine_pair == 2'(i)));
     assign mult_operand_a[i] = mix_issue[i] ? mix_sample : engine_operand_a;
-    assign mult_operand_b[i] = mix_issue[i] ? {1'b0, issue_product[1] ? pair_sine[i] : pair_cosine[i]}
+    // |cos| for the first two products and |sin| for the last two
+    sine_table u_sine_table (
+      .address (pair_address[i]),
+      .sine    (table_sine),
+      .cosine  (table_cosine)
+    );
+
+    assign magnitude = (issue_product[1] ^ pair_swap[i]) ? table_sine : table_cosine;
+
+    assign mult_operand_b[i] = mix_issue[i] ? {1'b0, magnitude}
                                             : engine_operand_b;
 
     mult_iso u_mult (
@@ -515,6 +635,7 @@ module tracker_bank (
     .event_end              (event_end),
     .hold_real              (hold_real),
     .hold_imag              (hold_imag),
+    .hold_shift             (hold_shift),
     .half_real              (half_real),
     .half_imag              (half_imag),
     .half_shift             (half_shift),
@@ -523,21 +644,11 @@ module tracker_bank (
     .mode                   (mode),
     .gathered               (gathered),
     .search                 (search),
-    .updates                (updates),
-    .moved                  (moved),
     .first                  (first),
     .symbols                (symbols),
     .loss                   (loss),
-    .run                    (run),
-    .run_negative           (run_negative),
-    .lean                   (lean),
-    .leaned                 (leaned),
-    .turn_inner             (turn_inner),
-    .turn_edge              (turn_edge),
-    .sum_drift_dot          (sum_drift_dot),
-    .sum_drift_cross        (sum_drift_cross),
-    .drift_products         (drift_products),
-    .drift_rising           (drift_rising),
+    .loop_state             (loop_state),
+    .drift_state            (drift_state),
     .product_request        (engine_request),
     .operand_a              (engine_operand_a),
     .operand_b              (engine_operand_b),
@@ -556,36 +667,22 @@ module tracker_bank (
     .write_search_value     (write_search_value),
     .write_restart          (write_restart),
     .write_book             (write_book),
+    .write_symbol           (write_symbol),
     .write_symbol_real      (write_symbol_real),
     .write_symbol_imag      (write_symbol_imag),
-    .write_correction_value (write_correction_value),
     .write_pull_in          (write_pull_in),
-    .write_move             (write_move),
-    .write_move_size        (write_move_size),
     .write_mode             (write_mode),
     .write_gathered         (write_gathered),
-    .write_updates          (write_updates),
     .write_symbols          (write_symbols),
     .write_loss             (write_loss),
     .write_bit              (write_bit),
     .write_bit_value        (write_bit_value),
     .write_release          (write_release),
     .write_reason           (write_reason),
-    .write_turn             (write_turn),
-    .write_turn_inner       (write_turn_inner),
-    .write_turn_value       (write_turn_value),
+    .write_loop             (write_loop),
+    .write_loop_value       (write_loop_value),
     .write_drift            (write_drift),
-    .write_sum_drift_dot    (write_sum_drift_dot),
-    .write_sum_drift_cross  (write_sum_drift_cross),
-    .write_drift_products   (write_drift_products),
-    .write_drift_rising     (write_drift_rising),
-    .write_coarse           (write_coarse),
-    .write_lean             (write_lean),
-    .write_gathered_all     (write_gathered_all),
-    .write_leaned           (write_leaned),
-    .write_run              (write_run),
-    .write_run_negative     (write_run_negative),
-    .write_drift_step       (write_drift_step)
+    .write_drift_value      (write_drift_value)
   );
 
   // ===========================================================================

@@ -14,8 +14,9 @@ module tracker_symbol (
   // tracker state, eight of each
   input  logic [7:0]            event_mid,
   input  logic [7:0]            event_end,
-  input  logic [7:0][25:0]      hold_real,
-  input  logic [7:0][25:0]      hold_imag,
+  input  logic [7:0][15:0]      hold_real,
+  input  logic [7:0][15:0]      hold_imag,
+  input  logic [7:0][3:0]       hold_shift,
   input  logic [7:0][15:0]      half_real,
   input  logic [7:0][15:0]      half_imag,
   input  logic [7:0][3:0]       half_shift,
@@ -24,21 +25,11 @@ module tracker_symbol (
   input  logic [7:0][1:0]       mode,
   input  logic [7:0][3:0]       gathered,
   input  logic [7:0][3:0][12:0] search,
-  input  logic [7:0][2:0]       updates,
-  input  logic [7:0]            moved,
   input  logic [7:0]            first,
   input  logic [7:0][15:0]      symbols,
   input  logic [7:0][7:0]       loss,
-  input  logic [7:0][2:0]       run,
-  input  logic [7:0]            run_negative,
-  input  logic [7:0][10:0]      lean,
-  input  logic [7:0]            leaned,
-  input  logic [7:0][1:0][9:0]  turn_inner,
-  input  logic [7:0][1:0][9:0]  turn_edge,
-  input  logic [7:0][13:0]      sum_drift_dot,
-  input  logic [7:0][14:0]      sum_drift_cross,
-  input  logic [7:0][3:0]       drift_products,
-  input  logic [7:0][3:0]       drift_rising,
+  input  logic [7:0][50:0]      loop_state,
+  input  logic [7:0][36:0]      drift_state,
 
   // products on a free multiplier
   output logic                  product_request,
@@ -61,36 +52,22 @@ module tracker_symbol (
   output logic [12:0]           write_search_value,
   output logic                  write_restart,
   output logic                  write_book,
+  output logic                  write_symbol,
   output logic signed [7:0]     write_symbol_real,
   output logic signed [7:0]     write_symbol_imag,
-  output logic signed [15:0]    write_correction_value,
   output logic                  write_pull_in,
-  output logic [1:0]            write_move,
-  output logic [7:0]            write_move_size,
   output logic [1:0]            write_mode,
   output logic [3:0]            write_gathered,
-  output logic [2:0]            write_updates,
   output logic [15:0]           write_symbols,
   output logic [7:0]            write_loss,
   output logic                  write_bit,
   output logic                  write_bit_value,
   output logic                  write_release,
   output logic [1:0]            write_reason,
-  output logic                  write_turn,
-  output logic                  write_turn_inner,
-  output logic [1:0][9:0]       write_turn_value,
+  output logic [2:0]            write_loop,
+  output logic [50:0]           write_loop_value,
   output logic                  write_drift,
-  output logic [13:0]           write_sum_drift_dot,
-  output logic [14:0]           write_sum_drift_cross,
-  output logic [3:0]            write_drift_products,
-  output logic [3:0]            write_drift_rising,
-  output logic                  write_coarse,
-  output logic signed [10:0]    write_lean,
-  output logic                  write_gathered_all,
-  output logic                  write_leaned,
-  output logic [2:0]            write_run,
-  output logic                  write_run_negative,
-  output logic signed [15:0]    write_drift_step
+  output logic [36:0]           write_drift_value
 );
 
   // ===========================================================================
@@ -121,6 +98,27 @@ module tracker_symbol (
   localparam logic [2:0] RUN_LARGEST     = 3'd7;
   localparam logic [14:0] RUN_ERROR_LEAST = 15'd12288;
   localparam logic [14:0] DRIFT_LEAST    = 15'd4096;
+
+  // Loop state fields: turns and lean while the coarse search gathers, loop
+  // registers after it. tracker.sv reads the loop registers at the same bits.
+  localparam int LOOP_TURN_INNER   = 0;
+  localparam int LOOP_TURN_EDGE    = 20;
+  localparam int LOOP_LEAN         = 40;
+  localparam int LOOP_CORRECTION   = 0;
+  localparam int LOOP_STEP         = 16;
+  localparam int LOOP_MOVE         = 32;
+  localparam int LOOP_MOVE_SIZE    = 34;
+  localparam int LOOP_UPDATES      = 42;
+  localparam int LOOP_RUN          = 45;
+  localparam int LOOP_RUN_NEGATIVE = 48;
+  localparam int LOOP_LEANED       = 49;
+  localparam int LOOP_GATHERED_ALL = 50;
+
+  // drift state fields while gathering
+  localparam int DRIFT_RISING      = 0;
+  localparam int DRIFT_PRODUCTS    = 4;
+  localparam int DRIFT_CROSS       = 8;
+  localparam int DRIFT_DOT         = 23;
 
   typedef enum logic [3:0] {
     GROUP_DOT,
@@ -167,13 +165,16 @@ module tracker_symbol (
   // ===========================================================================
 
   state_t             state;
+  // binary, as a one-hot group takes more area
+  (* fsm_encoding = "none" *)
   group_t             group;
   logic               is_end;
   logic               deciding;
   logic               after_difference;
 
-  logic signed [25:0] selected_hold_real;
-  logic signed [25:0] selected_hold_imag;
+  logic signed [15:0] selected_hold_real;
+  logic signed [15:0] selected_hold_imag;
+  logic [3:0]         selected_hold_shift;
   logic signed [15:0] selected_half_real;
   logic signed [15:0] selected_half_imag;
   logic [3:0]         selected_half_shift;
@@ -182,45 +183,39 @@ module tracker_symbol (
   logic [1:0]         selected_mode;
   logic [3:0]         selected_gathered;
   logic [3:0][12:0]   selected_search;
-  logic [2:0]         selected_updates;
-  logic               selected_moved;
   logic               selected_first;
   logic [15:0]        selected_symbols;
   logic [7:0]         selected_loss;
-  logic [2:0]         selected_run;
-  logic               selected_run_negative;
-  logic signed [10:0] selected_lean;
-  logic               selected_leaned;
-  logic [1:0][9:0]    selected_turn;
-  logic [13:0]        selected_sum_dot;
-  logic signed [14:0] selected_sum_cross;
-  logic [3:0]         selected_products;
-  logic [3:0]         selected_rising;
+  logic [50:0]        selected_loop;
+  logic [36:0]        selected_drift;
 
-  assign selected_hold_real   = hold_real[tracker];
-  assign selected_hold_imag   = hold_imag[tracker];
-  assign selected_half_real   = half_real[tracker];
-  assign selected_half_imag   = half_imag[tracker];
-  assign selected_half_shift  = half_shift[tracker];
-  assign selected_symbol_real = symbol_real[tracker];
-  assign selected_symbol_imag = symbol_imag[tracker];
-  assign selected_mode        = mode[tracker];
-  assign selected_gathered    = gathered[tracker];
-  assign selected_search      = search[tracker];
-  assign selected_updates     = updates[tracker];
-  assign selected_moved       = moved[tracker];
-  assign selected_first       = first[tracker];
-  assign selected_symbols     = symbols[tracker];
-  assign selected_loss        = loss[tracker];
-  assign selected_run         = run[tracker];
-  assign selected_run_negative = run_negative[tracker];
-  assign selected_lean        = lean[tracker];
-  assign selected_leaned      = leaned[tracker];
-  assign selected_turn        = is_end ? turn_inner[tracker] : turn_edge[tracker];
-  assign selected_sum_dot     = sum_drift_dot[tracker];
-  assign selected_sum_cross   = sum_drift_cross[tracker];
-  assign selected_products    = drift_products[tracker];
-  assign selected_rising      = drift_rising[tracker];
+  // A one-hot AND-OR takes fewer gates than indexing by the tracker number.
+  localparam int VIEW_BITS = 2 * 16 + 4 + 2 * 16 + 4 + 2 * 8 + 2 + 4 + 52 + 1 + 16 + 8 + 51 + 37;
+
+  logic [7:0]                chosen;
+  logic [7:0][VIEW_BITS-1:0] view;
+  logic [VIEW_BITS-1:0]      selected_view;
+
+  assign chosen = 8'd1 << tracker;
+
+  for (genvar index = 0; index < 8; index++) begin : g_view
+    assign view[index] = {hold_real[index], hold_imag[index], hold_shift[index], half_real[index], half_imag[index],
+                          half_shift[index], symbol_real[index], symbol_imag[index], mode[index],
+                          gathered[index], search[index], first[index], symbols[index], loss[index],
+                          loop_state[index], drift_state[index]};
+  end
+
+  always_comb begin
+    selected_view = '0;
+    for (int index = 0; index < 8; index++) begin
+      selected_view = selected_view | (view[index] & {VIEW_BITS{chosen[index]}});
+    end
+  end
+
+  assign {selected_hold_real, selected_hold_imag, selected_hold_shift, selected_half_real, selected_half_imag,
+          selected_half_shift, selected_symbol_real, selected_symbol_imag, selected_mode,
+          selected_gathered, selected_search, selected_first, selected_symbols, selected_loss,
+          selected_loop, selected_drift} = selected_view;
 
   logic pulling;
   logic tracking;
@@ -237,6 +232,35 @@ module tracker_symbol (
   assign completing = (selected_gathered == COARSE_WINDOWS - 4'd1);
   assign testing    = (selected_gathered >= EARLY_WINDOWS - 4'd1);
   assign drift_add  = (selected_gathered != 4'd0) & (selected_products != PRODUCTS_LARGEST);
+
+  // Until the coarse search ends the loop registers read as at arming, which
+  // is all the engine would have written to them.
+  logic [2:0]         selected_updates;
+  logic               selected_moved;
+  logic [2:0]         selected_run;
+  logic               selected_run_negative;
+  logic               selected_leaned;
+  logic               selected_gathered_all;
+  logic signed [10:0] selected_lean;
+  logic [1:0][9:0]    selected_turn;
+  logic [13:0]        selected_sum_dot;
+  logic signed [14:0] selected_sum_cross;
+  logic [3:0]         selected_products;
+  logic [3:0]         selected_rising;
+
+  assign selected_updates      = gathering ? 3'd0 : selected_loop[LOOP_UPDATES +: 3];
+  assign selected_moved        = ~gathering & (selected_loop[LOOP_MOVE +: 2] != 2'd0);
+  assign selected_run          = gathering ? 3'd0 : selected_loop[LOOP_RUN +: 3];
+  assign selected_run_negative = ~gathering & selected_loop[LOOP_RUN_NEGATIVE];
+  assign selected_leaned       = ~gathering & selected_loop[LOOP_LEANED];
+  assign selected_gathered_all = selected_loop[LOOP_GATHERED_ALL];
+  assign selected_lean         = selected_loop[LOOP_LEAN +: 11];
+  assign selected_turn         = is_end ? selected_loop[LOOP_TURN_INNER +: 20]
+                                        : selected_loop[LOOP_TURN_EDGE +: 20];
+  assign selected_sum_dot      = selected_drift[DRIFT_DOT +: 14];
+  assign selected_sum_cross    = selected_drift[DRIFT_CROSS +: 15];
+  assign selected_products     = selected_drift[DRIFT_PRODUCTS +: 4];
+  assign selected_rising       = selected_drift[DRIFT_RISING +: 4];
 
   // Once gathered reaches 8 the coarse sums are spent. The edge words then
   // hold the fine search: EDGE_REAL is written by end events, EDGE_IMAG by
@@ -274,8 +298,8 @@ module tracker_symbol (
   // Working registers
   // ===========================================================================
 
-  logic signed [25:0] work_real;
-  logic signed [25:0] work_imag;
+  logic signed [16:0] work_real;
+  logic signed [16:0] work_imag;
   logic signed [15:0] previous_real;
   logic signed [15:0] previous_imag;
   logic [3:0]         work_shift;
@@ -289,7 +313,7 @@ module tracker_symbol (
   logic signed [15:0] work_real16;
   logic signed [15:0] work_imag16;
 
-  assign fits = (work_real[25:15] == {11{work_real[15]}}) & (work_imag[25:15] == {11{work_imag[15]}});
+  assign fits = (work_real[16] == work_real[15]) & (work_imag[16] == work_imag[15]);
   assign work_real16 = work_real[15:0];
   assign work_imag16 = work_imag[15:0];
 
@@ -302,8 +326,6 @@ module tracker_symbol (
   logic               opposed;
   logic               decisive;
   logic               edge_larger;
-  logic signed [7:0]  keep_real;
-  logic signed [7:0]  keep_imag;
   logic [4:0]         turn_shift;
   logic               turn_pending;
   logic               turn_imag;
@@ -314,17 +336,33 @@ module tracker_symbol (
   // coarse search and its drift estimate
   logic signed [9:0]  turn_dot;
   logic signed [9:0]  turn_cross;
+  logic               divide_drift;
+
+  // The drift product and the coarse sums are kept in the previous half,
+  // idle after the pair products. The sizes stay in the accumulator for the
+  // cycle that compares them.
   logic signed [11:0] product_dot;
   logic signed [11:0] product_cross;
-  logic signed [10:0] lean_next;
   logic signed [13:0] total_real;
   logic signed [13:0] total_imag;
   logic [13:0]        inner_size;
   logic [13:0]        edge_size;
   logic [14:0]        size_sum;
   logic [14:0]        total_size;
-  logic [14:0]        drift_size;
-  logic               divide_drift;
+
+  assign product_dot   = previous_real[11:0];
+  assign product_cross = previous_imag[11:0];
+  assign total_real    = previous_real[13:0];
+  assign total_imag    = previous_imag[13:0];
+  assign inner_size    = accumulator[13:0];
+  assign edge_size     = accumulator[27:14];
+  assign size_sum      = {1'b0, inner_size} + {1'b0, edge_size};
+  assign total_size    = (total_real < 0 ? -15'(total_real) : 15'(total_real))
+                       + (total_imag < 0 ? -15'(total_imag) : 15'(total_imag));
+
+  function automatic logic signed [15:0] widen(input logic signed [11:0] value);
+    return 16'(value);
+  endfunction
 
   // ===========================================================================
   // Search words and turns
@@ -388,6 +426,10 @@ module tracker_symbol (
     end
   end
 
+  logic signed [10:0] lean_sum;
+
+  assign lean_sum = selected_lean + (power_positive ? 11'(inner) : -11'(inner));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_imag <= 1'b0;
@@ -395,8 +437,16 @@ module tracker_symbol (
     end else if (turn_result) begin
       turn_imag <= (group == GROUP_CROSS);
       turn_sum  <= search_word + 13'(turn);
+    end else if (state == LEAN) begin
+      turn_sum <= 13'(lean_sum);
     end
   end
+
+  // The new lean waits for the bookkeeping in the turn sum, which no turn
+  // uses after the pair of an end event.
+  logic signed [10:0] lean_next;
+
+  assign lean_next = turn_sum[10:0];
 
   // ===========================================================================
   // Products
@@ -498,6 +548,11 @@ module tracker_symbol (
   logic [17:0] doubled;
   logic        quotient_bit;
   logic [3:0]  steps;
+  logic [14:0] drift_size;
+
+  // The drift quotient is gathered in the power sum divisor, which is free
+  // once the inner imbalance is divided.
+  assign drift_size = divisor_sum[14:0];
 
   // the remainder sits in the low accumulator bits while dividing
   assign divisor      = divide_error ? divisor_pair : divisor_sum;
@@ -776,8 +831,6 @@ module tracker_symbol (
       opposed          <= 1'b0;
       decisive         <= 1'b0;
       edge_larger      <= 1'b0;
-      keep_real        <= '0;
-      keep_imag        <= '0;
       turn_shift       <= '0;
       error            <= '0;
       inner            <= '0;
@@ -786,16 +839,6 @@ module tracker_symbol (
       divide_error     <= 1'b0;
       divide_drift     <= 1'b0;
       steps            <= '0;
-      product_dot      <= '0;
-      product_cross    <= '0;
-      lean_next        <= '0;
-      total_real       <= '0;
-      total_imag       <= '0;
-      inner_size       <= '0;
-      edge_size        <= '0;
-      size_sum         <= '0;
-      total_size       <= '0;
-      drift_size       <= '0;
     end else begin
       unique case (state)
         IDLE: begin
@@ -809,8 +852,8 @@ module tracker_symbol (
         // the stored symbol scaled by 256 gives the decided error the
         // scaling of the pair turn error
         LOAD: begin
-          work_real        <= selected_hold_real;
-          work_imag        <= selected_hold_imag;
+          work_real        <= 17'(selected_hold_real);
+          work_imag        <= 17'(selected_hold_imag);
           work_shift       <= '0;
           previous_real    <= {selected_symbol_real, 8'd0};
           previous_imag    <= {selected_symbol_imag, 8'd0};
@@ -823,16 +866,18 @@ module tracker_symbol (
           state            <= NORMALIZE;
         end
 
-        // after the difference the half before it shifts along
+        // The hold comes normalized, and its shift is counted out one a
+        // cycle as if it were done here. After the difference the half
+        // before it shifts along.
         NORMALIZE: begin
           issued      <= '0;
           returned    <= '0;
           accumulator <= '0;
-          if (!fits) begin
-            work_real  <= work_real >>> 1;
-            work_imag  <= work_imag >>> 1;
+          if (after_difference ? !fits : (work_shift != selected_hold_shift)) begin
             work_shift <= work_shift + 4'd1;
             if (after_difference) begin
+              work_real     <= work_real >>> 1;
+              work_imag     <= work_imag >>> 1;
               previous_real <= previous_real >>> 1;
               previous_imag <= previous_imag >>> 1;
             end
@@ -940,23 +985,22 @@ module tracker_symbol (
               end
             end
             GROUP_TOTAL: begin
-              total_real <= {~accumulator[13], accumulator[12:0]};
-              total_imag <= accumulator[27:14];
-              group      <= GROUP_SIZES;
-              state      <= PRODUCTS;
+              previous_real <= 16'($signed({~accumulator[13], accumulator[12:0]}));
+              previous_imag <= 16'($signed(accumulator[27:14]));
+              group         <= GROUP_SIZES;
+              state         <= PRODUCTS;
             end
             GROUP_SIZES: begin
-              inner_size <= accumulator[13:0];
-              edge_size  <= accumulator[27:14];
-              state      <= MEASURE;
+              accumulator <= accumulator;
+              state       <= MEASURE;
             end
             GROUP_DRIFT_DOT: begin
-              product_dot <= accumulator[19:8];
-              group       <= GROUP_DRIFT_CROSS;
-              state       <= PRODUCTS;
+              previous_real <= widen(accumulator[19:8]);
+              group         <= GROUP_DRIFT_CROSS;
+              state         <= PRODUCTS;
             end
             GROUP_DRIFT_CROSS: begin
-              product_cross <= accumulator[19:8];
+              previous_imag <= widen(accumulator[19:8]);
               state         <= FOLD_SIGN;
             end
             default: begin
@@ -969,7 +1013,7 @@ module tracker_symbol (
         DIVIDE: begin
           accumulator <= {16'd0, quotient_bit ? doubled - {1'b0, divisor} : doubled};
           if (divide_drift) begin
-            drift_size <= {drift_size[13:0], quotient_bit};
+            divisor_sum <= {2'b00, drift_size[13:0], quotient_bit};
           end else if (divide_error) begin
             error <= {error[13:0], quotient_bit};
           end else begin
@@ -1011,7 +1055,6 @@ module tracker_symbol (
         end
 
         LEAN: begin
-          lean_next <= selected_lean + (power_positive ? 11'(inner) : -11'(inner));
           if (drift_add) begin
             group <= GROUP_DRIFT_DOT;
             state <= PRODUCTS;
@@ -1026,19 +1069,19 @@ module tracker_symbol (
         // drift product folded to within an eighth of the positive axis
         FOLD_SIGN: begin
           if (product_dot < 0) begin
-            product_dot   <= -product_dot;
-            product_cross <= -product_cross;
+            previous_real <= widen(-product_dot);
+            previous_imag <= widen(-product_cross);
           end
           state <= FOLD_TURN;
         end
 
         FOLD_TURN: begin
           if (product_cross > product_dot) begin
-            product_dot   <= product_cross;
-            product_cross <= -product_dot;
+            previous_real <= widen(product_cross);
+            previous_imag <= widen(-product_dot);
           end else if (-product_cross > product_dot) begin
-            product_dot   <= -product_cross;
-            product_cross <= product_dot;
+            previous_real <= widen(-product_cross);
+            previous_imag <= widen(product_dot);
           end
           state <= ADD_DRIFT;
         end
@@ -1054,18 +1097,15 @@ module tracker_symbol (
 
         // |inner| + |edge| against |inner + edge|
         MEASURE: begin
-          size_sum   <= {1'b0, inner_size} + {1'b0, edge_size};
-          total_size <= (total_real < 0 ? -15'(total_real) : 15'(total_real))
-                      + (total_imag < 0 ? -15'(total_imag) : 15'(total_imag));
-          state      <= DECIDE;
-        end
-
-        DECIDE: begin
           opposed     <= (size_sum >> 3) > total_size;
           decisive    <= ((size_sum >> 1) <= total_size)
                        & (({1'b0, edge_size} > {inner_size, 1'b0}) | ({1'b0, inner_size} > {edge_size, 1'b0}));
           edge_larger <= {1'b0, edge_size} > {1'b0, inner_size} + {3'd0, inner_size[13:2]};
-          state       <= CHOOSE;
+          state       <= DECIDE;
+        end
+
+        DECIDE: begin
+          state <= CHOOSE;
         end
 
         CHOOSE: begin
@@ -1090,19 +1130,17 @@ module tracker_symbol (
 
         DRIFT_CHECK: begin
           if (accumulator[16:0] >= divisor_pair) begin
-            drift_size <= '1;
-            state      <= DIVIDED;
+            divisor_sum <= 17'h7FFF;
+            state       <= DIVIDED;
           end else begin
-            drift_size <= '0;
-            state      <= DIVIDE;
+            divisor_sum <= '0;
+            state       <= DIVIDE;
           end
         end
 
         KEEP: begin
           deciding     <= 1'b0;
           symbol_shift <= work_shift;
-          keep_real    <= work_real16[15:8];
-          keep_imag    <= work_imag16[15:8];
           state        <= ALIGN_LOAD;
         end
 
@@ -1137,8 +1175,8 @@ module tracker_symbol (
         end
 
         DIFFERENCE: begin
-          work_real        <= 26'(work_real16) - 26'(previous_real);
-          work_imag        <= 26'(work_imag16) - 26'(previous_imag);
+          work_real        <= 17'(work_real16) - 17'(previous_real);
+          work_imag        <= 17'(work_imag16) - 17'(previous_imag);
           after_difference <= 1'b1;
           state            <= NORMALIZE;
         end
@@ -1165,8 +1203,11 @@ module tracker_symbol (
   // ===========================================================================
 
   logic signed [15:0] signed_error;
+  logic signed [15:0] correction;
   logic               edge_write;
   logic               fine_write;
+  logic [2:0]         next_run;
+  logic               next_run_negative;
 
   // Within a run, a pull-in pair past a quarter turn takes the largest error
   // of the run's sign, as its turn error falls again there.
@@ -1183,19 +1224,21 @@ module tracker_symbol (
 
   // run of like-signed large pull-in errors
   always_comb begin
-    write_run          = selected_run;
-    write_run_negative = selected_run_negative;
+    next_run          = selected_run;
+    next_run_negative = selected_run_negative;
     if (pulling && !skip) begin
-      write_run_negative = final_negative;
+      next_run_negative = final_negative;
       if (!final_large) begin
-        write_run = '0;
+        next_run = '0;
       end else if (final_negative == selected_run_negative) begin
-        write_run = (selected_run == RUN_LARGEST) ? selected_run : selected_run + 3'd1;
+        next_run = (selected_run == RUN_LARGEST) ? selected_run : selected_run + 3'd1;
       end else begin
-        write_run = 3'd1;
+        next_run = 3'd1;
       end
     end
   end
+
+  assign correction = skip ? 16'sd0 : tracking ? signed_error >>> 2 : signed_error;
 
   assign write_done       = (state == DONE);
   assign write_half       = (state == STORE);
@@ -1223,39 +1266,70 @@ module tracker_symbol (
     end
   end
 
-  assign write_book             = (state == BOOK);
-  assign write_symbol_real      = keep_real;
-  assign write_symbol_imag      = keep_imag;
-  assign write_correction_value = skip ? 16'sd0 : tracking ? signed_error >>> 2 : signed_error;
-  assign write_pull_in          = pulling;
-  assign write_move             = next_move;
-  assign write_move_size        = next_move_size;
-  assign write_mode             = next_mode;
-  assign write_gathered         = next_gathered;
-  assign write_updates          = next_updates;
-  assign write_symbols          = next_symbols;
-  assign write_loss             = next_loss;
+  // The stored value is written as soon as the window sum is normalized,
+  // because the engine reads it only at the next end event.
+  assign write_book        = (state == BOOK);
+  assign write_symbol      = (state == KEEP);
+  assign write_symbol_real = work_real16[15:8];
+  assign write_symbol_imag = work_imag16[15:8];
+  assign write_pull_in     = pulling;
+  assign write_mode        = next_mode;
+  assign write_gathered    = next_gathered;
+  assign write_symbols     = next_symbols;
+  assign write_loss        = next_loss;
 
   assign write_bit       = (state == BOOK) & decision_bit;
   assign write_bit_value = change;
   assign write_release   = (state == BOOK) & (lost | longest);
   assign write_reason    = lost ? 2'd0 : 2'd1;
 
-  assign write_turn       = (state == STORE) & gathering & decided;
-  assign write_turn_inner = is_end;
-  assign write_turn_value = {turn_cross, turn_dot};
+  // loop state writes: turns, lean, then loop registers
+  logic               loop_book;
+  logic               turn_write;
+  logic               lean_write;
+  logic               gathered_all;
+  logic               leaned;
+  logic [19:0]        turn_value;
+  logic signed [10:0] lean_value;
+  logic [50:0]        loop_registers;
+  logic [50:0]        loop_search;
 
-  assign write_drift           = (state == ADD_DRIFT);
-  assign write_sum_drift_dot   = selected_sum_dot + 14'(product_dot);
-  assign write_sum_drift_cross = selected_sum_cross + 15'(product_cross);
-  assign write_drift_products  = selected_products + 4'd1;
-  assign write_drift_rising    = selected_rising + 4'(product_cross > 0);
+  assign loop_book    = (state == BOOK) & (~gathering | coarse_end);
+  assign turn_write   = (state == STORE) & gathering & decided;
+  assign lean_write   = (state == BOOK) & gathering;
+  assign gathered_all = gathering ? completing : selected_gathered_all;
+  assign leaned       = coarse_end ? leaning : selected_leaned;
+  assign turn_value   = {turn_cross, turn_dot};
+  assign lean_value   = (restart | ~decided) ? 11'sd0 : lean_next;
 
-  assign write_coarse       = (state == BOOK) & gathering & decided;
-  assign write_lean         = restart ? 11'sd0 : lean_next;
-  assign write_gathered_all = completing;
-  assign write_leaned       = coarse_end ? leaning : selected_leaned;
-  assign write_drift_step   = drift_choice;
+  assign write_loop[0]    = (turn_write & is_end) | loop_book;
+  assign write_loop[1]    = (turn_write & ~is_end) | loop_book;
+  assign write_loop[2]    = lean_write | loop_book;
+  always_comb begin
+    loop_registers                        = '0;
+    loop_registers[LOOP_CORRECTION +: 16] = correction;
+    loop_registers[LOOP_STEP +: 16]       = drift_choice;
+    loop_registers[LOOP_MOVE +: 2]        = next_move;
+    loop_registers[LOOP_MOVE_SIZE +: 8]   = next_move_size;
+    loop_registers[LOOP_UPDATES +: 3]     = next_updates;
+    loop_registers[LOOP_RUN +: 3]         = next_run;
+    loop_registers[LOOP_RUN_NEGATIVE]     = next_run_negative;
+    loop_registers[LOOP_LEANED]           = leaned;
+    loop_registers[LOOP_GATHERED_ALL]     = gathered_all;
+    loop_search                           = '0;
+    loop_search[LOOP_TURN_INNER +: 20]    = turn_value;
+    loop_search[LOOP_TURN_EDGE +: 20]     = turn_value;
+    loop_search[LOOP_LEAN +: 11]          = lean_value;
+  end
+
+  assign write_loop_value = loop_book ? loop_registers : loop_search;
+
+  // drift state writes, cleared at the first end event and for the
+  // decisions at the end of the search
+  assign write_drift       = (state == ADD_DRIFT) | ((state == BOOK) & (coarse_end | ~decided));
+  assign write_drift_value = (state == BOOK) ? 37'd0
+                           : {selected_sum_dot + 14'(product_dot), selected_sum_cross + 15'(product_cross),
+                              selected_products + 4'd1, selected_rising + 4'(product_cross > 0)};
 
   // ===========================================================================
   // Assertions
@@ -1264,5 +1338,37 @@ module tracker_symbol (
   assert property (@(posedge clk) disable iff (!rst_n)
                    (state == BOOK) & fine_step |-> (fine_value >= -9'sd128) && (fine_value <= 9'sd128))
     else $error("fine timing step beyond 128 samples");
+
+  // The loop state holds the coarse turns and lean instead of the loop
+  // registers, which an end event leaves at their arming values until the
+  // search ends.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (state == BOOK) & gathering & ~coarse_end
+                   |-> skip && (next_move == MOVE_NONE) && (drift_choice == 16'sd0))
+    else $error("loop registers changed during the coarse search");
+
+  // The drift state holds the decisions once the search ends, so the coarse
+  // arithmetic must not read or write either part after it.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (state inside {LEAN, FOLD_SIGN, FOLD_TURN, ADD_DRIFT, MEASURE, DECIDE, CHOOSE,
+                                  COARSE, DRIFT_LOAD, DRIFT_CHECK})
+                   || ((state == PRODUCTS)
+                       && (group inside {GROUP_TOTAL, GROUP_SIZES, GROUP_DRIFT_DOT, GROUP_DRIFT_CROSS}))
+                   |-> gathering)
+    else $error("coarse search state used after the search");
+
+  // lean held in the turn sum, for the check only
+  logic lean_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lean_held <= 1'b0;
+    end else begin
+      lean_held <= (state == LEAN) | (lean_held & (state != IDLE));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) lean_held |-> !turn_result)
+    else $error("turn sum written over the lean");
 
 endmodule

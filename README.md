@@ -40,9 +40,10 @@ takes a sample from the clearing of `enable` until the release, so a
 tracker armed just before the clear never takes a sample of the new count
 (specification, section 6, rule 6). The input waits
 while a tracker's symbol engine result is due (tracker arithmetic, section
-7.1.6). By the floorplan rule this RTL's die is 4,574,361 um2, over the
-locked ceiling of 4,345,000 um2 (run tracker-rtl-01), so the tracker's
-state must shrink before a layout. Release 1.3, release 1.2's database
+7.1.6). By the floorplan rule this RTL's die is 2,545.92 x 1,697.22 um
+(4,320,986 um2), under the locked ceiling of 4,345,000 um2, after the
+tracker bank's state was shared between the phases that use it (run
+tracker-area-01). It has not been placed, timed or signed off. Release 1.3, release 1.2's database
 with the band power registers as ECO 1, was set aside before its routing
 closed (records eco1-01 and eco1-02). Its patches and stage scripts stay
 in `eco/eco1/`, outside the build and CI, and run at commit d337519.
@@ -240,9 +241,7 @@ Open, and not items of the sign-off command:
   (`integration/shell.mk`).
 - Release 1.4's tracker follows the noise at 10 to 15 dB Es/N0 (9.0e-2
   bit error rate at 12 dB in the model, record tracker-model-01). The RTL
-  of this checkout mends it but is not laid out, and its die by the
-  floorplan rule (4,574,361 um2, run tracker-rtl-01) is over the locked
-  ceiling.
+  of this checkout mends it but is not laid out (run tracker-area-01).
 - With the new tracker the generator's DR-6 check lists a report of an
   ended burst in the `ended` case (hop 14, bin 610), once that burst's
   tracker has released for loss.
