@@ -56,7 +56,7 @@ folder under its name.
    release-14       6c968b3+   final   +0.190    0.000      +0.093    0          0         1,023,372  release-14.rst
    tracker-rtl-01   d08d6b3    fplan   -         -          -         -          -         873,998    tracker-rtl-01.rst
    flat-probe-14    6c968b3+   probe   -         -          -         -          -         -          flat-probe-14.rst
-   tracker-area-01  this       fplan   -         -          -         -          -         786,639    tracker-area-01.rst
+   tracker-area-01  1d37f7e    fplan   -         -          -         -          -         786,639    tracker-area-01.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -94,7 +94,7 @@ this repository's history; the tracker files of the second landed in
 d08d6b3, and tracker-rtl-01 is that RTL's bank tests, testbench and
 floorplan stage, whose area is the synthesized standard-cell area.
 tracker-area-01 is the floorplan stage of the tracker bank with its state
-shared between phases, at the commit that adds its record. flat-probe-14 is
+shared between phases, at commit 1d37f7e. flat-probe-14 is
 the flat timing check on a copy of release-14's final
 database from which the place stage's new step removed the unloaded
 buffer.
