@@ -70,34 +70,23 @@ it.
 3. Symbol timing
 ================
 
-DR-2 and R-4 were first answered with a timing step of 128 samples that
-halved after each symbol pair with a phase change, down to one sample.
-Commit ce71122 replaced that step with the coarse search of the
-specification, section 7.1.7, which ``model/tracker.py`` and
-``rtl/tracker_symbol.sv`` implement. The coarse search makes at most one
-move. Every move after it is the imbalance measured at the window start, or
-in track a single sample, so a burst 256 samples off no longer waits for a
-step to shrink.
+DR-2 and R-4 are answered by the coarse timing search of the tracker
+arithmetic, section 7.1.7. It gathers the unit turns of up to eight windows,
+can end early once the inner and edge sums agree, moves the window by a
+half symbol, by 128 samples on its lean or not at all, and starts again on
+opposed sums of a run of ones. Gated timing steps with half-turn votes
+follow it. An earlier search, which moved on the imbalance of a single pair
+of halves, followed the noise and decoded bursts well above it with bit
+errors (record tracker-model-01).
 
-The bench and unit runs that exercise each kind of move are listed below.
-The kinds were found by counting the model's moves on the stimulus of each
-bench case and of the tracker bank unit test
-(``tests/unit/tracker/run_bank.py``), all at commit 3b3fa48.
-
-.. table:: Runs that exercise the timing moves
-
-   ============================== ================================================ =====================================================
-   Run                            Moves made                                       Result at commit 3b3fa48
-   ============================== ================================================ =====================================================
-   ``+test=acquisition``          128 samples on all eight trackers, measured      Bench pass, every tracker record equal to the model's
-                                  amount, one sample
-   ``run_bank.py --seed 5``       128 samples, 256 samples later for one of the    Every record of every tracker equal to the model's
-                                  nine bursts, measured amount, one sample
-   ============================== ================================================ =====================================================
-
-Note that no bench case makes the later move of 256 samples. The tracker
-bank unit test covers it, and ``make unit`` runs it in CI with seeds 5 and
-7, the aligned plan and a corrupted model record that must fail.
+The search is covered by the bench runs of the cases ``timing_clean`` (four
+clean bursts at four symbol phases, every decoded bit checked) and
+``timing_noisy`` (three bursts at about 10.7 dB Es/N0), by
+``+test=acquisition`` (eight bursts at symbol phases 0 to 384), and by the
+tracker bank unit test (``tests/unit/tracker/run_bank.py``), which compares
+the RTL with the model record for record with stimulus seeds 5 and 7, the
+aligned plan and a corrupted model record that must fail. The model's
+figures are in the tracker arithmetic, sections 7.1.10 and 7.1.11.
 
 4. Outline of release 1.2
 =========================
@@ -141,12 +130,12 @@ below were found by that reading.
    ==== ======== ================================================ ============================================================== ===================================
    Case Severity Failing case                                     Fix                                                            Covered by
    ==== ======== ================================================ ============================================================== ===================================
-   E-1  serious  A tap on each ``mean`` bit loads the quantizer's The only new load on a ``mean`` net is one sg13g2_buf_4 beside  Slack of the ``mean`` paths before
+   E-1  serious  A tap on each ``mean`` bit loads the quantizer's The only new load on a ``mean`` net is one sg13g2_buf_4 beside Slack of the ``mean`` paths before
                  trial subtractors, whose paths were among the    its flop, which drives the long wire; a net that would pass    and after in the ECO stage's
                  worst before repair (-0.78 to -0.93 ns at global the fanout limit hands its scan-chain load to the tap; every   report; setup and hold slack of the
-                 route, record tree-02). A 1 mm branch adds about path through a touched net is repaired before the             ECO's sign-off run
+                 route, record tree-02). A 1 mm branch adds about path through a touched net is repaired before the              ECO's sign-off run
                  0.24 pF and 1 ns at the slow corner              incremental route
-   E-2  moderate ``M`` is not 0 when ``CONTROL`` is written but   The interface specification (section 3) and the              Enable test of the patched
+   E-2  moderate ``M`` is not 0 when ``CONTROL`` is written but   The interface specification (section 3) and the                Enable test of the patched
                  only at the end of the enable flush, so a hop    specification (sections 5.4 and 6) say that the flush clears   testbench
                  already due can change it once more              ``M`` and that a hop already due can change it before
    E-3  moderate ``M`` was described as a noise floor from which  The register table calls ``M`` the mean bin power of the last  Register table of the interface
