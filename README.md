@@ -43,7 +43,9 @@ while a tracker's symbol engine result is due (tracker arithmetic, section
 7.1.6). By the floorplan rule this RTL's die is 2,545.92 x 1,697.22 um
 (4,320,986 um2), under the locked ceiling of 4,345,000 um2, after the
 tracker bank's state was shared between the phases that use it (run
-tracker-area-01). It has not been placed, timed or signed off. Release 1.3, release 1.2's database
+tracker-area-01). Taken through global route, it reached setup -0.002 ns
+after repair with no overflow (run tracker-grt-01). It has not been routed
+or signed off. Release 1.3, release 1.2's database
 with the band power registers as ECO 1, was set aside before its routing
 closed (records eco1-01 and eco1-02). Its patches and stage scripts stay
 in `eco/eco1/`, outside the build and CI, and run at commit d337519.
