@@ -150,3 +150,45 @@ below were found by that reading.
                  two reads of the high half                       changes are at least one search apart                          under backpressure in the patched
                                                                                                                                  testbench
    ==== ======== ================================================ ============================================================== ===================================
+
+6. Tracker loops of the symbol timing mend
+==========================================
+
+The new timing search and frequency loops (tracker arithmetic, sections
+7.1.2 to 7.1.11) were worked through with the model and the bank test after
+the RTL had been brought to the model. The RTL matched the model in every
+case compared (the bank test with seeds 5, 3 and 7, staggered and aligned,
+and 60 plans with register settings at their extremes, bursts of all ones
+and all zeros, releases during the search and held engines). The cases
+below were found in the model. T-4 is mended in the tracker arithmetic;
+the others are open.
+
+.. table:: Tracker loop review
+
+   ==== ======== ================================================ ================================================= ==================================
+   Case Severity Failing case                                     Fix                                               Covered by
+   ==== ======== ================================================ ================================================= ==================================
+   T-1  moderate A burst that opens with 16 ones, seed 0.5 bins   Open. At a restart, apply the drift estimate      Open; bursts that open with 8 to
+                 above and its drift 1,024 units off: the search  when its products agree, then clear the drift     16 ones in the burst matrix
+                 restarts with an agreeing drift estimate unused, sums (in the model, that burst then decodes
+                 restarts again, and the tracker locks 4.1 bins   47 bits without error)
+                 off (7 errors in 35 bits); with 12 ones and a
+                 drift 256 units off, 17 errors in 46 bits
+   T-2  moderate Past about one bin the first correction, taken   Open. A full correction of the sign of the cross  Open; the burst matrix, with its
+                 as the tangent of the mean turn, shrinks: a      product when the chosen sum's dot product is      pass count raised (688 of 720 in
+                 mean turn of 160 degrees moves the NCO 0.19      negative                                          the model with the fix)
+                 bins, and the burst decodes 6 errors in 22 bits
+   T-3  minor    ``TRACK_MAX_SYMBOLS`` lowered to 20 while a      Open. Release when the count is at or above a     Open; a bank test that writes the
+                 tracker has decided 39 symbols: the count never  limit other than 0, in the RTL and the model      settings during a burst
+                 equals the limit again, and the tracker runs
+                 until the release of the flush (82 symbols)
+   T-4  minor    Two sections numbered 7.1.3, three widths of     Heading, widths (13, 2 and 3 bits) and the run    Tracker arithmetic
+                 section 7.1.2 unlike the RTL's, and the 911-     named in the tracker arithmetic
+                 cycle figure without its run
+   T-5  minor    ``TRACK_ACQUIRE`` below 9 leaves no pull-in      Open. State the least usable value in section     Open; a sweep of ``TRACK_ACQUIRE``
+                 after a full search: at 1, a seed 1.25 bins off  7.1.1, or count pull-in from the search's end     in the burst matrix
+                 locks falsely (30 errors in 55 bits)
+   T-6  minor    The loss floor is an absolute level: a burst of  Open. State the input scaling that the reset      Open; a level sweep in the burst
+                 amplitude 200 in noise of 100 (33 dB Es/N0) is   floor assumes, or make the floor relative         matrix
+                 released for loss after 8 symbols
+   ==== ======== ================================================ ================================================= ==================================

@@ -74,24 +74,21 @@ seed (section 7.1.3), sets the mode to pull-in and clears all other state.
    edge flip             1        Phase change across the window start at the last middle event
    gathered              4        Windows gathered by the coarse search, 0 to 8, unsigned
    gathered all          1        The coarse search gathered all eight windows
-   inner sum, edge sum   14 x 4   Sums of unit turns, real and imaginary
+   inner sum, edge sum   13 x 4   Sums of unit turns, real and imaginary
    inner turn, edge turn 10 x 4   Last unit turns of the coarse search, real and imaginary
    drift sum             14 + 15  Sum of folded turn products, real part unsigned
    drift products        4        Products in the drift sum, 0 to 15, unsigned
    drift rising          4        Products with a positive imaginary part, 0 to 15, unsigned
    lean                  11       Sum of the signed inner imbalances of the coarse search
    leaned                1        The coarse search ended with a quarter move
-   votes                 3        Half-turn votes, unsigned
-   count, lag            4, 9     Timing measurements since the last half turn, and the remainder
+   votes                 2        Half-turn votes, unsigned
+   count, lag            4, 3     Timing measurements since the last half turn, and the remainder
    updates               3        Corrections counted, saturating, unsigned
    run, run negative     3, 1     Large pull-in corrections of one sign in a row, and their sign
    symbols               16       Symbols decided, saturating, unsigned
    loss                  8        Consecutive lost symbols, saturating, unsigned
    decisions             16 + 5   Decoded bits waiting for a record, and their count
    ===================== ======== ============================================================
-
-7.1.3 NCO and mixer
-~~~~~~~~~~~~~~~~~~~
 
 The RTL holds some of this state in shared flops. The inner and edge turns
 and the lean are needed only until the end event that ends the coarse
@@ -290,7 +287,7 @@ low while the result of an event not yet written is due within two samples
 event), and the input waits for the engine. Assertions in ``tracker`` check
 that the engine is never late. In the bank test with all eight trackers
 armed together the longest wait from an event to its result was 911
-cycles (91 samples), and with the engine held off its multiplier for 3,000
+cycles, or 91 samples (``run_bank.py --aligned --seed 7``), and with the engine held off its multiplier for 3,000
 cycles the input waited and every record matched the model.
 
 7.1.7 Acquisition and tracking

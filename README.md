@@ -249,6 +249,12 @@ Open, and not items of the sign-off command:
   tracker has released for loss.
 - The input's wait for a late symbol engine has been made to act only by
   the bank test's held engine (run tracker-rtl-01).
+- A review of the new tracker loops found five open cases in the model
+  (design review, section 6): a restart of the coarse search drops an
+  agreeing drift estimate (T-1), the first correction shrinks past about a
+  bin (T-2), a `TRACK_MAX_SYMBOLS` lowered below the count is never
+  reached (T-3), `TRACK_ACQUIRE` below 9 leaves no pull-in (T-5), and the
+  loss floor is an absolute level (T-6).
 - The tracker model's burst matrix fails 56 of its 720 bursts, all with a
   seed drift 1,024 or 2,048 units off, as its specification describes (a
   listed miss of `make unit`).
