@@ -24,9 +24,49 @@ from netlist import ReadError, checked
 # Each mutant is the change that signoff prints in mutants.csv, written as an
 # edit of the RTL. The text to replace must occur exactly once in its file.
 SURVIVORS = {
+    31: {
+        "instance": ".g_tracker[5].u_tracker.",
+        "change": "rtl/tracker.sv:390: u_tracker_bank.g_tracker[5].u_tracker.present_bin is never reset",
+        "edits": [
+            ("rtl/tracker.sv",
+             "      present_bin <= '0;\n",
+             "      present_bin <= (NUMBER == 3'd5) ? present_bin : '0;\n"),
+        ],
+    },
+    90: {
+        "instance": ".u_symbol.",
+        "change": "rtl/tracker_symbol.sv:441: 'state == LEAN' stuck at 1 as the condition of "
+                  "'turn_sum <= 13'(lean_sum);', in the logic of u_tracker_bank.u_symbol.turn_sum",
+        "edits": [
+            ("rtl/tracker_symbol.sv",
+             "    end else if (state == LEAN) begin\n"
+             "      turn_sum <= 13'(lean_sum);\n",
+             "    end else if (1'b1) begin\n"
+             "      turn_sum <= 13'(lean_sum);\n"),
+        ],
+    },
     91: {
+        "instance": ".u_peak_allocator.",
+        "change": "rtl/peak_allocator.sv:434: the case match for 'if (search_start) begin' stuck at 1 as the "
+                  "condition of 'if (search_start) begin', in the logic of u_peak_allocator.skipped",
+        "edits": [
+            ("rtl/peak_allocator.sv",
+             "        default: begin\n"
+             "          state <= IDLE;\n"
+             "        end\n"
+             "      endcase\n",
+             "        default: begin\n"
+             "          state <= IDLE;\n"
+             "        end\n"
+             "      endcase\n"
+             "      if (search_start) begin\n"
+             "        skipped <= 1'b0;\n"
+             "      end\n"),
+        ],
+    },
+    92: {
         "instance": ".g_tracker[0].u_tracker.",
-        "change": "rtl/tracker_symbol.sv:672: u_tracker_bank.g_tracker[0].u_tracker.write_done stuck at 1",
+        "change": "rtl/tracker_symbol.sv:1243: u_tracker_bank.g_tracker[0].u_tracker.write_done stuck at 1",
         "edits": [
             ("rtl/tracker_bank.sv",
              "      .engine_select          (engine_tracker == 3'(t)),\n"
@@ -35,44 +75,9 @@ SURVIVORS = {
              "      .write_done             (write_done | (t == 0)),\n"),
         ],
     },
-    95: {
-        "instance": ".u_symbol.",
-        "change": "rtl/tracker_symbol.sv:467: u_tracker_bank.u_symbol.fits inverted as the condition of "
-                  "'if (!fits) begin', in the logic of u_tracker_bank.u_symbol.accumulator",
-        "edits": [
-            ("rtl/tracker_symbol.sv",
-             "        NORMALIZE: begin\n"
-             "          if (!fits) begin\n",
-             "        NORMALIZE: begin\n"
-             "          if (!fits && (after_difference || (is_end && decided && !pulling))) begin\n"
-             "            accumulator <= '0;\n"
-             "          end\n"
-             "          if (!fits) begin\n"),
-            ("rtl/tracker_symbol.sv",
-             "          end else if (after_difference) begin\n"
-             "            group       <= GROUP_DOT;\n"
-             "            issued      <= '0;\n"
-             "            returned    <= '0;\n"
-             "            accumulator <= '0;\n",
-             "          end else if (after_difference) begin\n"
-             "            group       <= GROUP_DOT;\n"
-             "            issued      <= '0;\n"
-             "            returned    <= '0;\n"),
-            ("rtl/tracker_symbol.sv",
-             "          end else if (is_end && decided && !pulling) begin\n"
-             "            group       <= GROUP_DECIDE;\n"
-             "            issued      <= '0;\n"
-             "            returned    <= '0;\n"
-             "            accumulator <= '0;\n",
-             "          end else if (is_end && decided && !pulling) begin\n"
-             "            group       <= GROUP_DECIDE;\n"
-             "            issued      <= '0;\n"
-             "            returned    <= '0;\n"),
-        ],
-    },
-    97: {
+    99: {
         "instance": ".u_peak_allocator.",
-        "change": "rtl/peak_allocator.sv:170: bit 0 of a constant inverted in 'end else if (search_start) begin', "
+        "change": "rtl/peak_allocator.sv:172: bit 0 of a constant inverted in 'end else if (search_start) begin', "
                   "in the logic of u_peak_allocator.scan_finished",
         "edits": [
             ("rtl/peak_allocator.sv",
@@ -84,7 +89,7 @@ SURVIVORS = {
              "      scan_finished <= 1'b1;\n"),
         ],
     },
-    99: {
+    101: {
         "instance": ".u_history3.",
         "change": "rtl/sram_512x64.sv:43: u_history_store.u_history3.write stuck at 0 in '~write', "
                   "in the logic of u_history_store.u_history3.read_pending",
@@ -107,12 +112,15 @@ SURVIVORS = {
 # A mutant that the bench catches. Its signatures must differ from those of
 # the design, else the comparison cannot see a change.
 CAUGHT = {
-    31: {
-        "change": "rtl/tracker_symbol.sv:382: u_tracker_bank.u_symbol.decision_bit stuck at 1",
+    102: {
+        "change": "rtl/quantizer.sv:214: 'lane == 4'(index)' stuck at 0 as the condition of "
+                  "'buffer[4 * index +: 4] <= code;', in the logic of u_quantizer.buffer",
         "edits": [
-            ("rtl/tracker_symbol.sv",
-             "  assign write_bit       = (state == BOOK) & decision_bit;\n",
-             "  assign write_bit       = (state == BOOK) & 1'b1;\n"),
+            ("rtl/quantizer.sv",
+             "        if (lane == 4'(index)) begin\n"
+             "          buffer[4 * index +: 4] <= code;\n",
+             "        if (1'b0) begin\n"
+             "          buffer[4 * index +: 4] <= code;\n"),
         ],
     },
 }
@@ -200,27 +208,66 @@ module mutant_activation #(
 
 endmodule
 
-bind tracker mutant_activation #(.NUMBER(91)) activation_91 (
+// Reset of present_bin: cycles in reset, and those in which the bin held
+// from before the reset is not 0. The counts use logical operators, because
+// a bitwise NOT inside the cast is taken at 64 bits.
+module reset_activation #(
+  parameter int NUMBER = 0
+) (
+  input logic       clock,
+  input logic       reset_n,
+  input logic [9:0] value
+);
+
+  longint     reached_count = 0;
+  longint     changes_count = 0;
+  logic [9:0] held          = '0;
+
+  always @(posedge clock) begin
+    if (reset_n) begin
+      held <= value;
+    end
+    reached_count <= reached_count + longint'(!reset_n);
+    changes_count <= changes_count + longint'(!reset_n && (held != '0));
+  end
+
+  final $display("ACTIVATION %0d %m %0d %0d", NUMBER, reached_count, changes_count);
+
+endmodule
+
+bind tracker reset_activation #(.NUMBER(31)) activation_31 (
+  .clock   (clk),
+  .reset_n (rst_n),
+  .value   (present_bin)
+);
+
+bind tracker_symbol mutant_activation #(.NUMBER(90)) activation_90 (
+  .clock   (clk),
+  .reached ((state != LEAN) & ~turn_result),
+  .changes ((state != LEAN) & ~turn_result & (turn_sum != 13'(lean_sum)))
+);
+
+// Counted out of reset only, as a random start can begin outside IDLE.
+bind peak_allocator mutant_activation #(.NUMBER(91)) activation_91 (
+  .clock   (gated_clk),
+  .reached (rst_n & (state != IDLE)),
+  .changes (rst_n & (state != IDLE) & search_start & skipped)
+);
+
+bind tracker mutant_activation #(.NUMBER(92)) activation_92 (
   .clock   (gated_clk),
   .reached (engine_select & ~write_done & ~(arm | at_mid | at_end | ~active)),
   .changes (engine_select & ~write_done & ~(arm | at_mid | at_end | ~active)
             & ({event_mid, event_end} != {at_mid, at_end}))
 );
 
-bind tracker_symbol mutant_activation #(.NUMBER(95)) activation_95 (
-  .clock   (clk),
-  .reached ((state == NORMALIZE) & (after_difference | (is_end & decided & ~pulling))),
-  .changes ((state == NORMALIZE) & (after_difference | (is_end & decided & ~pulling))
-            & (accumulator != '0))
-);
-
-bind peak_allocator mutant_activation #(.NUMBER(97)) activation_97 (
+bind peak_allocator mutant_activation #(.NUMBER(99)) activation_99 (
   .clock   (gated_clk),
   .reached (search_start),
   .changes (search_start)
 );
 
-bind sram_512x64 mutant_activation #(.NUMBER(99)) activation_99 (
+bind sram_512x64 mutant_activation #(.NUMBER(101)) activation_101 (
   .clock   (clk),
   .reached (enable & write),
   .changes (enable & write)

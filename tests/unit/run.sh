@@ -192,6 +192,11 @@ expect pass tracker_aligned python3 tests/unit/tracker/run_bank.py --seed 5 --al
 # waiting: the input must wait instead of the engine being late.
 expect pass tracker_engine_hold python3 tests/unit/tracker/run_bank.py --seed 5 --aligned \
   --engine-hold 6130 3000 --build "$build/tracker/engine_hold"
+
+# Every burst with a falling drift, whose sign digits carry out of the top
+# of each tracker's frequency word; the NCO words must match the model.
+expect pass tracker_falling python3 tests/unit/tracker/run_bank.py --seed 5 --falling \
+  --build "$build/tracker/falling"
 expect fail tracker_flipped python3 tests/unit/tracker/run_bank.py --seed 5 --flip-model-bit \
   --build "$build/tracker/flipped"
 

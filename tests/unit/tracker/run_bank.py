@@ -45,6 +45,13 @@ PLAN = [
 ALIGNED_PLAN = [(t, 500, 37 * t, 60 + 55 * t, (4 * t) % 32, 1 if t % 2 else -1, 90)
                 for t in range(8)]
 
+# The plan again with every line above 16, so that each tracker runs with a
+# falling drift. The sign digits of the drift then carry out of the top of
+# the frequency word in every sample, and that carry must not reach the
+# next sample.
+FALLING_PLAN = [(number, start, offset, bin_index, 17 + line % 15, seed_error, symbols)
+                for number, start, offset, bin_index, line, seed_error, symbols in PLAN]
+
 SETTINGS = (tracker.GAIN_RESET, tracker.ACQUIRE_RESET, tracker.LOSS_RESET, 0x0078)
 SAMPLES = 72000
 NOISE = 1000.0
@@ -72,14 +79,21 @@ def build(seed):
 # so that the bank's end record has left before the arm.
 REARM_GAP = 64
 
+# NCO words are compared every CHECK_STEP samples, for the trackers active in
+# both the model and the bank.
+CHECK_STEP = 2048
+
 
 def model_records(samples, arms, release_at, settings):
     trackers = [tracker.Tracker(number) for number in range(8)]
     records = {number: [] for number in range(8)}
     waiting = sorted(arms)
     placed = []
+    frequencies = {}
     free_since = [-REARM_GAP] * 8
     for index, (in_phase, quadrature) in enumerate(samples):
+        if index and index % CHECK_STEP == 0:
+            frequencies[index] = [(unit.active, unit.frequency if unit.active else 0) for unit in trackers]
         for arm in list(waiting):
             start, number, frequency, drift = arm
             if start <= index and not trackers[number].active and index - free_since[number] >= REARM_GAP:
@@ -98,7 +112,7 @@ def model_records(samples, arms, release_at, settings):
                 free_since[unit.number] = index + 1
     if waiting:
         raise SystemExit(f"planned arms never placed: {waiting}")
-    return records, placed
+    return records, placed, frequencies
 
 
 def word(record):
@@ -112,6 +126,8 @@ def write_stimulus(path, samples, arms, release_at, seed, engine_hold=None):
     with open(path, "w") as stimulus:
         stimulus.write("G %04x %04x %04x %04x\n" % SETTINGS)
         for index, (in_phase, quadrature) in enumerate(samples):
+            if index and index % CHECK_STEP == 0:
+                stimulus.write("N\n")
             for start, number, frequency, drift in arms:
                 if start == index:
                     stimulus.write(f"A {number} {frequency:08x} {drift:08x}\n")
@@ -126,12 +142,13 @@ def write_stimulus(path, samples, arms, release_at, seed, engine_hold=None):
             stimulus.write(f"S {gap} {data:08x}\n")
 
 
-def simulate(build_dir, stimulus):
+def simulate(build_dir, stimulus, rtl):
     binary = build_dir / "obj" / "Vtracker_bank_tb"
+    sources = [rtl / pathlib.Path(name).name for name in SOURCES] + [ROOT / CELL_MODEL, ROOT / BENCH]
     command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "tracker_bank_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert", "-O2",
                "--Mdir", str(build_dir / "obj"), "-o", "Vtracker_bank_tb",
-               *[str(ROOT / name) for name in SOURCES + [CELL_MODEL, BENCH]]]
+               *[str(name) for name in sources]]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     result = subprocess.run([str(binary), f"+stimulus={stimulus}"], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
@@ -143,6 +160,9 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build" / "tracker" / "bank"))
     parser.add_argument("--aligned", action="store_true",
                         help="arm all eight trackers together instead of the staggered plan")
+    parser.add_argument("--falling", action="store_true",
+                        help="give every burst of the staggered plan a falling drift")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the tracker bank sources")
     parser.add_argument("--engine-hold", type=int, nargs=2, metavar=("SAMPLE", "CYCLES"),
                         help="hold the symbol engine off its multiplier for CYCLES from SAMPLE")
     parser.add_argument("--flip-model-bit", action="store_true",
@@ -153,10 +173,12 @@ def main():
     build_dir.mkdir(parents=True, exist_ok=True)
     if arguments.aligned:
         PLAN[:] = ALIGNED_PLAN
+    elif arguments.falling:
+        PLAN[:] = FALLING_PLAN
     samples, arms, sent = build(arguments.seed)
     release_at = SAMPLES - 1500
     settings = tracker.Settings(*SETTINGS)
-    expected, arms = model_records(samples, arms, release_at, settings)
+    expected, arms, frequencies = model_records(samples, arms, release_at, settings)
     if arguments.flip_model_bit:
         number = next(n for n in range(8) if expected[n])
         first = expected[number][0]
@@ -164,7 +186,7 @@ def main():
 
     stimulus = build_dir / "stimulus.txt"
     write_stimulus(stimulus, samples, arms, release_at, arguments.seed, arguments.engine_hold)
-    code, output = simulate(build_dir, stimulus)
+    code, output = simulate(build_dir, stimulus, pathlib.Path(arguments.rtl).resolve())
     (build_dir / "simulation.log").write_text(output)
 
     received = {number: [] for number in range(8)}
@@ -179,6 +201,21 @@ def main():
         if line.split()[:1] in (["SAMPLES"], ["STALL"], ["CYCLES"], ["ENGINE_SERVICE_WORST"],
                                 ["ENGINE_LATENCY_WORST"]):
             print(line)
+
+    compared = 0
+    for line in output.splitlines():
+        if line.startswith("FREQUENCY"):
+            index, number, active, value = line.split()[1:]
+            model_active, model_frequency = frequencies[int(index)][int(number)]
+            if int(active) and model_active:
+                compared += 1
+                if int(value, 16) != model_frequency:
+                    print(f"tracker {number}: NCO frequency {value} at sample {index}, model {model_frequency:08x}")
+                    failed = True
+    if compared == 0:
+        print("no NCO frequency compared")
+        failed = True
+    print(f"NCO frequencies compared {compared}")
 
     for number in range(8):
         want = [word(record) for record in expected[number]]

@@ -201,6 +201,11 @@ module tracker_bank_tb;
       end else if (command == "H") begin
         count = $fscanf(file, "%d", value_a);
         hold_engine(value_a);
+      end else if (command == "N") begin
+        while (dut.token != '0) begin
+          @(negedge clk);
+        end
+        show_frequencies();
       end else begin
         $display("BENCH FAIL unknown command %s", command);
         $finish;
@@ -222,6 +227,23 @@ module tracker_bank_tb;
     $display("BENCH DONE");
     $finish;
   end
+
+  // NCO frequency words once every slot of the samples sent has ended
+  task automatic show_frequencies();
+    logic [7:0][31:0] words;
+    logic [7:0]       running;
+    words   = {dut.g_tracker[7].u_tracker.frequency, dut.g_tracker[6].u_tracker.frequency,
+               dut.g_tracker[5].u_tracker.frequency, dut.g_tracker[4].u_tracker.frequency,
+               dut.g_tracker[3].u_tracker.frequency, dut.g_tracker[2].u_tracker.frequency,
+               dut.g_tracker[1].u_tracker.frequency, dut.g_tracker[0].u_tracker.frequency};
+    running = {dut.g_tracker[7].u_tracker.active, dut.g_tracker[6].u_tracker.active,
+               dut.g_tracker[5].u_tracker.active, dut.g_tracker[4].u_tracker.active,
+               dut.g_tracker[3].u_tracker.active, dut.g_tracker[2].u_tracker.active,
+               dut.g_tracker[1].u_tracker.active, dut.g_tracker[0].u_tracker.active};
+    for (int index = 0; index < 8; index++) begin
+      $display("FREQUENCY %0d %0d %0d %08x", samples, index, running[index], words[index]);
+    end
+  endtask
 
   // Engine held off its multiplier, as a slower engine would be
   task automatic hold_engine(int cycles);
