@@ -517,6 +517,23 @@ below the carrier's. It was measured by the model's BER harness,
 At 10.7 dB most of the errors fall in the lost bursts, whose acquisition
 failed.
 
+On 1,000 bursts a point the rate at 12 dB is above 1e-4, because about one
+acquisition in a thousand fails with the seed on the carrier and six in a
+thousand with the seed half a bin and one row off. The table below was
+measured by the model's BER harness with ``--esn0 12.0 --bursts 1000 --jobs
+4`` and the seed and settings of each row. The 200-burst tables above hold
+no lost burst at 12 dB only by the draw of their seeds.
+
+.. table:: Bit error rate of the model at 12 dB, 1,000 bursts
+
+   ============================================================= ========= ======== ========== =======
+   Seeding (harness arguments)                                   Bits      Errors   Rate       Lost
+   ============================================================= ========= ======== ========== =======
+   On the carrier (``--seed 21``)                                102,872   42       4.1e-4     1/1000
+   0.5 bins and one row off (``--seed 23 --seed-error 0.5``      102,872   244      2.4e-3     6/1000
+   ``--drift 2048 --drift-error 128``)
+   ============================================================= ========= ======== ========== =======
+
 The table below is for the same carrier and seed frequency at an Es/N0 of 40
 dB, with the seed drift further below the carrier's, as measured by the
 model's BER harness, ``tests/unit/tracker/ber_curve.py``, with the arguments

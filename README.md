@@ -33,9 +33,13 @@ and feed points differ from release 1.2's (`doc/integration.rst`, section
 
 The RTL of this checkout is release 1.4's with three changes that have not
 been laid out. The tracker's new timing and frequency loops settle on the
-symbol boundaries in noise (no bit error in 20,575 bits at 12 dB Es/N0 in
-the model, against 9.0e-2 with release 1.4's loops, records tracker-model-01
-and tracker-model-02, and tracker arithmetic, section 7.1.10). No tracker
+symbol boundaries in noise: at 12 dB Es/N0 the model makes 4.1e-4 bit
+errors on 1,000 bursts seeded on the carrier, all in the one burst whose
+acquisition failed, against 9.0e-2 with release 1.4's loops (tracker
+arithmetic, section 7.1.10, records tracker-model-01 and tracker-model-02).
+The 1e-4 asked of a tracker seeded from a detection is therefore not met:
+about one acquisition in a thousand fails at 12 dB, and six in a thousand
+with the seed half a bin and one drift row off. No tracker
 takes a sample from the clearing of `enable` until the release, so a
 tracker armed just before the clear never takes a sample of the new count
 (specification, section 6, rule 6). The input waits
@@ -249,6 +253,15 @@ Open, and not items of the sign-off command:
   tracker has released for loss.
 - The input's wait for a late symbol engine has been made to act only by
   the bank test's held engine (run tracker-rtl-01).
+- The mutant check on the RTL of this checkout (`make mutants`, not a
+  release) left six survivors, 31, 90, 91, 92, 99 and 101, which
+  `doc/mutants.rst` argues cannot change an output; the argument for 92
+  rests on the engine's measured service time, not on a proof. Survivor 5
+  of that draw is killed by the unit test `tracker_falling`.
+- At 12 dB Es/N0 the new tracker's bit error rate is 4.1e-4 with the seed
+  on the carrier and 2.4e-3 with the seed half a bin and one row off, on
+  1,000 bursts each (tracker arithmetic, section 7.1.10), above the 1e-4
+  asked of it; the errors fall in the bursts whose acquisition fails.
 - A review of the new tracker loops found five open cases in the model
   (design review, section 6): a restart of the coarse search drops an
   agreeing drift estimate (T-1), the first correction shrinks past about a
