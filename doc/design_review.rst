@@ -161,7 +161,8 @@ case compared (the bank test with seeds 5, 3 and 7, staggered and aligned,
 and 60 plans with register settings at their extremes, bursts of all ones
 and all zeros, releases during the search and held engines). The cases
 below were found in the model. T-4 is mended in the tracker arithmetic;
-the others are open.
+the others are open. T-7 came from a study of narrower state widths that
+measured the unchanged model on more bursts than section 7.1.10 had.
 
 .. table:: Tracker loop review
 
@@ -191,4 +192,8 @@ the others are open.
    T-6  minor    The loss floor is an absolute level: a burst of  Open. State the input scaling that the reset      Open; a level sweep in the burst
                  amplitude 200 in noise of 100 (33 dB Es/N0) is   floor assumes, or make the floor relative         matrix
                  released for loss after 8 symbols
+   T-7  serious  At 12 dB Es/N0, 1,000 bursts seeded on the       Open. Find the failing acquisitions and mend      Open; tracker arithmetic 7.1.10,
+                 carrier: 42 errors in 102,872 bits (4.1e-4),     the search or pull-in that loses them             1,000 bursts a point
+                 all in one burst whose acquisition failed;
+                 half a bin and one row off, 6 lost (2.4e-3)
    ==== ======== ================================================ ================================================= ==================================

@@ -58,6 +58,7 @@ folder under its name.
    flat-probe-14    6c968b3+   probe   -         -          -         -          -         -          flat-probe-14.rst
    tracker-area-01  1d37f7e    fplan   -         -          -         -          -         786,639    tracker-area-01.rst
    tracker-grt-01   1d37f7e    grt     -0.002    -0.002     +0.019    0          -         -          tracker-grt-01.rst
+   tracker-width-01 d08d6b3+   model   -         -          -         -          -         -          tracker-width-01.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -96,7 +97,8 @@ d08d6b3, and tracker-rtl-01 is that RTL's bank tests, testbench and
 floorplan stage, whose area is the synthesized standard-cell area.
 tracker-area-01 is the floorplan stage of the tracker bank with its state
 shared between phases, at commit 1d37f7e, and tracker-grt-01 takes that
-RTL through global route. flat-probe-14 is
+RTL through global route. tracker-width-01 is a study of narrower tracker
+state in a working copy of the model. flat-probe-14 is
 the flat timing check on a copy of release-14's final
 database from which the place stage's new step removed the unloaded
 buffer.
