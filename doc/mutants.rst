@@ -105,17 +105,15 @@ are summed over the 36 runs of the unmutated design.
 
 ``scripts/mutant_signatures.py`` was run directly on the ``mutants.csv`` of
 the mutants run in ``build/signoff/mutants``, without running ``make
-mutants`` again, with ``CHECKS_JOBS=2`` and ``--jobs 4``. It failed, with
-these lines::
+mutants`` again, with ``CHECKS_JOBS=2`` and ``--jobs 3``, at commit
+b2648c2, whose RTL is that of the mutants run. It passed::
 
     mutant 31 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
-      the activation count of mutant 31 is found in 0 instances instead of one
-      in the design's runs the mutated term is reached in 0 cycles, and would load another value in 0
-      mutant 31 is never reached, so its identical signatures show nothing
+      in the design's runs the mutated term is reached in 840 cycles, and would load another value in 36
     mutant 90 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
       in the design's runs the mutated term is reached in 5858268 cycles, and would load another value in 2794395
     mutant 91 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
-      in the design's runs the mutated term is reached in 644331 cycles, and would load another value in 12
+      in the design's runs the mutated term is reached in 644319 cycles, and would load another value in 0
     mutant 92 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
       in the design's runs the mutated term is reached in 1090425 cycles, and would load another value in 35895
     mutant 99 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
@@ -123,18 +121,11 @@ these lines::
     mutant 101 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
       in the design's runs the mutated term is reached in 2880 cycles, and would load another value in 2880
     mutant 102 (caught): signatures identical in 6 of 36 runs, different in 30, bench failed in 30
-      +test=sustained from zeros, line 11250: SIGNATURE fabric 127219 200ed469 0 1 00 / SIGNATURE fabric 127212 40000007 0 1 00
-    FAIL mutant-signatures 7 mutants, 12 bench runs from 3 starts, 618927 signature lines of the design
+    PASS mutant-signatures 7 mutants, 12 bench runs from 3 starts, 618927 signature lines of the design
 
-The signatures of every survivor were identical to the design's in all 36
-runs, and those of mutant 102 differed in 30. The run failed only on the
-probe of mutant 31. Its counters used a bitwise NOT inside a 64-bit cast,
-which counted -1 for each cycle out of reset, and the negative counts did
-not match the pattern that the script reads. The 12 cycles counted for
-mutant 91 are one in each run from the random start, all before the first
-reset, where the allocator begins in a random state. Both probes were then
-corrected (logical operators for mutant 31, counts out of reset only for
-mutant 91), and the script was not run again.
+An earlier run of the script on the same draw failed on its own probe of
+mutant 31, whose counts came out negative, and counted mutant 91 in the
+cycles before the first reset. Both probes were corrected before this run.
 
 The results for each mutant are given in the table below.
 
@@ -143,9 +134,9 @@ The results for each mutant are given in the table below.
    ====== ==================== =================== ============== ==================
    Number Signatures identical Bench runs failed   Reached        Would change
    ====== ==================== =================== ============== ==================
-   31     36 of 36             0                   not counted    not counted
+   31     36 of 36             0                   840            36
    90     36 of 36             0                   5,858,268      2,794,395
-   91     36 of 36             0                   644,331        12, before reset
+   91     36 of 36             0                   644,319        0
    92     36 of 36             0                   1,090,425      35,895
    99     36 of 36             0                   279            279
    101    36 of 36             0                   2,880          2,880
@@ -156,9 +147,12 @@ For mutant 90 "would change" counts every cycle in which ``turn_sum``
 differs from ``lean_sum``, almost all of them outside ``BOOK`` where no
 reader uses the register.
 
-The check that the script fails when a caught mutant is marked survived
-(``--survivors 102`` with a copy of ``mutants.csv`` in which mutant 102 is
-marked survived) was not run on this draw.
+With ``--survivors 102`` and a copy of ``mutants.csv`` in which mutant 102
+is marked survived, the script failed as it should::
+
+    FAIL mutant-signatures 1 mutants, 12 bench runs from 3 starts, 618927 signature lines of the design
+
+with the signatures of mutant 102 different in 30 of 36 runs.
 
 2.3 Limits
 ----------
