@@ -54,8 +54,12 @@ tracker number to a tracker's clock gate enable::
 3. Not run and open
 ===================
 
-- Detailed routing, the ECO and post stages, sign-off, views and own
-  checks were not run. The release run of this RTL is still to be made.
+- The same copy went on with ``make eco THREADS=8``. Detailed routing
+  ended with no violation after two antenna rounds (``[INFO DRT-0199]
+  Number of violations = 0.``, an empty ``route_drc.rpt``), and the ECO
+  stage was still running when the session stopped, so it has no figures.
+  The post stage, sign-off, views and own checks were not run. The
+  release run of this RTL is still to be made.
 - The core_clk mean arrival at the tree stage is 0.11 ns later than
   release-14's. Its limit of 2.6 ns applies to the final database, where
   release-14 read 2.225 ns.
