@@ -194,6 +194,6 @@ measured the unchanged model on more bursts than section 7.1.10 had.
                  released for loss after 8 symbols
    T-7  serious  At 12 dB Es/N0, 1,000 bursts seeded on the       Open. Find the failing acquisitions and mend      Open; tracker arithmetic 7.1.10,
                  carrier: 42 errors in 102,872 bits (4.1e-4),     the search or pull-in that loses them             1,000 bursts a point
-                 all in one burst whose acquisition failed;
-                 half a bin and one row off, 6 lost (2.4e-3)
+                 with one burst lost; half a bin and one row
+                 off, 6 lost (2.4e-3)
    ==== ======== ================================================ ================================================= ==================================
