@@ -719,6 +719,7 @@ VSS = [
   ["TopMetal1", 33.760, 1425.680],
   ["TopMetal1", 33.760, 1501.280],
   ["TopMetal1", 33.760, 1576.880],
+  ["TopMetal1", 33.760, 1652.480],
   ["TopMetal1", 109.360, 64.880],
   ["TopMetal1", 109.360, 140.480],
   ["TopMetal1", 109.360, 216.080],
@@ -740,6 +741,7 @@ VSS = [
   ["TopMetal1", 109.360, 1425.680],
   ["TopMetal1", 109.360, 1501.280],
   ["TopMetal1", 109.360, 1576.880],
+  ["TopMetal1", 109.360, 1652.480],
   ["TopMetal1", 184.960, 64.880],
   ["TopMetal1", 184.960, 140.480],
   ["TopMetal1", 184.960, 216.080],
@@ -761,6 +763,7 @@ VSS = [
   ["TopMetal1", 184.960, 1425.680],
   ["TopMetal1", 184.960, 1501.280],
   ["TopMetal1", 184.960, 1576.880],
+  ["TopMetal1", 184.960, 1652.480],
   ["TopMetal1", 260.560, 64.880],
   ["TopMetal1", 260.560, 140.480],
   ["TopMetal1", 260.560, 216.080],
@@ -782,6 +785,7 @@ VSS = [
   ["TopMetal1", 260.560, 1425.680],
   ["TopMetal1", 260.560, 1501.280],
   ["TopMetal1", 260.560, 1576.880],
+  ["TopMetal1", 260.560, 1652.480],
   ["TopMetal1", 336.160, 64.880],
   ["TopMetal1", 336.160, 140.480],
   ["TopMetal1", 336.160, 216.080],
@@ -803,6 +807,7 @@ VSS = [
   ["TopMetal1", 336.160, 1425.680],
   ["TopMetal1", 336.160, 1501.280],
   ["TopMetal1", 336.160, 1576.880],
+  ["TopMetal1", 336.160, 1652.480],
   ["TopMetal1", 411.760, 64.880],
   ["TopMetal1", 411.760, 140.480],
   ["TopMetal1", 411.760, 216.080],
@@ -824,6 +829,7 @@ VSS = [
   ["TopMetal1", 411.760, 1425.680],
   ["TopMetal1", 411.760, 1501.280],
   ["TopMetal1", 411.760, 1576.880],
+  ["TopMetal1", 411.760, 1652.480],
   ["TopMetal1", 487.360, 64.880],
   ["TopMetal1", 487.360, 140.480],
   ["TopMetal1", 487.360, 216.080],
@@ -845,6 +851,7 @@ VSS = [
   ["TopMetal1", 487.360, 1425.680],
   ["TopMetal1", 487.360, 1501.280],
   ["TopMetal1", 487.360, 1576.880],
+  ["TopMetal1", 487.360, 1652.480],
   ["TopMetal1", 562.960, 64.880],
   ["TopMetal1", 562.960, 140.480],
   ["TopMetal1", 562.960, 216.080],
@@ -866,6 +873,7 @@ VSS = [
   ["TopMetal1", 562.960, 1425.680],
   ["TopMetal1", 562.960, 1501.280],
   ["TopMetal1", 562.960, 1576.880],
+  ["TopMetal1", 562.960, 1652.480],
   ["TopMetal1", 638.560, 64.880],
   ["TopMetal1", 638.560, 140.480],
   ["TopMetal1", 638.560, 216.080],
@@ -887,6 +895,7 @@ VSS = [
   ["TopMetal1", 638.560, 1425.680],
   ["TopMetal1", 638.560, 1501.280],
   ["TopMetal1", 638.560, 1576.880],
+  ["TopMetal1", 638.560, 1652.480],
   ["TopMetal1", 714.160, 64.880],
   ["TopMetal1", 714.160, 140.480],
   ["TopMetal1", 714.160, 216.080],
@@ -908,6 +917,7 @@ VSS = [
   ["TopMetal1", 714.160, 1425.680],
   ["TopMetal1", 714.160, 1501.280],
   ["TopMetal1", 714.160, 1576.880],
+  ["TopMetal1", 714.160, 1652.480],
   ["TopMetal1", 789.760, 64.880],
   ["TopMetal1", 789.760, 140.480],
   ["TopMetal1", 789.760, 216.080],
@@ -929,6 +939,7 @@ VSS = [
   ["TopMetal1", 789.760, 1425.680],
   ["TopMetal1", 789.760, 1501.280],
   ["TopMetal1", 789.760, 1576.880],
+  ["TopMetal1", 789.760, 1652.480],
   ["TopMetal1", 865.360, 64.880],
   ["TopMetal1", 865.360, 140.480],
   ["TopMetal1", 865.360, 216.080],
@@ -950,6 +961,7 @@ VSS = [
   ["TopMetal1", 865.360, 1425.680],
   ["TopMetal1", 865.360, 1501.280],
   ["TopMetal1", 865.360, 1576.880],
+  ["TopMetal1", 865.360, 1652.480],
   ["TopMetal1", 940.960, 64.880],
   ["TopMetal1", 940.960, 140.480],
   ["TopMetal1", 940.960, 216.080],
@@ -971,6 +983,7 @@ VSS = [
   ["TopMetal1", 940.960, 1425.680],
   ["TopMetal1", 940.960, 1501.280],
   ["TopMetal1", 940.960, 1576.880],
+  ["TopMetal1", 940.960, 1652.480],
   ["TopMetal1", 1016.560, 64.880],
   ["TopMetal1", 1016.560, 140.480],
   ["TopMetal1", 1016.560, 216.080],
@@ -992,6 +1005,7 @@ VSS = [
   ["TopMetal1", 1016.560, 1425.680],
   ["TopMetal1", 1016.560, 1501.280],
   ["TopMetal1", 1016.560, 1576.880],
+  ["TopMetal1", 1016.560, 1652.480],
   ["TopMetal1", 1092.160, 64.880],
   ["TopMetal1", 1092.160, 140.480],
   ["TopMetal1", 1092.160, 216.080],
@@ -1013,6 +1027,7 @@ VSS = [
   ["TopMetal1", 1092.160, 1425.680],
   ["TopMetal1", 1092.160, 1501.280],
   ["TopMetal1", 1092.160, 1576.880],
+  ["TopMetal1", 1092.160, 1652.480],
   ["TopMetal1", 1167.760, 64.880],
   ["TopMetal1", 1167.760, 140.480],
   ["TopMetal1", 1167.760, 216.080],
@@ -1034,6 +1049,7 @@ VSS = [
   ["TopMetal1", 1167.760, 1425.680],
   ["TopMetal1", 1167.760, 1501.280],
   ["TopMetal1", 1167.760, 1576.880],
+  ["TopMetal1", 1167.760, 1652.480],
   ["TopMetal1", 1243.360, 64.880],
   ["TopMetal1", 1243.360, 140.480],
   ["TopMetal1", 1243.360, 216.080],
@@ -1055,6 +1071,7 @@ VSS = [
   ["TopMetal1", 1243.360, 1425.680],
   ["TopMetal1", 1243.360, 1501.280],
   ["TopMetal1", 1243.360, 1576.880],
+  ["TopMetal1", 1243.360, 1652.480],
   ["TopMetal1", 1318.960, 64.880],
   ["TopMetal1", 1318.960, 140.480],
   ["TopMetal1", 1318.960, 216.080],
@@ -1076,6 +1093,7 @@ VSS = [
   ["TopMetal1", 1318.960, 1425.680],
   ["TopMetal1", 1318.960, 1501.280],
   ["TopMetal1", 1318.960, 1576.880],
+  ["TopMetal1", 1318.960, 1652.480],
   ["TopMetal1", 1394.560, 64.880],
   ["TopMetal1", 1394.560, 140.480],
   ["TopMetal1", 1394.560, 216.080],
@@ -1097,6 +1115,7 @@ VSS = [
   ["TopMetal1", 1394.560, 1425.680],
   ["TopMetal1", 1394.560, 1501.280],
   ["TopMetal1", 1394.560, 1576.880],
+  ["TopMetal1", 1394.560, 1652.480],
   ["TopMetal1", 1470.160, 64.880],
   ["TopMetal1", 1470.160, 140.480],
   ["TopMetal1", 1470.160, 216.080],
@@ -1118,6 +1137,7 @@ VSS = [
   ["TopMetal1", 1470.160, 1425.680],
   ["TopMetal1", 1470.160, 1501.280],
   ["TopMetal1", 1470.160, 1576.880],
+  ["TopMetal1", 1470.160, 1652.480],
   ["TopMetal1", 1545.760, 64.880],
   ["TopMetal1", 1545.760, 140.480],
   ["TopMetal1", 1545.760, 216.080],
@@ -1139,6 +1159,7 @@ VSS = [
   ["TopMetal1", 1545.760, 1425.680],
   ["TopMetal1", 1545.760, 1501.280],
   ["TopMetal1", 1545.760, 1576.880],
+  ["TopMetal1", 1545.760, 1652.480],
   ["TopMetal1", 1621.360, 64.880],
   ["TopMetal1", 1621.360, 140.480],
   ["TopMetal1", 1621.360, 216.080],
@@ -1160,6 +1181,7 @@ VSS = [
   ["TopMetal1", 1621.360, 1425.680],
   ["TopMetal1", 1621.360, 1501.280],
   ["TopMetal1", 1621.360, 1576.880],
+  ["TopMetal1", 1621.360, 1652.480],
   ["TopMetal1", 1696.960, 64.880],
   ["TopMetal1", 1696.960, 140.480],
   ["TopMetal1", 1696.960, 216.080],
@@ -1181,6 +1203,7 @@ VSS = [
   ["TopMetal1", 1696.960, 1425.680],
   ["TopMetal1", 1696.960, 1501.280],
   ["TopMetal1", 1696.960, 1576.880],
+  ["TopMetal1", 1696.960, 1652.480],
   ["TopMetal1", 1772.560, 64.880],
   ["TopMetal1", 1772.560, 140.480],
   ["TopMetal1", 1772.560, 216.080],
@@ -1202,6 +1225,7 @@ VSS = [
   ["TopMetal1", 1772.560, 1425.680],
   ["TopMetal1", 1772.560, 1501.280],
   ["TopMetal1", 1772.560, 1576.880],
+  ["TopMetal1", 1772.560, 1652.480],
   ["TopMetal1", 1848.160, 64.880],
   ["TopMetal1", 1848.160, 140.480],
   ["TopMetal1", 1848.160, 216.080],
@@ -1223,6 +1247,7 @@ VSS = [
   ["TopMetal1", 1848.160, 1425.680],
   ["TopMetal1", 1848.160, 1501.280],
   ["TopMetal1", 1848.160, 1576.880],
+  ["TopMetal1", 1848.160, 1652.480],
   ["TopMetal1", 1923.760, 64.880],
   ["TopMetal1", 1923.760, 140.480],
   ["TopMetal1", 1923.760, 216.080],
@@ -1244,6 +1269,7 @@ VSS = [
   ["TopMetal1", 1923.760, 1425.680],
   ["TopMetal1", 1923.760, 1501.280],
   ["TopMetal1", 1923.760, 1576.880],
+  ["TopMetal1", 1923.760, 1652.480],
   ["TopMetal1", 1999.360, 64.880],
   ["TopMetal1", 1999.360, 140.480],
   ["TopMetal1", 1999.360, 216.080],
@@ -1265,6 +1291,7 @@ VSS = [
   ["TopMetal1", 1999.360, 1425.680],
   ["TopMetal1", 1999.360, 1501.280],
   ["TopMetal1", 1999.360, 1576.880],
+  ["TopMetal1", 1999.360, 1652.480],
   ["TopMetal1", 2074.960, 64.880],
   ["TopMetal1", 2074.960, 140.480],
   ["TopMetal1", 2074.960, 216.080],

@@ -141,10 +141,10 @@ figure = "clock_skew_ns"
 # -----------------------------------------------------------------------------
 
 # The die of the floorplan rule with the repair allowance of release-11
-# (flow/floorplan.plan): 2,517.60 x 1,678.32 um, 4,225,338 um2 (planned-die
-# table of the floorplan document). The locked ceiling of 4,345,000 um2
-# stays; this goal holds the release to the re-derived die.
+# (flow/floorplan.plan) for the RTL with the smaller tracker bank:
+# 2,545.92 x 1,697.22 um, 4,320,986 um2 (run tracker-area-01). The locked
+# ceiling of 4,345,000 um2 stays; this goal holds the release to that die.
 [[goal]]
 figure = "die_area_um2"
-max    = 4225400
+max    = 4321000
 

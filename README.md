@@ -49,7 +49,11 @@ while a tracker's symbol engine result is due (tracker arithmetic, section
 tracker bank's state was shared between the phases that use it (run
 tracker-area-01). Taken through global route, it reached setup -0.002 ns
 after repair with no overflow, and its detailed routing ended with no
-violation (run tracker-grt-01). It has not been signed off. Release 1.3, release 1.2's database
+violation (run tracker-grt-01). It has not been signed off. The sign-off
+configuration holds the release to that die (goal 4,321,000 um2) and its
+feed points (VDD 690, VSS 690, written by `make power-sources` from the
+grid of that run), so the integration notes, which give release 1.4's
+outline and points, change with the next release. Release 1.3, release 1.2's database
 with the band power registers as ECO 1, was set aside before its routing
 closed (records eco1-01 and eco1-02). Its patches and stage scripts stay
 in `eco/eco1/`, outside the build and CI, and run at commit d337519.
