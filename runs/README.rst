@@ -56,6 +56,7 @@ folder under its name.
    release-14       6c968b3+   final   +0.190    0.000      +0.093    0          0         1,023,372  release-14.rst
    tracker-rtl-01   d08d6b3    fplan   -         -          -         -          -         873,998    tracker-rtl-01.rst
    flat-probe-14    6c968b3+   probe   -         -          -         -          -         -          flat-probe-14.rst
+   post-probe-14    6c968b3+   probe   -         -          -         -          -         -          post-probe-14.rst
    tracker-area-01  1d37f7e    fplan   -         -          -         -          -         786,639    tracker-area-01.rst
    tracker-grt-01   1d37f7e    grt     -0.002    -0.002     +0.019    0          -         -          tracker-grt-01.rst
    tracker-width-01 d08d6b3+   model   -         -          -         -          -         -          tracker-width-01.rst
@@ -95,6 +96,7 @@ the testbench and the floorplan stage of that RTL. Neither commit is in
 this repository's history; the tracker files of the second landed in
 d08d6b3, and tracker-rtl-01 is that RTL's bank tests, testbench and
 floorplan stage, whose area is the synthesized standard-cell area.
+post-probe-14 is the post stage of 0d935b3 on release-14's ECO database.
 tracker-area-01 is the floorplan stage of the tracker bank with its state
 shared between phases, at commit 1d37f7e, and tracker-grt-01 takes that
 RTL through global route. tracker-width-01 is a study of narrower tracker
