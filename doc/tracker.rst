@@ -396,9 +396,9 @@ not moved takes the timing in this order of precedence:
    on an eighth of it.
 
 The correction is left out for the first window, in the coarse search
-except at its last event, in a window that was moved, when the inner
-imbalance is 64 or more, and at a half turn. In track it is never left out
-after the first window.
+except at its last event, in a window that was moved, at a half turn, and,
+except at the last event of the coarse search, when the inner imbalance is
+64 or more. In track it is never left out after the first window.
 
 In pull-in, a correction that is not left out is counted in the run. Before
 that, while ``run`` is not 0, the correction becomes 32,767 with the sign
