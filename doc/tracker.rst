@@ -433,10 +433,14 @@ After an end event other than the first, a symbol is lost when its level is
 below the ``TRACK_LOSS`` floor. The tracker releases, in this order of
 precedence, when
 
-1. the ``TRACK_LOSS`` count is not 0 and the lost count reaches it
+1. the ``TRACK_LOSS`` count is not 0 and the lost count is at or above it
    (reason 0),
-2. the symbols decided reach ``TRACK_MAX_SYMBOLS`` (reason 1),
+2. ``TRACK_MAX_SYMBOLS`` is not 0 and the symbols decided are at or above
+   it (reason 1),
 3. ``release_all`` arrives (reason 2).
+
+A count written below a running tracker's count therefore releases it at
+its next end event after the next search.
 
 On release it stops processing samples, sends the decisions still in its
 buffer as a decoded-bits record with count 1 to 15, if there are any, and

@@ -591,8 +591,10 @@ class Tracker:
         if self.mode == SEARCH and self.gathered == COARSE_WINDOWS:
             self.mode = TRACK
         self.loss = min(self.loss + 1, 255) if level < settings.loss_floor else 0
-        if settings.loss_count and self.loss == settings.loss_count:
+        # at or above a count other than 0, which a write may lower below a
+        # running count
+        if settings.loss_count and self.loss >= settings.loss_count:
             records += self.release(LOST)
-        elif self.symbols == settings.max_symbols:
+        elif settings.max_symbols and self.symbols >= settings.max_symbols:
             records += self.release(LONGEST)
         return records

@@ -784,8 +784,10 @@ module tracker_symbol (
       end else begin
         next_loss = '0;
       end
-      lost    = (track_loss[15:8] != 8'd0) && (next_loss == track_loss[15:8]);
-      longest = (next_symbols == track_max_symbols);
+      // at or above a count other than 0, which a write may lower below a
+      // running count
+      lost    = (track_loss[15:8] != 8'd0) && (next_loss >= track_loss[15:8]);
+      longest = (track_max_symbols != 16'd0) && (next_symbols >= track_max_symbols);
     end
   end
 
