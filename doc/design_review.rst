@@ -160,8 +160,9 @@ the RTL had been brought to the model. The RTL matched the model in every
 case compared (the bank test with seeds 5, 3 and 7, staggered and aligned,
 and 60 plans with register settings at their extremes, bursts of all ones
 and all zeros, releases during the search and held engines). The cases
-below were found in the model. T-4 is mended in the tracker arithmetic;
-the others are open. T-7 came from a study of narrower state widths that
+below were found in the model. T-4 is mended in the tracker arithmetic,
+T-3 in the RTL, the model and the tracker arithmetic, and the others are
+open. T-7 came from a study of narrower state widths that
 measured the unchanged model on more bursts than section 7.1.10 had.
 
 .. table:: Tracker loop review
@@ -179,10 +180,10 @@ measured the unchanged model on more bursts than section 7.1.10 had.
                  as the tangent of the mean turn, shrinks: a      product when the chosen sum's dot product is      pass count raised (688 of 720 in
                  mean turn of 160 degrees moves the NCO 0.19      negative                                          the model with the fix)
                  bins, and the burst decodes 6 errors in 22 bits
-   T-3  minor    ``TRACK_MAX_SYMBOLS`` lowered to 20 while a      Open. Release when the count is at or above a     Open; a bank test that writes the
-                 tracker has decided 39 symbols: the count never  limit other than 0, in the RTL and the model      settings during a burst
-                 equals the limit again, and the tracker runs
-                 until the release of the flush (82 symbols)
+   T-3  minor    ``TRACK_MAX_SYMBOLS`` lowered to 20 while a      Release when the count is at or above a limit     Case max_lowered of the patched
+                 tracker has decided 39 symbols: the count never  other than 0, in the RTL and the model, for the   testbench (``ended`` run)
+                 equals the limit again, and the tracker runs     ``TRACK_LOSS`` count too (tracker arithmetic
+                 until the release of the flush (82 symbols)      7.1.8)
    T-4  minor    Two sections numbered 7.1.3, three widths of     Heading, widths (13, 2 and 3 bits) and the run    Tracker arithmetic
                  section 7.1.2 unlike the RTL's, and the 911-     named in the tracker arithmetic
                  cycle figure without its run

@@ -788,6 +788,44 @@ def case_clear_unstarted(seed=116):
     return case
 
 
+# TRACK_MAX_SYMBOLS written below the running counts. Three clean bursts
+# after half a hop of strong noise are found at hop 1 and tracked with no
+# release, as in loss_never, until the write that follows the due sample of
+# hop MAX_LOWERED_HOP. Their trackers have decided about 18 symbols by then.
+# The search of that hop loads the new value, and every tracker armed before
+# the write must release with reason 1 at its next end event. The bursts go
+# on for eight hops, so the search finds them again, and the trackers armed
+# then release at three symbols. The last two hops find no peak.
+MAX_LOWERED_HOP = 21
+MAX_LOWERED_MORE_HOPS = 8
+MAX_LOWERED_SYMBOLS = 3
+MAX_LOWERED_LAYOUT = (187.4, 463.0, 802.7)
+
+
+def case_max_lowered(seed=117):
+    case = Case("max_lowered", seed)
+    case.detect, case.recent = ARMED_DETECT, ARMED_RECENT
+    case.reach = SIDE_REACH
+    lowered = samples_for_hops(MAX_LOWERED_HOP + 1)
+    count = samples_for_hops(MAX_LOWERED_HOP + 1 + MAX_LOWERED_MORE_HOPS)
+    for position in MAX_LOWERED_LAYOUT:
+        case.bursts.append(Burst(model.HOP, symbols_until(model.HOP, count) + 1, bin_frequency(position),
+                                 SEED_DRIFT, amplitude=1500))
+    samples = synthesize(count, case.bursts, case.seed, STRONG_START)
+    stimulus = case.stimulus
+    stimulus.load_tables()
+    stimulus.write(model.DETECT_THRESHOLD, [case.detect, case.recent])
+    stimulus.write(model.TRACK_LOSS, [0xFF00])
+    stimulus.write(model.TRACK_MAX_SYMBOLS, [0x0000])
+    stimulus.write(model.CONTROL, [1])
+    stimulus.sample_list(samples[:lowered])
+    stimulus.write(model.TRACK_MAX_SYMBOLS, [MAX_LOWERED_SYMBOLS])
+    quiet_end(stimulus, samples[lowered:])
+    case.checks.append(("tracked", None))
+    case.checks.append(("lowered", (MAX_LOWERED_HOP - 2, MAX_LOWERED_SYMBOLS)))
+    return case
+
+
 CASES = {
     "sustained": case_sustained,
     "acquisition": case_acquisition,
@@ -804,6 +842,7 @@ CASES = {
     "timing_noisy": case_timing_noisy,
     "clear_arming": case_clear_arming,
     "clear_unstarted": case_clear_unstarted,
+    "max_lowered": case_max_lowered,
 }
 
 
@@ -900,6 +939,15 @@ def check_case(case, result):
                                        f"{value} symbols decided intended")
         elif kind == "decoded":
             check_decoded(case, result, value)
+        elif kind == "lowered":
+            last_hop, symbols = value
+            for hop, end in armed_ends(result):
+                if hop > last_hop:
+                    continue
+                if end is None or (end >> 23) & 3 != tracker_module.LONGEST or end & 0xFFFF < symbols:
+                    found = "no end of burst" if end is None else f"end of burst {end:08x}"
+                    raise RuntimeError(f"{case.name}: a tracker armed from hop {hop} sends {found}, "
+                                       f"reason {tracker_module.LONGEST} at {symbols} symbols or more intended")
         elif kind == "reports":
             hop, count = value
             found = [len(entry["reports"]) for entry in result.hops if entry["hop"] == hop and not entry["skipped"]]
@@ -983,6 +1031,25 @@ def tracker_sessions(case, result):
         elif kind == model.RECORD_END and number in current:
             current.pop(number)[2] = words[0]
     return sessions
+
+
+def armed_ends(result):
+    """[hop, end of burst word or None] of every assigned tracker, in report order."""
+    report_hops = [entry["hop"] for entry in result.hops for _ in entry.get("reports", [])]
+    ends = []
+    current = {}
+    reports = 0
+    for _, words in result.records:
+        kind = model.record_type(words[0])
+        if kind == model.RECORD_REPORT:
+            hop = report_hops[reports]
+            reports += 1
+            if not unassigned(words):
+                current[(words[0] >> 24) & 7] = [hop, None]
+                ends.append(current[(words[0] >> 24) & 7])
+        elif kind == model.RECORD_END and (words[0] >> 25) & 7 in current:
+            current.pop((words[0] >> 25) & 7)[1] = words[0]
+    return ends
 
 
 def decision_match(decisions, bits):

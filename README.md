@@ -175,7 +175,8 @@ floorplan check.
 The testbench that judges the design is the locked testbench in `tb/` with
 the patches in `bench/` (the band power reads, a `TRACK_LOSS` count of 0,
 `enable` cleared while a tracker is armed or before an armed tracker's
-first sample, and the symbol timing of clean and noisy bursts), applied by
+first sample, the symbol timing of clean and noisy bursts, and
+`TRACK_MAX_SYMBOLS` written below the running counts), applied by
 `make bench-sources` to a copy in `build/bench/` that `design.json` names.
 
 Other targets:
