@@ -113,17 +113,17 @@ default activities, so it only ranks the trials.
 .. table:: Tree trials on release-10's placed database (placement estimates, before repair)
 
    ===== ============================================ ====== ====== ====== ======= ======= ====== ======== =======
-   Trial Options beyond the common ones                Mean   Max    Setup  Hold    Clock   Cells  buf_16   Delay
-                                                       (ns)   (ns)   (ns)   (ns)    (mW)                    cells
+   Trial Options beyond the common ones               Mean   Max    Setup  Hold    Clock   Cells  buf_16   Delay
+                                                      (ns)   (ns)   (ns)   (ns)    (mW)                    cells
    ===== ============================================ ====== ====== ====== ======= ======= ====== ======== =======
-   t0    root buf_16, diameter 60, distance 100        3.710  4.328  -2.639 -0.685  22.3    3,412  2,185    576
-   t1    t0, -delay_buffer_derate 0                    3.710  4.328  -2.639 -0.685  22.3    3,412  2,185    576
-   t3    t0, -no_insertion_delay                       3.174  4.041  -2.082 -0.643  13.1    2,812  1,521    0
-   a3    t3, diameter 200, distance 200                2.876  3.561  -1.765 -0.557  12.4    2,395  1,739    0
-   a4    t3, root buf_8, diameter 120, distance 150,   3.033  3.667  -1.933 -0.487  10.3    2,694  0        0
+   t0    root buf_16, diameter 60, distance 100       3.710  4.328  -2.639 -0.685  22.3    3,412  2,185    576
+   t1    t0, -delay_buffer_derate 0                   3.710  4.328  -2.639 -0.685  22.3    3,412  2,185    576
+   t3    t0, -no_insertion_delay                      3.174  4.041  -2.082 -0.643  13.1    2,812  1,521    0
+   a3    t3, diameter 200, distance 200               2.876  3.561  -1.765 -0.557  12.4    2,395  1,739    0
+   a4    t3, root buf_8, diameter 120, distance 150,  3.033  3.667  -1.933 -0.487  10.3    2,694  0        0
          -sink_clustering_levels 1
-   b1    a4, diameter 200, distance 200                2.827  3.516  -1.715 -0.512  9.5     2,395  0        0
-   b2    a4, diameter 200, distance 300                2.555  3.077  -1.428 -0.350  9.3     2,295  0        0
+   b1    a4, diameter 200, distance 200               2.827  3.516  -1.715 -0.512  9.5     2,395  0        0
+   b2    a4, diameter 200, distance 300               2.555  3.077  -1.428 -0.350  9.3     2,295  0        0
    ===== ============================================ ====== ====== ====== ======= ======= ====== ======== =======
 
 ``-delay_buffer_derate`` balances macro against register trees only and

@@ -66,7 +66,7 @@ leave the cores to run release-02. Not run: fill, GDS, views, the sign-off
 run and the own checks.
 
 4. Correction: the ECO figures carry no wire parasitics
-====================================================
+=======================================================
 
 The ECO row above is not on extracted parasitics. The ECO
 stage of this run called ``extract_parasitics``, which fills the database's
