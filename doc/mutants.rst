@@ -316,7 +316,7 @@ tracker 0, the lowest number, is taken at the first ``IDLE`` after its flag
 is set. Its result is therefore written within the rest of one pass and its
 own pass. A sample takes at least one slot of the bank, and 110 samples take
 about 1,130 cycles at the fastest sample rate (tracker document, section
-7.1.6), while the longest event of the bank tests took 135 cycles. The
+7.1.6), while the longest event of the bank tests took 153 cycles. The
 position cannot reach 110 before ``DONE`` in the block, so ``urgent`` is 0 in
 both versions in those cycles. This rests on that timing bound and not on a
 proof. The unit test that holds the engine off its multiplier for 3,000

@@ -79,6 +79,8 @@ seed (section 7.1.3), sets the mode to pull-in and clears all other state.
    drift sum             14 + 15  Sum of folded turn products, real part unsigned
    drift products        4        Products in the drift sum, 0 to 15, unsigned
    drift rising          4        Products with a positive imaginary part, 0 to 15, unsigned
+   drift weak            1        A product of the drift sum was weak
+   unwrapped             1        The first correction was unwrapped by evident drift
    lean                  11       Sum of the signed inner imbalances of the coarse search
    leaned                1        The coarse search ended with a quarter move
    votes                 2        Half-turn votes, unsigned
@@ -96,9 +98,11 @@ search, and the correction, drift step, move, updates, run, run negative,
 leaned and gathered all keep their arming values until that event, so both
 are held in the same 51 flops. The drift sum, drift products and drift
 rising share their flops with the decisions in the same way, because no
-decision is made during the search. The turns and the stored value are
-written before they are read and are not cleared at arming, and the drift
-sums and the lean are cleared at the first end event after arming.
+decision is made during the search. Drift weak and unwrapped share one flop,
+which the event that ends the search turns from the one to the other. The
+turns and the stored value are written before they are read and are not
+cleared at arming, and the drift sums, drift weak and the lean are cleared
+at the first end event after arming.
 
 7.1.3 NCO and mixer
 ~~~~~~~~~~~~~~~~~~~
@@ -241,6 +245,7 @@ mode at the event.
    Mode at the event           Pass      Register    Shift ``G``                              Value
    =========================== ========= =========== ======================================== =======
    Pull-in                     first     frequency   ``Ga + slow``, ``Ga`` in a run           ``c``
+   Pull-in, unwrapped          first     frequency   ``Ga - 2``                               ``c``
    Pull-in, ``updates >= 2``   second    drift       ``16 + Gb + slow``, ``14 + Gb`` in a run ``c``
    Pull-in, ``d`` not 0        second    drift       19                                       ``d``
    Pull-in, ``d`` not 0        third     drift       21                                       ``d``
@@ -264,6 +269,8 @@ times stronger than at ``16 + Gb``.
 The drift step passes follow the first pass of the event that ends the
 coarse search, for which ``updates`` is 1, so they never meet the drift pass
 of ``c``. A coarse search that ends in search mode drops its drift step.
+An unwrapped first correction (section 7.1.7) takes the frequency pass at
+the shift ``Ga - 2``, or 0 when ``Ga`` is below 2.
 
 The turn between two halves is ``pi / 2`` for each bin of frequency error,
 so with ``Ga = 9`` a pull-in pass corrects about 0.79 of the measured error,
@@ -279,16 +286,22 @@ middle of the search.
 
 The results of a window end are applied 113 samples after it, which at the
 fastest sample rate of section 7.1.9 leaves the engine about 1,130 cycles
-for the events of all eight trackers. The longest event of the bank tests
-took 135 cycles, and eight such events take 1,080. So that no mix of events
-can overrun that time, a tracker holds ``tracker_sample_ready``
-low while the result of an event not yet written is due within two samples
-(window position 110 to 112 after an end event, 509 to 511 after a middle
-event), and the input waits for the engine. Assertions in ``tracker`` check
-that the engine is never late. In the bank test with all eight trackers
-armed together the longest wait from an event to its result was 911
-cycles, or 91 samples (``run_bank.py --aligned --seed 7``), and with the engine held off its multiplier for 3,000
-cycles the input waited and every record matched the model.
+for the events of all eight trackers. The longest event is the end of a
+coarse search that divides both the first correction and the drift
+estimate, which took 153 cycles in the bank tests
+(``run_bank.py --seed 11 --drift-off 2048``). Eight such events on one
+sample take 1,224 cycles, more than that time. So that no mix of events can
+overrun it, a tracker holds ``tracker_sample_ready`` low while the result
+of an event not yet written is due within two samples (window position 110
+to 112 after an end event, 509 to 511 after a middle event), and the input
+waits for the engine. Assertions in ``tracker`` check that the engine is
+never late. In the bank test with all eight trackers armed together the
+longest wait from an event to its result was 911 cycles, or 91 samples
+(``run_bank.py --aligned --seed 7``), and 936 cycles, or 94 samples, with
+every seed drift 2,048 units off
+(``run_bank.py --aligned --seed 5 --drift-off 2048``). With
+the engine held off its multiplier for 3,000 cycles the input waited and
+every record matched the model.
 
 7.1.7 Acquisition and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,26 +365,48 @@ search range turns it by less, so the product is folded into the eighth of
 a turn around the positive real axis. It is negated when ``x < 0``, and
 then becomes ``(y, -x)`` when ``y > x`` or ``(-y, x)`` when ``-y > x``. The
 folded product is added to the drift sum, and ``drift rising`` counts the
-products with ``y > 0``. Only the first 15 products after arming are added,
-whatever restarts occur. The drift estimate ``q`` is ``quotient(|y|, x)`` on
+products with ``y > 0``. A folded product is weak, and sets ``drift weak``,
+unless ``x >> 3 < |y| < (x >> 1) + (x >> 2)``, which is a turn of about 7
+to 37 degrees. Only the first 15 products after arming are added, whatever
+restarts occur. The drift estimate ``q`` is ``quotient(|y|, x)`` on
 the drift sum ``(x, y)``, with the sign of ``y``. It is about ``2 pi`` times
 the drift error, which is the drift of the carrier less that of the NCO.
 
 At the end of the search, the drift step ``d`` is chosen from ``q`` and the
 first correction ``c`` by the first of these rules that applies. The
 products agree when ``drift rising`` is 0 or equal to ``drift products``.
+The drift is evident when the products agree, ``drift products`` is 5 or
+more and ``drift weak`` is clear.
 
 1. ``d = q`` when the products agree, the sums are decisive,
    ``|c| = 32,767`` and ``|lean|`` is 63 or less.
 2. ``d = q`` when the products agree and the search gathered all eight
    windows.
-3. ``d = q >> 1`` (arithmetic) when the search gathered all eight windows,
+3. ``d = q`` when the drift is evident.
+4. ``d = q >> 1`` (arithmetic) when the search gathered all eight windows,
    ``|q|`` is 4,096 or more and ``|c| = 32,767``.
-4. ``d = 0`` otherwise.
+5. ``d = 0`` otherwise.
 
 A window a quarter symbol off mixes data into the products, and a few
 products in noise point anywhere, so the estimate is taken whole only when
-its products agree.
+its products agree. A seed drift 1,024 or 2,048 units off turns every clean
+product by about 11 or 22 degrees, while noise at 12 dB Es/N0 seldom keeps
+five products on one side and within the band of a product that is not
+weak.
+
+In pull-in, the event that ends the search unwraps the first correction
+when the winning sum has ``dot < 0``, the drift is evident, and either both
+the inner and the edge sum have ``dot < 0`` or the larger of ``|inner|``
+and ``|edge|`` is more than ``s + (s >> 2)`` for the smaller ``s``. The
+correction then becomes ``16,384 - (c >> 2)`` when the drift sum has
+``y > 0`` and ``-16,384 - (c >> 2)`` otherwise, with an arithmetic shift,
+and its frequency pass is four times stronger (section 7.1.6). A mean turn
+past a quarter is an error past one bin, which a clean carrier reaches at
+the end of the search only on a seed drift far off, and the turn error then
+has the wrong sign. The evident drift gives the side, and the error is read
+from two bins on that side. Sums of like size on both sides of a quarter
+turn come from a half-symbol offset, not from the drift, and are left
+alone.
 
 After the coarse search, an end event after the first in a window that was
 not moved takes the timing in this order of precedence:
@@ -551,7 +586,7 @@ and the ``--drift-error`` of each row.
    ================ ============= ======== ========== =======
    1,024 units      10,328        0        0          0/100
    1,408 units      10,326        0        0          0/100
-   2,048 units      10,292        805      7.8e-2     20/100
+   2,048 units      10,297        691      6.7e-2     17/100
    ================ ============= ======== ========== =======
 
 The loop reads the frequency error from the turn between two halves, which
@@ -559,11 +594,19 @@ is unambiguous to two bins (100 Hz), and the decided error, which is
 unambiguous to half a bin. A tracker acquires when the coarse search and
 the pull-in bring the carrier within half a bin before track starts. A seed
 drift far off moves the carrier during the coarse search, and the drift
-step and the runs of the pull-in (section 7.1.7) follow it. With a seed
-drift 2,048 units off, which arms a tracker with drift 0 on a carrier at
-the largest drift of the search, a fifth of the bursts above are still lost.
-The burst matrix of section 7.1.11 shows the same limit, worst with the seed
-1.25 bins behind the carrier.
+step, the unwrapped first correction and the runs of the pull-in (section
+7.1.7) follow it. With a seed drift 2,048 units off, which arms a tracker
+with drift 0 on a carrier at the largest drift of the search, 17 of the 100
+bursts above are still lost. The burst matrix of section 7.1.11 shows the
+same limit, worst with the seed 1.25 bins behind the carrier.
+
+The study script ``tests/unit/tracker/seed_drift_far.py`` measures clean
+bursts of 72 symbols, amplitude 1,050 to 1,950 per component, on a carrier
+without drift, with the seed drift 2,048 units above or below it, the seed
+frequency up to half a bin off and the first symbol anywhere in the first
+window. A burst counts as lost unless its first 16 decoded bits are right.
+With ``--bursts 400`` (seed 1), 58 of the 400 bursts are lost, 23 of 200
+with the seed drift above the carrier's and 35 of 200 with it below.
 
 A run of DBPSK ones is a pair of tones one bin either side of the carrier,
 and it cannot be told from a carrier two bins away. The coarse search then
@@ -583,31 +626,37 @@ and below, and first symbols 0, 64, 128, 192, 255, 256, 320, 384 and 448
 samples after the arming. A burst passes when at least 16 bits are decoded
 with no bit error and the first record leaves within 44 symbols of the
 arming. Run as ``python3 tests/unit/tracker/test_model_bursts.py --jobs 4``,
-664 of the 720 pass, so the test fails. All 432 bursts with a seed drift up
-to 256 units off pass, 133 of 144 at 1,024 units and 99 of 144 at 2,048
-units. 719 bursts start sending decisions after 24 symbols decided, and the
-latest first record leaves 42.8 symbols after the arming. The remaining
-burst is released by its loss count after 23 symbols, before it sends a
-decision.
+which draws its bursts from seed 1000, 685 of the 720 pass, so the test
+fails. All 432 bursts with a seed drift up to 256 units off pass, 136 of 144
+at 1,024 units and 117 of 144 at 2,048 units. 719 bursts start sending
+decisions after 24 symbols decided, and the latest first record leaves 42.8
+symbols after the arming. The remaining burst is released by its loss count
+after 23 symbols, before it sends a decision. With ``--seed 5000``, 677 of
+the 720 pass, again all 432 up to 256 units off, 136 of 144 at 1,024 units
+and 109 of 144 at 2,048 units.
 
-The table below gives the failing bursts of that run by seed drift and by
+The table below gives the failing bursts of both runs by seed drift and by
 seed frequency in bins. A seed is behind when it lies on the side that the
 carrier drifts away from, as below a carrier whose frequency rises. Each
 entry counts the two drifts, both noise levels and the nine first symbols.
 
 .. table:: Failing bursts of the model burst matrix
 
-   ================ ============= ============= ============= =============
-   Seed drift off   1.25 behind   0.5 behind    0.5 ahead     1.25 ahead
-   ================ ============= ============= ============= =============
-   1,024 units      11/36         0/36          0/36          0/36
-   2,048 units      34/36         7/36          3/36          1/36
-   ================ ============= ============= ============= =============
+   ================ ======== ============= ============= ============= =============
+   Seed drift off   Seed     1.25 behind   0.5 behind    0.5 ahead     1.25 ahead
+   ================ ======== ============= ============= ============= =============
+   1,024 units      1000     8/36          0/36          0/36          0/36
+   2,048 units      1000     22/36         3/36          1/36          1/36
+   1,024 units      5000     8/36          0/36          0/36          0/36
+   2,048 units      5000     22/36         10/36         3/36          0/36
+   ================ ======== ============= ============= ============= =============
 
 ``tests/unit/tracker/run_bank.py`` drives ``tracker_bank`` in Verilator with
 one stream that carries nine bursts on eight trackers, two pairs of trackers
 armed between the same two samples, a re-armed tracker, 40,000 cycles of
 output backpressure and ``release_all``. It passes when every record of
 every tracker matches the model and releases of all three reasons occur. It
-is also run with stimulus seeds 3 and 7 and with ``--aligned``, in which all
-eight trackers are armed between the same two samples.
+is also run with stimulus seeds 3 and 7, with ``--aligned``, in which all
+eight trackers are armed between the same two samples, and with
+``--falling --drift-off 2048``, in which every seed drift is 2,048 units off
+and two trackers unwrap their first correction by evident drift.

@@ -52,6 +52,14 @@ DRIFT_LEAN_LARGEST = 63
 DRIFT_PRODUCTS_LARGEST = 15
 DRIFT_LEAST = 4096
 
+# Drift evident from the products alone
+EVIDENT_PRODUCTS_LEAST = 5
+EVIDENT_SHIFT = 3
+
+# First correction past a quarter turn, unwrapped by evident drift
+UNWRAP_SHIFT = 2
+UNWRAP_HALF_TURN = 16384
+
 # Decision-directed correction in track
 DECIDED_SHIFT = 2
 
@@ -251,6 +259,8 @@ class Tracker:
         self.drift_products = 0
         self.drift_rising = 0
         self.drift_step = 0
+        self.drift_weak = False
+        self.unwrapped = False
         self.halfway = 0
         self.count = 0
         self.lag = 0
@@ -334,7 +344,11 @@ class Tracker:
             running = self.run >= RUN_LEAST
             frequency_slow = max(slow - BOOST_FREQUENCY, 0) if running else slow
             drift_shift = settings.pull_drift_shift + slow - (BOOST_DRIFT if running else 0)
-            self.passes = [(FREQUENCY, settings.pull_frequency_shift + frequency_slow, self.correction)]
+            frequency_shift = settings.pull_frequency_shift + frequency_slow
+            if self.unwrapped:
+                frequency_shift = max(frequency_shift - UNWRAP_SHIFT, 0)
+                self.unwrapped = False
+            self.passes = [(FREQUENCY, frequency_shift, self.correction)]
             if index >= FIRST_DRIFT_UPDATE or running:
                 self.passes.append((DRIFT, drift_shift, self.correction))
             # drift estimate and the frequency it ran up since mid-search
@@ -404,7 +418,21 @@ class Tracker:
                 chosen = (self.sum_inner[0] + self.sum_edge[0], self.sum_inner[1] + self.sum_edge[1])
         dot, cross = chosen
         size = quotient(abs(cross) >> 1, abs(dot))
-        return move, -size if cross < 0 else size
+        error = -size if cross < 0 else size
+
+        # A mean turn past a quarter is an error past one bin, which a clean
+        # carrier reaches only on a drift far off. With evident drift its sign
+        # gives the side, and the error is taken from two bins on that side at
+        # four times the gain. Sums of like size on either side of a quarter
+        # turn come from a half offset, not from the drift, and are left alone.
+        both_past = self.sum_inner[0] < 0 and self.sum_edge[0] < 0
+        smaller = min(inner_size, edge_size)
+        clear = max(inner_size, edge_size) > smaller + (smaller >> 2)
+        self.unwrapped = self.mode == PULL_IN and dot < 0 and (both_past or clear) and self.evident()
+        if self.unwrapped:
+            half_turn = UNWRAP_HALF_TURN if self.sum_drift[1] > 0 else -UNWRAP_HALF_TURN
+            error = half_turn - (error >> UNWRAP_SHIFT)
+        return move, error
 
     # Data turns a product by a half turn, and a change inside a half by
     # about a quarter, so each product is folded to within an eighth of the
@@ -424,6 +452,15 @@ class Tracker:
         self.sum_drift = (self.sum_drift[0] + dot, self.sum_drift[1] + cross)
         self.drift_products += 1
         self.drift_rising += cross > 0
+        self.drift_weak |= not dot >> EVIDENT_SHIFT < abs(cross) < (dot >> 1) + (dot >> 2)
+
+    # A drift error of 1,024 or 2,048 units turns every clean product by 11
+    # or 22 degrees. Noise at 12 dB Es/N0 spreads a product by about 25
+    # degrees rms, so it seldom keeps five or more products on one side and
+    # between 7 and 37 degrees.
+    def evident(self):
+        unanimous = self.drift_rising in (0, self.drift_products)
+        return unanimous and not self.drift_weak and self.drift_products >= EVIDENT_PRODUCTS_LEAST
 
     def drift_result(self):
         dot, cross = self.sum_drift
@@ -432,8 +469,8 @@ class Tracker:
 
     # A quarter-offset window mixes data into the products, and a few
     # products in noise point anywhere, so the estimate is taken whole only
-    # when clean and agreed, and by half after a full search that ended on a
-    # frequency error past the quotient limit.
+    # when clean and agreed or evident, and by half after a full search that
+    # ended on a frequency error past the quotient limit.
     def drift_choice(self, error):
         estimate = self.drift_result()
         unanimous = self.drift_rising in (0, self.drift_products)
@@ -441,6 +478,8 @@ class Tracker:
                 and abs(self.lean) <= DRIFT_LEAN_LARGEST:
             return estimate
         if unanimous and self.gathered_all:
+            return estimate
+        if self.evident():
             return estimate
         if self.gathered_all and abs(estimate) >= DRIFT_LEAST and abs(error) == QUOTIENT_LARGEST:
             return estimate >> 1

@@ -79,7 +79,7 @@ module tracker #(
   output logic [15:0]        symbols,
   output logic [7:0]         loss,
   output logic [50:0]        loop_state,
-  output logic [36:0]        drift_state,
+  output logic [37:0]        drift_state,
 
   // symbol engine writes
   input  logic               engine_select,
@@ -108,7 +108,7 @@ module tracker #(
   input  logic [2:0]         write_loop,
   input  logic [50:0]        write_loop_value,
   input  logic               write_drift,
-  input  logic [36:0]        write_drift_value,
+  input  logic [37:0]        write_drift_value,
 
   // record
   output logic               record_valid,
@@ -152,6 +152,7 @@ module tracker #(
   localparam int LOOP_GATHERED_ALL = 50;
   localparam int DRIFT_COUNT       = 16;
   localparam int DRIFT_BITS        = 21;
+  localparam int DRIFT_FLAG        = 37;
 
   // ===========================================================================
   // Clock gate
@@ -256,6 +257,15 @@ module tracker #(
   assign stepping   = pending_pull_in & (drift_step != 16'sd0);
   assign drift_pass = ~pending_pull_in | (updates >= 3'd2) | running;
 
+  // The drift flag, once the search has ended, marks a first correction
+  // unwrapped by evident drift, which takes the frequency pass at Ga - 2,
+  // or at 0 for a Ga below 2.
+  // It comes only with the first counted correction, so slow is 0 and no
+  // run is counted.
+  logic unwrapped;
+
+  assign unwrapped = drift_state[DRIFT_FLAG];
+
   always_comb begin
     unique case (pass)
       PASS_FREQUENCY: begin
@@ -263,6 +273,8 @@ module tracker #(
           pass_shift = {2'b00, track_gain[11:8]};
         end else if (running) begin
           pass_shift = {2'b00, track_gain[3:0]};
+        end else if (unwrapped) begin
+          pass_shift = (track_gain[3:1] == 3'd0) ? 6'd0 : {2'b00, track_gain[3:0]} - 6'd2;
         end else begin
           pass_shift = {2'b00, track_gain[3:0]} + {4'd0, slow};
         end
@@ -616,10 +628,11 @@ module tracker #(
   // Decoded bits and release
   // ===========================================================================
 
-  // Drift state: the folded drift sums while the coarse search gathers, then
-  // the decisions and their count. The engine clears it at the first end
-  // event after arming and again when the search ends, and no decision is
-  // made before that.
+  // Drift state: the folded drift sums and the weak flag while the coarse
+  // search gathers, then the decisions, their count and the unwrapped flag.
+  // The engine clears it at the first end event after arming and again when
+  // the search ends, and no decision is made before that. The unwrapped flag
+  // is cleared by the next end event, after its frequency pass.
   //
   // The newest decision enters at bit 15, so the first of n decisions sits at
   // bit 16 - n; the bank aligns a partial record.
@@ -630,16 +643,31 @@ module tracker #(
   assign bits      = drift_state[DRIFT_BITS +: 16];
   assign bit_count = searched ? drift_state[DRIFT_COUNT +: 5] : 5'd0;
 
+  logic [36:0] drift_word;
+  logic        drift_flag;
+
+  assign drift_state = {drift_flag, drift_word};
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drift_state <= '0;
+      drift_word <= '0;
     end else if (write_enable & write_drift) begin
-      drift_state <= write_drift_value;
+      drift_word <= write_drift_value[36:0];
     end else if (write_enable & write_bit) begin
-      drift_state[DRIFT_BITS +: 16] <= {write_bit_value, bits[15:1]};
-      drift_state[DRIFT_COUNT +: 5] <= bit_count + 5'd1;
+      drift_word[DRIFT_BITS +: 16] <= {write_bit_value, bits[15:1]};
+      drift_word[DRIFT_COUNT +: 5] <= bit_count + 5'd1;
     end else if (record_accept & ~record_end) begin
-      drift_state[DRIFT_COUNT +: 5] <= '0;
+      drift_word[DRIFT_COUNT +: 5] <= '0;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_flag <= 1'b0;
+    end else if (write_enable & write_drift) begin
+      drift_flag <= write_drift_value[DRIFT_FLAG];
+    end else if (write_enable & write_book & searched) begin
+      drift_flag <= 1'b0;
     end
   end
 

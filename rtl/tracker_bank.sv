@@ -211,7 +211,7 @@ module tracker_bank (
   logic [7:0][15:0]        symbols;
   logic [7:0][7:0]         loss;
   logic [7:0][50:0]        loop_state;
-  logic [7:0][36:0]        drift_state;
+  logic [7:0][37:0]        drift_state;
 
   logic [2:0]              engine_tracker;
   logic                    write_done;
@@ -239,7 +239,7 @@ module tracker_bank (
   logic [2:0]              write_loop;
   logic [50:0]             write_loop_value;
   logic                    write_drift;
-  logic [36:0]             write_drift_value;
+  logic [37:0]             write_drift_value;
 
   logic [7:0]              record_valid;
   logic [7:0]              record_end;

@@ -29,7 +29,7 @@ module tracker_symbol (
   input  logic [7:0][15:0]      symbols,
   input  logic [7:0][7:0]       loss,
   input  logic [7:0][50:0]      loop_state,
-  input  logic [7:0][36:0]      drift_state,
+  input  logic [7:0][37:0]      drift_state,
 
   // products on a free multiplier
   output logic                  product_request,
@@ -67,7 +67,7 @@ module tracker_symbol (
   output logic [2:0]            write_loop,
   output logic [50:0]           write_loop_value,
   output logic                  write_drift,
-  output logic [36:0]           write_drift_value
+  output logic [37:0]           write_drift_value
 );
 
   // ===========================================================================
@@ -88,16 +88,18 @@ module tracker_symbol (
   localparam logic [1:0] EDGE_REAL  = 2'd2;
   localparam logic [1:0] EDGE_IMAG  = 2'd3;
 
-  localparam logic [3:0] COARSE_WINDOWS  = 4'd8;
-  localparam logic [6:0] SETTLED_LARGEST = 7'd64;
-  localparam logic [6:0] VOTE_LARGEST    = 7'd96;
-  localparam logic [2:0] VOTES_PULL_IN   = 3'd2;
-  localparam logic [2:0] VOTES_TRACK     = 3'd4;
-  localparam logic [3:0] EARLY_WINDOWS   = 4'd3;
-  localparam logic [3:0] PRODUCTS_LARGEST = 4'd15;
-  localparam logic [2:0] RUN_LARGEST     = 3'd7;
-  localparam logic [14:0] RUN_ERROR_LEAST = 15'd12288;
-  localparam logic [14:0] DRIFT_LEAST    = 15'd4096;
+  localparam logic [3:0]         COARSE_WINDOWS   = 4'd8;
+  localparam logic [6:0]         SETTLED_LARGEST  = 7'd64;
+  localparam logic [6:0]         VOTE_LARGEST     = 7'd96;
+  localparam logic [2:0]         VOTES_PULL_IN    = 3'd2;
+  localparam logic [2:0]         VOTES_TRACK      = 3'd4;
+  localparam logic [3:0]         EARLY_WINDOWS    = 4'd3;
+  localparam logic [3:0]         PRODUCTS_LARGEST = 4'd15;
+  localparam logic [2:0]         RUN_LARGEST      = 3'd7;
+  localparam logic signed [15:0] RUN_ERROR_LEAST  = 16'sd12288;
+  localparam logic [14:0]        DRIFT_LEAST      = 15'd4096;
+  localparam logic [3:0]         EVIDENT_PRODUCTS = 4'd5;
+  localparam logic signed [15:0] UNWRAP_HALF_TURN = 16'sd16384;
 
   // Loop state fields: turns and lean while the coarse search gathers, loop
   // registers after it. tracker.sv reads the loop registers at the same bits.
@@ -114,11 +116,13 @@ module tracker_symbol (
   localparam int LOOP_LEANED       = 49;
   localparam int LOOP_GATHERED_ALL = 50;
 
-  // drift state fields while gathering
+  // Drift state fields while gathering. The flag marks a weak product until
+  // the search ends and an unwrapped first correction after it.
   localparam int DRIFT_RISING      = 0;
   localparam int DRIFT_PRODUCTS    = 4;
   localparam int DRIFT_CROSS       = 8;
   localparam int DRIFT_DOT         = 23;
+  localparam int DRIFT_FLAG        = 37;
 
   typedef enum logic [3:0] {
     GROUP_DOT,
@@ -187,10 +191,10 @@ module tracker_symbol (
   logic [15:0]        selected_symbols;
   logic [7:0]         selected_loss;
   logic [50:0]        selected_loop;
-  logic [36:0]        selected_drift;
+  logic [37:0]        selected_drift;
 
   // A one-hot AND-OR takes fewer gates than indexing by the tracker number.
-  localparam int VIEW_BITS = 2 * 16 + 4 + 2 * 16 + 4 + 2 * 8 + 2 + 4 + 52 + 1 + 16 + 8 + 51 + 37;
+  localparam int VIEW_BITS = 2 * 16 + 4 + 2 * 16 + 4 + 2 * 8 + 2 + 4 + 52 + 1 + 16 + 8 + 51 + 38;
 
   logic [7:0]                chosen;
   logic [7:0][VIEW_BITS-1:0] view;
@@ -247,6 +251,7 @@ module tracker_symbol (
   logic signed [14:0] selected_sum_cross;
   logic [3:0]         selected_products;
   logic [3:0]         selected_rising;
+  logic               selected_weak;
 
   assign selected_updates      = gathering ? 3'd0 : selected_loop[LOOP_UPDATES +: 3];
   assign selected_moved        = ~gathering & (selected_loop[LOOP_MOVE +: 2] != 2'd0);
@@ -261,6 +266,7 @@ module tracker_symbol (
   assign selected_sum_cross    = selected_drift[DRIFT_CROSS +: 15];
   assign selected_products     = selected_drift[DRIFT_PRODUCTS +: 4];
   assign selected_rising       = selected_drift[DRIFT_RISING +: 4];
+  assign selected_weak         = selected_drift[DRIFT_FLAG];
 
   // Once gathered reaches 8 the coarse sums are spent. The edge words then
   // hold the fine search: EDGE_REAL is written by end events, EDGE_IMAG by
@@ -326,6 +332,7 @@ module tracker_symbol (
   logic               opposed;
   logic               decisive;
   logic               edge_larger;
+  logic               apart;
   logic [4:0]         turn_shift;
   logic               turn_pending;
   logic               turn_imag;
@@ -359,6 +366,16 @@ module tracker_symbol (
   assign size_sum      = {1'b0, inner_size} + {1'b0, edge_size};
   assign total_size    = (total_real < 0 ? -15'(total_real) : 15'(total_real))
                        + (total_imag < 0 ? -15'(total_imag) : 15'(total_imag));
+
+  // A folded product has 0 <= |cross| <= dot. It is weak unless
+  // dot >> 3 < |cross| < (dot >> 1) + (dot >> 2).
+  logic [10:0] product_size;
+  logic [10:0] product_upper;
+  logic        product_weak;
+
+  assign product_size  = product_cross[11] ? 11'(-product_cross) : product_cross[10:0];
+  assign product_upper = {1'b0, product_dot[10:1]} + {2'b00, product_dot[10:2]};
+  assign product_weak  = (product_size <= {3'b000, product_dot[10:3]}) | (product_size >= product_upper);
 
   function automatic logic signed [15:0] widen(input logic signed [11:0] value);
     return 16'(value);
@@ -681,6 +698,7 @@ module tracker_symbol (
 
   // drift estimate, divided only where the choice can take it
   logic               unanimous;
+  logic               evident;
   logic               error_largest;
   logic               estimate_wanted;
   logic signed [15:0] drift_estimate;
@@ -688,9 +706,10 @@ module tracker_symbol (
   logic [14:0]        cross_size;
 
   assign unanimous       = (selected_rising == 4'd0) | (selected_rising == selected_products);
+  assign evident         = unanimous & ~selected_weak & (selected_products >= EVIDENT_PRODUCTS);
   assign error_largest   = (error == 15'h7FFF);
   assign estimate_wanted = (unanimous & (completing | (lean_small & error_largest)))
-                         | (completing & error_largest);
+                         | (completing & error_largest) | evident;
   assign drift_estimate  = selected_sum_cross[14] ? -$signed({1'b0, drift_size}) : $signed({1'b0, drift_size});
   assign cross_size      = selected_sum_cross[14] ? 15'(-selected_sum_cross) : 15'(selected_sum_cross);
 
@@ -698,6 +717,8 @@ module tracker_symbol (
     drift_choice = '0;
     if (coarse_end) begin
       if (unanimous && (completing || (decisive && error_largest && lean_small))) begin
+        drift_choice = drift_estimate;
+      end else if (evident) begin
         drift_choice = drift_estimate;
       end else if (completing && drift_size >= DRIFT_LEAST && error_largest) begin
         drift_choice = drift_estimate >>> 1;
@@ -833,6 +854,7 @@ module tracker_symbol (
       opposed          <= 1'b0;
       decisive         <= 1'b0;
       edge_larger      <= 1'b0;
+      apart            <= 1'b0;
       turn_shift       <= '0;
       error            <= '0;
       inner            <= '0;
@@ -1005,9 +1027,12 @@ module tracker_symbol (
               previous_imag <= widen(accumulator[19:8]);
               state         <= FOLD_SIGN;
             end
+            // The sign of the chosen dot replaces that of the pair, which
+            // no later step of the last coarse event reads.
             default: begin
-              group <= GROUP_COARSE_CROSS;
-              state <= COARSE;
+              dot_negative <= accumulator[33];
+              group        <= GROUP_COARSE_CROSS;
+              state        <= COARSE;
             end
           endcase
         end
@@ -1103,6 +1128,8 @@ module tracker_symbol (
           decisive    <= ((size_sum >> 1) <= total_size)
                        & (({1'b0, edge_size} > {inner_size, 1'b0}) | ({1'b0, inner_size} > {edge_size, 1'b0}));
           edge_larger <= {1'b0, edge_size} > {1'b0, inner_size} + {3'd0, inner_size[13:2]};
+          apart       <= ({1'b0, edge_size} > {1'b0, inner_size} + {3'd0, inner_size[13:2]})
+                       | ({1'b0, inner_size} > {1'b0, edge_size} + {3'd0, edge_size[13:2]});
           state       <= DECIDE;
         end
 
@@ -1204,6 +1231,7 @@ module tracker_symbol (
   // Writes
   // ===========================================================================
 
+  logic signed [15:0] measured_error;
   logic signed [15:0] signed_error;
   logic signed [15:0] correction;
   logic               edge_write;
@@ -1212,17 +1240,38 @@ module tracker_symbol (
   logic               next_run_negative;
 
   // Within a run, a pull-in pair past a quarter turn takes the largest error
-  // of the run's sign, as its turn error falls again there.
+  // of the run's sign, as its turn error falls again there. No run is
+  // counted before the coarse search ends, so the run and the evident drift
+  // never both act on one event.
   logic               unwrap;
+  logic               both_past;
+  logic               unwrapped;
+  logic signed [15:0] half_turn;
   logic               final_negative;
   logic               final_large;
 
   assign unwrap         = pulling & ~skip & (selected_run != 3'd0) & dot_negative
                         & (cross_negative == selected_run_negative);
-  assign final_negative = unwrap ? cross_negative : error_negative & (error != 15'd0);
-  assign final_large    = unwrap | (error >= RUN_ERROR_LEAST);
-  assign signed_error   = unwrap ? (cross_negative ? -16'sd32767 : 16'sd32767)
-                        : error_negative ? -$signed({1'b0, error}) : $signed({1'b0, error});
+  assign measured_error = error_negative ? -$signed({1'b0, error}) : $signed({1'b0, error});
+
+  // coarse error past a quarter turn, unwrapped to the side of evident drift
+  assign both_past  = selected_search[INNER_REAL][12] & selected_search[EDGE_REAL][12];
+  assign unwrapped  = coarse_end & pulling & dot_negative & (both_past | apart) & evident;
+  assign half_turn  = (~selected_sum_cross[14] & (selected_sum_cross != 15'sd0)) ? UNWRAP_HALF_TURN
+                                                                                  : -UNWRAP_HALF_TURN;
+
+  always_comb begin
+    if (unwrap) begin
+      signed_error = cross_negative ? -16'sd32767 : 16'sd32767;
+    end else if (unwrapped) begin
+      signed_error = half_turn - (measured_error >>> 2);
+    end else begin
+      signed_error = measured_error;
+    end
+  end
+
+  assign final_negative = signed_error[15];
+  assign final_large    = (signed_error >= RUN_ERROR_LEAST) | (signed_error <= -RUN_ERROR_LEAST);
 
   // run of like-signed large pull-in errors
   always_comb begin
@@ -1329,8 +1378,9 @@ module tracker_symbol (
   // drift state writes, cleared at the first end event and for the
   // decisions at the end of the search
   assign write_drift       = (state == ADD_DRIFT) | ((state == BOOK) & (coarse_end | ~decided));
-  assign write_drift_value = (state == BOOK) ? 37'd0
-                           : {selected_sum_dot + 14'(product_dot), selected_sum_cross + 15'(product_cross),
+  assign write_drift_value = (state == BOOK) ? {unwrapped, 37'd0}
+                           : {selected_weak | product_weak,
+                              selected_sum_dot + 14'(product_dot), selected_sum_cross + 15'(product_cross),
                               selected_products + 4'd1, selected_rising + 4'(product_cross > 0)};
 
   // ===========================================================================

@@ -197,6 +197,11 @@ expect pass tracker_engine_hold python3 tests/unit/tracker/run_bank.py --seed 5 
 # of each tracker's frequency word; the NCO words must match the model.
 expect pass tracker_falling python3 tests/unit/tracker/run_bank.py --seed 5 --falling \
   --build "$build/tracker/falling"
+
+# The same with every seed drift 2,048 units off, which takes the evident
+# drift rule and unwraps the first correction of two trackers.
+expect pass tracker_drift_off python3 tests/unit/tracker/run_bank.py --seed 5 --falling --drift-off 2048 \
+  --build "$build/tracker/drift_off"
 expect fail tracker_flipped python3 tests/unit/tracker/run_bank.py --seed 5 --flip-model-bit \
   --build "$build/tracker/flipped"
 
@@ -204,19 +209,19 @@ expect fail tracker_flipped python3 tests/unit/tracker/run_bank.py --seed 5 --fl
 # Listed miss
 # ----------------------------------------------------------------------------
 
-# test_model_bursts.py fails by design: 56 of its 720 bursts, all with a
+# test_model_bursts.py fails by design: 35 of its 720 bursts, all with a
 # seed drift 1,024 or 2,048 units off, are acquired late or not at all
-# (tracker document, section 7.1.10). It stays a miss, and fewer than 664
+# (tracker arithmetic, section 7.1.11). It stays a miss, and fewer than 685
 # decoded bursts would be a regression.
 python3 tests/unit/tracker/test_model_bursts.py > "$build/model_bursts.log" 2>&1
 summary=$(grep -E '^[0-9]+ of 720 bursts' "$build/model_bursts.log")
 decoded=${summary%% *}
-if [ -n "$summary" ] && [ "$decoded" -ge 664 ]; then
+if [ -n "$summary" ] && [ "$decoded" -ge 685 ]; then
   echo "unit model_bursts: listed miss, $summary"
 else
   failed=$((failed + 1))
   failures+=(model_bursts)
-  echo "unit model_bursts: no summary or fewer than 411 bursts decoded, see $build/model_bursts.log"
+  echo "unit model_bursts: no summary or fewer than 685 bursts decoded, see $build/model_bursts.log"
 fi
 
 echo

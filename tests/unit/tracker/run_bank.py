@@ -57,7 +57,7 @@ SAMPLES = 72000
 NOISE = 1000.0
 
 
-def build(seed):
+def build(seed, drift_off=0):
     rng = np.random.default_rng(seed)
     stream = NOISE * (rng.standard_normal(SAMPLES) + 1j * rng.standard_normal(SAMPLES))
     arms = []
@@ -68,8 +68,10 @@ def build(seed):
         signal, bits = bursts.burst(rng, symbols, offset, frequency, drift, sigma=0.0)
         length = min(len(signal), SAMPLES - start)
         stream[start:start + length] += signal[:length]
+        # a seed drift off lies towards the other end of the range
+        seed_drift = drift - drift_off if drift >= 0 else drift + drift_off
         arms.append((start, number, (frequency + seed_error * bursts.BIN) & tracker.WORD_MASK,
-                     drift & tracker.WORD_MASK))
+                     seed_drift & tracker.WORD_MASK))
         sent.setdefault(number, []).append(bits)
     return bursts.quantize(stream), arms, sent
 
@@ -165,6 +167,8 @@ def main():
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the tracker bank sources")
     parser.add_argument("--engine-hold", type=int, nargs=2, metavar=("SAMPLE", "CYCLES"),
                         help="hold the symbol engine off its multiplier for CYCLES from SAMPLE")
+    parser.add_argument("--drift-off", type=int, default=0, metavar="UNITS",
+                        help="arm every tracker with its seed drift this far off the burst's")
     parser.add_argument("--flip-model-bit", action="store_true",
                         help="corrupt one model record, to see the comparison fail")
     arguments = parser.parse_args()
@@ -175,7 +179,7 @@ def main():
         PLAN[:] = ALIGNED_PLAN
     elif arguments.falling:
         PLAN[:] = FALLING_PLAN
-    samples, arms, sent = build(arguments.seed)
+    samples, arms, sent = build(arguments.seed, arguments.drift_off)
     release_at = SAMPLES - 1500
     settings = tracker.Settings(*SETTINGS)
     expected, arms, frequencies = model_records(samples, arms, release_at, settings)

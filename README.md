@@ -187,7 +187,7 @@ Other targets:
 | `make bench-sources` | the patched testbench copy in `build/bench/` |
 | `make lock` | `signoff lock`: the locked limits against the copies in `signoff/`; it is judged only where the locked limits stand beside the checkout, and says N/A elsewhere |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests also run with a planted fault that must fail; the tracker model's burst matrix is a listed miss (664 of 720) |
+| `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests also run with a planted fault that must fail; the tracker model's burst matrix is a listed miss (685 of 720) |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make mutant-signatures` | outside CI: the surviving mutants against the original, output by output (`doc/mutants.rst`) |
 | `make cases`, `make cases-check` | regenerates `tests/cases/` from the reference model, or compares it |
@@ -267,13 +267,12 @@ Open, and not items of the sign-off command:
   on the carrier and 2.4e-3 with the seed half a bin and one row off, on
   1,000 bursts each, with 1 and 6 bursts lost (tracker arithmetic, section
   7.1.10), above the 1e-4 asked of it.
-- A review of the new tracker loops found five open cases in the model
+- A review of the new tracker loops found four open cases in the model
   (design review, section 6): a restart of the coarse search drops an
   agreeing drift estimate (T-1), the first correction shrinks past about a
-  bin (T-2), a `TRACK_MAX_SYMBOLS` lowered below the count is never
-  reached (T-3), `TRACK_ACQUIRE` below 9 leaves no pull-in (T-5), and the
+  bin (T-2), `TRACK_ACQUIRE` below 9 leaves no pull-in (T-5), and the
   loss floor is an absolute level (T-6).
-- The tracker model's burst matrix fails 56 of its 720 bursts, all with a
+- The tracker model's burst matrix fails 35 of its 720 bursts, all with a
   seed drift 1,024 or 2,048 units off, as its specification describes (a
   listed miss of `make unit`).
 - A tracker assigned after `enable` is cleared holds the input from its
