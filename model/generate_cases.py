@@ -826,6 +826,47 @@ def case_max_lowered(seed=117):
     return case
 
 
+# Eight clean bursts without drift after half a hop of strong noise. Hop 1
+# has two rows, on which every line has the same sum, so line 0 is taken
+# and each tracker is armed with a drift 2,048 units above its burst's. The
+# tracker registers keep their reset values. Hops 2 and 3 find no peak and
+# every later hop is skipped, as in the long cases, so each burst has one
+# tracker only, which must acquire it. At seed 121 hop 1 gives every burst
+# a tracker of its own, and without the evident drift of the coarse search
+# the tracker loses burst 6.
+TIED_DRIFT_LAST_HOP = 3
+TIED_DRIFT_SYMBOLS = 72
+TIED_DRIFT_LEAST = 16
+
+# Every later hop is skipped, so no due sample holds the input before the
+# clear. Half a symbol more puts the clear between the trackers' end events,
+# which lets the engine finish the last one, whose decision the model sends.
+TIED_DRIFT_TAIL = model.HOP // 2
+
+# bin and amplitude of each burst
+TIED_DRIFT_LAYOUT = ((61.1, 1350), (190.2, 1050), (318.3, 1950), (447.0, 1500),
+                     (575.2, 1200), (703.3, 1800), (832.1, 1650), (960.0, 1100))
+
+
+def case_tied_drift(seed=121):
+    case = Case("tied_drift", seed)
+    case.detect, case.recent = ARMED_DETECT, ARMED_RECENT
+    count = samples_for_hops(TIED_DRIFT_LAST_HOP + 1) + TIED_DRIFT_SYMBOLS * model.HOP + TIED_DRIFT_TAIL
+    for position, amplitude in TIED_DRIFT_LAYOUT:
+        case.bursts.append(Burst(model.HOP, symbols_until(model.HOP, count) + 1, bin_frequency(position), 0,
+                                 amplitude=amplitude))
+    stimulus = case.stimulus
+    stimulus.prologue(case.detect, case.recent)
+    fast_after(stimulus, synthesize(count, case.bursts, case.seed, STRONG_START), TIED_DRIFT_LAST_HOP)
+    stimulus.write(model.CONTROL, [0])
+    case.checks.append(("tracked", None))
+    case.checks.append(("seed drift off", SEED_DRIFT))
+    case.checks.append(("settled at clear", None))
+    case.checks.append(("decoded", TIED_DRIFT_LEAST))
+    return case
+
+
+
 CASES = {
     "sustained": case_sustained,
     "acquisition": case_acquisition,
@@ -843,6 +884,7 @@ CASES = {
     "clear_arming": case_clear_arming,
     "clear_unstarted": case_clear_unstarted,
     "max_lowered": case_max_lowered,
+    "tied_drift": case_tied_drift,
 }
 
 
@@ -948,6 +990,25 @@ def check_case(case, result):
                     found = "no end of burst" if end is None else f"end of burst {end:08x}"
                     raise RuntimeError(f"{case.name}: a tracker armed from hop {hop} sends {found}, "
                                        f"reason {tracker_module.LONGEST} at {symbols} symbols or more intended")
+        elif kind == "settled at clear":
+            # the engine has applied the last end event of every tracker that the clear releases
+            ended = {}
+            for _, words in result.records:
+                if model.record_type(words[0]) == model.RECORD_END:
+                    ended[(words[0] >> 25) & 7] = (words[0] >> 23) & 3
+            for number, reason in sorted(ended.items()):
+                position = result.trackers[number].position
+                if reason == tracker_module.DISABLED and position <= tracker_module.APPLY_POSITION:
+                    raise RuntimeError(f"{case.name}: tracker {number} is at window position {position} at the "
+                                       f"clear, past {tracker_module.APPLY_POSITION} intended")
+        elif kind == "seed drift off":
+            for number, burst in enumerate(case.bursts):
+                lines = [(record[0] >> 9) & 0x1F for hop in result.hops for record in hop.get("reports", [])
+                         if not unassigned(record) and on_track(burst, hop["hop"], report_bin(record), 2)]
+                drift = (16 - lines[0]) * model.history_side.DRIFT_STEP if lines else None
+                if drift is None or drift - burst.drift != value:
+                    raise RuntimeError(f"{case.name}: burst {number} seeded with drift {drift}, "
+                                       f"{value} units off intended")
         elif kind == "reports":
             hop, count = value
             found = [len(entry["reports"]) for entry in result.hops if entry["hop"] == hop and not entry["skipped"]]
