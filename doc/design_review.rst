@@ -198,3 +198,30 @@ measured the unchanged model on more bursts than section 7.1.10 had.
                  with one burst lost; half a bin and one row
                  off, 6 lost (2.4e-3)
    ==== ======== ================================================ ================================================= ==================================
+
+7. Acquisition of strong and far-drifting bursts
+================================================
+
+The two cases below were found at the ports of the top level after the
+tracker loops of section 6 were in the RTL. Run acquisition-01 records the
+studies. A-2 is mended in part in the tracker arithmetic (section 7.1.7,
+evident drift and the drift learned during the coarse search), and A-1 is
+open.
+
+.. table:: Acquisition review
+
+   ==== ======== ================================================ ================================================= ==================================
+   Case Severity Failing case                                     Fix                                               Covered by
+   ==== ======== ================================================ ================================================= ==================================
+   A-1  serious  Two bursts 20 dB above the noise, drifting       Open. The middle of the plateau decodes these     Open; run acquisition-01,
+                 2,048 units: the codes saturate over bins 70 to  bursts but loses more bursts of random drift       section 2
+                 77, the best sums form a plateau from bin 72,    (32 of 96 against 26 at 20 dB), because line 0
+                 and the lowest bin seeds the tracker 2.8 bins    seeds 2,048 units on early hops and the lowest
+                 below the carrier (2 errors in 19 bits)          bin partly offsets it
+   A-2  serious  Clean bursts without drift found at hop 1,       The drift learned at the fourth product of the    Case tied_drift of the patched
+                 where every line ties and line 0 arms each       coarse search and the evident drift at its end    testbench (``enable`` run);
+                 tracker 2,048 units off: a burst is released     (seed_drift_far.py 35 of 400 lost, was 65). Open  bank tests ``tracker_drift_off``,
+                 for loss after 22 symbols without a bit          for the rest: the previous release loses 3 of     ``tracker_drift_learned``
+                                                                  400, and 19 matrix bursts that it decodes still
+                                                                  fail
+   ==== ======== ================================================ ================================================= ==================================

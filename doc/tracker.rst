@@ -80,6 +80,8 @@ seed (section 7.1.3), sets the mode to pull-in and clears all other state.
    drift products        4        Products in the drift sum, 0 to 15, unsigned
    drift rising          4        Products with a positive imaginary part, 0 to 15, unsigned
    drift weak            1        A product of the drift sum was weak
+   drift band            2        Band shared by the drift products so far, 0 to 2, unsigned
+   drift learned         1        The drift was learned during the coarse search
    unwrapped             1        The first correction was unwrapped by evident drift
    lean                  11       Sum of the signed inner imbalances of the coarse search
    leaned                1        The coarse search ended with a quarter move
@@ -96,13 +98,19 @@ The RTL holds some of this state in shared flops. The inner and edge turns
 and the lean are needed only until the end event that ends the coarse
 search, and the correction, drift step, move, updates, run, run negative,
 leaned and gathered all keep their arming values until that event, so both
-are held in the same 51 flops. The drift sum, drift products and drift
+are held in the same 51 flops. A drift step learned during the search is the
+one exception. The event that learns it also clears the lean, and its passes
+end before the next turn is written. The drift sum, drift products and drift
 rising share their flops with the decisions in the same way, because no
 decision is made during the search. Drift weak and unwrapped share one flop,
-which the event that ends the search turns from the one to the other. The
+which the event that ends the search turns from the one to the other. Drift
+band and drift learned share two flops, band 3 standing for learned, because
+neither the band nor drift weak is read once the drift is learned. Band 3
+with no drift products and ``gathered`` at 0 marks the step that awaits its
+passes, as no other restart of the search leaves that state. The
 turns and the stored value are written before they are read and are not
-cleared at arming, and the drift sums, drift weak and the lean are cleared
-at the first end event after arming.
+cleared at arming, and the drift sums, drift weak, the drift band and the
+lean are cleared at the first end event after arming.
 
 7.1.3 NCO and mixer
 ~~~~~~~~~~~~~~~~~~~
@@ -228,7 +236,7 @@ Each quotient is formed by restoring division, one bit a cycle.
 7.1.6 Loop corrections
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The result of an end event is applied by one to four NCO updates, called
+The result of an end event is applied by one to five NCO updates, called
 passes, one a sample in the order below, starting with the sample after
 position 112 of the next window. Each pass carries a 16-bit value ``v``,
 and its addend with shift ``G`` is ``A = (v << 16) >> G``
@@ -236,8 +244,9 @@ and its addend with shift ``G`` is ``A = (v << 16) >> G``
 correction ``c`` or the drift step ``d``. The correction is the frequency
 error ``e`` in pull-in and search and the decided error in track, or 0 when
 the event leaves it out (section 7.1.7). The drift step is set only by the
-event that ends the coarse search (section 7.1.7). The passes follow the
-mode at the event.
+event that ends the coarse search and by the event that learns the drift
+during it (section 7.1.7). The passes follow the mode at the event, except
+that a drift step learned during the search is applied alone, in any mode.
 
 .. table:: Correction passes
 
@@ -252,6 +261,11 @@ mode at the event.
    Pull-in, ``d`` not 0        fourth    frequency   8, or 9 after an early end               ``d``
    Search and track            first     frequency   ``Gt``                                   ``c``
    Search and track            second    drift       ``16 + Gu``                              ``c``
+   Drift learned mid-search    first     drift       19                                       ``d``
+   Drift learned mid-search    second    drift       21                                       ``d``
+   Drift learned mid-search    third     frequency   8                                        ``d``
+   Drift learned mid-search    fourth    frequency   10                                       ``d``
+   Drift learned mid-search    fifth     frequency   12                                       ``d``
    =========================== ========= =========== ======================================== =======
 
 ``updates`` counts the end events whose correction was not left out, in
@@ -282,22 +296,24 @@ unambiguous within half a bin. The drift estimate is about ``2 pi`` times
 the drift error, and the two drift passes of the step add 5/32 of it, close
 to ``1 / (2 pi)``. Its frequency pass adds ``d << 8``, or ``d << 7`` after an
 early end, for the frequency that the drift error has run up since the
-middle of the search.
+middle of the search. A step learned during the search is always learned at
+the same window, so its three frequency passes add a fixed ``336 d`` for the
+frequency that the drift error has run up since the arming.
 
 The results of a window end are applied 113 samples after it, which at the
 fastest sample rate of section 7.1.9 leaves the engine about 1,130 cycles
 for the events of all eight trackers. The longest event is the end of a
 coarse search that divides both the first correction and the drift
 estimate, which took 153 cycles in the bank tests
-(``run_bank.py --seed 11 --drift-off 2048``). Eight such events on one
-sample take 1,224 cycles, more than that time. So that no mix of events can
+(``run_bank.py --seed 7 --falling --drift-off 2048``). Eight such events on
+one sample take 1,224 cycles, more than that time. So that no mix of events can
 overrun it, a tracker holds ``tracker_sample_ready`` low while the result
 of an event not yet written is due within two samples (window position 110
 to 112 after an end event, 509 to 511 after a middle event), and the input
 waits for the engine. Assertions in ``tracker`` check that the engine is
 never late. In the bank test with all eight trackers armed together the
 longest wait from an event to its result was 911 cycles, or 91 samples
-(``run_bank.py --aligned --seed 7``), and 936 cycles, or 94 samples, with
+(``run_bank.py --aligned --seed 7``), and 954 cycles, or 96 samples, with
 every seed drift 2,048 units off
 (``run_bank.py --aligned --seed 5 --drift-off 2048``). With
 the engine held off its multiplier for 3,000 cycles the input waited and
@@ -372,11 +388,28 @@ restarts occur. The drift estimate ``q`` is ``quotient(|y|, x)`` on
 the drift sum ``(x, y)``, with the sign of ``y``. It is about ``2 pi`` times
 the drift error, which is the drift of the carrier less that of the NCO.
 
+Each folded product also falls in a band. It is band 2 when
+``(x >> 2) + (x >> 5) <= |y| < (x >> 1) + (x >> 4)``, a turn of about 16 to
+29 degrees, band 1 when ``(x >> 3) + (x >> 5) <= |y| < x >> 2``, about 9 to
+14 degrees, and band 0 otherwise. The first product sets the drift band, and
+a later product in another band clears it to 0. A seed drift 2,048 or 1,024
+units off turns every clean product by about 22 or 11 degrees, while noise at
+12 dB Es/N0 spreads the products over the whole eighth of a turn.
+
+The drift is learned at the end event whose gathering brings
+``drift products`` to exactly 4, before the test for an early end, when it is
+not yet learned, the products agree and the drift band is not 0. The drift step then
+becomes ``q`` and drift learned is set. The drift sum, drift products, drift
+rising, drift band, lean, gathered, gathered all and the inner and edge sums
+are cleared, so the search starts again. The next window applies the step
+alone (section 7.1.6), and the restarted search gathers its own drift sum
+for the choice below.
+
 At the end of the search, the drift step ``d`` is chosen from ``q`` and the
 first correction ``c`` by the first of these rules that applies. The
 products agree when ``drift rising`` is 0 or equal to ``drift products``.
-The drift is evident when the products agree, ``drift products`` is 5 or
-more and ``drift weak`` is clear.
+The drift is evident when it is not learned, the products agree,
+``drift products`` is 5 or more and ``drift weak`` is clear.
 
 1. ``d = q`` when the products agree, the sums are decisive,
    ``|c| = 32,767`` and ``|lean|`` is 63 or less.
@@ -549,7 +582,7 @@ below the carrier's. It was measured by the model's BER harness,
    Es/N0     Bits          Errors   Rate       Lost    Differential detection
    ========= ============= ======== ========== ======= =========================
    10.7 dB   20,582        190      9.2e-3     5/200   4.0e-6
-   12.0 dB   20,591        1        4.9e-5     0/200   6.5e-8
+   12.0 dB   20,591        46       2.2e-3     1/200   6.5e-8
    15.0 dB   20,593        0        0          0/200   9.2e-15
    ========= ============= ======== ========== ======= =========================
 
@@ -557,11 +590,11 @@ At 10.7 dB most of the errors fall in the lost bursts, whose acquisition
 failed.
 
 On 1,000 bursts a point the rate at 12 dB is above 1e-4, because about one
-acquisition in a thousand fails with the seed on the carrier and six in a
+acquisition in a thousand fails with the seed on the carrier and seven in a
 thousand with the seed half a bin and one row off. The table below was
 measured by the model's BER harness with ``--esn0 12.0 --bursts 1000 --jobs
-4`` and the seed and settings of each row. The 200-burst tables above hold
-no lost burst at 12 dB only by the draw of their seeds.
+4`` and the seed and settings of each row. The 200-burst tables above are
+too small to show these rates at 12 dB.
 
 .. table:: Bit error rate of the model at 12 dB, 1,000 bursts
 
@@ -569,7 +602,7 @@ no lost burst at 12 dB only by the draw of their seeds.
    Seeding (harness arguments)                                   Bits      Errors   Rate       Lost
    ============================================================= ========= ======== ========== =======
    On the carrier (``--seed 21``)                                102,872   42       4.1e-4     1/1000
-   0.5 bins and one row off (``--seed 23 --seed-error 0.5``      102,872   244      2.4e-3     6/1000
+   0.5 bins and one row off (``--seed 23 --seed-error 0.5``      102,872   290      2.8e-3     7/1000
    ``--drift 2048 --drift-error 128``)
    ============================================================= ========= ======== ========== =======
 
@@ -586,7 +619,7 @@ and the ``--drift-error`` of each row.
    ================ ============= ======== ========== =======
    1,024 units      10,328        0        0          0/100
    1,408 units      10,326        0        0          0/100
-   2,048 units      10,297        691      6.7e-2     17/100
+   2,048 units      10,302        582      5.6e-2     14/100
    ================ ============= ======== ========== =======
 
 The loop reads the frequency error from the turn between two halves, which
@@ -594,10 +627,10 @@ is unambiguous to two bins (100 Hz), and the decided error, which is
 unambiguous to half a bin. A tracker acquires when the coarse search and
 the pull-in bring the carrier within half a bin before track starts. A seed
 drift far off moves the carrier during the coarse search, and the drift
-step, the unwrapped first correction and the runs of the pull-in (section
-7.1.7) follow it. With a seed drift 2,048 units off, which arms a tracker
-with drift 0 on a carrier at the largest drift of the search, 17 of the 100
-bursts above are still lost. The burst matrix of section 7.1.11 shows the
+learned during the search, the drift step, the unwrapped first correction
+and the runs of the pull-in (section 7.1.7) follow it. With a seed drift
+2,048 units off, which arms a tracker with drift 0 on a carrier at the
+largest drift of the search, 14 of the 100 bursts above are still lost. The burst matrix of section 7.1.11 shows the
 same limit, worst with the seed 1.25 bins behind the carrier.
 
 The study script ``tests/unit/tracker/seed_drift_far.py`` measures clean
@@ -605,8 +638,8 @@ bursts of 72 symbols, amplitude 1,050 to 1,950 per component, on a carrier
 without drift, with the seed drift 2,048 units above or below it, the seed
 frequency up to half a bin off and the first symbol anywhere in the first
 window. A burst counts as lost unless its first 16 decoded bits are right.
-With ``--bursts 400`` (seed 1), 58 of the 400 bursts are lost, 23 of 200
-with the seed drift above the carrier's and 35 of 200 with it below.
+With ``--bursts 400`` (seed 1), 35 of the 400 bursts are lost, 17 of 200
+with the seed drift above the carrier's and 18 of 200 with it below.
 
 A run of DBPSK ones is a pair of tones one bin either side of the carrier,
 and it cannot be told from a carrier two bins away. The coarse search then
@@ -626,14 +659,14 @@ and below, and first symbols 0, 64, 128, 192, 255, 256, 320, 384 and 448
 samples after the arming. A burst passes when at least 16 bits are decoded
 with no bit error and the first record leaves within 44 symbols of the
 arming. Run as ``python3 tests/unit/tracker/test_model_bursts.py --jobs 4``,
-which draws its bursts from seed 1000, 685 of the 720 pass, so the test
-fails. All 432 bursts with a seed drift up to 256 units off pass, 136 of 144
-at 1,024 units and 117 of 144 at 2,048 units. 719 bursts start sending
+which draws its bursts from seed 1000, 699 of the 720 pass, so the test
+fails. All 432 bursts with a seed drift up to 256 units off pass, 138 of 144
+at 1,024 units and 129 of 144 at 2,048 units. 718 bursts start sending
 decisions after 24 symbols decided, and the latest first record leaves 42.8
-symbols after the arming. The remaining burst is released by its loss count
-after 23 symbols, before it sends a decision. With ``--seed 5000``, 677 of
-the 720 pass, again all 432 up to 256 units off, 136 of 144 at 1,024 units
-and 109 of 144 at 2,048 units.
+symbols after the arming. The remaining two bursts are released by their
+loss count after 21 and 23 symbols, before they send a decision. With
+``--seed 5000``, 692 of the 720 pass, again all 432 up to 256 units off, 136
+of 144 at 1,024 units and 124 of 144 at 2,048 units.
 
 The table below gives the failing bursts of both runs by seed drift and by
 seed frequency in bins. A seed is behind when it lies on the side that the
@@ -645,10 +678,10 @@ entry counts the two drifts, both noise levels and the nine first symbols.
    ================ ======== ============= ============= ============= =============
    Seed drift off   Seed     1.25 behind   0.5 behind    0.5 ahead     1.25 ahead
    ================ ======== ============= ============= ============= =============
-   1,024 units      1000     8/36          0/36          0/36          0/36
-   2,048 units      1000     22/36         3/36          1/36          1/36
+   1,024 units      1000     6/36          0/36          0/36          0/36
+   2,048 units      1000     11/36         2/36          1/36          1/36
    1,024 units      5000     8/36          0/36          0/36          0/36
-   2,048 units      5000     22/36         10/36         3/36          0/36
+   2,048 units      5000     12/36         6/36          2/36          0/36
    ================ ======== ============= ============= ============= =============
 
 ``tests/unit/tracker/run_bank.py`` drives ``tracker_bank`` in Verilator with
@@ -658,5 +691,8 @@ output backpressure and ``release_all``. It passes when every record of
 every tracker matches the model and releases of all three reasons occur. It
 is also run with stimulus seeds 3 and 7, with ``--aligned``, in which all
 eight trackers are armed between the same two samples, and with
-``--falling --drift-off 2048``, in which every seed drift is 2,048 units off
-and two trackers unwrap their first correction by evident drift.
+``--falling --drift-off 2048``, in which every seed drift is 2,048 units
+off, four trackers learn the drift during the search and a fifth unwraps
+its first correction by evident drift. It is run with
+``--seed 11 --drift-off 2048`` as well, in which four trackers learn drift
+steps of both signs.

@@ -52,6 +52,10 @@ DRIFT_LEAN_LARGEST = 63
 DRIFT_PRODUCTS_LARGEST = 15
 DRIFT_LEAST = 4096
 
+# Drift learned during the coarse search
+DRIFT_BAND_PRODUCTS = 4
+RUN_UP_SHIFTS = (8, 10, 12)
+
 # Drift evident from the products alone
 EVIDENT_PRODUCTS_LEAST = 5
 EVIDENT_SHIFT = 3
@@ -259,6 +263,8 @@ class Tracker:
         self.drift_products = 0
         self.drift_rising = 0
         self.drift_step = 0
+        self.drift_band = 0
+        self.drift_learned = False
         self.drift_weak = False
         self.unwrapped = False
         self.halfway = 0
@@ -338,7 +344,15 @@ class Tracker:
         return records
 
     def apply(self, settings):
-        if self.pending_pull_in:
+        if self.drift_step and self.gathered < COARSE_WINDOWS:
+            # The mid-search step also returns the frequency that the drift
+            # error ran up since arming, so the restarted search sees only
+            # the seed frequency error. The step always fires at the same
+            # window, so the run-up is a fixed 336 times the step.
+            self.passes = [(DRIFT, shift, self.drift_step) for shift in DRIFT_SHIFTS]
+            self.passes += [(FREQUENCY, shift, self.drift_step) for shift in RUN_UP_SHIFTS]
+            self.drift_step = 0
+        elif self.pending_pull_in:
             index = max(self.updates - 1, 0)
             slow = min(index.bit_length(), SLOW_LARGEST)
             running = self.run >= RUN_LEAST
@@ -453,14 +467,55 @@ class Tracker:
         self.drift_products += 1
         self.drift_rising += cross > 0
         self.drift_weak |= not dot >> EVIDENT_SHIFT < abs(cross) < (dot >> 1) + (dot >> 2)
+        self.count_drift_band(dot, cross)
 
     # A drift error of 1,024 or 2,048 units turns every clean product by 11
-    # or 22 degrees. Noise at 12 dB Es/N0 spreads a product by about 25
+    # or 22 degrees. Noise at 12 dB Es/N0 spreads a product by about 30
     # degrees rms, so it seldom keeps five or more products on one side and
-    # between 7 and 37 degrees.
+    # between 7 and 37 degrees. After a mid-search step the rules are off.
     def evident(self):
         unanimous = self.drift_rising in (0, self.drift_products)
-        return unanimous and not self.drift_weak and self.drift_products >= EVIDENT_PRODUCTS_LEAST
+        return (not self.drift_learned and unanimous and not self.drift_weak
+                and self.drift_products >= EVIDENT_PRODUCTS_LEAST)
+
+    # A drift error of 2,048 units turns every clean product by about 22.5
+    # degrees and one of 1,024 by about 11, while at 12 dB the folded
+    # products spread over the whole eighth turn. The band of the first
+    # product is kept and cleared when a later one leaves it. The sign is
+    # checked separately through drift_rising.
+    def count_drift_band(self, dot, cross):
+        size = abs(cross)
+        if (dot >> 2) + (dot >> 5) <= size < (dot >> 1) + (dot >> 4):
+            band = 2
+        elif (dot >> 3) + (dot >> 5) <= size < dot >> 2:
+            band = 1
+        else:
+            band = 0
+        if self.drift_products == 1:
+            self.drift_band = band
+        elif band != self.drift_band:
+            self.drift_band = 0
+
+    # Only the first four products are tested.
+    def drift_band_found(self):
+        unanimous = self.drift_rising in (0, self.drift_products)
+        first = self.drift_products == DRIFT_BAND_PRODUCTS
+        return not self.drift_learned and unanimous and first and self.drift_band != 0
+
+    # The search restarts with the drift step pending and the drift sums
+    # cleared, so the end-of-search choice sees only the error left over.
+    def learn_drift(self):
+        self.drift_step = self.drift_result()
+        self.drift_learned = True
+        self.drift_band = 0
+        self.sum_drift = (0, 0)
+        self.drift_products = 0
+        self.drift_rising = 0
+        self.lean = 0
+        self.gathered = 0
+        self.gathered_all = False
+        self.sum_inner = (0, 0)
+        self.sum_edge = (0, 0)
 
     def drift_result(self):
         dot, cross = self.sum_drift
@@ -573,6 +628,8 @@ class Tracker:
                 self.lean += inner if power_difference > 0 else -inner
                 self.gathered += 1
                 self.gathered_all = self.gathered == COARSE_WINDOWS
+                if self.drift_band_found():
+                    self.learn_drift()
                 if EARLY_WINDOWS <= self.gathered < COARSE_WINDOWS and self.decisive():
                     self.gathered = COARSE_WINDOWS
                 if self.gathered == COARSE_WINDOWS:

@@ -79,7 +79,7 @@ module tracker #(
   output logic [15:0]        symbols,
   output logic [7:0]         loss,
   output logic [50:0]        loop_state,
-  output logic [37:0]        drift_state,
+  output logic [39:0]        drift_state,
 
   // symbol engine writes
   input  logic               engine_select,
@@ -108,7 +108,7 @@ module tracker #(
   input  logic [2:0]         write_loop,
   input  logic [50:0]        write_loop_value,
   input  logic               write_drift,
-  input  logic [37:0]        write_drift_value,
+  input  logic [39:0]        write_drift_value,
 
   // record
   output logic               record_valid,
@@ -140,6 +140,8 @@ module tracker #(
   localparam logic [2:0] PASS_STEP_HIGH  = 3'd3;
   localparam logic [2:0] PASS_STEP_LOW   = 3'd4;
   localparam logic [2:0] PASS_STEP_LAG   = 3'd5;
+  localparam logic [2:0] PASS_RUN_UP     = 3'd6;
+  localparam logic [2:0] PASS_RUN_UP_LOW = 3'd7;
 
   // Loop and drift state fields after the coarse search, placed as in
   // tracker_symbol.sv
@@ -150,9 +152,11 @@ module tracker #(
   localparam int LOOP_UPDATES      = 42;
   localparam int LOOP_RUN          = 45;
   localparam int LOOP_GATHERED_ALL = 50;
+  localparam int DRIFT_PRODUCTS    = 4;
   localparam int DRIFT_COUNT       = 16;
   localparam int DRIFT_BITS        = 21;
   localparam int DRIFT_FLAG        = 37;
+  localparam int DRIFT_BAND        = 38;
 
   // ===========================================================================
   // Clock gate
@@ -254,8 +258,16 @@ module tracker #(
   // the first shift and the drift pass four below its schedule. A coarse
   // drift step then follows in three passes of its own.
   assign running    = loop_state[LOOP_RUN + 2];
-  assign stepping   = pending_pull_in & (drift_step != 16'sd0);
   assign drift_pass = ~pending_pull_in | (updates >= 3'd2) | running;
+
+  // A drift learned mid-search restarts the search with band 3 and no
+  // products, a state that lasts until the next end event and that no other
+  // restart leaves. Its step alone is applied then, in five passes.
+  logic learned_step;
+
+  assign learned_step = (drift_state[DRIFT_BAND +: 2] == 2'd3) & (drift_state[DRIFT_PRODUCTS +: 4] == 4'd0)
+                      & (gathered == 4'd0);
+  assign stepping     = searched ? pending_pull_in & (drift_step != 16'sd0) : learned_step;
 
   // The drift flag, once the search has ended, marks a first correction
   // unwrapped by evident drift, which takes the frequency pass at Ga - 2,
@@ -288,14 +300,16 @@ module tracker #(
           pass_shift = {2'b01, track_gain[7:4]} + {4'd0, slow};
         end
       end
-      PASS_STEP_HIGH: pass_shift = 6'd19;
-      PASS_STEP_LOW:  pass_shift = 6'd21;
-      PASS_STEP_LAG:  pass_shift = gathered_all ? 6'd8 : 6'd9;
-      default:        pass_shift = 6'd0;
+      PASS_STEP_HIGH:  pass_shift = 6'd19;
+      PASS_STEP_LOW:   pass_shift = 6'd21;
+      PASS_STEP_LAG:   pass_shift = (gathered_all | ~searched) ? 6'd8 : 6'd9;
+      PASS_RUN_UP:     pass_shift = 6'd10;
+      PASS_RUN_UP_LOW: pass_shift = 6'd12;
+      default:         pass_shift = 6'd0;
     endcase
   end
 
-  assign target     = (pass == PASS_FREQUENCY || pass == PASS_STEP_LAG) ? TARGET_FREQUENCY
+  assign target     = (pass == PASS_FREQUENCY || pass >= PASS_STEP_LAG) ? TARGET_FREQUENCY
                     : (pass == PASS_NONE) ? TARGET_NONE : TARGET_DRIFT;
   assign pass_value = (pass >= PASS_STEP_HIGH) ? drift_step : correction;
 
@@ -628,8 +642,9 @@ module tracker #(
   // Decoded bits and release
   // ===========================================================================
 
-  // Drift state: the folded drift sums and the weak flag while the coarse
-  // search gathers, then the decisions, their count and the unwrapped flag.
+  // Drift state: the folded drift sums, the weak flag and the band while the
+  // coarse search gathers, then the decisions, their count and the unwrapped
+  // flag.
   // The engine clears it at the first end event after arming and again when
   // the search ends, and no decision is made before that. The unwrapped flag
   // is cleared by the next end event, after its frequency pass.
@@ -645,8 +660,17 @@ module tracker #(
 
   logic [36:0] drift_word;
   logic        drift_flag;
+  logic [1:0]  drift_band;
 
-  assign drift_state = {drift_flag, drift_word};
+  assign drift_state = {drift_band, drift_flag, drift_word};
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_band <= '0;
+    end else if (write_enable & write_drift) begin
+      drift_band <= write_drift_value[DRIFT_BAND +: 2];
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -711,7 +735,8 @@ module tracker #(
   assert property (@(posedge clk) disable iff (!rst_n)
                    control |-> (next_mid == (~gap & (position == MID_POSITION)))
                                && (next_end == (~gap & (position == END_POSITION)))
-                               && (next_apply == (~gap & (position == APPLY_POSITION) & pending & searched)))
+                               && (next_apply == (~gap & (position == APPLY_POSITION) & pending
+                                                  & (searched | stepping))))
     else $error("tracker %0d window control for another tracker", NUMBER);
 
   assert property (@(posedge clk) disable iff (!rst_n)

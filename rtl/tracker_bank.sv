@@ -211,7 +211,7 @@ module tracker_bank (
   logic [7:0][15:0]        symbols;
   logic [7:0][7:0]         loss;
   logic [7:0][50:0]        loop_state;
-  logic [7:0][37:0]        drift_state;
+  logic [7:0][39:0]        drift_state;
 
   logic [2:0]              engine_tracker;
   logic                    write_done;
@@ -239,7 +239,7 @@ module tracker_bank (
   logic [2:0]              write_loop;
   logic [50:0]             write_loop_value;
   logic                    write_drift;
-  logic [37:0]             write_drift_value;
+  logic [39:0]             write_drift_value;
 
   logic [7:0]              record_valid;
   logic [7:0]              record_end;
@@ -363,12 +363,14 @@ module tracker_bank (
   localparam logic [9:0] END_POSITION   = 10'd511;
   localparam logic [9:0] APPLY_POSITION = 10'd112;
 
-  localparam logic [2:0] PASS_NONE      = 3'd0;
-  localparam logic [2:0] PASS_FREQUENCY = 3'd1;
-  localparam logic [2:0] PASS_DRIFT     = 3'd2;
-  localparam logic [2:0] PASS_STEP_HIGH = 3'd3;
-  localparam logic [2:0] PASS_STEP_LOW  = 3'd4;
-  localparam logic [2:0] PASS_STEP_LAG  = 3'd5;
+  localparam logic [2:0] PASS_NONE       = 3'd0;
+  localparam logic [2:0] PASS_FREQUENCY  = 3'd1;
+  localparam logic [2:0] PASS_DRIFT      = 3'd2;
+  localparam logic [2:0] PASS_STEP_HIGH  = 3'd3;
+  localparam logic [2:0] PASS_STEP_LOW   = 3'd4;
+  localparam logic [2:0] PASS_STEP_LAG   = 3'd5;
+  localparam logic [2:0] PASS_RUN_UP     = 3'd6;
+  localparam logic [2:0] PASS_RUN_UP_LOW = 3'd7;
 
   localparam logic [1:0] MOVE_EARLIER = 2'd1;
   localparam logic [1:0] MOVE_LATER   = 2'd2;
@@ -412,10 +414,11 @@ module tracker_bank (
   // A later move of 256 is held as size 0, and the position then wraps
   // through the top of its range before the gap ends. Until the coarse
   // search ends every correction is 0 and no window moves, so the passes
-  // are left out then.
+  // are left out then, except for a drift step learned mid-search.
   assign next_mid   = ~control_gap & (control_position == MID_POSITION);
   assign next_end   = ~control_gap & (control_position == END_POSITION);
-  assign next_apply = ~control_gap & (control_position == APPLY_POSITION) & control_pending & control_searched;
+  assign next_apply = ~control_gap & (control_position == APPLY_POSITION) & control_pending
+                    & (control_searched | control_stepping);
 
   always_comb begin
     next_gap = 1'b0;
@@ -434,17 +437,20 @@ module tracker_bank (
     end
   end
 
-  // pass sequence: frequency, then drift unless the schedule leaves it out,
-  // then the drift step
+  // Pass sequence: frequency, then drift unless the schedule leaves it out,
+  // then the drift step. A step learned mid-search starts at the drift step
+  // and adds two frequency passes of its run-up.
   always_comb begin
     if (next_apply) begin
-      next_pass = PASS_FREQUENCY;
+      next_pass = control_searched ? PASS_FREQUENCY : PASS_STEP_HIGH;
     end else begin
       unique case (control_pass)
         PASS_FREQUENCY: next_pass = control_drift_pass ? PASS_DRIFT : control_stepping ? PASS_STEP_HIGH : PASS_NONE;
         PASS_DRIFT:     next_pass = control_stepping ? PASS_STEP_HIGH : PASS_NONE;
         PASS_STEP_HIGH: next_pass = PASS_STEP_LOW;
         PASS_STEP_LOW:  next_pass = PASS_STEP_LAG;
+        PASS_STEP_LAG:  next_pass = control_searched ? PASS_NONE : PASS_RUN_UP;
+        PASS_RUN_UP:    next_pass = PASS_RUN_UP_LOW;
         default:        next_pass = PASS_NONE;
       endcase
     end

@@ -29,7 +29,7 @@ module tracker_symbol (
   input  logic [7:0][15:0]      symbols,
   input  logic [7:0][7:0]       loss,
   input  logic [7:0][50:0]      loop_state,
-  input  logic [7:0][37:0]      drift_state,
+  input  logic [7:0][39:0]      drift_state,
 
   // products on a free multiplier
   output logic                  product_request,
@@ -67,7 +67,7 @@ module tracker_symbol (
   output logic [2:0]            write_loop,
   output logic [50:0]           write_loop_value,
   output logic                  write_drift,
-  output logic [37:0]           write_drift_value
+  output logic [39:0]           write_drift_value
 );
 
   // ===========================================================================
@@ -99,6 +99,7 @@ module tracker_symbol (
   localparam logic signed [15:0] RUN_ERROR_LEAST  = 16'sd12288;
   localparam logic [14:0]        DRIFT_LEAST      = 15'd4096;
   localparam logic [3:0]         EVIDENT_PRODUCTS = 4'd5;
+  localparam logic [3:0]         BAND_PRODUCTS    = 4'd4;
   localparam logic signed [15:0] UNWRAP_HALF_TURN = 16'sd16384;
 
   // Loop state fields: turns and lean while the coarse search gathers, loop
@@ -117,12 +118,16 @@ module tracker_symbol (
   localparam int LOOP_GATHERED_ALL = 50;
 
   // Drift state fields while gathering. The flag marks a weak product until
-  // the search ends and an unwrapped first correction after it.
+  // the search ends and an unwrapped first correction after it. Band 3
+  // stands for drift learned, after which the band is never read.
   localparam int DRIFT_RISING      = 0;
   localparam int DRIFT_PRODUCTS    = 4;
   localparam int DRIFT_CROSS       = 8;
   localparam int DRIFT_DOT         = 23;
   localparam int DRIFT_FLAG        = 37;
+  localparam int DRIFT_BAND        = 38;
+
+  localparam logic [1:0] BAND_LEARNED = 2'd3;
 
   typedef enum logic [3:0] {
     GROUP_DOT,
@@ -191,10 +196,10 @@ module tracker_symbol (
   logic [15:0]        selected_symbols;
   logic [7:0]         selected_loss;
   logic [50:0]        selected_loop;
-  logic [37:0]        selected_drift;
+  logic [39:0]        selected_drift;
 
   // A one-hot AND-OR takes fewer gates than indexing by the tracker number.
-  localparam int VIEW_BITS = 2 * 16 + 4 + 2 * 16 + 4 + 2 * 8 + 2 + 4 + 52 + 1 + 16 + 8 + 51 + 38;
+  localparam int VIEW_BITS = 2 * 16 + 4 + 2 * 16 + 4 + 2 * 8 + 2 + 4 + 52 + 1 + 16 + 8 + 51 + 40;
 
   logic [7:0]                chosen;
   logic [7:0][VIEW_BITS-1:0] view;
@@ -252,6 +257,7 @@ module tracker_symbol (
   logic [3:0]         selected_products;
   logic [3:0]         selected_rising;
   logic               selected_weak;
+  logic [1:0]         selected_band;
 
   assign selected_updates      = gathering ? 3'd0 : selected_loop[LOOP_UPDATES +: 3];
   assign selected_moved        = ~gathering & (selected_loop[LOOP_MOVE +: 2] != 2'd0);
@@ -267,6 +273,7 @@ module tracker_symbol (
   assign selected_products     = selected_drift[DRIFT_PRODUCTS +: 4];
   assign selected_rising       = selected_drift[DRIFT_RISING +: 4];
   assign selected_weak         = selected_drift[DRIFT_FLAG];
+  assign selected_band         = selected_drift[DRIFT_BAND +: 2];
 
   // Once gathered reaches 8 the coarse sums are spent. The edge words then
   // hold the fine search: EDGE_REAL is written by end events, EDGE_IMAG by
@@ -376,6 +383,39 @@ module tracker_symbol (
   assign product_size  = product_cross[11] ? 11'(-product_cross) : product_cross[10:0];
   assign product_upper = {1'b0, product_dot[10:1]} + {2'b00, product_dot[10:2]};
   assign product_weak  = (product_size <= {3'b000, product_dot[10:3]}) | (product_size >= product_upper);
+
+  // band 2 from (dot >> 2) + (dot >> 5) up to (dot >> 1) + (dot >> 4), band 1
+  // from (dot >> 3) + (dot >> 5) up to dot >> 2
+  logic [10:0] band_two_lower;
+  logic [10:0] band_two_upper;
+  logic [10:0] band_one_lower;
+  logic [1:0]  product_band;
+  logic [1:0]  next_band;
+
+  assign band_two_lower = {2'b00, product_dot[10:2]} + {5'd0, product_dot[10:5]};
+  assign band_two_upper = {1'b0, product_dot[10:1]} + {4'd0, product_dot[10:4]};
+  assign band_one_lower = {3'b000, product_dot[10:3]} + {5'd0, product_dot[10:5]};
+
+  always_comb begin
+    if ((product_size >= band_two_lower) && (product_size < band_two_upper)) begin
+      product_band = 2'd2;
+    end else if ((product_size >= band_one_lower) && (product_size < {2'b00, product_dot[10:2]})) begin
+      product_band = 2'd1;
+    end else begin
+      product_band = 2'd0;
+    end
+  end
+
+  // the first product sets the band and any other band clears it
+  always_comb begin
+    if (selected_band == BAND_LEARNED) begin
+      next_band = BAND_LEARNED;
+    end else if (selected_products == 4'd0 || product_band == selected_band) begin
+      next_band = product_band;
+    end else begin
+      next_band = 2'd0;
+    end
+  end
 
   function automatic logic signed [15:0] widen(input logic signed [11:0] value);
     return 16'(value);
@@ -681,8 +721,17 @@ module tracker_symbol (
     end
   end
 
+  // The drift is learned at the end event that brings the products to four,
+  // and the search then starts again in place of any end.
+  logic unanimous;
+  logic learning;
+
+  assign unanimous = (selected_rising == 4'd0) | (selected_rising == selected_products);
+  assign learning  = is_end & gathering & decided & (selected_products == BAND_PRODUCTS) & unanimous
+                   & (selected_band[0] ^ selected_band[1]);
+
   // coarse end, early once the sums are decisive
-  assign ending     = completing | decisive;
+  assign ending     = (completing | decisive) & ~learning;
   assign restart    = completing & opposed;
   assign coarse_end = gathering & decided & ending & ~restart;
   assign leaning    = (lean_next >= 11'sd128) | (lean_next <= -11'sd128);
@@ -697,7 +746,6 @@ module tracker_symbol (
                      : (group == GROUP_COARSE_DOT) ? total_real : total_imag;
 
   // drift estimate, divided only where the choice can take it
-  logic               unanimous;
   logic               evident;
   logic               error_largest;
   logic               estimate_wanted;
@@ -705,8 +753,8 @@ module tracker_symbol (
   logic signed [15:0] drift_choice;
   logic [14:0]        cross_size;
 
-  assign unanimous       = (selected_rising == 4'd0) | (selected_rising == selected_products);
-  assign evident         = unanimous & ~selected_weak & (selected_products >= EVIDENT_PRODUCTS);
+  assign evident         = unanimous & ~selected_weak & (selected_products >= EVIDENT_PRODUCTS)
+                         & (selected_band != BAND_LEARNED);
   assign error_largest   = (error == 15'h7FFF);
   assign estimate_wanted = (unanimous & (completing | (lean_small & error_largest)))
                          | (completing & error_largest) | evident;
@@ -723,6 +771,8 @@ module tracker_symbol (
       end else if (completing && drift_size >= DRIFT_LEAST && error_largest) begin
         drift_choice = drift_estimate >>> 1;
       end
+    end else if (learning) begin
+      drift_choice = drift_estimate;
     end
   end
 
@@ -739,7 +789,7 @@ module tracker_symbol (
       skip = 1'b1;
       if (decided) begin
         next_gathered = selected_gathered + 4'd1;
-        if (restart) begin
+        if (restart || learning) begin
           next_gathered = '0;
         end else if (ending) begin
           next_gathered = COARSE_WINDOWS;
@@ -824,7 +874,8 @@ module tracker_symbol (
   // turn, the imbalance to the lean and the drift product instead. From the
   // third the sums are measured; a decisive pair or the eighth ends the
   // search unless the eighth restarts it, and the chosen sum is divided,
-  // then the drift sums where the choice needs them.
+  // then the drift sums where the choice needs them. A drift learned at the
+  // third divides the drift sums alone and restarts the search.
   // Middle of a window: the pair across the window start, its power sum
   // and dot, then the cross and drift product while gathering or the
   // imbalance after it.
@@ -1142,6 +1193,8 @@ module tracker_symbol (
             divisor_pair <= 17'd1;
             group        <= GROUP_COARSE_DOT;
             state        <= COARSE;
+          end else if (learning) begin
+            state <= DRIFT_LOAD;
           end else begin
             state <= STORE;
           end
@@ -1302,7 +1355,7 @@ module tracker_symbol (
   assign fine_write = (state == BOOK) & (~gathering | (decided & ending));
 
   assign write_search  = turn_pending | edge_write | fine_write;
-  assign write_restart = (state == BOOK) & decided & restart;
+  assign write_restart = (state == BOOK) & decided & (restart | learning);
 
   always_comb begin
     if (edge_write) begin
@@ -1345,7 +1398,7 @@ module tracker_symbol (
   logic [50:0]        loop_registers;
   logic [50:0]        loop_search;
 
-  assign loop_book    = (state == BOOK) & (~gathering | coarse_end);
+  assign loop_book    = (state == BOOK) & (~gathering | coarse_end | learning);
   assign turn_write   = (state == STORE) & gathering & decided;
   assign lean_write   = (state == BOOK) & gathering;
   assign gathered_all = gathering ? completing : selected_gathered_all;
@@ -1375,11 +1428,11 @@ module tracker_symbol (
 
   assign write_loop_value = loop_book ? loop_registers : loop_search;
 
-  // drift state writes, cleared at the first end event and for the
-  // decisions at the end of the search
-  assign write_drift       = (state == ADD_DRIFT) | ((state == BOOK) & (coarse_end | ~decided));
-  assign write_drift_value = (state == BOOK) ? {unwrapped, 37'd0}
-                           : {selected_weak | product_weak,
+  // drift state writes, cleared at the first end event, when the drift is
+  // learned and for the decisions at the end of the search
+  assign write_drift       = (state == ADD_DRIFT) | ((state == BOOK) & (coarse_end | learning | ~decided));
+  assign write_drift_value = (state == BOOK) ? {learning ? BAND_LEARNED : 2'd0, unwrapped, 37'd0}
+                           : {next_band, selected_weak | product_weak,
                               selected_sum_dot + 14'(product_dot), selected_sum_cross + 15'(product_cross),
                               selected_products + 4'd1, selected_rising + 4'(product_cross > 0)};
 
@@ -1395,7 +1448,7 @@ module tracker_symbol (
   // registers, which an end event leaves at their arming values until the
   // search ends.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (state == BOOK) & gathering & ~coarse_end
+                   (state == BOOK) & gathering & ~coarse_end & ~learning
                    |-> skip && (next_move == MOVE_NONE) && (drift_choice == 16'sd0))
     else $error("loop registers changed during the coarse search");
 
@@ -1408,6 +1461,10 @@ module tracker_symbol (
                        && (group inside {GROUP_TOTAL, GROUP_SIZES, GROUP_DRIFT_DOT, GROUP_DRIFT_CROSS}))
                    |-> gathering)
     else $error("coarse search state used after the search");
+
+  // The drift quotient is formed only on the path through CHOOSE.
+  assert property (@(posedge clk) disable iff (!rst_n) (state == BOOK) & learning |-> testing)
+    else $error("drift learned without its quotient");
 
   // lean held in the turn sum, for the check only
   logic lean_held;

@@ -60,6 +60,8 @@ folder under its name.
    tracker-area-01  1d37f7e    fplan   -         -          -         -          -         786,639    tracker-area-01.rst
    tracker-grt-01   1d37f7e    grt     -0.002    -0.002     +0.019    0          -         -          tracker-grt-01.rst
    tracker-width-01 d08d6b3+   model   -         -          -         -          -         -          tracker-width-01.rst
+   acquisition-01   20fd847    model   -         -          -         -          -         -          acquisition-01.rst
+   tracker-area-02  735817a+   place   -         -          -         -          -         791,305    tracker-area-02.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -100,7 +102,11 @@ post-probe-14 is the post stage of 0d935b3 on release-14's ECO database.
 tracker-area-01 is the floorplan stage of the tracker bank with its state
 shared between phases, at commit 1d37f7e, and tracker-grt-01 takes that
 RTL through global route. tracker-width-01 is a study of narrower tracker
-state in a working copy of the model. flat-probe-14 is
+state in a working copy of the model. acquisition-01 is a study of peak
+and tracker-loop variants in development copies of the model (commits
+4e120b0 and 20fd847, outside this repository's history), two of whose
+loop changes landed with their RTL, and tracker-area-02 the flow through
+global placement of the RTL with those changes. flat-probe-14 is
 the flat timing check on a copy of release-14's final
 database from which the place stage's new step removed the unloaded
 buffer.

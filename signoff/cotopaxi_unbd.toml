@@ -141,10 +141,11 @@ figure = "clock_skew_ns"
 # -----------------------------------------------------------------------------
 
 # The die of the floorplan rule with the repair allowance of release-11
-# (flow/floorplan.plan) for the RTL with the smaller tracker bank:
-# 2,545.92 x 1,697.22 um, 4,320,986 um2 (run tracker-area-01). The locked
-# ceiling of 4,345,000 um2 stays; this goal holds the release to that die.
+# (flow/floorplan.plan) for the RTL with the tracker's drift learned in the
+# coarse search: 2,551.68 x 1,701.00 um, 4,340,408 um2 (run tracker-area-02).
+# The locked ceiling of 4,345,000 um2 stays; this goal holds the release to
+# that die.
 [[goal]]
 figure = "die_area_um2"
-max    = 4321000
+max    = 4341000
 

@@ -198,10 +198,15 @@ expect pass tracker_engine_hold python3 tests/unit/tracker/run_bank.py --seed 5 
 expect pass tracker_falling python3 tests/unit/tracker/run_bank.py --seed 5 --falling \
   --build "$build/tracker/falling"
 
-# The same with every seed drift 2,048 units off, which takes the evident
-# drift rule and unwraps the first correction of two trackers.
+# The same with every seed drift 2,048 units off. Four trackers learn the
+# drift mid-search and a fifth unwraps its first correction by evident drift.
 expect pass tracker_drift_off python3 tests/unit/tracker/run_bank.py --seed 5 --falling --drift-off 2048 \
   --build "$build/tracker/drift_off"
+
+# Rising and falling drifts 2,048 units off, with drift steps of both signs
+# learned mid-search on four trackers.
+expect pass tracker_drift_learned python3 tests/unit/tracker/run_bank.py --seed 11 --drift-off 2048 \
+  --build "$build/tracker/drift_learned"
 expect fail tracker_flipped python3 tests/unit/tracker/run_bank.py --seed 5 --flip-model-bit \
   --build "$build/tracker/flipped"
 
@@ -209,19 +214,19 @@ expect fail tracker_flipped python3 tests/unit/tracker/run_bank.py --seed 5 --fl
 # Listed miss
 # ----------------------------------------------------------------------------
 
-# test_model_bursts.py fails by design: 35 of its 720 bursts, all with a
+# test_model_bursts.py fails by design: 21 of its 720 bursts, all with a
 # seed drift 1,024 or 2,048 units off, are acquired late or not at all
-# (tracker arithmetic, section 7.1.11). It stays a miss, and fewer than 685
+# (tracker arithmetic, section 7.1.11). It stays a miss, and fewer than 699
 # decoded bursts would be a regression.
 python3 tests/unit/tracker/test_model_bursts.py > "$build/model_bursts.log" 2>&1
 summary=$(grep -E '^[0-9]+ of 720 bursts' "$build/model_bursts.log")
 decoded=${summary%% *}
-if [ -n "$summary" ] && [ "$decoded" -ge 685 ]; then
+if [ -n "$summary" ] && [ "$decoded" -ge 699 ]; then
   echo "unit model_bursts: listed miss, $summary"
 else
   failed=$((failed + 1))
   failures+=(model_bursts)
-  echo "unit model_bursts: no summary or fewer than 685 bursts decoded, see $build/model_bursts.log"
+  echo "unit model_bursts: no summary or fewer than 699 bursts decoded, see $build/model_bursts.log"
 fi
 
 echo

@@ -31,29 +31,34 @@ floorplan rule for that RTL, 2,511.84 x 1,674.54 um, so its outline, pins
 and feed points differ from release 1.2's (`doc/integration.rst`, section
 1).
 
-The RTL of this checkout is release 1.4's with three changes that have not
+The RTL of this checkout is release 1.4's with changes that have not
 been laid out. The tracker's new timing and frequency loops settle on the
 symbol boundaries in noise: at 12 dB Es/N0 the model makes 4.1e-4 bit
 errors on 1,000 bursts seeded on the carrier, one of which was lost,
-against 9.0e-2 with release 1.4's loops (tracker
-arithmetic, section 7.1.10, records tracker-model-01 and tracker-model-02).
-The 1e-4 asked of a tracker seeded from a detection is therefore not met:
-about one acquisition in a thousand fails at 12 dB, and six in a thousand
-with the seed half a bin and one drift row off. No tracker
-takes a sample from the clearing of `enable` until the release, so a
-tracker armed just before the clear never takes a sample of the new count
-(specification, section 6, rule 6). The input waits
-while a tracker's symbol engine result is due (tracker arithmetic, section
-7.1.6). By the floorplan rule this RTL's die is 2,545.92 x 1,697.22 um
-(4,320,986 um2), under the locked ceiling of 4,345,000 um2, after the
-tracker bank's state was shared between the phases that use it (run
-tracker-area-01). Taken through global route, it reached setup -0.002 ns
-after repair with no overflow, and its detailed routing ended with no
-violation (run tracker-grt-01). It has not been signed off. The sign-off
-configuration holds the release to that die (goal 4,321,000 um2) and its
-feed points (VDD 690, VSS 690, written by `make power-sources` from the
-grid of that run), so the integration notes, which give release 1.4's
-outline and points, change with the next release. Release 1.3, release 1.2's database
+against 9.0e-2 with release 1.4's loops (tracker arithmetic, section
+7.1.10, records tracker-model-01 and tracker-model-02). The 1e-4 asked of
+a tracker seeded from a detection is therefore not met: about one
+acquisition in a thousand fails at 12 dB, and seven in a thousand with the
+seed half a bin and one drift row off. The coarse search learns a drift
+error far off from its first four products and takes an evident one at
+its end (tracker arithmetic, section 7.1.7, run acquisition-01). A tracker
+releases for length or loss once its count is at or above a limit other
+than 0, so a limit written below a running count releases it (section
+7.1.8). No tracker takes a sample from the clearing of `enable` until the
+release, so a tracker armed just before the clear never takes a sample of
+the new count (specification, section 6, rule 6). The input waits while
+a tracker's symbol engine result is due (tracker arithmetic, section
+7.1.6). By the floorplan rule this RTL's die is 2,551.68 x 1,701.00 um
+(4,340,408 um2), under the locked ceiling of 4,345,000 um2 (run
+tracker-area-02). The RTL before the drift changes and the release at or
+above a limit, with the die of run tracker-area-01, reached setup -0.002
+ns after repair at global route with no overflow and routed with no
+violation (run tracker-grt-01). None of it has been signed off. The
+sign-off configuration holds the release to the die of tracker-area-02
+(goal 4,341,000 um2) and its feed points (VDD 696, VSS 706, written by
+`make power-sources` from the grid of that run), so the integration
+notes, which give release 1.4's outline and points, change with the next
+release. Release 1.3, release 1.2's database
 with the band power registers as ECO 1, was set aside before its routing
 closed (records eco1-01 and eco1-02). Its patches and stage scripts stay
 in `eco/eco1/`, outside the build and CI, and run at commit d337519.
@@ -187,7 +192,7 @@ Other targets:
 | `make bench-sources` | the patched testbench copy in `build/bench/` |
 | `make lock` | `signoff lock`: the locked limits against the copies in `signoff/`; it is judged only where the locked limits stand beside the checkout, and says N/A elsewhere |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests also run with a planted fault that must fail; the tracker model's burst matrix is a listed miss (685 of 720) |
+| `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests also run with a planted fault that must fail; the tracker model's burst matrix is a listed miss (699 of 720) |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make mutant-signatures` | outside CI: the surviving mutants against the original, output by output (`doc/mutants.rst`) |
 | `make cases`, `make cases-check` | regenerates `tests/cases/` from the reference model, or compares it |
@@ -264,17 +269,25 @@ Open, and not items of the sign-off command:
   rests on the engine's measured service time, not on a proof. Survivor 5
   of that draw is killed by the unit test `tracker_falling`.
 - At 12 dB Es/N0 the new tracker's bit error rate is 4.1e-4 with the seed
-  on the carrier and 2.4e-3 with the seed half a bin and one row off, on
-  1,000 bursts each, with 1 and 6 bursts lost (tracker arithmetic, section
+  on the carrier and 2.8e-3 with the seed half a bin and one row off, on
+  1,000 bursts each, with 1 and 7 bursts lost (tracker arithmetic, section
   7.1.10), above the 1e-4 asked of it.
 - A review of the new tracker loops found four open cases in the model
   (design review, section 6): a restart of the coarse search drops an
   agreeing drift estimate (T-1), the first correction shrinks past about a
   bin (T-2), `TRACK_ACQUIRE` below 9 leaves no pull-in (T-5), and the
   loss floor is an absolute level (T-6).
-- The tracker model's burst matrix fails 35 of its 720 bursts, all with a
+- The tracker model's burst matrix fails 21 of its 720 bursts, all with a
   seed drift 1,024 or 2,048 units off, as its specification describes (a
-  listed miss of `make unit`).
+  listed miss of `make unit`). 19 of them are decoded by release 1.4's
+  tracker model, and of 400 clean bursts seeded 2,048 units off
+  (`seed_drift_far.py`) 35 are lost against its 3 (design review A-2, run
+  acquisition-01).
+- A burst strong enough to saturate the codes over several bins is peaked
+  at the lowest bin of the plateau of best sums, which can seed its
+  tracker up to three bins below the carrier (design review A-1). Peaking
+  the middle of the plateau lost more bursts of random drift in the model
+  (run acquisition-01), so the peak rule is unchanged.
 - A tracker assigned after `enable` is cleared holds the input from its
   arming until the flush ends, about 34,000 core cycles at `LANES = 2`, so
   the front end must buffer about 15 samples when `enable` is set again at
