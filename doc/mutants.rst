@@ -7,18 +7,18 @@ cotopaxi_unbd mutant survivors
 
 The mutant check of ``signoff`` (``make mutants``, default draw) was run on
 the present RTL, and its ``mutants.csv`` is the draw described here. It
-passed its bars, with seven mutants left alive by the testbench: two over all
-modules (5 and 31) and five controls (90, 91, 92, 99 and 101).
+passed its bars, with six mutants left alive by the testbench: one over all
+modules (24) and five controls (90, 91, 92, 99 and 101).
 
-Mutant 5 makes the frequency sum of tracker 4 take the carry of the previous
+Mutant 24 makes the frequency sum of tracker 4 take the carry of the previous
 sample's top digit into digit 0. With a falling drift that carry is set in
 nearly every sample, so the NCO frequency runs one unit a sample ahead of the
 design's and the mixer phase drifts away quadratically. It can change the
 outputs, and the tracker bank unit test ``tracker_falling`` now kills it
 (section 2.4). It is no longer counted as a survivor.
 
-The six survivors below cannot change an output. Each is argued from the RTL
-in sections 3 to 8, and their outputs are compared with the design's in
+The five survivors below cannot change an output. Each is argued from the RTL
+in sections 4 to 8, and their outputs are compared with the design's in
 section 2. Numbers are those of ``mutants/mutants.csv`` of the mutants run.
 
 .. table:: Survivors of the default draw
@@ -26,7 +26,6 @@ section 2. Numbers are those of ``mutants/mutants.csv`` of the mutants run.
    ====== ============================================== ==============================================
    Number Register                                       Change
    ====== ============================================== ==============================================
-   31     ``present_bin`` of tracker 5                   never reset
    90     ``u_tracker_bank.u_symbol.turn_sum``           loaded with ``lean_sum`` outside ``LEAN`` too
    91     ``u_peak_allocator.skipped``                   cleared at ``search_start`` in every state
    92     ``event_mid``, ``event_end`` of tracker 0      ``write_done`` into tracker 0 stuck at 1
@@ -35,8 +34,10 @@ section 2. Numbers are those of ``mutants/mutants.csv`` of the mutants run.
    ====== ============================================== ==============================================
 
 Mutants 92, 99 and 101 make the same changes as mutants 91, 97 and 99 of
-the earlier draw, whose arguments are kept. Mutant 95 of that draw (the
-accumulator clear in ``NORMALIZE``) is not in this draw.
+an earlier draw, whose arguments are kept. Mutant 95 of that draw (the
+accumulator clear in ``NORMALIZE``) and mutant 31 of the draw before this
+one (``present_bin`` of tracker 5 never reset, section 3) are not in this
+draw, and mutant 24 makes the change of that draw's mutant 5.
 
 2. Output signatures
 ====================
@@ -49,7 +50,7 @@ of the design. It is not part of CI. It first runs ``make mutants`` and
 then ``scripts/mutant_signatures.py``, which works in
 ``build/mutant_signatures``. The script takes these steps:
 
-1. It reads ``mutants.csv`` of that mutants run and fails unless mutants 31,
+1. It reads ``mutants.csv`` of that mutants run and fails unless mutants
    90, 91, 92, 99 and 101 are listed as survived and mutant 102 as caught,
    each with the change text that the script's edit was written from.
 2. It copies the RTL of ``design.json`` once for the design and once for
@@ -79,8 +80,6 @@ The RTL edits are given in the table below.
    ====== ======================= ===============================================================
    Number File                    Edit
    ====== ======================= ===============================================================
-   31     ``tracker.sv``          Reset value of ``present_bin`` replaced by its own value when
-                                  ``NUMBER`` is 5
    90     ``tracker_symbol.sv``   ``turn_sum <= 13'(lean_sum)`` under ``1'b1`` instead of
                                   ``state == LEAN``
    91     ``peak_allocator.sv``   ``skipped <= 1'b0`` on ``search_start`` after the state case
@@ -96,36 +95,28 @@ The probe also counts two figures for each survivor, at the clock of the
 mutated register. "Reached" counts the cycles in which the mutated term
 differs from the design's. "Would change" counts those of them in which the
 mutant would load another value into its register than the design does,
-from the design's state. For mutant 31 they are the cycles in reset, and
-those of them in which the bin held before the reset is not 0. The counts
-are summed over the 36 runs of the unmutated design.
+from the design's state. The counts are summed over the 36 runs of the unmutated design.
 
 2.2 Result
 ----------
 
 ``scripts/mutant_signatures.py`` was run directly on the ``mutants.csv`` of
-the mutants run in ``build/signoff/mutants``, without running ``make
-mutants`` again, with ``CHECKS_JOBS=2`` and ``--jobs 3``, at commit
-b2648c2, whose RTL is that of the mutants run. It passed::
+the mutants run of CI's bench step in ``build/signoff/ci_bench``, without
+running ``make mutants`` again, at commit 502081b, whose RTL is that of the
+mutants run. It passed::
 
-    mutant 31 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
-      in the design's runs the mutated term is reached in 840 cycles, and would load another value in 36
     mutant 90 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
-      in the design's runs the mutated term is reached in 5858268 cycles, and would load another value in 2794395
+      in the design's runs the mutated term is reached in 5858268 cycles, and would load another value in 2794341
     mutant 91 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
       in the design's runs the mutated term is reached in 644319 cycles, and would load another value in 0
     mutant 92 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
-      in the design's runs the mutated term is reached in 1090425 cycles, and would load another value in 35895
+      in the design's runs the mutated term is reached in 1091286 cycles, and would load another value in 35937
     mutant 99 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
       in the design's runs the mutated term is reached in 279 cycles, and would load another value in 279
     mutant 101 (survivor): signatures identical in 36 of 36 runs, different in 0, bench failed in 0
       in the design's runs the mutated term is reached in 2880 cycles, and would load another value in 2880
     mutant 102 (caught): signatures identical in 6 of 36 runs, different in 30, bench failed in 30
-    PASS mutant-signatures 7 mutants, 12 bench runs from 3 starts, 618927 signature lines of the design
-
-An earlier run of the script on the same draw failed on its own probe of
-mutant 31, whose counts came out negative, and counted mutant 91 in the
-cycles before the first reset. Both probes were corrected before this run.
+    PASS mutant-signatures 6 mutants, 12 bench runs from 3 starts, 618927 signature lines of the design
 
 The results for each mutant are given in the table below.
 
@@ -134,10 +125,9 @@ The results for each mutant are given in the table below.
    ====== ==================== =================== ============== ==================
    Number Signatures identical Bench runs failed   Reached        Would change
    ====== ==================== =================== ============== ==================
-   31     36 of 36             0                   840            36
-   90     36 of 36             0                   5,858,268      2,794,395
+   90     36 of 36             0                   5,858,268      2,794,341
    91     36 of 36             0                   644,319        0
-   92     36 of 36             0                   1,090,425      35,895
+   92     36 of 36             0                   1,091,286      35,937
    99     36 of 36             0                   279            279
    101    36 of 36             0                   2,880          2,880
    102    6 of 36              30                  not counted    not counted
@@ -158,8 +148,8 @@ with the signatures of mutant 102 different in 30 of 36 runs.
 ----------
 
 The comparison covers only the 12 bench runs from three starts. It shows
-that the six survivors leave every output unchanged in those runs, not for
-every input, and so it does not replace the arguments of sections 3 to 8.
+that the five survivors leave every output unchanged in those runs, not for
+every input, and so it does not replace the arguments of sections 4 to 8.
 Several points were not checked:
 
 - Each edit is a reading of the change that ``signoff`` prints. The script
@@ -170,8 +160,8 @@ Several points were not checked:
 - Outputs are sampled once a cycle of their clock, so a change within a
   cycle that is gone by the falling edge is not seen.
 
-2.4 Mutant 5 and the falling-drift test
----------------------------------------
+2.4 Mutant 24 and the falling-drift test
+----------------------------------------
 
 ``tests/unit/tracker/run_bank.py`` now compares the NCO frequency word of
 every tracker that is active in both the bank and ``model/tracker.py`` every
@@ -180,7 +170,7 @@ every tracker that is active in both the bank and ``model/tracker.py`` every
 burst has a falling drift, and ``--rtl`` builds the bank from another copy of
 the sources. ``tests/unit/run.sh`` runs it as ``tracker_falling``.
 
-Mutant 5 was applied to a copy of ``rtl/`` in ``build/scratch/m5`` as
+Mutant 24 was applied to a copy of ``rtl/`` in ``build/scratch/m24`` as
 ``((slot_digit == 3'd0) & (NUMBER != 3'd4)) ? 2'd0 : frequency_carry``. The
 results are given in the table below.
 
@@ -190,7 +180,7 @@ results are given in the table below.
    RTL        NCO words compared           NCO mismatches     Verdict
    ========== ============================ ================== ===========
    design     228                          0                  PASS
-   mutant 5   228                          27, all tracker 4  FAIL
+   mutant 24  228                          27, all tracker 4  FAIL
    ========== ============================ ================== ===========
 
 The first mismatch of the mutant was
@@ -199,11 +189,13 @@ units after the arming at sample 2500, one unit a sample. The records of the
 mutant still matched the model in this run, so the NCO check is what kills
 it.
 
-3. ``present_bin`` of tracker 5 without reset (31)
-==================================================
+3. ``present_bin`` of tracker 5 without reset (31 of the earlier draw)
+======================================================================
 
-The mutant leaves ``present_bin`` of tracker 5 at its power-up value, or at
-the bin it held before a core reset, where the design clears it to 0.
+This mutant is not in the present draw, and its argument is kept for a
+draw that holds it. The mutant leaves ``present_bin`` of tracker 5 at its
+power-up value, or at the bin it held before a core reset, where the design
+clears it to 0.
 
 ``present_bin`` reaches only the allocator, as ``tracker_bin``, where it is
 read in the near check. ``near_now`` is ``occupied[tracker_index]`` AND the

@@ -24,18 +24,9 @@ from netlist import ReadError, checked
 # Each mutant is the change that signoff prints in mutants.csv, written as an
 # edit of the RTL. The text to replace must occur exactly once in its file.
 SURVIVORS = {
-    31: {
-        "instance": ".g_tracker[5].u_tracker.",
-        "change": "rtl/tracker.sv:390: u_tracker_bank.g_tracker[5].u_tracker.present_bin is never reset",
-        "edits": [
-            ("rtl/tracker.sv",
-             "      present_bin <= '0;\n",
-             "      present_bin <= (NUMBER == 3'd5) ? present_bin : '0;\n"),
-        ],
-    },
     90: {
         "instance": ".u_symbol.",
-        "change": "rtl/tracker_symbol.sv:441: 'state == LEAN' stuck at 1 as the condition of "
+        "change": "rtl/tracker_symbol.sv:498: 'state == LEAN' stuck at 1 as the condition of "
                   "'turn_sum <= 13'(lean_sum);', in the logic of u_tracker_bank.u_symbol.turn_sum",
         "edits": [
             ("rtl/tracker_symbol.sv",
@@ -66,7 +57,7 @@ SURVIVORS = {
     },
     92: {
         "instance": ".g_tracker[0].u_tracker.",
-        "change": "rtl/tracker_symbol.sv:1243: u_tracker_bank.g_tracker[0].u_tracker.write_done stuck at 1",
+        "change": "rtl/tracker_symbol.sv:1347: u_tracker_bank.g_tracker[0].u_tracker.write_done stuck at 1",
         "edits": [
             ("rtl/tracker_bank.sv",
              "      .engine_select          (engine_tracker == 3'(t)),\n"
@@ -207,39 +198,6 @@ module mutant_activation #(
   final $display("ACTIVATION %0d %m %0d %0d", NUMBER, reached_count, changes_count);
 
 endmodule
-
-// Reset of present_bin: cycles in reset, and those in which the bin held
-// from before the reset is not 0. The counts use logical operators, because
-// a bitwise NOT inside the cast is taken at 64 bits.
-module reset_activation #(
-  parameter int NUMBER = 0
-) (
-  input logic       clock,
-  input logic       reset_n,
-  input logic [9:0] value
-);
-
-  longint     reached_count = 0;
-  longint     changes_count = 0;
-  logic [9:0] held          = '0;
-
-  always @(posedge clock) begin
-    if (reset_n) begin
-      held <= value;
-    end
-    reached_count <= reached_count + longint'(!reset_n);
-    changes_count <= changes_count + longint'(!reset_n && (held != '0));
-  end
-
-  final $display("ACTIVATION %0d %m %0d %0d", NUMBER, reached_count, changes_count);
-
-endmodule
-
-bind tracker reset_activation #(.NUMBER(31)) activation_31 (
-  .clock   (clk),
-  .reset_n (rst_n),
-  .value   (present_bin)
-);
 
 bind tracker_symbol mutant_activation #(.NUMBER(90)) activation_90 (
   .clock   (clk),

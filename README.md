@@ -263,11 +263,11 @@ Open, and not items of the sign-off command:
   tracker has released for loss.
 - The input's wait for a late symbol engine has been made to act only by
   the bank test's held engine (run tracker-rtl-01).
-- The mutant check on the RTL of this checkout (`make mutants`, not a
-  release) left six survivors, 31, 90, 91, 92, 99 and 101, which
-  `doc/mutants.rst` argues cannot change an output; the argument for 92
-  rests on the engine's measured service time, not on a proof. Survivor 5
-  of that draw is killed by the unit test `tracker_falling`.
+- The mutant check on the RTL of this checkout (CI's bench step, not a
+  release) left six survivors, 24, 90, 91, 92, 99 and 101. The unit test
+  `tracker_falling` kills 24, and `doc/mutants.rst` argues that the other
+  five cannot change an output; the argument for 92 rests on the engine's
+  measured service time, not on a proof.
 - At 12 dB Es/N0 the new tracker's bit error rate is 4.1e-4 with the seed
   on the carrier and 2.8e-3 with the seed half a bin and one row off, on
   1,000 bursts each, with 1 and 7 bursts lost (tracker arithmetic, section
