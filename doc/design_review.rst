@@ -213,9 +213,9 @@ open.
    ==== ======== ================================================ ================================================= ==================================
    Case Severity Failing case                                     Fix                                               Covered by
    ==== ======== ================================================ ================================================= ==================================
-   A-1  serious  Two bursts 20 dB above the noise, drifting       Open. The middle of the plateau decodes these     Open; run acquisition-01,
-                 2,048 units: the codes saturate over bins 70 to  bursts but loses more bursts of random drift       section 2
-                 77, the best sums form a plateau from bin 72,    (32 of 96 against 26 at 20 dB), because line 0
+   A-1  serious  Two bursts 20 dB above the noise, drifting       Open. The middle of the plateau decodes these     Case plateau_seed of the patched
+                 2,048 units: the codes saturate over bins 70 to  bursts but loses more bursts of random drift       testbench (``acquisition`` run),
+                 77, the best sums form a plateau from bin 72,    (32 of 96 against 26 at 20 dB), because line 0     a listed miss; run acquisition-01
                  and the lowest bin seeds the tracker 2.8 bins    seeds 2,048 units on early hops and the lowest
                  below the carrier (2 errors in 19 bits)          bin partly offsets it
    A-2  serious  Clean bursts without drift found at hop 1,       The drift learned at the fourth product of the    Case tied_drift of the patched

@@ -826,6 +826,44 @@ def case_max_lowered(seed=117):
     return case
 
 
+# Two bursts 20 dB above the noise power in their bins, from the first
+# sample on, each drifting as line 0. Their codes saturate over several bins
+# in a row, and the best sums of line 0 then form a plateau. At seed 174
+# hop 3 codes 15 on bins 72 to 78, and bins 73 to 75 share the best sum of
+# 45. With the peak at the plateau's lowest bin the first tracker of burst 0
+# is seeded 1.8 bins below the carrier and decodes with errors, so the case
+# is a listed miss of the model and of the testbench (design review A-1).
+PLATEAU_SEED_HOPS = 51
+PLATEAU_SEED_SYMBOLS = 96
+PLATEAU_SEED_AMPLITUDE = 541
+PLATEAU_SEED_THRESHOLD = 45
+PLATEAU_SEED_LEAST = 16
+
+# carriers in bins at sample 1,024
+PLATEAU_SEED_LAYOUT = (74.29, 416.04)
+
+
+def case_plateau_seed(seed=174):
+    case = Case("plateau_seed", seed)
+    case.detect = case.recent = PLATEAU_SEED_THRESHOLD
+    case.reach = model.BINS // 2
+    count = samples_for_hops(PLATEAU_SEED_HOPS)
+    for position in PLATEAU_SEED_LAYOUT:
+        frequency = bin_frequency(position) - SEED_DRIFT * model.FRAME
+        case.bursts.append(Burst(0, PLATEAU_SEED_SYMBOLS, frequency, SEED_DRIFT,
+                                 amplitude=PLATEAU_SEED_AMPLITUDE))
+    stimulus = case.stimulus
+    stimulus.load_tables()
+    stimulus.write(model.DETECT_THRESHOLD, [case.detect, case.recent])
+    stimulus.write(model.TRACK_LOSS, [0x0000])
+    stimulus.write(model.TRACK_MAX_SYMBOLS, [0x0000])
+    stimulus.write(model.CONTROL, [1])
+    quiet_end(stimulus, synthesize(count, case.bursts, case.seed))
+    case.checks.append(("tracked", None))
+    case.checks.append(("decoded or listed", PLATEAU_SEED_LEAST))
+    return case
+
+
 # Eight clean bursts without drift after half a hop of strong noise. Hop 1
 # has two rows, on which every line has the same sum, so line 0 is taken
 # and each tracker is armed with a drift 2,048 units above its burst's. The
@@ -885,6 +923,7 @@ CASES = {
     "clear_unstarted": case_clear_unstarted,
     "max_lowered": case_max_lowered,
     "tied_drift": case_tied_drift,
+    "plateau_seed": case_plateau_seed,
 }
 
 
@@ -981,6 +1020,12 @@ def check_case(case, result):
                                        f"{value} symbols decided intended")
         elif kind == "decoded":
             check_decoded(case, result, value)
+        elif kind == "decoded or listed":
+            # a listed miss is printed and the case is still written
+            try:
+                check_decoded(case, result, value)
+            except RuntimeError as miss:
+                print(f"listed miss: {miss}")
         elif kind == "lowered":
             last_hop, symbols = value
             for hop, end in armed_ends(result):

@@ -180,8 +180,10 @@ floorplan check.
 The testbench that judges the design is the locked testbench in `tb/` with
 the patches in `bench/` (the band power reads, a `TRACK_LOSS` count of 0,
 `enable` cleared while a tracker is armed or before an armed tracker's
-first sample, the symbol timing of clean and noisy bursts, and
-`TRACK_MAX_SYMBOLS` written below the running counts), applied by
+first sample, the symbol timing of clean and noisy bursts, bursts seeded
+with a drift 2,048 units off, strong bursts on a plateau of best sums (a
+listed miss), and `TRACK_MAX_SYMBOLS` written below the running counts),
+applied by
 `make bench-sources` to a copy in `build/bench/` that `design.json` names.
 
 Other targets:
@@ -287,7 +289,9 @@ Open, and not items of the sign-off command:
   at the lowest bin of the plateau of best sums, which can seed its
   tracker up to three bins below the carrier (design review A-1). Peaking
   the middle of the plateau lost more bursts of random drift in the model
-  (run acquisition-01), so the peak rule is unchanged.
+  (run acquisition-01), so the peak rule is unchanged. The testbench case
+  `plateau_seed` is a listed miss: it reports the design's decoding faults
+  on such a burst as notes and fails once there are none.
 - A tracker assigned after `enable` is cleared holds the input from its
   arming until the flush ends, about 34,000 core cycles at `LANES = 2`, so
   the front end must buffer about 15 samples when `enable` is set again at
