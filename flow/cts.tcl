@@ -299,6 +299,7 @@ dict for {clock pins} $port_pins {
   for { set round 0 } { $round < 8 } { incr round } {
     set mean [mean_clock_arrival $clock slow]
     set branches [dict create]
+    set lone [dict create]
     set worst 0.0
     foreach name $names {
       set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -318,7 +319,9 @@ dict for {clock pins} $port_pins {
       }
       if { $top ne "NULL" } {
         dict lappend branches [$top getName] $off
-      } elseif { abs($off) > $port_skew_target } {
+      } elseif { $off < -$port_skew_target } {
+        dict set lone $name $off
+      } elseif { $off > $port_skew_target } {
         puts [format "cts:   %s %+.3f has no branch of its own, left" $name $off]
       }
     }
@@ -351,6 +354,19 @@ dict for {clock pins} $port_pins {
         lappend moves $key
       } else {
         puts [format "cts:   %s: %d port registers %+.3f to %+.3f, left" $key [llength $offs] $least $most]
+      }
+    }
+    # An early register on a net shared with clock gates or SRAMs has no
+    # branch to delay, so the delay goes in front of its own clock pin, and
+    # the chain's last buffer is its branch from then on.
+    dict for {name off} $lone {
+      set gap [expr { -$off }]
+      if { $gap >= 0.08 } {
+        puts [format "cts:   %s %+.3f has no branch of its own, delayed %.3f" $name $off $gap]
+        set register [[sta::sta_to_db_pin [get_pins $name]] getInst]
+        incr port_cells [delay_branch $register $gap portdelay_$port_chains]
+        incr port_chains
+        incr acted
       }
     }
     foreach key $moves {
