@@ -179,7 +179,10 @@ gate or SRAM does. A clock gate on a port path is aligned at its own clock
 pin. A branch whose port registers lie more than 0.20 ns before the mean
 (slow corner, placement estimates) gets a delay of sg13g2_dlygate4sd3_1 and
 sg13g2_buf_4 cells in front of its top buffer, only as far as its latest
-port register allows. A branch that lies later moves one level up where the
+port register allows. A port register that lies early on a net shared with
+clock gates or SRAMs has no such branch, and the delay goes in front of its
+own clock pin (in run trial-15, ``u_stream_parser.head_valid``, 1.2 ns
+before the mean). A branch that lies later moves one level up where the
 fanout limit allows. The alignment is measured again after each round, at
 most 8 rounds. Without it, the ungated port registers lay 1.1 ns before the
 mean on placement estimates. In run release-11b the alignment inserted 8
