@@ -1,0 +1,88 @@
+===============================================================================
+Run trial-15: the flow and sign-off on the new tracker RTL
+===============================================================================
+
+1. Run
+======
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+4a5787b with an empty ``build/``, started at 23:13 UTC and left to run
+while the RTL changed on main. The RTL is release 1.4's with the tracker
+loops of tracker-rtl-01, the bank area of tracker-area-01 and the wider
+enable flush, without the later changes of this checkout (release at or
+above a limit, evident drift, drift learned in the search). It is a trial
+of the flow on that RTL, not a release.
+
+2. Results
+==========
+
+The stages reproduced the floorplan and global route of run
+tracker-grt-01 (die 2,545.92 x 1,697.22 um, setup -0.728 ns before repair
+and -0.002 ns after, hold +0.019 ns, no overflow). The flow's own figures
+of its later stages are given in the table below.
+
+.. table:: Flow stages (slow setup, fast hold, ns)
+
+   ============================== ========== ==========
+   Stage report                   Setup      Hold
+   ============================== ========== ==========
+   ``eco.rpt``, before the ECO    -0.448     -0.047
+   ``post.rpt``, before the post  +0.038     +0.060
+   ``final.rpt``                  +0.014     +0.056
+   ============================== ========== ==========
+
+The ECO changed 1,220 cells and routed 59,107 nets again, and the post
+stage added 7 drive buffers, 4 SRAM input buffers and 1 slew buffer. The
+sign-off command's groups, as the log shows them when this record was
+written::
+
+    PASS  slack        39 of 39 items passed, 242 s
+    PASS  electrical   19 of 19 items passed, 231 s
+    FAIL  clocks       12 of 16 items passed, 520 s
+    PASS  routing      6 of 6 items passed, 1152 s
+    PASS  power        4 of 4 items passed, 1562 s
+    PASS  lvs          11 of 11 items passed, 1998 s
+    PASS  gatesim      24 of 24 items passed, 2178 s
+    PASS  ir           2 of 2 items passed, 2241 s
+    PASS  mutants      2 of 2 items passed, 2427 s
+    PASS  rtl          6 of 6 items passed, 2462 s
+
+Every other group that had ended passed (lock, design, size, placement,
+structure, antenna, crossings, bench, grid, parasitics, corners, equiv,
+macros, coverage, exceptions, constrained, sdc). The timing of this RTL
+therefore closes with the present flow.
+
+3. Port skew of head_valid
+==========================
+
+The picture below is the final layout of this run.
+
+.. image:: img/trial-15.png
+
+``u_stream_parser.head_valid`` sat on ``clknet_3_1_0_core_clk``, a trunk
+net that also clocks four clock gates and the two core reset synchronizer
+flops, so the tree stage found no register-only branch to delay and left
+it 1.199 ns before the mean (tree stage log, placement estimates). At
+sign-off it lay 1.25 ns before the mean at the slow corner::
+
+    fail port_skew/func/slow_1p08V_125C/core_clk: 1.2527 ns (at most 0.5), u_stream_parser.head_valid$_DFFE_PN0P_/CLK at 1.001, mean 2.254; 1 of 73 port registers over
+    fail port_skew/func/typ_1p20V_25C/core_clk: 0.79216 ns (at most 0.5), u_stream_parser.head_valid$_DFFE_PN0P_/CLK at 0.6139, mean 1.406; 1 of 73 port registers over
+    fail port_skew/func/fast_1p32V_m40C/core_clk: 0.52736 ns (at most 0.5), u_stream_parser.head_valid$_DFFE_PN0P_/CLK at 0.4008, mean 0.9281; 1 of 73 port registers over
+    fail port_skew/shift/slow_1p08V_125C/core_clk: 1.2527 ns (at most 1.2), u_stream_parser.head_valid$_DFFE_PN0P_/CLK at 1.001, mean 2.254; 1 of 89 port registers over
+
+The tree stage now puts a delay chain in front of the clock pin of such a
+register (commit 11d5373). Run on this run's ``place.odb`` with four
+threads, it delayed the register 1.199 ns and then 0.436 ns more on its new
+branch, and left every core_clk port register within 0.370 ns of the mean,
+with the same setup (-0.750 ns) and hold (+0.017 ns) at the end of the stage
+as this run. The change was not taken further than the tree stage.
+
+4. Not done
+===========
+
+The drc group had not ended when this record was written (its extra deck
+had run for about an hour), so the run has no verdict here, and the views,
+the integration shell, the flat timing check and the own checks that
+``make signoff`` runs after it had not started. The RTL is not the RTL of
+this checkout, so no figure of this run stands for a release. The fix of
+section 3 was taken through the tree stage only.
