@@ -62,7 +62,7 @@ folder under its name.
    tracker-width-01 d08d6b3+   model   -         -          -         -          -         -          tracker-width-01.rst
    acquisition-01   20fd847    model   -         -          -         -          -         -          acquisition-01.rst
    tracker-area-02  735817a+   place   -         -          -         -          -         791,305    tracker-area-02.rst
-   trial-15         4a5787b    final   +0.014    0.000      +0.056    0          -         -          trial-15.rst
+   trial-15         4a5787b    final   +0.173    0.000      +0.056    0          10        1,077,300  trial-15.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -108,8 +108,7 @@ and tracker-loop variants in development copies of the model (commits
 4e120b0 and 20fd847, outside this repository's history), two of whose
 loop changes landed with their RTL, and tracker-area-02 the flow through
 global placement of the RTL with those changes. trial-15 is the flow and
-sign-off of 4a5787b, before those changes, whose row holds the flow's final
-report because its sign-off run had not ended when the record was written.
+sign-off of 4a5787b, before those changes, which failed drc and clocks.
 flat-probe-14 is
 the flat timing check on a copy of release-14's final
 database from which the place stage's new step removed the unloaded

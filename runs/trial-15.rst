@@ -33,8 +33,7 @@ of its later stages are given in the table below.
 
 The ECO changed 1,220 cells and routed 59,107 nets again, and the post
 stage added 7 drive buffers, 4 SRAM input buffers and 1 slew buffer. The
-sign-off command's groups, as the log shows them when this record was
-written::
+sign-off command ended with::
 
     PASS  slack        39 of 39 items passed, 242 s
     PASS  electrical   19 of 19 items passed, 231 s
@@ -45,12 +44,15 @@ written::
     PASS  gatesim      24 of 24 items passed, 2178 s
     PASS  ir           2 of 2 items passed, 2241 s
     PASS  mutants      2 of 2 items passed, 2427 s
-    PASS  rtl          6 of 6 items passed, 2462 s
+    FAIL  drc          3 of 4 items passed, 5812 s
+            fail rule/TV1.a: 10 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 µm' at (2003.34, 1674.35) in cotopaxi_unbd, (2004.18, 1674.35) in cotopaxi_unbd, (1927.74, 1674.35) in cotopaxi_unbd and 7 more
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF FAIL cotopaxi_unbd (not signed off): 27 passed; failed: drc, clocks; not applicable: frozen, rebuilt, levels, faults, record
 
-Every other group that had ended passed (lock, design, size, placement,
-structure, antenna, crossings, bench, grid, parasitics, corners, equiv,
-macros, coverage, exceptions, constrained, sdc). The timing of this RTL
-therefore closes with the present flow.
+Its figures give setup slack +0.173 ns, hold slack +0.056 ns and 16.91 mW.
+Every other group passed. The timing of this RTL therefore closes with the
+present flow, and two faults of the layout remain: the port skew of one
+register (section 3) and the TopVia1 shapes of section 4.
 
 3. Port skew of head_valid
 ==========================
@@ -77,12 +79,23 @@ branch, and left every core_clk port register within 0.370 ns of the mean,
 with the same setup (-0.750 ns) and hold (+0.017 ns) at the end of the stage
 as this run. The change was not taken further than the tree stage.
 
-4. Not done
+4. TopVia1 at the top edge of the core
+======================================
+
+The ten shapes that TV1.a marks are 0.42 um wide and 0.81 um high, two
+cuts of 0.42 um that overlap, from y = 1673.94 to 1674.75 um at the top
+edge of the core (1674.54 um), in pairs 0.84 um apart under the TopMetal1
+straps at x = 1700.7, 1776.3, 1851.9, 1927.5 and 2003.1 um, east of the
+northern SRAMs and west of the keep-out. The vias of the grid between
+those straps and the Metal5 at the core's top edge are the likely source.
+This was not examined further, the grid was not changed in this stop, and
+release-14's grid passed the same rule at its die.
+
+5. Not done
 ===========
 
-The drc group had not ended when this record was written (its extra deck
-had run for about an hour), so the run has no verdict here, and the views,
-the integration shell, the flat timing check and the own checks that
-``make signoff`` runs after it had not started. The RTL is not the RTL of
+``make signoff`` went on to the views, the integration shell, the flat
+timing check and the own checks after the sign-off command failed, and
+they had not ended when this record was written. The RTL is not the RTL of
 this checkout, so no figure of this run stands for a release. The fix of
 section 3 was taken through the tree stage only.
