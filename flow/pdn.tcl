@@ -71,4 +71,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A mesh strap that the core edge cuts carries TopVia1 cuts that overlap and
+# break TV1.a (run trial-15, at the top edge), so a strap under 2 um high
+# stops the stage.
+set dbu [$block getDbUnitsPerMicron]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "Metal5" } {
+        continue
+      }
+      set length [expr { ([$box xMax] - [$box xMin]) / double($dbu) }]
+      set height [expr { ([$box yMax] - [$box yMin]) / double($dbu) }]
+      if { $length > 20.0 && $height < 1.999 } {
+        error [format "pdn: %s Metal5 strap %.3f um high at y %.3f um, cut by the core edge" \
+          $net $height [expr { [$box yMin] / double($dbu) }]]
+      }
+    }
+  }
+}
+
 write_stage pdn

@@ -86,10 +86,16 @@ The ten shapes that TV1.a marks are 0.42 um wide and 0.81 um high, two
 cuts of 0.42 um that overlap, from y = 1673.94 to 1674.75 um at the top
 edge of the core (1674.54 um), in pairs 0.84 um apart under the TopMetal1
 straps at x = 1700.7, 1776.3, 1851.9, 1927.5 and 2003.1 um, east of the
-northern SRAMs and west of the keep-out. The vias of the grid between
-those straps and the Metal5 at the core's top edge are the likely source.
-This was not examined further, the grid was not changed in this stop, and
-release-14's grid passed the same rule at its die.
+northern SRAMs and west of the keep-out. The grid of this run holds one
+Metal5 mesh strap of VDD cut by the core's top edge, 1.22 um high from
+y = 1673.54 to 1674.76 um and from x = 1700.26 to 2004.86 um, the cut that
+route-01 met at the lower edge. The mesh's pitch of 52.92 um from the
+core's lower edge puts a strap on the top edge of this die's core. The grid
+stage now stops on a mesh strap under 2 um high: on this run's floorplan it
+stopped with "pdn: VDD Metal5 strap 1.220 um high at y 1673.540 um, cut by
+the core edge", and on the die of run tracker-area-02 it passed, with the
+same feed points (make power-sources-check). Release-14's grid had no such
+strap.
 
 5. Not done
 ===========

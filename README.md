@@ -58,8 +58,9 @@ whole flow in run trial-15: the sign-off command's slack group passed 39
 of 39 items, and its clocks group failed on the port skew of one register
 (`u_stream_parser.head_valid`, 1.25 ns before the mean), which the tree
 stage now delays at its own clock pin, and its drc group on ten TopVia1
-shapes of the grid at the top edge of the core (TV1.a), which are not
-mended. That run said SIGNOFF FAIL. None of it has been signed off. The
+shapes of the grid at the top edge of the core (TV1.a), where a Metal5
+strap was cut by the core edge; the grid stage now stops on such a strap,
+and the die of run tracker-area-02 has none. That run said SIGNOFF FAIL. None of it has been signed off. The
 sign-off configuration holds the release to the die of tracker-area-02
 (goal 4,341,000 um2) and its feed points (VDD 696, VSS 706, written by
 `make power-sources` from the grid of that run), so the integration
