@@ -163,9 +163,13 @@ class Stimulus:
         self.data(window[0])
         self.data(window[1], tlast=True)
 
-    def prologue(self, detect, recent):
+    def prologue(self, detect, recent, loss=None):
         self.load_tables()
         self.write(model.DETECT_THRESHOLD, [detect, recent])
+        # no release for length, and the loss setting given
+        if loss is not None:
+            self.write(model.TRACK_LOSS, [loss])
+            self.write(model.TRACK_MAX_SYMBOLS, [0x0000])
         self.write(model.CONTROL, [1])
 
 
@@ -673,11 +677,7 @@ def case_loss_never(seed=112):
     case.bursts.append(Burst(model.HOP, symbols_until(model.HOP, count), bin_frequency(421.3), SEED_DRIFT,
                              amplitude=1200))
     stimulus = case.stimulus
-    stimulus.load_tables()
-    stimulus.write(model.DETECT_THRESHOLD, [case.detect, case.recent])
-    stimulus.write(model.TRACK_LOSS, [0x0000])
-    stimulus.write(model.TRACK_MAX_SYMBOLS, [0x0000])
-    stimulus.write(model.CONTROL, [1])
+    stimulus.prologue(case.detect, case.recent, loss=0x0000)
     quiet_end(stimulus, synthesize(count, case.bursts, case.seed, STRONG_START))
     case.checks.append(("tracked", None))
     case.checks.append(("released", tracker_module.DISABLED))
@@ -731,11 +731,7 @@ def case_timing_noisy(seed=114):
     for start, position in TIMING_NOISY_LAYOUT:
         case.bursts.append(Burst(start, 80, bin_frequency(position), SEED_DRIFT, amplitude=216))
     stimulus = case.stimulus
-    stimulus.load_tables()
-    stimulus.write(model.DETECT_THRESHOLD, [case.detect, case.recent])
-    stimulus.write(model.TRACK_LOSS, [0xFF00])
-    stimulus.write(model.TRACK_MAX_SYMBOLS, [0x0000])
-    stimulus.write(model.CONTROL, [1])
+    stimulus.prologue(case.detect, case.recent, loss=0xFF00)
     quiet_end(stimulus, synthesize(count, case.bursts, case.seed))
     case.checks.append(("tracked", None))
     case.checks.append(("decoded", TIMING_NOISY_LEAST))
@@ -813,11 +809,7 @@ def case_max_lowered(seed=117):
                                  SEED_DRIFT, amplitude=1500))
     samples = synthesize(count, case.bursts, case.seed, STRONG_START)
     stimulus = case.stimulus
-    stimulus.load_tables()
-    stimulus.write(model.DETECT_THRESHOLD, [case.detect, case.recent])
-    stimulus.write(model.TRACK_LOSS, [0xFF00])
-    stimulus.write(model.TRACK_MAX_SYMBOLS, [0x0000])
-    stimulus.write(model.CONTROL, [1])
+    stimulus.prologue(case.detect, case.recent, loss=0xFF00)
     stimulus.sample_list(samples[:lowered])
     stimulus.write(model.TRACK_MAX_SYMBOLS, [MAX_LOWERED_SYMBOLS])
     quiet_end(stimulus, samples[lowered:])
@@ -853,11 +845,7 @@ def case_plateau_seed(seed=174):
         case.bursts.append(Burst(0, PLATEAU_SEED_SYMBOLS, frequency, SEED_DRIFT,
                                  amplitude=PLATEAU_SEED_AMPLITUDE))
     stimulus = case.stimulus
-    stimulus.load_tables()
-    stimulus.write(model.DETECT_THRESHOLD, [case.detect, case.recent])
-    stimulus.write(model.TRACK_LOSS, [0x0000])
-    stimulus.write(model.TRACK_MAX_SYMBOLS, [0x0000])
-    stimulus.write(model.CONTROL, [1])
+    stimulus.prologue(case.detect, case.recent, loss=0x0000)
     quiet_end(stimulus, synthesize(count, case.bursts, case.seed))
     case.checks.append(("tracked", None))
     case.checks.append(("decoded or listed", PLATEAU_SEED_LEAST))
