@@ -474,8 +474,7 @@ class Tracker:
     # degrees rms, so it seldom keeps five or more products on one side and
     # between 7 and 37 degrees. After a mid-search step the rules are off.
     def evident(self):
-        unanimous = self.drift_rising in (0, self.drift_products)
-        return (not self.drift_learned and unanimous and not self.drift_weak
+        return (not self.drift_learned and self.agreed() and not self.drift_weak
                 and self.drift_products >= EVIDENT_PRODUCTS_LEAST)
 
     # A drift error of 2,048 units turns every clean product by about 22.5
@@ -498,9 +497,8 @@ class Tracker:
 
     # Only the first four products are tested.
     def drift_band_found(self):
-        unanimous = self.drift_rising in (0, self.drift_products)
         first = self.drift_products == DRIFT_BAND_PRODUCTS
-        return not self.drift_learned and unanimous and first and self.drift_band != 0
+        return not self.drift_learned and self.agreed() and first and self.drift_band != 0
 
     # The search restarts with the drift step pending and the drift sums
     # cleared, so the end-of-search choice sees only the error left over.
@@ -511,9 +509,16 @@ class Tracker:
         self.sum_drift = (0, 0)
         self.drift_products = 0
         self.drift_rising = 0
+        self.restart_search()
+        self.gathered_all = False
+
+    # products on one side only
+    def agreed(self):
+        return self.drift_rising in (0, self.drift_products)
+
+    def restart_search(self):
         self.lean = 0
         self.gathered = 0
-        self.gathered_all = False
         self.sum_inner = (0, 0)
         self.sum_edge = (0, 0)
 
@@ -528,7 +533,7 @@ class Tracker:
     # ended on a frequency error past the quotient limit.
     def drift_choice(self, error):
         estimate = self.drift_result()
-        unanimous = self.drift_rising in (0, self.drift_products)
+        unanimous = self.agreed()
         if unanimous and self.decisive() and abs(error) == QUOTIENT_LARGEST \
                 and abs(self.lean) <= DRIFT_LEAN_LARGEST:
             return estimate
@@ -635,10 +640,7 @@ class Tracker:
                 if self.gathered == COARSE_WINDOWS:
                     result = self.coarse_result()
                     if result is None:
-                        self.lean = 0
-                        self.gathered = 0
-                        self.sum_inner = (0, 0)
-                        self.sum_edge = (0, 0)
+                        self.restart_search()
                     else:
                         move, error = result
                         skip = False
