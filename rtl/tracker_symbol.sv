@@ -240,7 +240,6 @@ module tracker_symbol (
   assign gathering  = (selected_gathered != COARSE_WINDOWS);
   assign completing = (selected_gathered == COARSE_WINDOWS - 4'd1);
   assign testing    = (selected_gathered >= EARLY_WINDOWS - 4'd1);
-  assign drift_add  = (selected_gathered != 4'd0) & (selected_products != PRODUCTS_LARGEST);
 
   // Until the coarse search ends the loop registers read as at arming, which
   // is all the engine would have written to them.
@@ -258,6 +257,8 @@ module tracker_symbol (
   logic [3:0]         selected_rising;
   logic               selected_weak;
   logic [1:0]         selected_band;
+
+  assign drift_add  = (selected_gathered != 4'd0) & (selected_products != PRODUCTS_LARGEST);
 
   assign selected_updates      = gathering ? 3'd0 : selected_loop[LOOP_UPDATES +: 3];
   assign selected_moved        = ~gathering & (selected_loop[LOOP_MOVE +: 2] != 2'd0);

@@ -27,6 +27,7 @@ step() {
 # front end
 step lock       signoff lock
 step sources    make --no-print-directory bench-sources
+step xprop      make --no-print-directory check-xprop
 step bench      signoff run signoff/cotopaxi_unbd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 step cases      make --no-print-directory cases-check
 step unit       make --no-print-directory unit
