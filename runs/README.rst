@@ -63,6 +63,8 @@ folder under its name.
    acquisition-01   20fd847    model   -         -          -         -          -         -          acquisition-01.rst
    tracker-area-02  735817a+   place   -         -          -         -          -         791,305    tracker-area-02.rst
    trial-15         4a5787b    final   +0.173    0.000      +0.056    0          10        1,077,300  trial-15.rst
+   release-15       24143f5    final   +0.143    0.000      +0.052    0          0         1,093,064  release-15.rst
+   acquisition-02   834bf95    model   -         -          -         -          -         -          acquisition-02.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -109,6 +111,10 @@ and tracker-loop variants in development copies of the model (commits
 loop changes landed with their RTL, and tracker-area-02 the flow through
 global placement of the RTL with those changes. trial-15 is the flow and
 sign-off of 4a5787b, before those changes, which failed drc and clocks.
+release-15 is release 1.5, one uninterrupted ``make signoff`` of 24143f5.
+acquisition-02 is a study of a tracker change and of plateau and drift-line
+rules on the development branches ``dev/tracker-acquisition`` (its row's
+commit) and ``dev/plateau-peak`` of this repository, neither in main.
 flat-probe-14 is
 the flat timing check on a copy of release-14's final
 database from which the place stage's new step removed the unloaded

@@ -7,68 +7,52 @@ wide with a windowed 1,024-point transform and a 32-row drift search, and
 demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 115 MHz (slow corner, 1.08 V, 125 C) with seven SRAM macros.
 
-![Final layout, run release-14](runs/img/release-14.png)
+![Final layout, run release-15](runs/img/release-15.png)
 
-**Status: release 1.4 signed off by the sign-off command.** Run release-14
-is `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone with an
-empty `build/`, brought forward from d8656d1 to 6c968b3 during the run as
-record release-14 describes. The sign-off command said SIGNOFF PASS (29
-groups, goals 9 of 9, drc 3 of 3, lvs 11 of 11). The views, the
-integration shell (11 of 11 groups) and the own checks (7 of 7,
-utilization 52.25%) were run as separate make targets on the same build
-beside the sign-off run, which was stopped after its verdict. The flat
-timing check could not run: its flat session stopped on one driver without
-parasitics, a buffer (`place22385`) whose output the placement stage's
-repair left with no load. The release bars (`signoff run --release`) were not
-run. `tb/pending` is empty.
+**Status: release 1.5 signed off by the sign-off command; one own check
+could not run on it.** Run release-15 is one uninterrupted `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit 24143f5 with an
+empty `build/`. The sign-off command said SIGNOFF PASS (29 groups, goals 9
+of 9, drc 3 of 3, lvs 11 of 11). In the same `make signoff` the views were
+written, the integration shell passed 11 of 11 groups, the flat timing
+check passed 91 of 91 ports, and six of the seven own checks passed. The
+own X-propagation check could not run, so it counts as failed: its Yosys
+session (`read_slang`) refused `rtl/tracker_symbol.sv` of 24143f5, where
+`selected_products` was used before its declaration. Commit 8eaaba6 moves
+that assignment below the declarations. The flow's synthesis of 8eaaba6
+gives release-15's netlist with only the source attributes changed, and
+`make check-xprop` passes on it, but no `make signoff` of 8eaaba6 has been
+run (record release-15, section 2). The release bars (`signoff run
+--release`) were not run. `tb/pending` is empty.
 
-Release 1.4 is release 1.2's RTL with the band power registers at 0x14 and
-0x15 (interface specification, section 3), a `TRACK_LOSS` count of 0 that
-never releases (tracker arithmetic, section 7.1.8), and a tracker assigned
-after `enable` is cleared that reports start 0 and takes no sample until
-the flush ends (specification, section 6, rule 6). Its die follows from the
-floorplan rule for that RTL, 2,511.84 x 1,674.54 um, so its outline, pins
-and feed points differ from release 1.2's (`doc/integration.rst`, section
-1).
+Release 1.5 is release 1.4's RTL with new tracker timing and frequency
+loops that settle on the symbol boundaries in noise, with the evident drift
+and the drift learned in the coarse search (tracker arithmetic, section
+7.1.7). A tracker releases for length or loss once its count is at or above
+a limit other than 0, so a limit written below a running count releases it
+(section 7.1.8). No tracker takes a sample from the clearing of `enable`
+until its release (specification, section 6, rule 6), and the input waits
+while a symbol engine result is due (tracker arithmetic, section 7.1.6).
+The die follows from the floorplan rule for this RTL, 2,551.68 x 1,701.00
+um (4,340,408 um2, under the locked ceiling of 4,345,000 um2), so the
+outline, pins and feed points differ from release 1.4's (`doc/integration.rst`,
+section 1). At 12 dB Es/N0 the model makes 4.1e-4 bit errors on 1,000
+bursts seeded on the carrier, one of which was lost, against 9.0e-2 with
+release 1.4's loops (tracker arithmetic, section 7.1.10). The 1e-4 asked of
+a tracker seeded from a detection is therefore not met, and the tracker
+still loses bursts that release 1.4's tracker decoded when the seed drift is
+2,048 units off (open items below).
 
-The RTL of this checkout is release 1.4's with changes that have not
-been laid out. The tracker's new timing and frequency loops settle on the
-symbol boundaries in noise: at 12 dB Es/N0 the model makes 4.1e-4 bit
-errors on 1,000 bursts seeded on the carrier, one of which was lost,
-against 9.0e-2 with release 1.4's loops (tracker arithmetic, section
-7.1.10, records tracker-model-01 and tracker-model-02). The 1e-4 asked of
-a tracker seeded from a detection is therefore not met: about one
-acquisition in a thousand fails at 12 dB, and seven in a thousand with the
-seed half a bin and one drift row off. The coarse search learns a drift
-error far off from its first four products and takes an evident one at
-its end (tracker arithmetic, section 7.1.7, run acquisition-01). A tracker
-releases for length or loss once its count is at or above a limit other
-than 0, so a limit written below a running count releases it (section
-7.1.8). No tracker takes a sample from the clearing of `enable` until the
-release, so a tracker armed just before the clear never takes a sample of
-the new count (specification, section 6, rule 6). The input waits while
-a tracker's symbol engine result is due (tracker arithmetic, section
-7.1.6). By the floorplan rule this RTL's die is 2,551.68 x 1,701.00 um
-(4,340,408 um2), under the locked ceiling of 4,345,000 um2 (run
-tracker-area-02). The RTL before the drift changes and the release at or
-above a limit, with the die of run tracker-area-01, reached setup -0.002
-ns after repair at global route with no overflow and routed with no
-violation (run tracker-grt-01). That RTL (4a5787b) then went through the
-whole flow in run trial-15: the sign-off command's slack group passed 39
-of 39 items, and its clocks group failed on the port skew of one register
-(`u_stream_parser.head_valid`, 1.25 ns before the mean), which the tree
-stage now delays at its own clock pin, and its drc group on ten TopVia1
-shapes of the grid at the top edge of the core (TV1.a), where a Metal5
-strap was cut by the core edge; the grid stage now stops on such a strap,
-and the die of run tracker-area-02 has none. That run said SIGNOFF FAIL. None of it has been signed off. The
-sign-off configuration holds the release to the die of tracker-area-02
-(goal 4,341,000 um2) and its feed points (VDD 696, VSS 706, written by
-`make power-sources` from the grid of that run), so the integration
-notes, which give release 1.4's outline and points, change with the next
-release. Release 1.3, release 1.2's database
-with the band power registers as ECO 1, was set aside before its routing
-closed (records eco1-01 and eco1-02). Its patches and stage scripts stay
-in `eco/eco1/`, outside the build and CI, and run at commit d337519.
+The RTL of this checkout is release 1.5's with the declaration order of
+8eaaba6 only. A further tracker change and a plateau peak rule were built
+and studied on the development branches `dev/tracker-acquisition` and
+`dev/plateau-peak` of this repository (run acquisition-02). Neither is in
+main or laid out.
+
+Release 1.3, release 1.2's database with the band power registers as ECO 1,
+was set aside before its routing closed (records eco1-01 and eco1-02). Its
+patches and stage scripts stay in `eco/eco1/`, outside the build and CI,
+and run at commit d337519.
 
 ## Releases
 
@@ -79,6 +63,7 @@ in `eco/eco1/`, outside the build and CI, and run at commit d337519.
 | 1.2 | b5e9af5 | release-12 | SIGNOFF PASS, release bars PASS, every own check passed |
 | 1.3 | not released (ECO 1 on 1.2, scripts at d337519) | none | development runs eco1-01, eco1-02 |
 | 1.4 | 6c968b3 (stages up to the ECO run from d8656d1) | release-14 | SIGNOFF PASS; own checks 7 of 7; flat-check could not run (listed); release bars not run |
+| 1.5 | 24143f5 | release-15 | SIGNOFF PASS; shell 11 of 11 groups; flat-check 91 of 91 ports; own checks 6 of 7, xprop could not run (RTL declaration order, mended in 8eaaba6, listed); release bars not run |
 
 A release is rebuilt from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`. The repository carries no tags.
@@ -88,7 +73,10 @@ the feed points and the GDS rule of `flow/flow.mk` only, so every stage
 before the post stage builds the same databases from either (record
 release-14, section 1). The commits after 6c968b3 change the RTL, the
 model, the cases, the testbench patches and the place stage (status above),
-so release 1.4 is rebuilt only from 6c968b3.
+so release 1.4 is rebuilt only from 6c968b3. Release 1.5 is rebuilt from
+24143f5. Commit 8eaaba6 differs from it in the position of one assignment
+in `rtl/tracker_symbol.sv`, which leaves the synthesized netlist the same
+apart from source attributes (record release-15, section 2).
 
 Release 1.1 rebuilt the clock trees without latency balancing (records
 diag-01, tree-01 and release-11, and `doc/flow.rst`, section 2). Release
@@ -97,65 +85,67 @@ diag-01, tree-01 and release-11, and `doc/flow.rst`, section 2). Release
 buffer (record tree-02). The RTL of releases 1.1 and 1.2 and the locked
 limits are those of release 1.0. Release 1.4 changes the RTL as the status
 above says, and its post stage takes out rebuffer chains and buffers nets
-near their slew limit (record release-14, section 4).
+near their slew limit (record release-14, section 4). Release 1.5 changes
+the RTL as the status above says, and its tree stage delays a lone port
+register at its own clock pin (record trial-15, section 3).
 
 RTL freeze is declared at commit 2014e86 (LANES = 2): 47,300 cells without
 buffers and 750,476 um2 of standard cells at synthesis (record release-02).
 The die follows from the 52% rule and the repair allowance g, the growth
 from the scan netlist to the final database, which `flow/floorplan.plan`
-holds once for the flow and the checks. Releases 1.2 and 1.4 use
-g = 0.1753, measured in run release-11, and get 2,517.60 x 1,678.32 um and
-2,511.84 x 1,674.54 um; the locked
+holds once for the flow and the checks. Releases 1.2, 1.4 and 1.5 use
+g = 0.1753, measured in run release-11, and get 2,517.60 x 1,678.32 um,
+2,511.84 x 1,674.54 um and 2,551.68 x 1,701.00 um; the locked
 die-area figure (4,345,000 um2) is a ceiling, not an outline
 (`doc/floorplan.rst`, section 1). The outline moved again: the SoC must
-take release 1.4's outline, keep-out and pins (`doc/integration.rst`,
+take release 1.5's outline, keep-out and pins (`doc/integration.rst`,
 section 1). Later RTL changes need a reason from a report, a review finding
-or a failing test. The RTL changes of release 1.4 are those named in the
+or a failing test. The RTL changes of release 1.5 are those named in the
 status above, each with a failing test of its own in the testbench.
 
 ## Targets
 
 Each figure names the run that made it. Records of the runs are in `runs/`.
-Release 1.2's column is run release-12 of commit b5e9af5 and release 1.4's
-is run release-14 (record release-14, section 1). Earlier releases'
+Release 1.4's column is run release-14 (record release-14, section 1) and
+release 1.5's is run release-15 of commit 24143f5. Earlier releases'
 figures are in their records.
 
-| Target | Limit | Release 1.2 | Release 1.4 |
+| Target | Limit | Release 1.4 | Release 1.5 |
 |---|---|---|---|
-| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.162 ns | WNS +0.190 ns |
+| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.190 ns | WNS +0.143 ns |
 | Fabric clock | 20 ns (50 MHz) | met, within the func figure above | met, within the func figure above |
-| Setup slack (release 1.1 target) | at least +0.10 ns | +0.162 ns | +0.190 ns |
-| Hold, every mode and corner | slack >= 0 | worst +0.035 ns | worst +0.093 ns |
-| Clock power of the sign-off power group (release 1.1 target) | 9.0 mW | 5.81 mW | 5.85 mW |
-| Total power of the sign-off power group (release 1.1 target) | 20.0 mW | 16.51 mW | 16.50 mW |
-| core_clk mean register arrival, func, slow (release 1.1 target) | 2.6 ns | 2.251 ns | 2.225 ns |
-| core_clk mean register arrival, typical and fast | recorded | 1.421 ns, 0.947 ns | 1.396 ns, 0.924 ns |
-| clock_skew_ns | recorded | 2.019 | 1.589 |
-| Global-route setup before and after repair | recorded | -0.820 ns, -0.103 ns | -0.848 ns, -0.458 ns |
-| ECO hold buffers | recorded | 315 | 817 |
+| Setup slack (release 1.1 target) | at least +0.10 ns | +0.190 ns | +0.143 ns |
+| Hold, every mode and corner | slack >= 0 | worst +0.093 ns | worst +0.052 ns |
+| Clock power of the sign-off power group (release 1.1 target) | 9.0 mW | 5.85 mW | 6.48 mW |
+| Total power of the sign-off power group (release 1.1 target) | 20.0 mW | 16.50 mW | 17.26 mW |
+| core_clk mean register arrival, func, slow (release 1.1 target) | 2.6 ns | 2.225 ns | 2.232 ns |
+| core_clk mean register arrival, typical and fast | recorded | 1.396 ns, 0.924 ns | 1.399 ns, 0.928 ns |
+| clock_skew_ns | recorded | 1.589 | 1.509 |
+| Global-route setup before and after repair | recorded | -0.848 ns, -0.458 ns | -0.677 ns, -0.076 ns |
+| ECO hold buffers | recorded | 817 | 630 |
 | Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | electrical 19 of 19 items |
-| Clock-pin slew at typical | 150 ps | 115.19 ps, clocks 16 of 16 items | 73.75 ps, clocks 16 of 16 items |
-| Port skew, core_clk, func, slow corner | 0.5 ns | 0.275 ns | 0.295 ns (clocks group, core_clk func slow; fabric_clk 0.286 ns) |
-| Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | 33,993 cycles |
-| Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | 45,241 cycles |
-| Die area | 4,345,000 um2 (release 1.2 goal: the rule's die, 4,225,400 um2) | 4,225,338 um2 (2,517.60 x 1,678.32 um, 1.5:1) | 4,206,177 um2 (2,511.84 x 1,674.54 um, 1.5:1) |
-| Cells | about 33,000, ceiling 66,000 | 58,745 placed; 47,300 without buffers at synthesis (release-02) | 58,795 counted (own check); 46,787 without buffers at synthesis |
-| Standard-cell area, final |  | 1,022,186 um2 | 1,023,372 um2 |
-| Utilization, measured on the final database | 52% +- 1 point | 51.97% (own check) | 52.25% (own check) |
-| Global-route overflow, routing DRC | none | 0 overflow, routing 6 of 6 items | 0 overflow (global-route log), routing 6 of 6 items |
+| Clock-pin slew at typical | 150 ps | 73.75 ps, clocks 16 of 16 items | 60.20 ps, clocks 16 of 16 items |
+| Port skew, core_clk, func, slow corner | 0.5 ns | 0.295 ns (clocks group, core_clk func slow; fabric_clk 0.286 ns) | 0.309 ns (clocks group, core_clk func slow; fabric_clk 0.287 ns) |
+| Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | 33,992 cycles |
+| Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | 45,239 cycles |
+| Die area | 4,345,000 um2 (release 1.5 goal: the rule's die, 4,341,000 um2) | 4,206,177 um2 (2,511.84 x 1,674.54 um, 1.5:1) | 4,340,408 um2 (2,551.68 x 1,701.00 um, 1.5:1) |
+| Cells | about 33,000, ceiling 66,000 | 58,795 counted (own check); 46,787 without buffers at synthesis | 62,496 counted (own check); 49,127 without buffers at synthesis |
+| Standard-cell area, final |  | 1,023,372 um2 | 1,093,064 um2 |
+| Utilization, measured on the final database | 52% +- 1 point | 52.25% (own check) | 52.37% (own check) |
+| Global-route overflow, routing DRC | none | 0 overflow (global-route log), routing 6 of 6 items | 0 overflow (global-route log), routing 6 of 6 items |
 | Layout DRC, LVS, antenna | clean | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 |
-| Static IR drop per rail | 3% | 0.052% on VDD, 0.052% on VSS | 0.047% on VDD, 0.050% on VSS |
+| Static IR drop per rail | 3% | 0.047% on VDD, 0.050% on VSS | 0.050% on VDD, 0.050% on VSS |
 | Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 |
-| Scan | eight chains | the same (own check) | eight chains of 986 flops, each shifts exactly its length (own check) |
-| Flops behind clock gates | at least 90% | 99.5% of 7,887 flops (own check) | 99.5% of 7,888 flops (own check) |
-| Idle power / full load | at most 12% | 4.6% of 20.42 mW (own check) | 4.5% of 20.60 mW (own check) |
-| Partial-load power / full load | at most 25% | 12.6% | 12.6% |
+| Scan | eight chains | eight chains of 986 flops, each shifts exactly its length (own check) | eight chains of 1,047 to 1,048 flops, each shifts exactly its length (own check) |
+| Flops behind clock gates | at least 90% | 99.5% of 7,888 flops (own check) | 99.5% of 8,377 flops (own check) |
+| Idle power / full load | at most 12% | 4.5% of 20.60 mW (own check) | 4.3% of 21.89 mW (own check) |
+| Partial-load power / full load | at most 25% | 12.6% | 13.7% |
 | Multiplier inputs toggling without valid data | none | none in 6 multipliers (own check) | none in 6 multipliers (own check) |
-| Grid electromigration | DC limits | worst 15.3% of the limit (own check) | worst 13.8% of the limit (own check) |
-| Unknown control outputs after reset | none | 0 of 5,842 samples (own check) | 0 of 5,842 samples (own check) |
-| Coverage, lines and branches | at least 90% | 99.43%, 98.09% | 99.44%, 98.34% |
-| Mutants caught, all and control | 85%, 70% | 100%, 80%; the four survivors are compared output by output in `doc/mutants.rst` | 100%, 75% |
-| Hand-off views as a hardened block | integration shell | 11 of 11 groups (views built in the same run) | 11 of 11 groups (views, shell and own checks run as separate targets on the same build) |
+| Grid electromigration | DC limits | worst 13.8% of the limit (own check) | worst 16.5% of the limit (own check) |
+| Unknown control outputs after reset | none | 0 of 5,842 samples (own check) | the own check could not run on 24143f5's RTL; 0 of 5,842 samples on 8eaaba6's |
+| Coverage, lines and branches | at least 90% | 99.44%, 98.34% | 99.48%, 98.13% |
+| Mutants caught, all and control | 85%, 70% | 100%, 75% | 96.7%, 75%; survivors 24, 90, 91, 92, 99 and 101 in `doc/mutants.rst` |
+| Hand-off views as a hardened block | integration shell | 11 of 11 groups (views, shell and own checks run as separate targets on the same build) | 11 of 11 groups; flat-check 91 of 91 ports (views, shell and flat check in the same `make signoff`) |
 
 ## Required tools
 
@@ -176,8 +166,9 @@ The test command is
     bash .ci/run
 
 which installs missing distribution packages and runs `make ci`: the
-testbench copy (below), the lock, design, testbench, coverage and mutant
-checks of `signoff`, the check that
+testbench copy (below), the own X-propagation check on the RTL (`make
+check-xprop`), the lock, design, testbench, coverage and mutant checks of
+`signoff`, the check that
 the committed test cases equal a fresh generation, the unit testbenches
 and the unit tests of the floorplan plan readers and the planned-die
 generator (`make unit`), and the flow through
@@ -223,12 +214,21 @@ generated file and is never committed.
 
 ## Closed and open
 
-Closed in release-14: every sign-off group (SIGNOFF PASS), the views judged as a hardened block, and every own check listed above, utilization included. `tb/pending`, the one list of open
-items, is empty. The own checks run by `make signoff` are described in
+Closed in release-15: every sign-off group (SIGNOFF PASS), the views judged
+as a hardened block and against the flat netlist, and six of the seven own
+checks listed above, utilization included. `tb/pending`, the one list of
+open items, is empty. The own checks run by `make signoff` are described in
 `doc/checks.rst`.
 
 Open, and not items of the sign-off command:
 
+- The own X-propagation check could not run in release-15's `make
+  signoff`, because `read_slang` refused a signal used before its
+  declaration in `rtl/tracker_symbol.sv` of 24143f5. Commit 8eaaba6 mends
+  the order, gives the same synthesized netlist apart from source
+  attributes and passes the check (0 unknown samples of 5,842), and CI
+  runs the check from then on. No `make signoff` of 8eaaba6 has been run
+  (record release-15, section 2).
 - After detailed routing, drift-search nets that cross the middle SRAM
   row are routed at two to four times their half-perimeter (release-12,
   section 4.2), and one of them, driven by a sg13g2_o21ai_1, ended at
@@ -242,38 +242,27 @@ Open, and not items of the sign-off command:
 - The deepest clock branch is the peak allocator's (976 registers,
   3.218 ns latest at the slow corner, release-12); cloning its gate by
   region was not tried.
-- The flat timing check (`make flat-check`) could not run on release-14:
-  its flat session stopped on `u_unbd/place22385/X`, a buffer whose output
-  net the placement stage's repair left without a load and so without
-  parasitics (the same on every later database). The views were therefore
-  not compared with the flat netlist port by port in this release. The
-  place stage now removes such buffers. On a copy of release-14's final
-  database that step removed this buffer alone, and with views written
-  again the flat check passed 91 of 91 ports (run flat-probe-14, not a
-  release). No flow run of the changed place stage has been made.
 - The clock-pin slew at typical was 115.19 ps in release-12
-  (`u_core_reset.sync`) and 73.75 ps in release-14; the limit is 150 ps.
+  (`u_core_reset.sync`) and 60.20 ps in release-15; the limit is 150 ps.
 - The views' Liberty models take the raw resets' test-mode arcs, which are
   pessimistic in the func mode (record views-01). The abstract gives gate
   and diffusion antenna areas only. No SoC-level router other than
   OpenROAD's has read the abstract. The models were compared with the flat
-  netlist at the slow and fast corners, without derates, on release-12's
-  views (91 of 91 ports within their allowance), not on release-14's.
+  netlist at the slow and fast corners, without derates, on release-15's
+  views (91 of 91 ports within their allowance, worst -0.132 ns late at
+  `scan_out[7]` at the slow corner).
 - The integration shell leaves out drc and lvs, and slack: on release-12's
-  views (not run on release-14's) its slack group failed every hold item (for example -1.282 ns on
+  views (not run on later views) its slack group failed every hold item (for example -1.282 ns on
   `s_axis_tdata[0]`), because the shell's budgets count from its clock
   ports while the models' arcs hold the block's insertion delay
   (`integration/shell.mk`).
-- Release 1.4's tracker follows the noise at 10 to 15 dB Es/N0 (9.0e-2
-  bit error rate at 12 dB in the model, record tracker-model-01). The RTL
-  of this checkout mends it but is not laid out (run tracker-area-01).
 - With the new tracker the generator's DR-6 check lists a report of an
   ended burst in the `ended` case (hop 14, bin 610), once that burst's
   tracker has released for loss.
 - The input's wait for a late symbol engine has been made to act only by
   the bank test's held engine (run tracker-rtl-01).
-- The mutant check on the RTL of this checkout (CI's bench step, not a
-  release) left six survivors, 24, 90, 91, 92, 99 and 101. The unit test
+- The mutant check of release-15 left six survivors, 24, 90, 91, 92, 99
+  and 101. The unit test
   `tracker_falling` kills 24, and `doc/mutants.rst` argues that the other
   five cannot change an output; the argument for 92 rests on the engine's
   measured service time, not on a proof.
@@ -291,12 +280,15 @@ Open, and not items of the sign-off command:
   listed miss of `make unit`). 19 of them are decoded by release 1.4's
   tracker model, and of 400 clean bursts seeded 2,048 units off
   (`seed_drift_far.py`) 35 are lost against its 3 (design review A-2, run
-  acquisition-01).
+  acquisition-01). The tracker change of run acquisition-02, on a
+  development branch that is not in main, leaves 14 such bursts and loses
+  22 of the 400.
 - A burst strong enough to saturate the codes over several bins is peaked
   at the lowest bin of the plateau of best sums, which can seed its
   tracker up to three bins below the carrier (design review A-1). Peaking
   the middle of the plateau lost more bursts of random drift in the model
-  (run acquisition-01), so the peak rule is unchanged. The testbench case
+  (runs acquisition-01 and acquisition-02), so the peak rule is
+  unchanged. The testbench case
   `plateau_seed` is a listed miss: it reports the design's decoding faults
   on such a burst as notes and fails once there are none.
 - A tracker assigned after `enable` is cleared holds the input from its
@@ -307,8 +299,8 @@ Open, and not items of the sign-off command:
   some release phases with fabric_clk periods from 97.5 ns to 120 ns and at
   15 of 90 periods from 130 ns to 1 us (run fabric-reset-01). The
   integration notes limit the period to 75 ns; the RTL is unchanged.
-- clock_skew_ns is 1.589 ns, since the branches are not balanced; setup
-  and hold are met with it (release-14), and the SoC sees only the port
+- clock_skew_ns is 1.509 ns, since the branches are not balanced; setup
+  and hold are met with it (release-15), and the SoC sees only the port
   registers' arrivals, which the port-skew items hold within 0.5 ns of the
   mean.
 - `scripts/clock_image.py` stops on a clock net with neither a driver pin
