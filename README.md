@@ -287,8 +287,9 @@ Open, and not items of the sign-off command:
   at the lowest bin of the plateau of best sums, which can seed its
   tracker up to three bins below the carrier (design review A-1). Peaking
   the middle of the plateau lost more bursts of random drift in the model
-  (runs acquisition-01 and acquisition-02), so the peak rule is
-  unchanged. The testbench case
+  (run acquisition-01). With tied drift lines taken from line 16 it lost
+  fewer of those but most of the bursts that drift 2,048 units (run
+  acquisition-02), so the peak rule is unchanged. The testbench case
   `plateau_seed` is a listed miss: it reports the design's decoding faults
   on such a burst as notes and fails once there are none.
 - A tracker assigned after `enable` is cleared holds the input from its
