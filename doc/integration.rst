@@ -279,14 +279,16 @@ fabric_clk periods (section 4.1) are given below, in core cycles from the
 release. They were measured in RTL simulation (run fabric-reset-01), with
 16 release phases at each period from 20 ns to 75 ns in steps of 2.5 ns,
 256 more at 20 ns, and grids of 4,920 phases or more for a fabric reset at
-20 ns and 75 ns and for power-up at 75 ns.
+20 ns and 75 ns and for power-up at 75 ns. At 30 ns some power-up release
+phases drop the reply to a register read taken up to 26 core cycles after
+the release, so the power-up row names 27.5 ns.
 
 .. table:: Records after a reset release, fabric_clk 20 ns to 75 ns
 
    ====================== ======================================= ======================
    Reset released         Records dropped                         Handshake complete
    ====================== ======================================= ======================
-   Both (power-up)        None up to 30 ns, beyond it those       81 core cycles
+   Both (power-up)        None up to 27.5 ns, beyond it those     81 core cycles
                           finished up to 80 core cycles
    fabric_rst_n alone     Those finished up to 85 core cycles     86 core cycles
    core_rst_n alone       None, records wait                      40 core cycles
