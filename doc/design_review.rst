@@ -161,8 +161,8 @@ case compared (the bank test with seeds 5, 3 and 7, staggered and aligned,
 and 60 plans with register settings at their extremes, bursts of all ones
 and all zeros, releases during the search and held engines). The cases
 below were found in the model. T-4 is mended in the tracker arithmetic,
-T-3 in the RTL, the model and the tracker arithmetic, and the others are
-open. T-7 came from a study of narrower state widths that
+T-3 in the RTL, the model and the tracker arithmetic, T-7 in part, and the
+others are open. T-7 came from a study of narrower state widths that
 measured the unchanged model on more bursts than section 7.1.10 had.
 
 .. table:: Tracker loop review
@@ -193,10 +193,11 @@ measured the unchanged model on more bursts than section 7.1.10 had.
    T-6  minor    The loss floor is an absolute level: a burst of  Open. State the input scaling that the reset      Open; a level sweep in the burst
                  amplitude 200 in noise of 100 (33 dB Es/N0) is   floor assumes, or make the floor relative         matrix
                  released for loss after 8 symbols
-   T-7  serious  At 12 dB Es/N0, 1,000 bursts seeded on the       Open. Find the failing acquisitions and mend      Open; tracker arithmetic 7.1.10,
-                 carrier: 42 errors in 102,872 bits (4.1e-4),     the search or pull-in that loses them             1,000 bursts a point
-                 with one burst lost; half a bin and one row
-                 off, 6 lost (2.4e-3)
+   T-7  serious  At 12 dB Es/N0, 1,000 bursts seeded on the       In part. The halved drift step of rule 4 needs    Bank test ``tracker_noisy_sign``;
+                 carrier: 42 errors in 102,872 bits (4.1e-4),     the sign of the first correction (tracker         open for the rest, tracker
+                 with one burst lost; half a bin and one row      arithmetic 7.1.7). Open for acquisitions that     arithmetic 7.1.10, 1,000 bursts a
+                 off, 6 lost (2.4e-3)                             lag in the pull-in or run off after a same-sign   point
+                                                                  step
    ==== ======== ================================================ ================================================= ==================================
 
 7. Acquisition of strong and far-drifting bursts

@@ -417,7 +417,8 @@ The drift is evident when it is not learned, the products agree,
    windows.
 3. ``d = q`` when the drift is evident.
 4. ``d = q >> 1`` (arithmetic) when the search gathered all eight windows,
-   ``|q|`` is 4,096 or more and ``|c| = 32,767``.
+   ``|q|`` is 4,096 or more, ``|c| = 32,767`` and ``q`` and ``c`` have the
+   same sign.
 5. ``d = 0`` otherwise.
 
 A window a quarter symbol off mixes data into the products, and a few
@@ -425,7 +426,10 @@ products in noise point anywhere, so the estimate is taken whole only when
 its products agree. A seed drift 1,024 or 2,048 units off turns every clean
 product by about 11 or 22 degrees, while noise at 12 dB Es/N0 seldom keeps
 five products on one side and within the band of a product that is not
-weak.
+weak. A drift error runs the carrier off to its own side within the two
+bins that the first correction reads, so a saturated correction of the
+other sign comes from noise on a quarter-offset window, and rule 4 then
+takes no step.
 
 In pull-in, the event that ends the search unwraps the first correction
 when the winning sum has ``dot < 0``, the drift is evident, and either both
@@ -589,19 +593,21 @@ below the carrier's. It was measured by the model's BER harness,
 At 10.7 dB most of the errors fall in the lost bursts, whose acquisition
 failed.
 
-On 1,000 bursts a point the rate at 12 dB is above 1e-4, because about one
-acquisition in a thousand fails with the seed on the carrier and seven in a
-thousand with the seed half a bin and one row off. The table below was
-measured by the model's BER harness with ``--esn0 12.0 --bursts 1000 --jobs
-4`` and the seed and settings of each row. The 200-burst tables above are
-too small to show these rates at 12 dB.
+On 1,000 bursts a point the rate at 12 dB is above 1e-4 on two of the
+three draws below, because an acquisition fails now and then: one in a
+thousand with the seed on the carrier (seed 41) and seven in a thousand
+with the seed half a bin and one row off. The table below was measured by
+the model's BER harness with ``--esn0 12.0 --bursts 1000 --jobs 4`` and the
+seed and settings of each row. The 200-burst tables above are too small to
+show these rates at 12 dB.
 
 .. table:: Bit error rate of the model at 12 dB, 1,000 bursts
 
    ============================================================= ========= ======== ========== =======
    Seeding (harness arguments)                                   Bits      Errors   Rate       Lost
    ============================================================= ========= ======== ========== =======
-   On the carrier (``--seed 21``)                                102,872   42       4.1e-4     1/1000
+   On the carrier (``--seed 21``)                                102,873   1        9.7e-6     0/1000
+   On the carrier (``--seed 41``)                                102,883   37       3.6e-4     1/1000
    0.5 bins and one row off (``--seed 23 --seed-error 0.5``      102,872   290      2.8e-3     7/1000
    ``--drift 2048 --drift-error 128``)
    ============================================================= ========= ======== ========== =======
@@ -619,7 +625,7 @@ and the ``--drift-error`` of each row.
    ================ ============= ======== ========== =======
    1,024 units      10,328        0        0          0/100
    1,408 units      10,326        0        0          0/100
-   2,048 units      10,302        582      5.6e-2     14/100
+   2,048 units      10,302        580      5.6e-2     14/100
    ================ ============= ======== ========== =======
 
 The loop reads the frequency error from the turn between two halves, which
@@ -695,4 +701,7 @@ eight trackers are armed between the same two samples, and with
 off, four trackers learn the drift during the search and a fifth unwraps
 its first correction by evident drift. It is run with
 ``--seed 11 --drift-off 2048`` as well, in which four trackers learn drift
-steps of both signs.
+steps of both signs, and with ``--noisy-burst 21000771``, burst 21000771 of
+the BER harness at 12 dB Es/N0 seeded on the carrier, whose coarse search
+ends on a saturated first correction of the other sign than its drift
+estimate. That run also fails unless every decision of the burst is right.

@@ -530,7 +530,9 @@ class Tracker:
     # A quarter-offset window mixes data into the products, and a few
     # products in noise point anywhere, so the estimate is taken whole only
     # when clean and agreed or evident, and by half after a full search that
-    # ended on a frequency error past the quotient limit.
+    # ended on a frequency error past the quotient limit. A drift error runs
+    # the carrier off to its own side, so the halved estimate is taken only
+    # when it has the sign of that error; a noisy sum gives either sign.
     def drift_choice(self, error):
         estimate = self.drift_result()
         unanimous = self.agreed()
@@ -541,7 +543,8 @@ class Tracker:
             return estimate
         if self.evident():
             return estimate
-        if self.gathered_all and abs(estimate) >= DRIFT_LEAST and abs(error) == QUOTIENT_LARGEST:
+        if self.gathered_all and abs(estimate) >= DRIFT_LEAST and abs(error) == QUOTIENT_LARGEST \
+                and (estimate < 0) == (error < 0):
             return estimate >> 1
         return 0
 

@@ -769,7 +769,8 @@ module tracker_symbol (
         drift_choice = drift_estimate;
       end else if (evident) begin
         drift_choice = drift_estimate;
-      end else if (completing && drift_size >= DRIFT_LEAST && error_largest) begin
+      end else if (completing && drift_size >= DRIFT_LEAST && error_largest
+                   && (selected_sum_cross[14] == error_negative)) begin
         drift_choice = drift_estimate >>> 1;
       end
     end else if (learning) begin

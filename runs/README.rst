@@ -65,6 +65,7 @@ folder under its name.
    trial-15         4a5787b    final   +0.173    0.000      +0.056    0          10        1,077,300  trial-15.rst
    release-15       24143f5    final   +0.143    0.000      +0.052    0          0         1,093,064  release-15.rst
    acquisition-02   834bf95    model   -         -          -         -          -         -          acquisition-02.rst
+   acquisition-03   4f0a8a1+   model   -         -          -         -          -         -          acquisition-03.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -114,7 +115,9 @@ sign-off of 4a5787b, before those changes, which failed drc and clocks.
 release-15 is release 1.5, one uninterrupted ``make signoff`` of 24143f5.
 acquisition-02 is a study of a tracker change and of plateau and drift-line
 rules on the development branches ``dev/tracker-acquisition`` (its row's
-commit) and ``dev/plateau-peak`` of this repository, neither in main.
+commit) and ``dev/plateau-peak``, which are not in this repository.
+acquisition-03 is a study of tracker-loop variants in copies of the model,
+whose sign test of the halved drift step landed with its RTL after 4f0a8a1.
 flat-probe-14 is
 the flat timing check on a copy of release-14's final
 database from which the place stage's new step removed the unloaded

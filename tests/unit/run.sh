@@ -210,6 +210,12 @@ expect pass tracker_drift_learned python3 tests/unit/tracker/run_bank.py --seed 
 expect fail tracker_flipped python3 tests/unit/tracker/run_bank.py --seed 5 --flip-model-bit \
   --build "$build/tracker/flipped"
 
+# Burst 21000771 of the bit error rate harness at 12 dB Es/N0, seeded on the
+# carrier: its coarse search ends on a saturated first correction whose sign
+# differs from the drift estimate's, and no halved drift step may follow.
+expect pass tracker_noisy_sign python3 tests/unit/tracker/run_bank.py --noisy-burst 21000771 \
+  --build "$build/tracker/noisy_sign"
+
 # ----------------------------------------------------------------------------
 # Listed miss
 # ----------------------------------------------------------------------------

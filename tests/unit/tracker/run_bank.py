@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import math
 import os
 import pathlib
 import random
@@ -52,7 +53,7 @@ ALIGNED_PLAN = [(t, 500, 37 * t, 60 + 55 * t, (4 * t) % 32, 1 if t % 2 else -1, 
 FALLING_PLAN = [(number, start, offset, bin_index, 17 + line % 15, seed_error, symbols)
                 for number, start, offset, bin_index, line, seed_error, symbols in PLAN]
 
-SETTINGS = (tracker.GAIN_RESET, tracker.ACQUIRE_RESET, tracker.LOSS_RESET, 0x0078)
+SETTINGS = [tracker.GAIN_RESET, tracker.ACQUIRE_RESET, tracker.LOSS_RESET, 0x0078]
 SAMPLES = 72000
 NOISE = 1000.0
 
@@ -74,6 +75,24 @@ def build(seed, drift_off=0):
                      seed_drift & tracker.WORD_MASK))
         sent.setdefault(number, []).append(bits)
     return bursts.quantize(stream), arms, sent
+
+
+# One burst of the bit error rate harness (tests/unit/tracker/ber_curve.py,
+# seed on the carrier, no drift) at the harness's settings, drawn exactly as
+# that harness draws burst SEED. Every decision must be right.
+NOISY_AMPLITUDE = 1500.0
+NOISY_SYMBOLS = 128
+
+
+def build_noisy(seed, esn0_db):
+    rng = np.random.default_rng(seed)
+    sigma = math.sqrt(NOISY_AMPLITUDE ** 2 * bursts.SYMBOL_SAMPLES / (2.0 * 10.0 ** (esn0_db / 10.0)))
+    frequency = int(rng.integers(0, 1 << 32))
+    offset = int(rng.integers(0, bursts.SYMBOL_SAMPLES))
+    signal, bits = bursts.burst(rng, NOISY_SYMBOLS, offset, frequency, 0,
+                                amplitude=NOISY_AMPLITUDE / math.sqrt(2.0), sigma=sigma)
+    arms = [(0, 0, frequency & tracker.WORD_MASK, 0)]
+    return bursts.quantize(signal), arms, {0: [bits]}
 
 
 # The allocator arms only a free tracker. A planned arm of a tracker that the
@@ -126,7 +145,7 @@ def word(record):
 def write_stimulus(path, samples, arms, release_at, seed, engine_hold=None):
     pace = random.Random(seed)
     with open(path, "w") as stimulus:
-        stimulus.write("G %04x %04x %04x %04x\n" % SETTINGS)
+        stimulus.write("G %04x %04x %04x %04x\n" % tuple(SETTINGS))
         for index, (in_phase, quadrature) in enumerate(samples):
             if index and index % CHECK_STEP == 0:
                 stimulus.write("N\n")
@@ -169,6 +188,8 @@ def main():
                         help="hold the symbol engine off its multiplier for CYCLES from SAMPLE")
     parser.add_argument("--drift-off", type=int, default=0, metavar="UNITS",
                         help="arm every tracker with its seed drift this far off the burst's")
+    parser.add_argument("--noisy-burst", type=int, metavar="SEED",
+                        help="one burst of the bit error rate harness at 12 dB Es/N0, decoded without error")
     parser.add_argument("--flip-model-bit", action="store_true",
                         help="corrupt one model record, to see the comparison fail")
     arguments = parser.parse_args()
@@ -179,8 +200,13 @@ def main():
         PLAN[:] = ALIGNED_PLAN
     elif arguments.falling:
         PLAN[:] = FALLING_PLAN
-    samples, arms, sent = build(arguments.seed, arguments.drift_off)
-    release_at = SAMPLES - 1500
+    if arguments.noisy_burst is not None:
+        SETTINGS[:] = [tracker.GAIN_RESET, tracker.ACQUIRE_RESET, 0xFF00, 0x0000]
+        samples, arms, sent = build_noisy(arguments.noisy_burst, 12.0)
+        release_at = len(samples) - 1
+    else:
+        samples, arms, sent = build(arguments.seed, arguments.drift_off)
+        release_at = SAMPLES - 1500
     settings = tracker.Settings(*SETTINGS)
     expected, arms, frequencies = model_records(samples, arms, release_at, settings)
     if arguments.flip_model_bit:
@@ -238,7 +264,7 @@ def main():
     # decoded bits against the sent bits, per burst of the plan
     for number in range(8):
         records = [record for record in expected[number]]
-        bits_sent = sent[number]
+        bits_sent = sent.get(number, [])
         segments = []
         current = []
         for record in records:
@@ -254,6 +280,9 @@ def main():
             errors, start = bursts.best_match(bits, decoded, overhang=24) if decoded else (0, None)
             print(f"  burst on tracker {number}: {len(decoded)} of {len(bits)} bits decoded, "
                   f"{errors} errors")
+            if arguments.noisy_burst is not None and (errors or len(decoded) < len(bits) // 2):
+                print(f"  the burst of the harness must decode without error")
+                failed = True
 
     print("BANK TEST FAIL" if failed else "BANK TEST PASS")
     return 1 if failed else 0

@@ -44,10 +44,14 @@ still loses bursts that release 1.4's tracker decoded when the seed drift is
 2,048 units off (open items below).
 
 The RTL of this checkout is release 1.5's with the declaration order of
-8eaaba6 only. A further tracker change and a plateau peak rule were built
-and studied on the development branches `dev/tracker-acquisition` and
-`dev/plateau-peak` of this repository (run acquisition-02). Neither is in
-main or laid out.
+8eaaba6 and one tracker change, which is not laid out: the halved drift
+step of rule 4 is taken only when the drift estimate and the first
+correction have the same sign (tracker arithmetic, section 7.1.7; run
+acquisition-03). With it the model decodes every burst that release 1.5's
+model decodes in the draws of run acquisition-03, and at 12 dB Es/N0 with
+the seed on the carrier it makes 1 error in 102,873 bits (seed 21) and 37
+errors with one burst lost (seed 41) on 1,000 bursts each (tracker
+arithmetic, section 7.1.10).
 
 Release 1.3, release 1.2's database with the band power registers as ECO 1,
 was set aside before its routing closed (records eco1-01 and eco1-02). Its
@@ -266,10 +270,12 @@ Open, and not items of the sign-off command:
   `tracker_falling` kills 24, and `doc/mutants.rst` argues that the other
   five cannot change an output; the argument for 92 rests on the engine's
   measured service time, not on a proof.
-- At 12 dB Es/N0 the new tracker's bit error rate is 4.1e-4 with the seed
-  on the carrier and 2.8e-3 with the seed half a bin and one row off, on
-  1,000 bursts each, with 1 and 7 bursts lost (tracker arithmetic, section
-  7.1.10), above the 1e-4 asked of it.
+- At 12 dB Es/N0 the tracker model of this checkout makes 9.7e-6 bit
+  errors with the seed on the carrier in the draw of seed 21 but 3.6e-4 in
+  that of seed 41, and 2.8e-3 with the seed half a bin and one row off, on
+  1,000 bursts each, with 0, 1 and 7 bursts lost (tracker arithmetic,
+  section 7.1.10), so the 1e-4 asked of it is not met (design review T-7).
+  Release 1.5's model made 4.1e-4 on the draw of seed 21.
 - A review of the new tracker loops found four open cases in the model
   (design review, section 6): a restart of the coarse search drops an
   agreeing drift estimate (T-1), the first correction shrinks past about a
@@ -280,9 +286,9 @@ Open, and not items of the sign-off command:
   listed miss of `make unit`). 19 of them are decoded by release 1.4's
   tracker model, and of 400 clean bursts seeded 2,048 units off
   (`seed_drift_far.py`) 35 are lost against its 3 (design review A-2, run
-  acquisition-01). The tracker change of run acquisition-02, on a
-  development branch that is not in main, leaves 14 such bursts and loses
-  22 of the 400.
+  acquisition-01). Run acquisition-03 found no change of the tracker
+  loops that decodes more of them without losing bursts that release 1.5
+  decodes.
 - A burst strong enough to saturate the codes over several bins is peaked
   at the lowest bin of the plateau of best sums, which can seed its
   tracker up to three bins below the carrier (design review A-1). Peaking
