@@ -71,7 +71,8 @@ proc usable_area { plan height margin_x margin_y } {
 # (buffers removed, scan twins counted) and macro_area um2 of macros: the
 # final cell area is the scan netlist grown by the repair allowance, and
 # with the macros it fills target_util of the core less the keep-out. The
-# core height is rounded up to whole rows, the core width to the nearest
+# core height is rounded up to whole rows, and past a row count that would
+# put a mesh strap on the core's top edge, the core width to the nearest
 # whole number of sites, and the keep-out's lower-left corner outward to the
 # next site and row edge.
 proc size_die { plan scan_netlist_area macro_area } {
@@ -101,6 +102,16 @@ proc size_die { plan scan_netlist_area macro_area } {
     error "floorplan: no die up to 20 mm high holds [format %.0f $needed_area] um2"
   }
   set rows        [expr { int(ceil(($high - 2 * $margin_y) / $row_height)) }]
+
+  # The Metal5 mesh of flow/pdn.tcl centres a VSS strap on row edge 2 and a
+  # VDD strap on row edge 3 of every 14 rows. A strap on the core's top edge
+  # is cut in half, and its TopVia1 cuts break TV1.a (run trial-15), so the
+  # rows go up to the next count that leaves both straps inside the core.
+  set mesh_rows  14
+  set mesh_first 2
+  while { ($rows - $mesh_first) % $mesh_rows in {0 1} } {
+    incr rows
+  }
   set core_height [expr { $rows * $row_height }]
   set die_height  [expr { $core_height + 2 * $margin_y }]
   set sites       [expr { int(round(($aspect * $die_height - 2 * $margin_x) / $site_width)) }]
