@@ -208,8 +208,8 @@ tracker loops of section 6 were in the RTL. Run acquisition-01 records the
 studies. A-2 is mended in part in the tracker arithmetic (section 7.1.7,
 evident drift and the drift learned during the coarse search), and A-1 is
 open. Run acquisition-02 studied a further tracker change and plateau and
-drift-line rules on development branches, none of which is in this
-design.
+drift-line rules on development branches, and run acquisition-03 more
+variants of the tracker loops. None of them is in this design.
 
 .. table:: Acquisition review
 
