@@ -65,6 +65,7 @@ folder under its name.
    trial-15         4a5787b    final   +0.173    0.000      +0.056    0          10        1,077,300  trial-15.rst
    release-15       24143f5    final   +0.143    0.000      +0.052    0          0         1,093,064  release-15.rst
    acquisition-02   834bf95    model   -         -          -         -          -         -          acquisition-02.rst
+   release-15b      45168ef    final   +0.143    0.000      +0.052    0          0         1,093,064  release-15b.rst
    acquisition-03   4f0a8a1+   model   -         -          -         -          -         -          acquisition-03.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
@@ -112,7 +113,9 @@ and tracker-loop variants in development copies of the model (commits
 loop changes landed with their RTL, and tracker-area-02 the flow through
 global placement of the RTL with those changes. trial-15 is the flow and
 sign-off of 4a5787b, before those changes, which failed drc and clocks.
-release-15 is release 1.5, one uninterrupted ``make signoff`` of 24143f5.
+release-15 is release 1.5, one uninterrupted ``make signoff`` of 24143f5,
+and release-15b the same of 45168ef, which rebuilt its layout and figures
+with every own check run.
 acquisition-02 is a study of a tracker change and of plateau and drift-line
 rules on the development branches ``dev/tracker-acquisition`` (its row's
 commit) and ``dev/plateau-peak``, which are not in this repository.

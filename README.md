@@ -9,20 +9,20 @@ demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 
 ![Final layout, run release-15](runs/img/release-15.png)
 
-**Status: release 1.5 signed off by the sign-off command; one own check
-could not run on it.** Run release-15 is one uninterrupted `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit 24143f5 with an
-empty `build/`. The sign-off command said SIGNOFF PASS (29 groups, goals 9
-of 9, drc 3 of 3, lvs 11 of 11). In the same `make signoff` the views were
-written, the integration shell passed 11 of 11 groups, the flat timing
-check passed 91 of 91 ports, and six of the seven own checks passed. The
-own X-propagation check could not run, so it counts as failed: its Yosys
-session (`read_slang`) refused `rtl/tracker_symbol.sv` of 24143f5, where
-`selected_products` was used before its declaration. Commit 8eaaba6 moves
-that assignment below the declarations. The flow's synthesis of 8eaaba6
-gives release-15's netlist with only the source attributes changed, and
-`make check-xprop` passes on it, but no `make signoff` of 8eaaba6 has been
-run (record release-15, section 2). The release bars (`signoff run
+**Status: release 1.5 signed off, with every own check run and passed
+(run release-15b); the RTL and floorplan rule of this checkout add changes
+that are not laid out.** Run release-15b is one uninterrupted `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit 45168ef
+(release 1.5's RTL with the declaration order of 8eaaba6) with an empty
+`build/`, which exited with 0. The sign-off command said SIGNOFF PASS (29
+groups, goals 9 of 9, drc 3 of 3, lvs 11 of 11). In the same `make
+signoff` the views were written, the integration shell passed 11 of 11
+groups, the flat timing check passed 91 of 91 ports, and the seven own
+checks passed, the X-propagation check included. Its sign-off figures, its
+stage figures and its layout picture equal those of run release-15, the
+release 1.5 run of 24143f5 whose own X-propagation check could not
+elaborate that RTL, so the documents' figures of release-15 hold for this
+layout too (record release-15b). The release bars (`signoff run
 --release`) were not run. `tb/pending` is empty.
 
 Release 1.5 is release 1.4's RTL with new tracker timing and frequency
@@ -44,14 +44,24 @@ still loses bursts that release 1.4's tracker decoded when the seed drift is
 2,048 units off (open items below).
 
 The RTL of this checkout is release 1.5's with the declaration order of
-8eaaba6 and one tracker change, which is not laid out: the halved drift
+8eaaba6 and one tracker change, which, like the floorplan rule below, is
+not laid out: the halved drift
 step of rule 4 is taken only when the drift estimate and the first
 correction have the same sign (tracker arithmetic, section 7.1.7; run
 acquisition-03). With it the model decodes every burst that release 1.5's
 model decodes in the draws of run acquisition-03, and at 12 dB Es/N0 with
 the seed on the carrier it makes 1 error in 102,873 bits (seed 21) and 37
 errors with one burst lost (seed 41) on 1,000 bursts each (tracker
-arithmetic, section 7.1.10).
+arithmetic, section 7.1.10). The change shifts the mapping of
+the synthesis, which at eight threads gives 4,538 um2 less of cells than
+release 1.5's, and the floorplan rule then took a core of 437 rows, whose
+top edge cut a Metal5 mesh strap; the grid stage stops on such a strap. The
+rule now skips a core of 2 or 3 rows more than a multiple of 14 (commit
+cec5ba6, `doc/floorplan.rst`, sections 1 and 6), so this RTL gets release
+1.5's die of 2,551.68 x 1,701.00 um. `make ci-flow THREADS=8` on a clean
+clone of cec5ba6 took it through placement, and the early sign-off (4
+groups) and the floorplan check (22 items) passed. No later stage was run
+on it, so the last finished layout is release-15b of 45168ef.
 
 Release 1.3, release 1.2's database with the band power registers as ECO 1,
 was set aside before its routing closed (records eco1-01 and eco1-02). Its
@@ -67,7 +77,7 @@ and run at commit d337519.
 | 1.2 | b5e9af5 | release-12 | SIGNOFF PASS, release bars PASS, every own check passed |
 | 1.3 | not released (ECO 1 on 1.2, scripts at d337519) | none | development runs eco1-01, eco1-02 |
 | 1.4 | 6c968b3 (stages up to the ECO run from d8656d1) | release-14 | SIGNOFF PASS; own checks 7 of 7; flat-check could not run (listed); release bars not run |
-| 1.5 | 24143f5 | release-15 | SIGNOFF PASS; shell 11 of 11 groups; flat-check 91 of 91 ports; own checks 6 of 7, xprop could not run (RTL declaration order, mended in 8eaaba6, listed); release bars not run |
+| 1.5 | 45168ef (run release-15: 24143f5) | release-15b (release-15) | SIGNOFF PASS; shell 11 of 11 groups; flat-check 91 of 91 ports; own checks 7 of 7 (release-15: 6 of 7, xprop could not elaborate 24143f5); release bars not run |
 
 A release is rebuilt from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`. The repository carries no tags.
@@ -78,9 +88,11 @@ before the post stage builds the same databases from either (record
 release-14, section 1). The commits after 6c968b3 change the RTL, the
 model, the cases, the testbench patches and the place stage (status above),
 so release 1.4 is rebuilt only from 6c968b3. Release 1.5 is rebuilt from
-24143f5. Commit 8eaaba6 differs from it in the position of one assignment
-in `rtl/tracker_symbol.sv`, which leaves the synthesized netlist the same
-apart from source attributes (record release-15, section 2).
+45168ef (run release-15b). Commit 24143f5, where run release-15 built the
+same layout, differs from it in the position of one assignment in
+`rtl/tracker_symbol.sv`, which leaves the synthesized netlist the same
+apart from source attributes (record release-15, section 2), and the own
+X-propagation check cannot elaborate it.
 
 Release 1.1 rebuilt the clock trees without latency balancing (records
 diag-01, tree-01 and release-11, and `doc/flow.rst`, section 2). Release
@@ -111,8 +123,9 @@ status above, each with a failing test of its own in the testbench.
 
 Each figure names the run that made it. Records of the runs are in `runs/`.
 Release 1.4's column is run release-14 (record release-14, section 1) and
-release 1.5's is run release-15 of commit 24143f5. Earlier releases'
-figures are in their records.
+release 1.5's is run release-15 of commit 24143f5, whose figures run
+release-15b of 45168ef gave again, with the X-propagation check that
+release-15 could not run. Earlier releases' figures are in their records.
 
 | Target | Limit | Release 1.4 | Release 1.5 |
 |---|---|---|---|
@@ -146,7 +159,7 @@ figures are in their records.
 | Partial-load power / full load | at most 25% | 12.6% | 13.7% |
 | Multiplier inputs toggling without valid data | none | none in 6 multipliers (own check) | none in 6 multipliers (own check) |
 | Grid electromigration | DC limits | worst 13.8% of the limit (own check) | worst 16.5% of the limit (own check) |
-| Unknown control outputs after reset | none | 0 of 5,842 samples (own check) | the own check could not run on 24143f5's RTL; 0 of 5,842 samples on 8eaaba6's |
+| Unknown control outputs after reset | none | 0 of 5,842 samples (own check) | 0 of 5,842 samples (own check, release-15b; it could not run on release-15's 24143f5) |
 | Coverage, lines and branches | at least 90% | 99.44%, 98.34% | 99.48%, 98.13% |
 | Mutants caught, all and control | 85%, 70% | 100%, 75% | 96.7%, 75%; survivors 24, 90, 91, 92, 99 and 101 in `doc/mutants.rst` |
 | Hand-off views as a hardened block | integration shell | 11 of 11 groups (views, shell and own checks run as separate targets on the same build) | 11 of 11 groups; flat-check 91 of 91 ports (views, shell and flat check in the same `make signoff`) |
@@ -218,21 +231,17 @@ generated file and is never committed.
 
 ## Closed and open
 
-Closed in release-15: every sign-off group (SIGNOFF PASS), the views judged
-as a hardened block and against the flat netlist, and six of the seven own
-checks listed above, utilization included. `tb/pending`, the one list of
+Closed in release-15b: every sign-off group (SIGNOFF PASS), the views judged
+as a hardened block and against the flat netlist, and the seven own checks
+listed above, utilization and X-propagation included. `tb/pending`, the one list of
 open items, is empty. The own checks run by `make signoff` are described in
 `doc/checks.rst`.
 
 Open, and not items of the sign-off command:
 
-- The own X-propagation check could not run in release-15's `make
-  signoff`, because `read_slang` refused a signal used before its
-  declaration in `rtl/tracker_symbol.sv` of 24143f5. Commit 8eaaba6 mends
-  the order, gives the same synthesized netlist apart from source
-  attributes and passes the check (0 unknown samples of 5,842), and CI
-  runs the check from then on. No `make signoff` of 8eaaba6 has been run
-  (record release-15, section 2).
+- The tracker change and the floorplan rule after 45168ef (status above)
+  are not laid out: no stage after placement, no sign-off run and no
+  gate-level simulation has been run on them.
 - After detailed routing, drift-search nets that cross the middle SRAM
   row are routed at two to four times their half-perimeter (release-12,
   section 4.2), and one of them, driven by a sg13g2_o21ai_1, ended at
