@@ -143,7 +143,8 @@ expect pass plan_leading_zero python3 tests/unit/plan/check_plan.py tests/cases/
 
 # The planned-die table comes from the same rule; the generator stops when
 # the run's die or keep-out is not the rule's, the run used another
-# allowance, or the report repeats a name.
+# allowance, or the report repeats a name. Case mesh_cut is a die of 437
+# rows, which the rule now skips for the mesh strap on its top edge.
 expect pass planned_die tclsh scripts/planned_die.tcl floorplan tests/cases/planned_die/floorplan.rpt \
   signoff/cotopaxi_unbd.limits.toml "$build/planned_die.rst"
 while read -r case pattern; do
@@ -155,6 +156,7 @@ one_site       die_width 2517.6 from the rule, 2518.08 built
 keepout        keepout_x 2014.08 from the rule, 2014.56 built
 old_allowance  was sized with g = 0.2465
 repeated       repeated.rpt:12: not a new name with numbers
+mesh_cut       die_width 2551.68[0-9]* from the rule, 2545.92 built
 CASES
 
 # ----------------------------------------------------------------------------
