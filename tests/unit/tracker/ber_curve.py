@@ -31,14 +31,20 @@ def theory(esn0_db):
     return 0.5 * math.exp(-10.0 ** (esn0_db / 10.0))
 
 
-def run_burst(arguments):
-    esn0_db, seed, seed_error, drift, drift_error, gain = arguments
+def draw(seed, esn0_db, drift):
+    """Samples, sent bits and carrier frequency of burst `seed`."""
     rng = np.random.default_rng(seed)
     sigma = math.sqrt(AMPLITUDE ** 2 * bursts.SYMBOL_SAMPLES / (2.0 * 10.0 ** (esn0_db / 10.0)))
     frequency = int(rng.integers(0, 1 << 32))
     offset = int(rng.integers(0, bursts.SYMBOL_SAMPLES))
     signal, sent = bursts.burst(rng, SYMBOLS, offset, frequency, drift,
                                 amplitude=AMPLITUDE / math.sqrt(2.0), sigma=sigma)
+    return signal, sent, frequency
+
+
+def run_burst(arguments):
+    esn0_db, seed, seed_error, drift, drift_error, gain = arguments
+    signal, sent, frequency = draw(seed, esn0_db, drift)
     unit = tracker.Tracker(0)
     unit.arm((frequency + round(seed_error * bursts.BIN)) & tracker.WORD_MASK,
              (drift - drift_error) & tracker.WORD_MASK)

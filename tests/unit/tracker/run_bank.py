@@ -4,7 +4,6 @@
 # =============================================================================
 
 import argparse
-import math
 import os
 import pathlib
 import random
@@ -18,6 +17,7 @@ ROOT = HERE.parents[2]
 sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(ROOT / "model"))
 
+import ber_curve  # noqa: E402
 import bursts  # noqa: E402
 import tracker  # noqa: E402
 
@@ -77,20 +77,10 @@ def build(seed, drift_off=0):
     return bursts.quantize(stream), arms, sent
 
 
-# One burst of the bit error rate harness (tests/unit/tracker/ber_curve.py,
-# seed on the carrier, no drift) at the harness's settings, drawn exactly as
-# that harness draws burst SEED. Every decision must be right.
-NOISY_AMPLITUDE = 1500.0
-NOISY_SYMBOLS = 128
-
-
+# One burst of the bit error rate harness, seeded on the carrier with no
+# drift, at the harness's settings. Every decision must be right.
 def build_noisy(seed, esn0_db):
-    rng = np.random.default_rng(seed)
-    sigma = math.sqrt(NOISY_AMPLITUDE ** 2 * bursts.SYMBOL_SAMPLES / (2.0 * 10.0 ** (esn0_db / 10.0)))
-    frequency = int(rng.integers(0, 1 << 32))
-    offset = int(rng.integers(0, bursts.SYMBOL_SAMPLES))
-    signal, bits = bursts.burst(rng, NOISY_SYMBOLS, offset, frequency, 0,
-                                amplitude=NOISY_AMPLITUDE / math.sqrt(2.0), sigma=sigma)
+    signal, bits, frequency = ber_curve.draw(seed, esn0_db, 0)
     arms = [(0, 0, frequency & tracker.WORD_MASK, 0)]
     return bursts.quantize(signal), arms, {0: [bits]}
 
@@ -281,7 +271,7 @@ def main():
             print(f"  burst on tracker {number}: {len(decoded)} of {len(bits)} bits decoded, "
                   f"{errors} errors")
             if arguments.noisy_burst is not None and (errors or len(decoded) < len(bits) // 2):
-                print(f"  the burst of the harness must decode without error")
+                print("  the burst of the harness must decode without error")
                 failed = True
 
     print("BANK TEST FAIL" if failed else "BANK TEST PASS")
