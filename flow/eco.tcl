@@ -5,6 +5,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+set plan [read_plan [file join [file dirname [info script]] floorplan.plan]]
 set ::clock_tree_built 1
 read_stage route
 
@@ -216,6 +219,10 @@ set_max_transition 2.5074 [current_design]
 # setup margin is 0.20 ns.
 repair_timing -setup -setup_margin 0.20 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.12
+
+# Buffers added above on SRAM nets need their own diodes (flow/diodes.tcl).
+set eco_diodes [place_block_diodes $block eco_block_diode [dict get $plan macro_halo]]
+global_connect
 
 # Cells that kept their master and place stay locked, so that only new and
 # resized cells move during legalization.

@@ -100,7 +100,7 @@ $(eval $(call flow_stamp,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock.tcl
 $(eval $(call flow_stage,cts))
 cts: $(FLOW_BUILD)/cts.odb
 
-$(eval $(call flow_stamp,grt,$(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/path_classes.tcl $(FLOW_TCL) $(FLOW_SDC)))
+$(eval $(call flow_stamp,grt,$(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/path_classes.tcl flow/diodes.tcl flow/floorplan_plan.tcl flow/floorplan.plan $(FLOW_TCL) $(FLOW_SDC)))
 $(FLOW_BUILD)/grt.odb: $(FLOW_STAMPS)/grt
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	set -o pipefail; FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -threads $(FLOW_THREADS) \
@@ -113,11 +113,11 @@ $(eval $(call flow_stamp,route,$(FLOW_BUILD)/grt.odb flow/route.tcl $(FLOW_TCL) 
 $(eval $(call flow_stage,route))
 route: $(FLOW_BUILD)/route.odb
 
-$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/clock.tcl flow/extract.tcl flow/extract_spef.tcl $(FLOW_TCL) $(FLOW_SDC)))
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/clock.tcl flow/extract.tcl flow/extract_spef.tcl flow/diodes.tcl flow/floorplan_plan.tcl flow/floorplan.plan $(FLOW_TCL) $(FLOW_SDC)))
 $(eval $(call flow_stage,eco))
 eco: $(FLOW_BUILD)/eco.odb
 
-$(eval $(call flow_stamp,post,$(FLOW_BUILD)/eco.odb flow/post.tcl flow/clock.tcl flow/extract.tcl flow/extract_spef.tcl $(FLOW_TCL) $(FLOW_SDC)))
+$(eval $(call flow_stamp,post,$(FLOW_BUILD)/eco.odb flow/post.tcl flow/clock.tcl flow/extract.tcl flow/extract_spef.tcl flow/diodes.tcl flow/floorplan_plan.tcl flow/floorplan.plan $(FLOW_TCL) $(FLOW_SDC)))
 $(eval $(call flow_stage,post))
 post: $(FLOW_BUILD)/post.odb
 

@@ -4,6 +4,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] path_classes.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+set plan [read_plan [file join [file dirname [info script]] floorplan.plan]]
 set ::clock_tree_built 1
 read_stage cts
 
@@ -48,9 +51,15 @@ report_path_classes $build_dir/reports/grt_paths_before.rpt 200
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+# Diodes at the SRAMs' pins (flow/diodes.tcl), after the repair that
+# rebuffers those nets and inside the incremental route, which then routes
+# the diodes and the cells that legalization moved.
+global_route -start_incremental
+place_block_diodes $block grt_block_diode [dict get $plan macro_halo]
+global_connect
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion.rpt
 
 # -----------------------------------------------------------------------------

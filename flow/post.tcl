@@ -5,6 +5,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+set plan [read_plan [file join [file dirname [info script]] floorplan.plan]]
 set ::clock_tree_built 1
 read_stage eco
 
@@ -205,6 +208,7 @@ foreach { first run } $chains {
 }
 
 set added 0
+set diodes 0
 set delayed 0
 set sram_buffered 0
 set new_cells {}
@@ -264,6 +268,12 @@ foreach { name stage } $drivers {
   puts "post: drive buffer on $name ($stage)"
   incr added
 }
+
+# Buffers added above on SRAM nets need their own diodes (flow/diodes.tcl).
+foreach name [place_block_diodes $block post_block_diode [dict get $plan macro_halo]] {
+  dict set new_cells $name {}
+  incr diodes
+}
 global_connect
 
 set locked {}
@@ -280,7 +290,7 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/post_congestion.rpt
 puts "post: $added drive buffers, $delayed hold delay cells, $sram_buffered SRAM input buffers,\
-  [llength $removed] chain cells removed, $slew_buffered slew buffers"
+  [llength $removed] chain cells removed, $slew_buffered slew buffers, $diodes diodes"
 
 # -----------------------------------------------------------------------------
 # Route on the kept guides
@@ -289,7 +299,7 @@ puts "post: $added drive buffers, $delayed hold delay cells, $sram_buffered SRAM
 # As in the ECO, every signal wire is removed and detailed routing follows
 # the guides, which the incremental global route renewed for changed nets.
 set antenna_rounds 0
-if { $added + $delayed + $sram_buffered + $slew_buffered + [llength $removed] > 0 } {
+if { $added + $delayed + $sram_buffered + $slew_buffered + $diodes + [llength $removed] > 0 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
