@@ -27,7 +27,11 @@ CHECKS_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 CHECKS_FINAL    = $(CHECKS_FLOW)/final.odb
 
 CHECKS_LIST     = check-xprop check-isolation check-gating check-scan check-power check-em \
-                  check-utilization
+                  check-utilization check-antenna
+
+# The stricter antenna deck reads the GDS of the flow.
+CHECKS_GDS     ?= $(CHECKS_FLOW)/final.gds
+CHECKS_THREADS ?= $(or $(THREADS),4)
 
 .PHONY: own-checks own-checks-test $(CHECKS_LIST) $(addsuffix -test,$(CHECKS_LIST)) \
         checks-clean checks-netlist
@@ -110,9 +114,36 @@ check-utilization:
 	  echo "FAIL utilization cannot run: openroad exited $$status, see $(CHECKS_BUILD)/utilization/check.log"; \
 	test $$status -eq 0 && grep -q '^PASS utilization' $(CHECKS_BUILD)/utilization/check.log
 
+# Antenna ratios of the GDS, a diode or driver counting only from the metal
+# that joins it (scripts/check_antenna.py). It can take over half an hour.
+check-antenna:
+	$(CHECKS_PYTHON) scripts/check_antenna.py --gds $(CHECKS_GDS) --top cotopaxi_unbd \
+	  --build $(CHECKS_BUILD)/antenna --threads $(CHECKS_THREADS)
+
 # -----------------------------------------------------------------------------
 # Planted faults
 # -----------------------------------------------------------------------------
+
+# Two gates with a long Metal2 strip, one bare and one with a diode that only
+# Metal3 joins, must fail, and a bare gate at a ratio of 207 must be listed as
+# standing; a gate whose diode Metal1 joins must pass.
+check-antenna-test:
+	@rm -rf $(CHECKS_TESTS)/antenna && mkdir -p $(CHECKS_TESTS)/antenna
+	$(CHECKS_PYTHON) tests/cases/check_antenna/make_gds.py $(CHECKS_TESTS)/antenna/planted.gds
+	$(CHECKS_PYTHON) tests/cases/check_antenna/make_gds.py $(CHECKS_TESTS)/antenna/clean.gds --clean
+	! $(CHECKS_PYTHON) scripts/check_antenna.py --gds $(CHECKS_TESTS)/antenna/planted.gds --top planted \
+	  --build $(CHECKS_TESTS)/antenna/planted --threads 2 > $(CHECKS_TESTS)/antenna/planted.txt
+	$(CHECKS_PYTHON) scripts/check_antenna.py --gds $(CHECKS_TESTS)/antenna/clean.gds --top planted \
+	  --build $(CHECKS_TESTS)/antenna/clean --threads 2 > $(CHECKS_TESTS)/antenna/clean.txt
+	! $(CHECKS_PYTHON) scripts/check_antenna.py --gds $(CHECKS_TESTS)/antenna/missing.gds --top planted \
+	  --build $(CHECKS_TESTS)/antenna/missing --threads 2 > $(CHECKS_TESTS)/antenna/missing.txt
+	cat $(CHECKS_TESTS)/antenna/planted.txt $(CHECKS_TESTS)/antenna/clean.txt $(CHECKS_TESTS)/antenna/missing.txt
+	grep -q '^FAIL antenna 2 gates over 220, 1 from 200 to 220 standing, 0 items' $(CHECKS_TESTS)/antenna/planted.txt
+	grep -q '^  gate in near at .*: 20[0-9.]* on Metal2, stands' $(CHECKS_TESTS)/antenna/planted.txt
+	grep -q '^  gate in high at .*on Metal2, over 220' $(CHECKS_TESTS)/antenna/planted.txt
+	grep -q '^  gate in bare at .*on Metal2, over 220' $(CHECKS_TESTS)/antenna/planted.txt
+	grep -q '^PASS antenna 0 gates over 220, 0 from 200 to 220 standing, 0 items' $(CHECKS_TESTS)/antenna/clean.txt
+	grep -q '^FAIL antenna cannot run: .*not found' $(CHECKS_TESTS)/antenna/missing.txt
 
 # Each check must fail on its planted fault, and for the reason planted.
 check-xprop-test:

@@ -159,6 +159,11 @@ repeated       repeated.rpt:12: not a new name with numbers
 mesh_cut       die_width 2551.68[0-9]* from the rule, 2545.92 built
 CASES
 
+# The stricter antenna check of the GDS must fail on two planted gates (one
+# bare, one whose diode only Metal3 joins) and on a missing GDS, and pass on
+# a gate whose diode Metal1 joins (scripts/checks.mk, check-antenna-test).
+expect pass check_antenna make --no-print-directory check-antenna-test CHECKS_BUILD="$build/checks"
+
 # ----------------------------------------------------------------------------
 # Model detection
 # ----------------------------------------------------------------------------
