@@ -5,11 +5,12 @@ cotopaxi_unbd own checks
 1. Checks
 =========
 
-Seven targets of the project are not measured by ``signoff``: scan shift
+Eight targets of the project are not measured by ``signoff``: scan shift
 through the chains, unknown outputs after reset, the share of gated flops, the
 power of the idle and partial-load workloads against full load, multiplier
-isolation, electromigration of the supply grid and the utilization of the
-final database. The project checks them with its own short scripts in
+isolation, electromigration of the supply grid, the utilization of the final
+database and the antenna ratios of the GDS with a diode or driver counted only
+from the metal that joins it. The project checks them with its own short scripts in
 ``scripts/``. Each check prints one verdict line, ``PASS`` or ``FAIL``
 followed by its name, its figure and its limit, and exits non-zero on a miss.
 A check that cannot run (a missing tool, file or report section, a line it
@@ -40,6 +41,9 @@ The checks and their limits are listed below.
                      as a share of the technology LEF's limit                                      activity
    check-utilization Standard-cell and SRAM area over the core less   52% within 1 point           Final database
                      the keep-out
+   check-antenna     Cumulative metal antenna ratio of each gate, a   200, up to 220 standing;     Final GDS
+                     diode or driver counted from the metal that      no item of another rule
+                     joins it, SRAM contents included
    flat-check        Setup, hold and clock-to-output at each shell    Allowance of section 10      Views, shell build
                      port, timing model less flat netlist
    ================= ================================================ ============================ ==========================
@@ -47,7 +51,7 @@ The checks and their limits are listed below.
 2. Running
 ==========
 
-The targets are in ``scripts/checks.mk``. ``make own-checks`` runs all seven
+The targets are in ``scripts/checks.mk``. ``make own-checks`` runs all eight
 and counts the passes and failures, and ``make own-checks-test`` plants one
 fault for each check and requires that check to fail on it (section 11). Files
 are written under ``build/checks/``. ``make flat-check`` and ``make
@@ -62,7 +66,8 @@ check-power fails without it. The placed stage has no routing, so power and
 grid currents are computed with placement-estimated parasitics, and every
 verdict line names the database and the parasitics it used. check-utilization
 reads ``build/flow/final.odb`` at every stage and fails while that database is
-missing.
+missing, and check-antenna reads ``build/flow/final.gds`` (``CHECKS_GDS``) in
+the same way.
 
 Another build of the block is checked by pointing the variables at its own
 files. ``CHECKS_DESIGN`` names the design file that gives the RTL, the bench
@@ -75,7 +80,8 @@ folders of the design file's sources that it read, for example
 ``build/eco1/design.json: sources in build/eco1/src/rtl, build/eco1/src/tb``.
 
 ``make eco1-own-checks`` (``eco/eco1/eco.mk``, which runs at commit d337519)
-runs the seven checks on ECO 1 with the settings below. The patched sources and their design file are written by ``make
+runs the own checks on ECO 1 with the settings below (check-antenna reads
+``build/eco1/flow/final.gds``). The patched sources and their design file are written by ``make
 eco1-sources``, and the bench of the copy reads its cases from the copy.
 
 .. table:: Settings of ECO 1
@@ -440,7 +446,14 @@ This run has no record in ``runs/``.
                      in a copy of the slow model
    views comparison  First shape of ``fabric_clk`` moved 0.48 um in a    One LEF difference, on ``fabric_clk``
                      copy of the LEF
+   check-antenna     A bare gate, and one whose diode only Metal3 joins, Both over 220; a gate at 206.8 listed as
+                     each with 120 um2 of Metal2, in a GDS of its own    standing; a GDS that does not exist fails as
+                                                                         ``cannot run``
    ================= =================================================== ===============================================
+
+check-antenna's planted GDS is written by
+``tests/cases/check_antenna/make_gds.py`` (section 13), and the test is also
+unit test ``check_antenna`` of ``tests/unit/run.sh``.
 
 12. Views comparison
 ====================
@@ -466,3 +479,49 @@ themselves (section 11) gave::
 
     PASS views 0 LEF differences in outline, 96 pins and obstruction layers, limit 0; 0 of 408 slow arc tables moved, 0 of 408 fast arc tables moved [build/checks/tests/views_compare/same.rst]
 
+13. Antenna ratios
+==================
+
+The kit's antenna deck takes a gate as protected when a diode or a driver lies
+anywhere on its net, even where only a higher metal joins it, and
+``check_antennas`` of the flow reads each SRAM as its LEF abstract, without the
+metal and the gates inside it. ``scripts/check_antenna.py`` writes a copy of the
+kit's deck (``antenna.drc`` of the kit's KLayout rule decks) into
+``build/checks/antenna/strict.drc`` with three changes: no gate is taken as
+protected, and each layer's ratio counts as 0 on a gate that a diode or driver
+already joins at that layer. The cumulative metal ratio of a gate is then the
+sum, over the layers below the first one that joins a diffusion, of metal area
+over gate area. The limits are the kit's: 200 for the cumulative metal ratio
+(Ant.b) and 20 for the cumulative via ratio (Ant.d). Each of the three changes,
+and the deck's folder, must match the kit's text exactly once, or the check
+fails as ``cannot run``, so that a changed deck is not run with a change
+missing. The copy is not kept in the repository.
+
+KLayout runs the copy on ``build/flow/final.gds`` with the top cell
+``cotopaxi_unbd`` (``CHECKS_THREADS`` threads, 4 by default, ``THREADS`` when
+given), and the check reads its report. Each gate is listed once, with its
+largest cumulative metal ratio and the layer where it was reached. A gate
+from 200 to 220 stands, since the SoC's note on this copy of the deck allows
+ratios up to 220; a gate over 220, or an item of any other rule of the deck,
+fails the check. A KLayout exit other than 0, a run over 5,400 s, a log without
+the deck's last rule, a missing report or an item without its ratio fails as
+``cannot run``. The run can take over half an hour on the block's GDS.
+
+The flow puts a diode beside each SRAM input and beside each gate input on a
+net that an SRAM output drives (cotopaxi_unbd flow, section 3), since these are
+the gates that ``check_antennas`` cannot judge.
+
+``make check-antenna-test`` writes a GDS of four bare gates of 0.2 um2, each
+with a contacted poly and a Metal2 strip 0.4 um wide: ``bare`` (300 um, no
+diode), ``high`` (300 um, a diode that only Metal3 joins), ``near`` (103 um, no
+diode, ratio 206.8) and ``low`` (300 um, a diode that Metal1 joins). The check
+must fail on it with ``bare`` and ``high`` over 220 and ``near`` standing, pass
+on a GDS of ``low`` alone, and fail as ``cannot run`` on a GDS that does not
+exist. At commit c4d6485 it did::
+
+    FAIL antenna 2 gates over 220, 1 from 200 to 220 standing, 0 items of other rules; worst 600.8 [build/checks/tests/antenna/planted.gds]
+    PASS antenna 0 gates over 220, 0 from 200 to 220 standing, 0 items of other rules; no gate at 200 or more [build/checks/tests/antenna/clean.gds]
+    FAIL antenna cannot run: build/checks/tests/antenna/missing.gds not found
+
+The kit's deck, run on the same planted GDS, reported ``bare`` alone. This run
+has no record in ``runs/``.

@@ -141,8 +141,11 @@ def main():
         strict_deck(kit_deck, deck)
         if os.path.exists(report):
             os.remove(report)
-        command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
-                   "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
+        # KLayout does not resolve a relative report path from the working
+        # folder, so every path it gets is absolute.
+        command = ["klayout", "-b", "-r", os.path.abspath(deck), "-rd", f"input={os.path.abspath(args.gds)}",
+                   "-rd", f"topcell={args.top}", "-rd", f"report={os.path.abspath(report)}",
+                   "-rd", f"threads={args.threads}"]
         try:
             with open(log, "w") as handle:
                 result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
