@@ -517,11 +517,11 @@ diode), ``high`` (300 um, a diode that only Metal3 joins), ``near`` (103 um, no
 diode, ratio 206.8) and ``low`` (300 um, a diode that Metal1 joins). The check
 must fail on it with ``bare`` and ``high`` over 220 and ``near`` standing, pass
 on a GDS of ``low`` alone, and fail as ``cannot run`` on a GDS that does not
-exist. At commit c4d6485 it did::
+exist. At commit ecec71c it did::
 
     FAIL antenna 2 gates over 220, 1 from 200 to 220 standing, 0 items of other rules; worst 600.8 [build/checks/tests/antenna/planted.gds]
     PASS antenna 0 gates over 220, 0 from 200 to 220 standing, 0 items of other rules; no gate at 200 or more [build/checks/tests/antenna/clean.gds]
     FAIL antenna cannot run: build/checks/tests/antenna/missing.gds not found
 
-The kit's deck, run on the same planted GDS, reported ``bare`` alone. This run
-has no record in ``runs/``.
+The kit's deck, run by hand on the same planted GDS, reported ``bare`` and
+``near`` and not ``high``. These runs have no record in ``runs/``.
