@@ -254,6 +254,20 @@ reserve, since a crowded Metal2 slows the detailed router most. Slew and
 capacitance are repaired at global route with a 20% margin, and antenna
 diodes are inserted there and again after detailed routing, at most twice.
 
+``check_antennas`` reads each SRAM as its LEF abstract, without the metal and
+the gates inside the macro, and counts a driver as protecting a gate even
+where only a higher metal joins it. After the repair at global route,
+``flow/diodes.tcl`` therefore puts a ``sg13g2_antennanp`` beside each SRAM
+input, just outside the macro halo on the edge nearest the pin (within 45 um
+of the pin, unless the tie cell that drives the pin is that near), and one
+beside each gate input on a net that an SRAM output drives (within 20 um).
+The cells are legalized and routed inside an incremental global route. The
+ECO and post stages call the same procedure before they legalize, so that
+buffers that they add on those nets get their diodes; it adds only what is
+missing. The own check check-antenna measures the GDS with a diode or driver
+counted only from the metal that joins it (cotopaxi_unbd own checks, section
+13).
+
 4. ECO
 ======
 

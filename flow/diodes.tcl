@@ -5,10 +5,12 @@
 # check_antennas reads an SRAM as its LEF abstract: it does not see the
 # metal and the gates inside the macro, so a net into an SRAM input can
 # break the kit's cumulative antenna ratio in the GDS while check_antennas
-# and repair_antennas pass. The SRAM's own wire takes up to 41% of the limit
-# on an input (ANTENNAPARTIALMETALAREA against ANTENNAGATEAREA in its LEF).
-# A net that an SRAM output drives has the same blind spot at its gates:
-# the output's driver counts only from the metal that joins it.
+# and repair_antennas pass. The SRAM's own wire already takes up to 35% of
+# the limit of 200 on an input (ANTENNAMAXAREACAR 70.2 on A_ADDR[5] in the
+# LEFs of both SRAMs).
+# Each gate that an SRAM output drives gets a diode as well: that driver
+# lies inside the macro, and a driver counts only from the metal that joins
+# it.
 #
 # place_block_diodes therefore gives
 #   - each SRAM input a sg13g2_antennanp within block_diode_reach of the pin,
