@@ -30,6 +30,18 @@ die of 2,551.68 x 1,701.00 um is sized by the floorplan rule for the new
 netlist, so the outline, keep-out, pins and feed points differ from
 release 1.4's (section 1).
 
+Release 1.6 (run release-16, one uninterrupted ``make signoff`` of commit
+ecec71c, ``SIGNOFF PASS cotopaxi_unbd: 29 passed``) keeps release 1.5's
+outline, keep-out, macros, pins, straps and feed points: the hand-off tables
+generated from its final database equal those below apart from the run's
+name (record release-16, section 2). It adds an antenna diode beside each
+SRAM input and beside each gate that an SRAM output drives, and the tracker
+change of tracker arithmetic, section 7.1.7 (the sign test of the halved
+drift step). Its views passed the integration shell (11 of 11 groups) and
+the flat timing check (91 of 91 ports). The timing, power and drop figures
+of this datasheet are release-15's and were not generated again from
+release-16; release-16's sign-off figures are in its record.
+
 1. Outline and keep-out
 =======================
 
@@ -574,6 +586,10 @@ exited with an error. The limits and open items below remain.
   at the slow corner in release-15), which a SoC's tree must allow for.
 - The antenna data of the abstract holds gate and diffusion areas only, with
   no metal area of the block's own wires from the pin to the gate.
+- The block's GDS of release-16 was measured with a copy of the kit's
+  antenna deck that counts a diode or driver only from the metal that joins
+  it, with the SRAMs' contents (own check check-antenna): no gate reached a
+  ratio of 200. The GDS of release-15 was not measured so.
 - No SoC router other than OpenROAD's has read the abstract. The flat timing
   check compared the timing models of release-15 at the slow and fast
   corners only, without derates, and not at the typical corner.

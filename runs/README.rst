@@ -67,6 +67,8 @@ folder under its name.
    acquisition-02   834bf95    model   -         -          -         -          -         -          acquisition-02.rst
    release-15b      45168ef    final   +0.143    0.000      +0.052    0          0         1,093,064  release-15b.rst
    acquisition-03   4f0a8a1+   model   -         -          -         -          -         -          acquisition-03.rst
+   antenna-01       bcf881c    final   +0.222    0.000      +0.069    0          -         -          antenna-01.rst
+   release-16       ecec71c    final   +0.209    0.000      +0.070    0          0         1,091,558  release-16.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -121,6 +123,10 @@ rules on the development branches ``dev/tracker-acquisition`` (its row's
 commit) and ``dev/plateau-peak``, which are not in this repository.
 acquisition-03 is a study of tracker-loop variants in copies of the model,
 whose sign test of the halved drift step landed with its RTL after 4f0a8a1.
+antenna-01 is the flow of bcf881c to its GDS, stopped in the sign-off run,
+and the stricter antenna check on that GDS; its WNS and hold are the flow's
+own figures of the final database. release-16 is release 1.6, one
+uninterrupted ``make signoff`` of ecec71c, with a diode at each SRAM pin.
 flat-probe-14 is
 the flat timing check on a copy of release-14's final
 database from which the place stage's new step removed the unloaded

@@ -7,23 +7,38 @@ wide with a windowed 1,024-point transform and a 32-row drift search, and
 demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 115 MHz (slow corner, 1.08 V, 125 C) with seven SRAM macros.
 
-![Final layout, run release-15](runs/img/release-15.png)
+![Final layout, run release-16](runs/img/release-16.png)
 
-**Status: release 1.5 signed off, with every own check run and passed
-(run release-15b); the RTL and floorplan rule of this checkout add changes
-that are not laid out.** Run release-15b is one uninterrupted `make
-signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit 45168ef
-(release 1.5's RTL with the declaration order of 8eaaba6) with an empty
-`build/`, which exited with 0. The sign-off command said SIGNOFF PASS (29
-groups, goals 9 of 9, drc 3 of 3, lvs 11 of 11). In the same `make
-signoff` the views were written, the integration shell passed 11 of 11
-groups, the flat timing check passed 91 of 91 ports, and the seven own
-checks passed, the X-propagation check included. Its sign-off figures, its
-stage figures and its layout picture equal those of run release-15, the
-release 1.5 run of 24143f5 whose own X-propagation check could not
-elaborate that RTL, so the documents' figures of release-15 hold for this
-layout too (record release-15b). The release bars (`signoff run
---release`) were not run. `tb/pending` is empty.
+**Status: release 1.6 signed off, with every own check run and passed
+(run release-16).** Run release-16 is one uninterrupted `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit ecec71c with an
+empty `build/`, which exited with 0. The sign-off command said SIGNOFF PASS
+(29 groups, goals 9 of 9, drc 3 of 3, lvs 11 of 11, antenna 1 of 1). In the
+same `make signoff` the views were written, the integration shell passed 11
+of 11 groups, the flat timing check passed 91 of 91 ports, and the eight own
+checks passed, among them the stricter antenna check of the GDS (no gate at
+a ratio of 200 or more). The release bars (`signoff run --release`) were
+not run. `tb/pending` is empty.
+
+Release 1.6 is release 1.5 with three changes. The flow puts an antenna
+diode beside each SRAM input and beside each gate that an SRAM output
+drives, since the flow's `check_antennas` reads an SRAM as its LEF abstract
+(`flow/diodes.tcl`, `doc/flow.rst`, section 3), and the own check
+check-antenna runs the kit's antenna deck on the GDS with a diode or driver
+counted only from the metal that joins it (`doc/checks.rst`, section 13). The tracker takes the halved drift
+step of rule 4 only when the drift estimate and the first correction have
+the same sign (tracker arithmetic, section 7.1.7; run acquisition-03); at
+12 dB Es/N0 with the seed on the carrier the model then makes 1 error in
+102,873 bits (seed 21) and 37 errors with one burst lost (seed 41) on 1,000
+bursts each (tracker arithmetic, section 7.1.10). The floorplan rule skips
+a core of 2 or 3 rows more than a multiple of 14, whose top edge would cut
+a Metal5 mesh strap (`doc/floorplan.rst`, sections 1 and 6); for this RTL
+it gives release 1.5's die of 2,551.68 x 1,701.00 um (4,340,408 um2, under
+the locked ceiling of 4,345,000 um2). The hand-off tables of release-16
+equal release-15's (outline, keep-out, macros, pins, straps and feed
+points; record release-16, section 2), so a SoC floorplan made for release
+1.5 stands. The integration datasheet's timing and power figures are still
+release-15's.
 
 Release 1.5 is release 1.4's RTL with new tracker timing and frequency
 loops that settle on the symbol boundaries in noise, with the evident drift
@@ -33,35 +48,9 @@ a limit other than 0, so a limit written below a running count releases it
 (section 7.1.8). No tracker takes a sample from the clearing of `enable`
 until its release (specification, section 6, rule 6), and the input waits
 while a symbol engine result is due (tracker arithmetic, section 7.1.6).
-The die follows from the floorplan rule for this RTL, 2,551.68 x 1,701.00
-um (4,340,408 um2, under the locked ceiling of 4,345,000 um2), so the
-outline, pins and feed points differ from release 1.4's (`doc/integration.rst`,
-section 1). At 12 dB Es/N0 the model makes 4.1e-4 bit errors on 1,000
-bursts seeded on the carrier, one of which was lost, against 9.0e-2 with
-release 1.4's loops (tracker arithmetic, section 7.1.10). The 1e-4 asked of
-a tracker seeded from a detection is therefore not met, and the tracker
-still loses bursts that release 1.4's tracker decoded when the seed drift is
-2,048 units off (open items below).
-
-The RTL of this checkout is release 1.5's with the declaration order of
-8eaaba6 and one tracker change, which, like the floorplan rule below, is
-not laid out: the halved drift
-step of rule 4 is taken only when the drift estimate and the first
-correction have the same sign (tracker arithmetic, section 7.1.7; run
-acquisition-03). With it the model decodes every burst that release 1.5's
-model decodes in the draws of run acquisition-03, and at 12 dB Es/N0 with
-the seed on the carrier it makes 1 error in 102,873 bits (seed 21) and 37
-errors with one burst lost (seed 41) on 1,000 bursts each (tracker
-arithmetic, section 7.1.10). The change shifts the mapping of
-the synthesis, which at eight threads gives 4,538 um2 less of cells than
-release 1.5's, and the floorplan rule then took a core of 437 rows, whose
-top edge cut a Metal5 mesh strap; the grid stage stops on such a strap. The
-rule now skips a core of 2 or 3 rows more than a multiple of 14 (commit
-cec5ba6, `doc/floorplan.rst`, sections 1 and 6), so this RTL gets release
-1.5's die of 2,551.68 x 1,701.00 um. `make ci-flow THREADS=8` on a clean
-clone of cec5ba6 took it through placement, and the early sign-off (4
-groups) and the floorplan check (22 items) passed. No later stage was run
-on it, so the last finished layout is release-15b of 45168ef.
+The 1e-4 bit error rate asked of a tracker seeded from a detection is not
+met on every draw, and the tracker still loses bursts that release 1.4's
+tracker decoded when the seed drift is 2,048 units off (open items below).
 
 Release 1.3, release 1.2's database with the band power registers as ECO 1,
 was set aside before its routing closed (records eco1-01 and eco1-02). Its
@@ -78,6 +67,7 @@ and run at commit d337519.
 | 1.3 | not released (ECO 1 on 1.2, scripts at d337519) | none | development runs eco1-01, eco1-02 |
 | 1.4 | 6c968b3 (stages up to the ECO run from d8656d1) | release-14 | SIGNOFF PASS; own checks 7 of 7; flat-check could not run (listed); release bars not run |
 | 1.5 | 45168ef (run release-15: 24143f5) | release-15b (release-15) | SIGNOFF PASS; shell 11 of 11 groups; flat-check 91 of 91 ports; own checks 7 of 7 (release-15: 6 of 7, xprop could not elaborate 24143f5); release bars not run |
+| 1.6 | ecec71c | release-16 | SIGNOFF PASS; shell 11 of 11 groups; flat-check 91 of 91 ports; own checks 8 of 8, the stricter antenna check included; release bars not run |
 
 A release is rebuilt from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`. The repository carries no tags.
@@ -93,14 +83,17 @@ same layout, differs from it in the position of one assignment in
 `rtl/tracker_symbol.sv`, which leaves the synthesized netlist the same
 apart from source attributes (record release-15, section 2), and the own
 X-propagation check cannot elaborate it.
+Release 1.6 is rebuilt from ecec71c (run release-16); the commits after it
+up to its record change documents, records and the comments of
+`flow/diodes.tcl`.
 
 Release 1.1 rebuilt the clock trees without latency balancing (records
 diag-01, tree-01 and release-11, and `doc/flow.rst`, section 2). Release
 1.2 sizes the die again by the floorplan rule for the cells that release
 1.1 has, and keeps a clock gate from driving anything but its own root
 buffer (record tree-02). The RTL of releases 1.1 and 1.2 and the locked
-limits are those of release 1.0. Release 1.4 changes the RTL as the status
-above says, and its post stage takes out rebuffer chains and buffers nets
+limits are those of release 1.0. Release 1.4 changes the RTL (record
+release-14), and its post stage takes out rebuffer chains and buffers nets
 near their slew limit (record release-14, section 4). Release 1.5 changes
 the RTL as the status above says, and its tree stage delays a lone port
 register at its own clock pin (record trial-15, section 3).
@@ -109,60 +102,64 @@ RTL freeze is declared at commit 2014e86 (LANES = 2): 47,300 cells without
 buffers and 750,476 um2 of standard cells at synthesis (record release-02).
 The die follows from the 52% rule and the repair allowance g, the growth
 from the scan netlist to the final database, which `flow/floorplan.plan`
-holds once for the flow and the checks. Releases 1.2, 1.4 and 1.5 use
+holds once for the flow and the checks. Releases 1.2, 1.4, 1.5 and 1.6 use
 g = 0.1753, measured in run release-11, and get 2,517.60 x 1,678.32 um,
-2,511.84 x 1,674.54 um and 2,551.68 x 1,701.00 um; the locked
+2,511.84 x 1,674.54 um and, for 1.5 and 1.6, 2,551.68 x 1,701.00 um; the locked
 die-area figure (4,345,000 um2) is a ceiling, not an outline
-(`doc/floorplan.rst`, section 1). The outline moved again: the SoC must
-take release 1.5's outline, keep-out and pins (`doc/integration.rst`,
-section 1). Later RTL changes need a reason from a report, a review finding
-or a failing test. The RTL changes of release 1.5 are those named in the
-status above, each with a failing test of its own in the testbench.
+(`doc/floorplan.rst`, section 1). Release 1.5 moved the outline, keep-out
+and pins (`doc/integration.rst`, section 1), and release 1.6 keeps them.
+Later RTL changes need a reason from a report, a review finding or a
+failing test. The RTL changes of release 1.5 are those named in the status
+above, each with a failing test of its own in the testbench; release 1.6's
+sign test has the tracker bank test `tracker_noisy_sign`, which failed on
+the RTL before it (run acquisition-03).
 
 ## Targets
 
 Each figure names the run that made it. Records of the runs are in `runs/`.
-Release 1.4's column is run release-14 (record release-14, section 1) and
-release 1.5's is run release-15 of commit 24143f5, whose figures run
+Release 1.5's column is run release-15 of commit 24143f5, whose figures run
 release-15b of 45168ef gave again, with the X-propagation check that
-release-15 could not run. Earlier releases' figures are in their records.
+release-15 could not run, and release 1.6's is run release-16 of ecec71c
+(record release-16, section 2). Earlier releases' figures are in their
+records.
 
-| Target | Limit | Release 1.4 | Release 1.5 |
+| Target | Limit | Release 1.5 | Release 1.6 |
 |---|---|---|---|
-| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.190 ns | WNS +0.143 ns |
+| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.143 ns | WNS +0.209 ns |
 | Fabric clock | 20 ns (50 MHz) | met, within the func figure above | met, within the func figure above |
-| Setup slack (release 1.1 target) | at least +0.10 ns | +0.190 ns | +0.143 ns |
-| Hold, every mode and corner | slack >= 0 | worst +0.093 ns | worst +0.052 ns |
-| Clock power of the sign-off power group (release 1.1 target) | 9.0 mW | 5.85 mW | 6.48 mW |
-| Total power of the sign-off power group (release 1.1 target) | 20.0 mW | 16.50 mW | 17.26 mW |
-| core_clk mean register arrival, func, slow (release 1.1 target) | 2.6 ns | 2.225 ns | 2.232 ns |
-| core_clk mean register arrival, typical and fast | recorded | 1.396 ns, 0.924 ns | 1.399 ns, 0.928 ns |
-| clock_skew_ns | recorded | 1.589 | 1.509 |
-| Global-route setup before and after repair | recorded | -0.848 ns, -0.458 ns | -0.677 ns, -0.076 ns |
-| ECO hold buffers | recorded | 817 | 630 |
+| Setup slack (release 1.1 target) | at least +0.10 ns | +0.143 ns | +0.209 ns |
+| Hold, every mode and corner | slack >= 0 | worst +0.052 ns | worst +0.070 ns |
+| Clock power of the sign-off power group (release 1.1 target) | 9.0 mW | 6.48 mW | 6.51 mW |
+| Total power of the sign-off power group (release 1.1 target) | 20.0 mW | 17.26 mW | 17.26 mW |
+| core_clk mean register arrival, func, slow (release 1.1 target) | 2.6 ns | 2.232 ns | 2.199 ns |
+| core_clk mean register arrival, typical and fast | recorded | 1.399 ns, 0.928 ns | 1.376 ns, 0.908 ns |
+| clock_skew_ns | recorded | 1.509 | 1.472 |
+| Global-route setup before and after repair | recorded | -0.677 ns, -0.076 ns | -0.849 ns, -0.021 ns |
+| ECO hold buffers | recorded | 630 | 96 |
 | Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | electrical 19 of 19 items |
-| Clock-pin slew at typical | 150 ps | 73.75 ps, clocks 16 of 16 items | 60.20 ps, clocks 16 of 16 items |
-| Port skew, core_clk, func, slow corner | 0.5 ns | 0.295 ns (clocks group, core_clk func slow; fabric_clk 0.286 ns) | 0.309 ns (clocks group, core_clk func slow; fabric_clk 0.287 ns) |
-| Hop interval, samples back to back | 49,152 cycles | 33,993 cycles | 33,992 cycles |
-| Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,241 cycles | 45,239 cycles |
-| Die area | 4,345,000 um2 (release 1.5 goal: the rule's die, 4,341,000 um2) | 4,206,177 um2 (2,511.84 x 1,674.54 um, 1.5:1) | 4,340,408 um2 (2,551.68 x 1,701.00 um, 1.5:1) |
-| Cells | about 33,000, ceiling 66,000 | 58,795 counted (own check); 46,787 without buffers at synthesis | 62,496 counted (own check); 49,127 without buffers at synthesis |
-| Standard-cell area, final |  | 1,023,372 um2 | 1,093,064 um2 |
-| Utilization, measured on the final database | 52% +- 1 point | 52.25% (own check) | 52.37% (own check) |
+| Clock-pin slew at typical | 150 ps | 60.20 ps, clocks 16 of 16 items | 59.84 ps, clocks 16 of 16 items |
+| Port skew, core_clk, func, slow corner | 0.5 ns | 0.309 ns (clocks group, core_clk func slow; fabric_clk 0.287 ns) | 0.290 ns (clocks group, core_clk func slow; fabric_clk 0.280 ns) |
+| Hop interval, samples back to back | 49,152 cycles | 33,992 cycles | 33,992 cycles |
+| Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,239 cycles | 45,239 cycles |
+| Die area | 4,345,000 um2 (release 1.5 goal: the rule's die, 4,341,000 um2) | 4,340,408 um2 (2,551.68 x 1,701.00 um, 1.5:1) | 4,340,408 um2 (2,551.68 x 1,701.00 um, 1.5:1) |
+| Cells | about 33,000, ceiling 66,000 | 62,496 counted (own check); 49,127 without buffers at synthesis | 63,549 counted (own check) |
+| Standard-cell area, final |  | 1,093,064 um2 | 1,091,558 um2 |
+| Utilization, measured on the final database | 52% +- 1 point | 52.37% (own check) | 52.33% (own check) |
 | Global-route overflow, routing DRC | none | 0 overflow (global-route log), routing 6 of 6 items | 0 overflow (global-route log), routing 6 of 6 items |
 | Layout DRC, LVS, antenna | clean | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 |
-| Static IR drop per rail | 3% | 0.047% on VDD, 0.050% on VSS | 0.050% on VDD, 0.050% on VSS |
+| Antenna ratio in the GDS, a diode or driver counted from the metal that joins it, SRAM contents included | 200 (up to 220 may stand) | not measured | no gate at 200 or more (own check) |
+| Static IR drop per rail | 3% | 0.050% on VDD, 0.050% on VSS | 0.047% on VDD, 0.051% on VSS |
 | Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 |
-| Scan | eight chains | eight chains of 986 flops, each shifts exactly its length (own check) | eight chains of 1,047 to 1,048 flops, each shifts exactly its length (own check) |
-| Flops behind clock gates | at least 90% | 99.5% of 7,888 flops (own check) | 99.5% of 8,377 flops (own check) |
-| Idle power / full load | at most 12% | 4.5% of 20.60 mW (own check) | 4.3% of 21.89 mW (own check) |
-| Partial-load power / full load | at most 25% | 12.6% | 13.7% |
+| Scan | eight chains | eight chains of 1,047 to 1,048 flops, each shifts exactly its length (own check) | eight chains of 1,047 to 1,048 flops, each shifts exactly its length (own check) |
+| Flops behind clock gates | at least 90% | 99.5% of 8,377 flops (own check) | 99.5% of 8,377 flops (own check) |
+| Idle power / full load | at most 12% | 4.3% of 21.89 mW (own check) | 4.5% of 21.92 mW (own check) |
+| Partial-load power / full load | at most 25% | 13.7% | 14.0% |
 | Multiplier inputs toggling without valid data | none | none in 6 multipliers (own check) | none in 6 multipliers (own check) |
-| Grid electromigration | DC limits | worst 13.8% of the limit (own check) | worst 16.5% of the limit (own check) |
-| Unknown control outputs after reset | none | 0 of 5,842 samples (own check) | 0 of 5,842 samples (own check, release-15b; it could not run on release-15's 24143f5) |
-| Coverage, lines and branches | at least 90% | 99.44%, 98.34% | 99.48%, 98.13% |
-| Mutants caught, all and control | 85%, 70% | 100%, 75% | 96.7%, 75%; survivors 24, 90, 91, 92, 99 and 101 in `doc/mutants.rst` |
-| Hand-off views as a hardened block | integration shell | 11 of 11 groups (views, shell and own checks run as separate targets on the same build) | 11 of 11 groups; flat-check 91 of 91 ports (views, shell and flat check in the same `make signoff`) |
+| Grid electromigration | DC limits | worst 16.5% of the limit (own check) | worst 19.6% of the limit (own check) |
+| Unknown control outputs after reset | none | 0 of 5,842 samples (own check, release-15b; it could not run on release-15's 24143f5) | 0 of 5,842 samples (own check) |
+| Coverage, lines and branches | at least 90% | 99.48%, 98.13% | 99.48%, 98.13% |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 75%; survivors 24, 90, 91, 92, 99 and 101 in `doc/mutants.rst` | 96.7%, 75%; the same six survivors |
+| Hand-off views as a hardened block | integration shell | 11 of 11 groups; flat-check 91 of 91 ports (views, shell and flat check in the same `make signoff`) | 11 of 11 groups; flat-check 91 of 91 ports (views, shell and flat check in the same `make signoff`) |
 
 ## Required tools
 
@@ -187,8 +184,9 @@ testbench copy (below), the own X-propagation check on the RTL (`make
 check-xprop`), the lock, design, testbench, coverage and mutant checks of
 `signoff`, the check that
 the committed test cases equal a fresh generation, the unit testbenches
-and the unit tests of the floorplan plan readers and the planned-die
-generator (`make unit`), and the flow through
+the unit tests of the floorplan plan readers and the planned-die generator,
+and the planted faults of the stricter antenna check (`make unit`), and the
+flow through
 global placement with `signoff run --early` on the placed database and the
 floorplan check.
 
@@ -231,17 +229,27 @@ generated file and is never committed.
 
 ## Closed and open
 
-Closed in release-15b: every sign-off group (SIGNOFF PASS), the views judged
-as a hardened block and against the flat netlist, and the seven own checks
-listed above, utilization and X-propagation included. `tb/pending`, the one list of
+Closed in release-16: every sign-off group (SIGNOFF PASS), the views judged
+as a hardened block and against the flat netlist, and the eight own checks
+listed above, utilization, X-propagation and the stricter antenna check
+included. `tb/pending`, the one list of
 open items, is empty. The own checks run by `make signoff` are described in
 `doc/checks.rst`.
 
 Open, and not items of the sign-off command:
 
-- The tracker change and the floorplan rule after 45168ef (status above)
-  are not laid out: no stage after placement, no sign-off run and no
-  gate-level simulation has been run on them.
+- The stricter antenna check lists gates, not nets, and it was run on the
+  GDS of two layouts only (records antenna-01 and release-16). The SRAM
+  inputs that a tie cell drives within 45 um of the pin get no diode of
+  their own: the tie cell's output diffusion joins the net beside the pin,
+  and release-16's GDS has no gate at 200 or more, but this rests on that
+  one measurement. The ECO and post stages add diodes only where a stage
+  buffered an SRAM net; in release-16 the post stage's three diodes cost a
+  full detailed route.
+- The integration datasheet gives release-15's timing, power and flat
+  timing figures; release-16's hand-off tables equal release-15's, and its
+  flat timing check passed (91 of 91 ports), but the datasheet was not
+  generated again from it.
 - After detailed routing, drift-search nets that cross the middle SRAM
   row are routed at two to four times their half-perimeter (release-12,
   section 4.2), and one of them, driven by a sg13g2_o21ai_1, ended at
@@ -256,14 +264,16 @@ Open, and not items of the sign-off command:
   3.218 ns latest at the slow corner, release-12); cloning its gate by
   region was not tried.
 - The clock-pin slew at typical was 115.19 ps in release-12
-  (`u_core_reset.sync`) and 60.20 ps in release-15; the limit is 150 ps.
+  (`u_core_reset.sync`), 60.20 ps in release-15 and 59.84 ps in
+  release-16; the limit is 150 ps.
 - The views' Liberty models take the raw resets' test-mode arcs, which are
   pessimistic in the func mode (record views-01). The abstract gives gate
   and diffusion antenna areas only. No SoC-level router other than
   OpenROAD's has read the abstract. The models were compared with the flat
-  netlist at the slow and fast corners, without derates, on release-15's
-  views (91 of 91 ports within their allowance, worst -0.132 ns late at
-  `scan_out[7]` at the slow corner).
+  netlist at the slow and fast corners, without derates, on release-16's
+  views (91 of 91 ports within their allowance, worst -0.108 ns early at
+  `scan_out[0]` at the slow corner; release-15: -0.132 ns late at
+  `scan_out[7]`).
 - The integration shell leaves out drc and lvs, and slack: on release-12's
   views (not run on later views) its slack group failed every hold item (for example -1.282 ns on
   `s_axis_tdata[0]`), because the shell's budgets count from its clock
@@ -274,8 +284,8 @@ Open, and not items of the sign-off command:
   tracker has released for loss.
 - The input's wait for a late symbol engine has been made to act only by
   the bank test's held engine (run tracker-rtl-01).
-- The mutant check of release-15 left six survivors, 24, 90, 91, 92, 99
-  and 101. The unit test
+- The mutant checks of release-15 and release-16 left the same six
+  survivors, 24, 90, 91, 92, 99 and 101. The unit test
   `tracker_falling` kills 24, and `doc/mutants.rst` argues that the other
   five cannot change an output; the argument for 92 rests on the engine's
   measured service time, not on a proof.
@@ -315,8 +325,8 @@ Open, and not items of the sign-off command:
   some release phases with fabric_clk periods from 97.5 ns to 120 ns and at
   15 of 90 periods from 130 ns to 1 us (run fabric-reset-01). The
   integration notes limit the period to 75 ns; the RTL is unchanged.
-- clock_skew_ns is 1.509 ns, since the branches are not balanced; setup
-  and hold are met with it (release-15), and the SoC sees only the port
+- clock_skew_ns is 1.472 ns (release-16), since the branches are not
+  balanced; setup and hold are met with it, and the SoC sees only the port
   registers' arrivals, which the port-skew items hold within 0.5 ns of the
   mean.
 - `scripts/clock_image.py` stops on a clock net with neither a driver pin
