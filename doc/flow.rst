@@ -255,8 +255,8 @@ capacitance are repaired at global route with a 20% margin, and antenna
 diodes are inserted there and again after detailed routing, at most twice.
 
 ``check_antennas`` reads each SRAM as its LEF abstract, without the metal and
-the gates inside the macro, and counts a driver as protecting a gate even
-where only a higher metal joins it. After the repair at global route,
+the gates inside the macro, and the kit's antenna deck counts a driver as
+protecting a gate even where only a higher metal joins it. After the repair at global route,
 ``flow/diodes.tcl`` therefore puts a ``sg13g2_antennanp`` beside each SRAM
 input, just outside the macro halo on the edge nearest the pin (within 45 um
 of the pin, unless the tie cell that drives the pin is that near), and one

@@ -34,7 +34,8 @@ Release 1.6 (run release-16, one uninterrupted ``make signoff`` of commit
 ecec71c, ``SIGNOFF PASS cotopaxi_unbd: 29 passed``) keeps release 1.5's
 outline, keep-out, macros, pins, straps and feed points: the hand-off tables
 generated from its final database equal those below apart from the run's
-name (record release-16, section 2). It adds an antenna diode beside each
+name, and the comparison with release 1.4 was not generated from it
+(record release-16, section 2). It adds an antenna diode beside each
 SRAM input and beside each gate that an SRAM output drives, and the tracker
 change of tracker arithmetic, section 7.1.7 (the sign test of the halved
 drift step). Its views passed the integration shell (11 of 11 groups) and

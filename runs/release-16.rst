@@ -113,8 +113,9 @@ The tables of the hand-off (``make handoff-tables RUN=release-16
 RUN_FLOW=...`` on this run's final database, written over
 ``doc/handoff_tables.rst`` and then set back) equal those of release-15 in every section (outline, macros,
 pins, straps and feed points) apart from the run's name and the database's
-checksum, so the outline, keep-out, macros, pins and grid are release
-1.5's.
+checksum; the comparison with release-14 was not generated, since no
+earlier database was given. The outline, keep-out, macros, pins and grid
+are therefore release 1.5's.
 
 3. Not run
 ==========

@@ -243,9 +243,10 @@ Open, and not items of the sign-off command:
   inputs that a tie cell drives within 45 um of the pin get no diode of
   their own: the tie cell's output diffusion joins the net beside the pin,
   and release-16's GDS has no gate at 200 or more, but this rests on that
-  one measurement. The ECO and post stages add diodes only where a stage
-  buffered an SRAM net; in release-16 the post stage's three diodes cost a
-  full detailed route.
+  one measurement. The ECO and post stages add a diode wherever one is
+  missing within reach, after their own buffering or a legalization that
+  moved one; in release-16 the post stage's three diodes cost a full
+  detailed route.
 - The integration datasheet gives release-15's timing, power and flat
   timing figures; release-16's hand-off tables equal release-15's, and its
   flat timing check passed (91 of 91 ports), but the datasheet was not
