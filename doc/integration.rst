@@ -293,8 +293,7 @@ release. They were measured in RTL simulation (run fabric-reset-01), with
 16 release phases at each period from 20 ns to 75 ns in steps of 2.5 ns,
 256 more at 20 ns, and grids of 4,920 phases or more for a fabric reset at
 20 ns and 75 ns and for power-up at 75 ns. At 30 ns some power-up release
-phases drop the reply to a register read taken up to 26 core cycles after
-the release, so the power-up row names 27.5 ns.
+phases drop records, so the power-up row names 27.5 ns.
 
 .. table:: Records after a reset release, fabric_clk 20 ns to 75 ns
 
