@@ -874,21 +874,88 @@ TIED_DRIFT_LAYOUT = ((61.1, 1350), (190.2, 1050), (318.3, 1950), (447.0, 1500),
                      (575.2, 1200), (703.3, 1800), (832.1, 1650), (960.0, 1100))
 
 
-def case_tied_drift(seed=121):
-    case = Case("tied_drift", seed)
+def tied_case(name, seed, layout):
+    """Bursts of (bin, amplitude, drift) found at hop 1 only, then enable cleared."""
+    case = Case(name, seed)
     case.detect, case.recent = ARMED_DETECT, ARMED_RECENT
     count = samples_for_hops(TIED_DRIFT_LAST_HOP + 1) + TIED_DRIFT_SYMBOLS * model.HOP + TIED_DRIFT_TAIL
-    for position, amplitude in TIED_DRIFT_LAYOUT:
-        case.bursts.append(Burst(model.HOP, symbols_until(model.HOP, count) + 1, bin_frequency(position), 0,
+    for position, amplitude, drift in layout:
+        case.bursts.append(Burst(model.HOP, symbols_until(model.HOP, count) + 1, bin_frequency(position), drift,
                                  amplitude=amplitude))
     stimulus = case.stimulus
     stimulus.prologue(case.detect, case.recent)
     fast_after(stimulus, synthesize(count, case.bursts, case.seed, STRONG_START), TIED_DRIFT_LAST_HOP)
     stimulus.write(model.CONTROL, [0])
     case.checks.append(("tracked", None))
-    case.checks.append(("seed drift off", SEED_DRIFT))
+    return case
+
+
+def case_tied_drift(seed=121):
+    case = tied_case("tied_drift", seed, [(position, amplitude, 0) for position, amplitude in TIED_DRIFT_LAYOUT])
+    case.checks.append(("seed drift off", (SEED_DRIFT, SEED_DRIFT)))
     case.checks.append(("settled at clear", None))
     case.checks.append(("decoded", TIED_DRIFT_LEAST))
+    return case
+
+
+# Eight clean bursts found at hop 1 as in tied_drift, each drifting 0 to
+# 1,024 units a sample, so that line 0 arms its tracker 1,024 to 2,048 units
+# above the burst's drift. At seed 2412 the first tracker of burst 3 (bin
+# 406.7, drift 43) starts 1.03 bins above its carrier and 2,005 units above
+# its drift, never acquires and is released for loss at 18 symbols without a
+# decoded bit, while the other seven decode all 47 bits. Their seeds are
+# within 0.91 bins of their carriers. The tracker model of release 1.4
+# decodes all eight bursts on the same stimulus, burst 3 included. The case
+# is a listed miss of the model and of the testbench until a tracker
+# acquires from a seed this far off in drift.
+TIED_DRIFT_FAR_OFF = SEED_DRIFT // 2
+
+# bin, amplitude and drift of each burst
+TIED_DRIFT_FAR_LAYOUT = ((130.9, 1650, 973), (327.5, 1650, 204), (369.1, 1400, 388), (406.7, 1350, 43),
+                         (548.3, 1600, 728), (579.6, 1400, 0), (618.0, 1450, 288), (957.1, 1250, 0))
+
+
+def case_tied_drift_far(seed=2412):
+    case = tied_case("tied_drift_far", seed, TIED_DRIFT_FAR_LAYOUT)
+    case.checks.append(("seed drift off", (TIED_DRIFT_FAR_OFF, SEED_DRIFT)))
+    case.checks.append(("settled at clear", None))
+    case.checks.append(("decoded or listed", TIED_DRIFT_LEAST))
+    return case
+
+
+# Three bursts 12 dB above the noise power in their bins, about 10.7 dB
+# Es/N0, each starting within the first symbol and drifting 2,048 units a
+# sample, with every hop computed, TRACK_LOSS 0x0000 and TRACK_MAX_SYMBOLS
+# 0. At seed 804 hop 3 reports every burst on line 0, which gives its drift,
+# and seeds its first tracker 0.48 to 0.78 bins below its carrier. The
+# tracker of burst 0 (bin 172, seeded 0.78 bins low) decodes 19 bits in step
+# with the burst, 2 of them wrong, and the other two decode without error.
+# No later report is within 2 bins of a burst. The case is a listed miss of
+# the model and of the testbench until a weak burst seeded this close
+# decodes without error.
+NOISY_DRIFT_HOPS = 51
+NOISY_DRIFT_SYMBOLS = 96
+NOISY_DRIFT_AMPLITUDE = 215
+NOISY_DRIFT_THRESHOLD = 45
+NOISY_DRIFT_LEAST = 16
+
+# first sample and carrier in bins at that sample of each burst
+NOISY_DRIFT_LAYOUT = ((214, 171.88), (467, 378.89), (325, 671.64))
+
+
+def case_noisy_drift(seed=804):
+    case = Case("noisy_drift", seed)
+    case.detect = case.recent = NOISY_DRIFT_THRESHOLD
+    case.reach = model.BINS // 2
+    count = samples_for_hops(NOISY_DRIFT_HOPS)
+    for start, position in NOISY_DRIFT_LAYOUT:
+        case.bursts.append(Burst(start, NOISY_DRIFT_SYMBOLS, bin_frequency(position), SEED_DRIFT,
+                                 amplitude=NOISY_DRIFT_AMPLITUDE))
+    stimulus = case.stimulus
+    stimulus.prologue(case.detect, case.recent, loss=0x0000)
+    quiet_end(stimulus, synthesize(count, case.bursts, case.seed))
+    case.checks.append(("tracked", None))
+    case.checks.append(("decoded or listed", NOISY_DRIFT_LEAST))
     return case
 
 
@@ -912,6 +979,8 @@ CASES = {
     "max_lowered": case_max_lowered,
     "tied_drift": case_tied_drift,
     "plateau_seed": case_plateau_seed,
+    "tied_drift_far": case_tied_drift_far,
+    "noisy_drift": case_noisy_drift,
 }
 
 
@@ -1007,13 +1076,13 @@ def check_case(case, result):
                     raise RuntimeError(f"{case.name}: the first tracker of burst {burst} ends with {end}, "
                                        f"{value} symbols decided intended")
         elif kind == "decoded":
-            check_decoded(case, result, value)
+            faults = decode_faults(case, result, value)
+            if faults:
+                raise RuntimeError(faults[0])
         elif kind == "decoded or listed":
             # a listed miss is printed and the case is still written
-            try:
-                check_decoded(case, result, value)
-            except RuntimeError as miss:
-                print(f"listed miss: {miss}")
+            for fault in decode_faults(case, result, value):
+                print(f"listed miss: {fault}")
         elif kind == "lowered":
             last_hop, symbols = value
             for hop, end in armed_ends(result):
@@ -1035,13 +1104,14 @@ def check_case(case, result):
                     raise RuntimeError(f"{case.name}: tracker {number} is at window position {position} at the "
                                        f"clear, past {tracker_module.APPLY_POSITION} intended")
         elif kind == "seed drift off":
+            least, most = value
             for number, burst in enumerate(case.bursts):
                 lines = [(record[0] >> 9) & 0x1F for hop in result.hops for record in hop.get("reports", [])
                          if not unassigned(record) and on_track(burst, hop["hop"], report_bin(record), 2)]
                 drift = (16 - lines[0]) * model.history_side.DRIFT_STEP if lines else None
-                if drift is None or drift - burst.drift != value:
+                if drift is None or not least <= drift - burst.drift <= most:
                     raise RuntimeError(f"{case.name}: burst {number} seeded with drift {drift}, "
-                                       f"{value} units off intended")
+                                       f"{least} to {most} units off intended")
         elif kind == "reports":
             hop, count = value
             found = [len(entry["reports"]) for entry in result.hops if entry["hop"] == hop and not entry["skipped"]]
@@ -1160,21 +1230,24 @@ def decision_match(decisions, bits):
     return best
 
 
-def check_decoded(case, result, least):
-    """Every tracker on a burst decodes with no error, the first one of each burst at least `least` bits."""
+def decode_faults(case, result, least):
+    """Trackers on a burst that decode with errors, then bursts whose first tracker decodes fewer than `least`
+    bits."""
+    faults = []
     decoded = [None] * len(case.bursts)
     for burst, decisions, _ in tracker_sessions(case, result):
         if burst is None:
             continue
         compared, errors = decision_match(decisions, case.bursts[burst].bits) if decisions else (0, 0)
         if errors:
-            raise RuntimeError(f"{case.name}: burst {burst} decoded with {errors} errors in {compared} bits")
+            faults.append(f"{case.name}: burst {burst} decoded with {errors} errors in {compared} bits")
         if decoded[burst] is None:
             decoded[burst] = compared
     decoded = [count or 0 for count in decoded]
     for number, count in enumerate(decoded):
         if count < least:
-            raise RuntimeError(f"{case.name}: burst {number} gives {count} bits, {least} intended")
+            faults.append(f"{case.name}: burst {number} gives {count} bits, {least} intended")
+    return faults
 
 
 def check_released(case, result, reason):

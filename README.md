@@ -194,8 +194,10 @@ The testbench that judges the design is the locked testbench in `tb/` with
 the patches in `bench/` (the band power reads, a `TRACK_LOSS` count of 0,
 `enable` cleared while a tracker is armed or before an armed tracker's
 first sample, the symbol timing of clean and noisy bursts, bursts seeded
-with a drift 2,048 units off, strong bursts on a plateau of best sums (a
-listed miss), and `TRACK_MAX_SYMBOLS` written below the running counts),
+with a drift 2,048 units off, strong bursts on a plateau of best sums,
+bursts seeded 1,024 to 2,048 units off their own drift, and weak drifting
+bursts with every hop computed (these three cases are listed misses), and
+`TRACK_MAX_SYMBOLS` written below the running counts),
 applied by
 `make bench-sources` to a copy in `build/bench/` that `design.json` names.
 
