@@ -193,11 +193,13 @@ measured the unchanged model on more bursts than section 7.1.10 had.
    T-6  minor    The loss floor is an absolute level: a burst of  Open. State the input scaling that the reset      Open; a level sweep in the burst
                  amplitude 200 in noise of 100 (33 dB Es/N0) is   floor assumes, or make the floor relative         matrix
                  released for loss after 8 symbols
-   T-7  serious  At 12 dB Es/N0, 1,000 bursts seeded on the       In part. The halved drift step of rule 4 needs    Bank test ``tracker_noisy_sign``;
-                 carrier: 42 errors in 102,872 bits (4.1e-4),     the sign of the first correction (tracker         open for the rest, tracker
-                 with one burst lost; half a bin and one row      arithmetic 7.1.7). Open for acquisitions that     arithmetic 7.1.10, 1,000 bursts a
-                 off, 6 lost (2.4e-3)                             lag in the pull-in or run off after a same-sign   point
-                                                                  step
+   T-7  serious  At 12 dB Es/N0, 1,000 bursts seeded on the       In part. The halved drift step of rule 4 needs    Bank tests ``tracker_noisy_sign``
+                 carrier: 42 errors in 102,872 bits (4.1e-4),     the sign of the first correction, and in track a  and ``tracker_noisy_fold``; case
+                 with one burst lost; half a bin and one row      decided error at the quotient limit gives way to  noisy_drift (a listed miss); open
+                 off, 6 lost (2.4e-3)                             a pair error of the other sign (tracker           for the rest, tracker arithmetic
+                                                                  arithmetic 7.1.5 and 7.1.7). Open for             7.1.10, 1,000 bursts a point
+                                                                  acquisitions that lag in the pull-in (8.7e-4
+                                                                  half a bin and one row off)
    ==== ======== ================================================ ================================================= ==================================
 
 7. Acquisition of strong and far-drifting bursts
@@ -208,8 +210,10 @@ tracker loops of section 6 were in the RTL. Run acquisition-01 records the
 studies. A-2 is mended in part in the tracker arithmetic (section 7.1.7,
 evident drift and the drift learned during the coarse search), and A-1 is
 open. Run acquisition-02 studied a further tracker change and plateau and
-drift-line rules on development branches, and run acquisition-03 more
-variants of the tracker loops. None of them is in this design.
+drift-line rules on development branches, and runs acquisition-03 and
+acquisition-04 more variants of the tracker loops and of the peak and
+drift-line rules. Of these only the sign test of rule 4 and the pair error
+in track (T-7) are in this design.
 
 .. table:: Acquisition review
 
@@ -224,7 +228,7 @@ variants of the tracker loops. None of them is in this design.
    A-2  serious  Clean bursts without drift found at hop 1,       The drift learned at the fourth product of the    Case tied_drift of the patched
                  where every line ties and line 0 arms each       coarse search and the evident drift at its end    testbench (``enable`` run);
                  tracker 2,048 units off: a burst is released     (seed_drift_far.py 35 of 400 lost, was 65). Open  bank tests ``tracker_drift_off``,
-                 for loss after 22 symbols without a bit          for the rest: the previous release loses 3 of     ``tracker_drift_learned``
-                                                                  400, and 19 matrix bursts that it decodes still
-                                                                  fail
+                 for loss after 22 symbols without a bit          for the rest: the previous release loses 3 of     ``tracker_drift_learned``; case
+                                                                  400, and 19 matrix bursts that it decodes still   tied_drift_far (``edges_b`` run),
+                                                                  fail                                              a listed miss
    ==== ======== ================================================ ================================================= ==================================

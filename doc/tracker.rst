@@ -223,7 +223,11 @@ At an end event, with ``(sr, si, ks) = norm(s)``:
    ``quotient(|cross8| >> 8, |dot8| >> 7)``, negative when ``cross8`` and
    ``dot8`` differ in sign, shifted right by 2 (arithmetic). It is about
    ``2^12 tan`` of the turn from the previous symbol to this one with the
-   data removed.
+   data removed. When that quotient is 32,767 and the ``cross`` of the pair
+   within the window (step 2) has the other sign than the decided error,
+   the decided error is replaced by
+   the pair's turn error shifted right by 1 (arithmetic) and limited to
+   -8,191 to 8,191.
 4. ``(dr, di)`` is stored as the new half with exponent ``E + kd``, and
    ``(sr >> 8, si >> 8)`` as the stored value.
 5. The level is the larger of ``ks`` and ``E + kd - m``, where ``m`` is the
@@ -336,7 +340,11 @@ event after the first.
    ends pull-in, which without a restart of the search is the case for a
    ``TRACK_ACQUIRE`` of 8 or more.
 3. Track. Every end event sends its decision, and the decided error drives
-   the loop at the tracking gains.
+   the loop at the tracking gains. A decided turn past about 63 degrees can
+   be a turn past half a bin folded to the other sign, which would push
+   the carrier further off, so where the pair within the window, which is
+   unambiguous to two bins, turns the other way, its error is taken at the
+   scale of the decided error (section 7.1.5).
 
 The coarse search gathers at the end events after the first window. With
 random data, only one of the two sets of pairs is free of phase changes:
@@ -567,7 +575,7 @@ armed on its frequency, as measured by the model's BER harness,
    ========= ============= ======== ========== ======= =========================
    Es/N0     Bits          Errors   Rate       Lost    Differential detection
    ========= ============= ======== ========== ======= =========================
-   10.7 dB   20,572        43       2.1e-3     1/200   4.0e-6
+   10.7 dB   20,574        78       3.8e-3     2/200   4.0e-6
    12.0 dB   20,575        0        0          0/200   6.5e-8
    13.5 dB   20,580        0        0          0/200   9.5e-11
    15.0 dB   20,585        0        0          0/200   9.2e-15
@@ -585,18 +593,18 @@ below the carrier's. It was measured by the model's BER harness,
    ========= ============= ======== ========== ======= =========================
    Es/N0     Bits          Errors   Rate       Lost    Differential detection
    ========= ============= ======== ========== ======= =========================
-   10.7 dB   20,582        190      9.2e-3     5/200   4.0e-6
-   12.0 dB   20,591        46       2.2e-3     1/200   6.5e-8
+   10.7 dB   20,587        94       4.6e-3     2/200   4.0e-6
+   12.0 dB   20,591        40       1.9e-3     1/200   6.5e-8
    15.0 dB   20,593        0        0          0/200   9.2e-15
    ========= ============= ======== ========== ======= =========================
 
 At 10.7 dB most of the errors fall in the lost bursts, whose acquisition
 failed.
 
-On 1,000 bursts a point the rate at 12 dB is above 1e-4 on two of the
-three draws below, because an acquisition fails now and then: one in a
-thousand with the seed on the carrier (seed 41) and seven in a thousand
-with the seed half a bin and one row off. The table below was measured by
+On 1,000 bursts a point the rate at 12 dB is below 1e-4 with the seed on
+the carrier and 8.7e-4 with the seed half a bin and one row off, where two
+acquisitions in a thousand fail and about one tracker in twenty enters track
+more than 0.3 bins off, whose first decisions can be wrong. The table below was measured by
 the model's BER harness with ``--esn0 12.0 --bursts 1000 --jobs 4`` and the
 seed and settings of each row. The 200-burst tables above are too small to
 show these rates at 12 dB.
@@ -606,9 +614,9 @@ show these rates at 12 dB.
    ============================================================= ========= ======== ========== =======
    Seeding (harness arguments)                                   Bits      Errors   Rate       Lost
    ============================================================= ========= ======== ========== =======
-   On the carrier (``--seed 21``)                                102,873   1        9.7e-6     0/1000
-   On the carrier (``--seed 41``)                                102,883   37       3.6e-4     1/1000
-   0.5 bins and one row off (``--seed 23 --seed-error 0.5``      102,872   290      2.8e-3     7/1000
+   On the carrier (``--seed 21``)                                102,872   1        9.7e-6     0/1000
+   On the carrier (``--seed 41``)                                102,883   3        2.9e-5     0/1000
+   0.5 bins and one row off (``--seed 23 --seed-error 0.5``      102,877   90       8.7e-4     2/1000
    ``--drift 2048 --drift-error 128``)
    ============================================================= ========= ======== ========== =======
 
@@ -625,7 +633,7 @@ and the ``--drift-error`` of each row.
    ================ ============= ======== ========== =======
    1,024 units      10,328        0        0          0/100
    1,408 units      10,326        0        0          0/100
-   2,048 units      10,302        580      5.6e-2     14/100
+   2,048 units      10,307        535      5.2e-2     13/100
    ================ ============= ======== ========== =======
 
 The loop reads the frequency error from the turn between two halves, which
@@ -636,7 +644,7 @@ drift far off moves the carrier during the coarse search, and the drift
 learned during the search, the drift step, the unwrapped first correction
 and the runs of the pull-in (section 7.1.7) follow it. With a seed drift
 2,048 units off, which arms a tracker with drift 0 on a carrier at the
-largest drift of the search, 14 of the 100 bursts above are still lost. The burst matrix of section 7.1.11 shows the
+largest drift of the search, 13 of the 100 bursts above are still lost. The burst matrix of section 7.1.11 shows the
 same limit, worst with the seed 1.25 bins behind the carrier.
 
 The study script ``tests/unit/tracker/seed_drift_far.py`` measures clean
@@ -705,3 +713,9 @@ steps of both signs, and with ``--noisy-burst 21000771``, burst 21000771 of
 the BER harness at 12 dB Es/N0 seeded on the carrier, whose coarse search
 ends on a saturated first correction of the other sign than its drift
 estimate. That run also fails unless every decision of the burst is right.
+The run ``--noisy-burst 41000914 --errors-most 2`` takes burst 41000914 of
+the same harness, which enters track about half a bin off, where a decided
+turn past the quotient limit folds to the wrong sign. It fails when more
+than two decisions are wrong (the slip that the pair error cannot prevent
+costs two). Both runs release the tracker in the second half of a window, so
+that no end event is in the engine at the release.

@@ -66,6 +66,7 @@ UNWRAP_HALF_TURN = 16384
 
 # Decision-directed correction in track
 DECIDED_SHIFT = 2
+DECIDED_LARGEST = QUOTIENT_LARGEST >> DECIDED_SHIFT
 
 # Modes
 PULL_IN = 0
@@ -195,14 +196,11 @@ def unit_turn(dot, cross, power_sum):
     return dot >> shift, cross >> shift
 
 
-def decided_error(real, imag, previous_real, previous_imag):
-    """About 2^12 tan of the turn from the previous symbol to this one, data removed."""
+def decided_quotient(real, imag, previous_real, previous_imag):
+    """About 2^14 tan of the turn from the previous symbol to this one, data removed: (size, negative)."""
     dot = real * previous_real + imag * previous_imag
     cross = imag * previous_real - real * previous_imag
-    size = quotient(abs(cross) >> 8, abs(dot) >> 7)
-    if (cross < 0) != (dot < 0):
-        size = -size
-    return size >> DECIDED_SHIFT
+    return quotient(abs(cross) >> 8, abs(dot) >> 7), (cross < 0) != (dot < 0)
 
 
 def imbalance(power_difference, power_sum):
@@ -613,6 +611,7 @@ class Tracker:
         dot, cross, power_sum, power_difference = pair_products(second_real, second_imag,
                                                                 half_real, half_imag)
         error = frequency_error(dot, cross, power_sum)
+        error_pair = error
         inner = imbalance(power_difference, power_sum)
 
         self.previous_half = (second_real, second_imag, block + second_shift)
@@ -664,8 +663,14 @@ class Tracker:
         # pull-in takes the largest error of the run's sign instead.
         if pulling and not skip and self.run and dot < 0 and (cross < 0) == self.run_negative:
             error = -QUOTIENT_LARGEST if cross < 0 else QUOTIENT_LARGEST
+        # A decided turn past about 63 degrees may have folded past half a
+        # bin. When the pair within the window turns the other way, its error,
+        # unambiguous to two bins, is taken at the decided error's scale.
         if tracking and decided:
-            error = decided_error(real, imag, previous_real, previous_imag)
+            size, negative = decided_quotient(real, imag, previous_real, previous_imag)
+            error = (-size if negative else size) >> DECIDED_SHIFT
+            if size == QUOTIENT_LARGEST and (cross < 0) != negative:
+                error = max(-DECIDED_LARGEST, min(DECIDED_LARGEST, error_pair >> 1))
             skip = False
 
         self.move = move

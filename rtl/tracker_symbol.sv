@@ -101,6 +101,7 @@ module tracker_symbol (
   localparam logic [3:0]         EVIDENT_PRODUCTS = 4'd5;
   localparam logic [3:0]         BAND_PRODUCTS    = 4'd4;
   localparam logic signed [15:0] UNWRAP_HALF_TURN = 16'sd16384;
+  localparam logic signed [15:0] DECIDED_LARGEST  = 16'sd8191;
 
   // Loop state fields: turns and lean while the coarse search gathers, loop
   // registers after it. tracker.sv reads the loop registers at the same bits.
@@ -352,6 +353,7 @@ module tracker_symbol (
   logic signed [9:0]  turn_dot;
   logic signed [9:0]  turn_cross;
   logic               divide_drift;
+  logic               pair_unwrap;
 
   // The drift product and the coarse sums are kept in the previous half,
   // idle after the pair products. The sizes stay in the accumulator for the
@@ -915,6 +917,7 @@ module tracker_symbol (
       divisor_sum      <= '0;
       divide_error     <= 1'b0;
       divide_drift     <= 1'b0;
+      pair_unwrap      <= 1'b0;
       steps            <= '0;
     end else begin
       unique case (state)
@@ -936,6 +939,7 @@ module tracker_symbol (
           previous_imag    <= {selected_symbol_imag, 8'd0};
           divisor_pair     <= 17'd1;
           after_difference <= 1'b0;
+          pair_unwrap      <= 1'b0;
           change           <= 1'b0;
           inner            <= '0;
           opposed          <= 1'b0;
@@ -1010,7 +1014,7 @@ module tracker_symbol (
               end else if (!is_end && !gathering) begin
                 state <= STORE;
               end else begin
-                group <= (is_end && tracking) ? GROUP_DIFFERENCE : GROUP_CROSS;
+                group <= (is_end && tracking && !error_largest) ? GROUP_DIFFERENCE : GROUP_CROSS;
                 state <= PRODUCTS;
               end
             end
@@ -1034,7 +1038,12 @@ module tracker_symbol (
                 end else begin
                   state <= STORE;
                 end
+              end else if (group == GROUP_CROSS && tracking && is_end && !deciding
+                           && accumulator[33] == error_negative) begin
+                group <= GROUP_DIFFERENCE;
+                state <= PRODUCTS;
               end else begin
+                pair_unwrap    <= (group == GROUP_CROSS) & tracking & is_end & ~deciding;
                 error_negative <= accumulator[33] ^ (deciding & dot_negative);
                 divide_error   <= 1'b1;
                 accumulator    <= 34'(magnitude_top);
@@ -1344,7 +1353,19 @@ module tracker_symbol (
     end
   end
 
-  assign correction = skip ? 16'sd0 : tracking ? signed_error >>> 2 : signed_error;
+  // A decided turn past about 63 degrees may have folded past half a bin.
+  // When the pair within the window turns the other way, its error takes
+  // the decided error's place at half scale.
+  logic signed [15:0] pair_half;
+  logic signed [15:0] tracked_error;
+
+  assign pair_half     = signed_error >>> 1;
+  assign tracked_error = !pair_unwrap             ? signed_error >>> 2
+                       : (pair_half > DECIDED_LARGEST)  ? DECIDED_LARGEST
+                       : (pair_half < -DECIDED_LARGEST) ? -DECIDED_LARGEST
+                       : pair_half;
+
+  assign correction = skip ? 16'sd0 : tracking ? tracked_error : signed_error;
 
   assign write_done       = (state == DONE);
   assign write_half       = (state == STORE);

@@ -223,6 +223,12 @@ expect fail tracker_flipped python3 tests/unit/tracker/run_bank.py --seed 5 --fl
 expect pass tracker_noisy_sign python3 tests/unit/tracker/run_bank.py --noisy-burst 21000771 \
   --build "$build/tracker/noisy_sign"
 
+# Burst 41000914 of the same harness enters track about half a bin off, where
+# a decided turn past 63 degrees folds to the wrong sign; the pair within the
+# window must take over, and the slip it cannot prevent costs two bits.
+expect pass tracker_noisy_fold python3 tests/unit/tracker/run_bank.py --noisy-burst 41000914 --errors-most 2 \
+  --build "$build/tracker/noisy_fold"
+
 # ----------------------------------------------------------------------------
 # Listed miss
 # ----------------------------------------------------------------------------

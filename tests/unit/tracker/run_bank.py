@@ -126,6 +126,24 @@ def model_records(samples, arms, release_at, settings):
     return records, placed, frequencies
 
 
+# The engine takes up to about 14 samples over an end event, and a release
+# before it finishes drops that window's decision, so the noisy burst is
+# released in the second half of a window, where the model and the bank agree.
+def settled_release(samples, arms, settings):
+    unit = tracker.Tracker(0)
+    _, _, frequency, drift = arms[0]
+    unit.arm(frequency, drift)
+    release_at = None
+    for index, (in_phase, quadrature) in enumerate(samples):
+        if not unit.gap and SETTLED_POSITIONS[0] <= unit.position <= SETTLED_POSITIONS[1]:
+            release_at = index
+        unit.sample(in_phase, quadrature, settings)
+    return release_at
+
+
+SETTLED_POSITIONS = (300, 500)
+
+
 def word(record):
     if record[0] == "bits":
         return (0x1 << 28) | (record[1] << 25) | (record[2] << 20) | record[3]
@@ -180,6 +198,8 @@ def main():
                         help="arm every tracker with its seed drift this far off the burst's")
     parser.add_argument("--noisy-burst", type=int, metavar="SEED",
                         help="one burst of the bit error rate harness at 12 dB Es/N0, decoded without error")
+    parser.add_argument("--errors-most", type=int, default=0, metavar="BITS",
+                        help="bit errors allowed in the burst of --noisy-burst")
     parser.add_argument("--flip-model-bit", action="store_true",
                         help="corrupt one model record, to see the comparison fail")
     arguments = parser.parse_args()
@@ -193,7 +213,7 @@ def main():
     if arguments.noisy_burst is not None:
         SETTINGS[:] = [tracker.GAIN_RESET, tracker.ACQUIRE_RESET, 0xFF00, 0x0000]
         samples, arms, sent = build_noisy(arguments.noisy_burst, 12.0)
-        release_at = len(samples) - 1
+        release_at = settled_release(samples, arms, tracker.Settings(*SETTINGS))
     else:
         samples, arms, sent = build(arguments.seed, arguments.drift_off)
         release_at = SAMPLES - 1500
@@ -270,8 +290,9 @@ def main():
             errors, start = bursts.best_match(bits, decoded, overhang=24) if decoded else (0, None)
             print(f"  burst on tracker {number}: {len(decoded)} of {len(bits)} bits decoded, "
                   f"{errors} errors")
-            if arguments.noisy_burst is not None and (errors or len(decoded) < len(bits) // 2):
-                print("  the burst of the harness must decode without error")
+            if arguments.noisy_burst is not None and (errors > arguments.errors_most
+                                                      or len(decoded) < len(bits) // 2):
+                print(f"  the burst of the harness must decode with at most {arguments.errors_most} errors")
                 failed = True
 
     print("BANK TEST FAIL" if failed else "BANK TEST PASS")

@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+# =============================================================================
+# loop_study.py : tracker model outcomes burst by burst
+# =============================================================================
+
+import argparse
+import importlib.util
+import json
+import math
+import multiprocessing
+import pathlib
+import sys
+
+import numpy as np
+
+HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE))
+
+import bursts  # noqa: E402
+import test_model_bursts  # noqa: E402
+
+# Far draw, as seed_drift_far.py
+FAR_BURSTS = 400
+FAR_SEED = 1_000_000
+
+# Matrix seeds, as test_model_bursts.py
+MATRIX_SEEDS = (1000, 5000)
+
+# BER draws, as ber_curve.py: name, Es/N0, seed, seed error, drift, drift error
+BER_DRAWS = (("b21", 12.0, 21, 0.0, 0, 0),
+             ("b41", 12.0, 41, 0.0, 0, 0),
+             ("b23", 12.0, 23, 0.5, 2048, 128),
+             ("b31", 10.7, 31, 0.0, 0, 0),
+             ("b33", 10.7, 33, 0.5, 2048, 128))
+BER_BURSTS = 1000
+BER_AMPLITUDE = 1500.0
+BER_SYMBOLS = 128
+LOST_SHARE = 0.2
+
+MODEL = None
+
+
+def load(path):
+    global MODEL
+    spec = importlib.util.spec_from_file_location("tracker", path)
+    MODEL = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(MODEL)
+
+
+def decode(signal, frequency, drift, settings):
+    unit = MODEL.Tracker(0)
+    unit.arm(frequency & MODEL.WORD_MASK, drift & MODEL.WORD_MASK)
+    records = []
+    first = None
+    for index, (in_phase, quadrature) in enumerate(bursts.quantize(signal)):
+        new = unit.sample(in_phase, quadrature, settings)
+        if first is None and any(record[0] == "bits" for record in new):
+            first = (index + 1) / bursts.SYMBOL_SAMPLES
+        records += new
+        if not unit.active:
+            break
+    if unit.active:
+        records += unit.release(MODEL.DISABLED)
+    return bursts.record_bits(records), first
+
+
+def far(seed):
+    rng = np.random.default_rng(seed)
+    seed_drift = 2048 if seed % 2 else -2048
+    frequency = int(rng.integers(0, 1 << 32))
+    seed_error = rng.uniform(-0.5, 0.5)
+    amplitude = rng.uniform(1050.0, 1950.0)
+    offset = int(rng.integers(0, bursts.SYMBOL_SAMPLES))
+    signal, sent = bursts.burst(rng, 72, offset, frequency, 0, amplitude=amplitude, sigma=0.0)
+    received, _ = decode(signal, frequency + round(seed_error * bursts.BIN), seed_drift, MODEL.Settings())
+    received = received[:16]
+    return seed, int(len(received) == 16 and bursts.best_match(sent, received)[0] == 0)
+
+
+def matrix(case):
+    sigma, true_drift, drift_error, seed_error, offset, seed = case
+    rng = np.random.default_rng(seed)
+    frequency = int(rng.integers(0, 1 << 32))
+    signal, sent = bursts.burst(rng, test_model_bursts.SYMBOLS, offset, frequency, true_drift, sigma=sigma)
+    received, first = decode(signal, frequency + round(seed_error * bursts.BIN), true_drift - drift_error,
+                             MODEL.Settings())
+    decoded = len(received) >= 16 and bursts.best_match(sent, received, overhang=2)[0] == 0
+    in_time = decoded and first is not None and first <= test_model_bursts.FIRST_RECORD_SYMBOLS
+    return seed, int(decoded) + int(in_time)
+
+
+def ber(job):
+    esn0_db, seed, seed_error, drift, drift_error = job
+    rng = np.random.default_rng(seed)
+    sigma = math.sqrt(BER_AMPLITUDE ** 2 * bursts.SYMBOL_SAMPLES / (2.0 * 10.0 ** (esn0_db / 10.0)))
+    frequency = int(rng.integers(0, 1 << 32))
+    offset = int(rng.integers(0, bursts.SYMBOL_SAMPLES))
+    signal, sent = bursts.burst(rng, BER_SYMBOLS, offset, frequency, drift,
+                                amplitude=BER_AMPLITUDE / math.sqrt(2.0), sigma=sigma)
+    received, _ = decode(signal, frequency + round(seed_error * bursts.BIN), drift - drift_error,
+                         MODEL.Settings(loss=0xFF00, max_symbols=0))
+    if not received:
+        return seed, (0, 0)
+    errors, start = bursts.best_match(sent, received, overhang=2)
+    return seed, (errors, min(len(received), len(sent) - start))
+
+
+def ber_kept(outcome):
+    errors, bits = outcome
+    return bits > 0 and errors <= LOST_SHARE * bits
+
+
+def run(arguments):
+    results = {}
+    with multiprocessing.Pool(arguments.jobs, initializer=load, initargs=(arguments.model,)) as pool:
+        outcomes = pool.map(far, [FAR_SEED + burst for burst in range(FAR_BURSTS)], chunksize=4)
+        results["far"] = {str(seed): value for seed, value in outcomes}
+        lost = sum(1 for value in results["far"].values() if not value)
+        print(f"far: {lost} of {FAR_BURSTS} lost", flush=True)
+
+        for matrix_seed in MATRIX_SEEDS:
+            outcomes = pool.map(matrix, test_model_bursts.matrix(matrix_seed), chunksize=4)
+            name = f"mx{matrix_seed}"
+            results[name] = {str(seed): value for seed, value in outcomes}
+            decoded = sum(1 for value in results[name].values() if value)
+            in_time = sum(1 for value in results[name].values() if value == 2)
+            print(f"matrix {matrix_seed}: {decoded} of {len(outcomes)} decoded, {in_time} in time", flush=True)
+
+        for name, esn0_db, seed, seed_error, drift, drift_error in BER_DRAWS:
+            jobs = [(esn0_db, seed * 1_000_000 + burst, seed_error if burst % 2 else -seed_error, drift, drift_error)
+                    for burst in range(BER_BURSTS)]
+            outcomes = pool.map(ber, jobs, chunksize=4)
+            results[name] = {str(seed): list(value) for seed, value in outcomes}
+            errors = sum(value[0] for value in results[name].values())
+            bits = sum(value[1] for value in results[name].values())
+            lost = sum(1 for value in results[name].values() if not ber_kept(value))
+            print(f"{name} {esn0_db} dB: {errors} errors in {bits} bits ({errors / max(bits, 1):.2e}), {lost} lost",
+                  flush=True)
+    return results
+
+
+def compare(results, reference, label):
+    for name in results:
+        if name not in reference:
+            continue
+        if name.startswith("b"):
+            lost = [seed for seed, value in results[name].items()
+                    if ber_kept(reference[name][seed]) and not ber_kept(value)]
+            worse = [seed for seed, value in results[name].items() if value[0] > reference[name][seed][0]]
+            print(f"{name} against {label}: {len(lost)} lost that it keeps {lost[:8]}, "
+                  f"{len(worse)} with more errors")
+        else:
+            lost = [seed for seed, value in results[name].items() if reference[name][seed] and not value]
+            print(f"{name} against {label}: {len(lost)} lost that it decodes {lost[:12]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="outcome of every burst of the far, matrix and BER draws")
+    parser.add_argument("model", help="tracker model file")
+    parser.add_argument("--out", help="JSON file for the outcomes")
+    parser.add_argument("--reference", nargs="*", default=[], help="JSON files of earlier outcomes to compare with")
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+
+    results = run(arguments)
+    if arguments.out:
+        pathlib.Path(arguments.out).write_text(json.dumps(results))
+    for path in arguments.reference:
+        compare(results, json.loads(pathlib.Path(path).read_text()), path)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
