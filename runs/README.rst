@@ -69,6 +69,7 @@ folder under its name.
    acquisition-03   4f0a8a1+   model   -         -          -         -          -         -          acquisition-03.rst
    antenna-01       bcf881c    final   +0.222    0.000      +0.069    0          -         -          antenna-01.rst
    release-16       ecec71c    final   +0.209    0.000      +0.070    0          0         1,091,558  release-16.rst
+   acquisition-04   5cefc9d+   model   -         -          -         -          -         -          acquisition-04.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -127,6 +128,9 @@ antenna-01 is the flow of bcf881c to its GDS, stopped in the sign-off run,
 and the stricter antenna check on that GDS; its WNS and hold are the flow's
 own figures of the final database. release-16 is release 1.6, one
 uninterrupted ``make signoff`` of ecec71c, with a diode at each SRAM pin.
+acquisition-04 is a study of tracker-loop variants and of peak and
+drift-line rules in copies of the model, whose pair error in track landed
+with its RTL in b2a785e.
 flat-probe-14 is
 the flat timing check on a copy of release-14's final
 database from which the place stage's new step removed the unloaded

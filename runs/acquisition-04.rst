@@ -1,0 +1,187 @@
+===============================================================================
+Run acquisition-04: the folded decided error, far drift and plateaus
+===============================================================================
+
+1. Causes
+=========
+
+Three faults of release 1.6 were traced in copies of the model: bursts
+seeded 1,024 to 2,048 units off their drift are lost where release 1.4's
+tracker decoded them, bursts at 12 dB Es/N0 decode with bit errors, and
+strong bursts are seeded two bins or more below their carrier.
+
+- Folded decided error (12 dB). At the hand-over from pull-in to track the
+  carrier is on average 0.09 bins off (rms 0.12) in the draw of seed 23
+  (seed half a bin and one row off), and 50 of the 1,000 trackers enter
+  track more than 0.3 bins off. There the decided turn is 55 to 100
+  degrees, and with noise it passes 90 degrees now and then. The decided
+  error then comes out at its limit with the wrong sign, one track pass
+  kicks the frequency 0.125 bins and the drift 256 units the wrong way, and
+  the tracker slips a bin. The pair error of the same window has the right
+  sign, since it is unambiguous to two bins. In burst 23000405 the carrier
+  was 0.348 bins off at symbol 25 and the correction -8,192; after the
+  slip the burst decoded 41 errors in 103 bits.
+- Edge half in the drift products (far drift). When a window starts 32 to
+  224 samples (modulo 256) off a symbol start, the half that holds the
+  symbol edge is turned by about 45 degrees for each bin of carrier offset
+  whenever the data changes there, and the two half turns that share that
+  half take the offset with opposite signs. A drift product compares a
+  turn with the same set's turn a window earlier, so once the carrier is
+  about a bin off the fold of a quarter turn mirrors a 22.5 degree product
+  to -22.5 degrees. In far burst 1000001 the folded products were
+  -21, -24, 17, 28, 19, 27, 20, 25, 20, 25, -10, -35, -38 and -7 degrees
+  (right sign positive), so they did not agree and no drift step was
+  taken. The sum of the two half turns around the edge half, the turn
+  between like halves a symbol apart, is free of that offset, and the
+  products of such full turns a window apart read 45 degrees in every
+  window of that burst. Burst 1000186 learned four mirrored products of
+  -22 degrees, the wrong sign.
+- Tied lines and plateaus (strong bursts). Every first report of a strong
+  burst in the study below came at hop 3, where row 28 holds no code (the
+  mean was 0 at hop 0) and rows 29 to 31 have offset 0 on every line, so
+  all 32 line sums are equal and line 0 seeds a drift of +2,048 whatever
+  the burst's own drift. The lowest bin of the plateau of equal best sums
+  lies 1 to 4 bins below the carrier. The two offsets partly cancel, so
+  mending either alone loses bursts of one drift sign (run acquisition-02
+  saw the same).
+
+2. Change
+=========
+
+In track, when the decided quotient is 32,767 and the ``cross`` of the pair
+within the window has the other sign than the decided error, the decided
+error is replaced by the pair's turn error shifted right by 1 and limited to
+-8,191 to 8,191 (tracker arithmetic, sections 7.1.5 and 7.1.7). The RTL
+forms the pair's ``cross`` in track only after a decided quotient of
+32,767, and divides it only when the signs differ. It adds one flop to the
+shared engine and no tracker state. The bank runs that the tracker
+arithmetic quotes still give a longest event of 153 cycles and longest
+waits of 911 and 954 cycles.
+
+The table below gives the model before and after the change, from
+``tests/unit/tracker/loop_study.py model/tracker.py --jobs 6`` at 5cefc9d
+and b2a785e. The 12 dB rows agree with ``ber_curve.py --esn0 12.0 --bursts
+1000`` at the same seeds, which was run on the changed model.
+
+.. table:: Tracker model before and after the pair error in track
+
+   ======================================================= ============== ==============
+   Draw (loop_study.py)                                    5cefc9d        b2a785e
+   ======================================================= ============== ==============
+   Far, 400 bursts seeded 2,048 units off, lost            35             35
+   Matrix, seed 1000, decoded of 720                       699            699
+   Matrix, seed 5000, decoded of 720                       692            692
+   12 dB on the carrier, seed 21, errors and lost          1, 0           1, 0
+   12 dB on the carrier, seed 41, errors and lost          37, 1          3, 0
+   12 dB, half a bin and a row off, seed 23                290, 7         90, 2
+   10.7 dB on the carrier, seed 31                         344, 8         142, 3
+   10.7 dB, half a bin and a row off, seed 33              959, 22        530, 11
+   ======================================================= ============== ==============
+
+Burst by burst, the change loses no far or matrix burst and no 12 dB burst
+that the model of 5cefc9d decodes. At 10.7 dB it loses bursts 33000232,
+33000251 and 33000504, which that model decoded with 1, 19 and 12 errors
+in about 117 bits (release 1.4's model decoded 33000504 with 2 errors),
+and gains 14 bursts of the same draw. On the 200-burst table of tracker
+arithmetic 7.1.10 (seed 2) the 10.7 dB point went from 43 errors and one
+lost burst to 78 and two. Burst 33000232 shows the misfire: the carrier was
+0.16 bins off when noise at 10.7 dB turned the pair past 45 degrees the
+other way. The 12 dB rate half a bin and one row off stays above 1e-4. Two
+of its losses come from the coarse search (23000955 learns a drift step of
++12,366 from noise at the fourth product, 23000461 takes a quarter move
+and pulls in half a symbol off), and most of its other errors fall in the
+first decisions of track, which depend only on where the pull-in left the
+carrier.
+
+The bank test ``tracker_noisy_fold`` (``run_bank.py --noisy-burst 41000914
+--errors-most 2``) takes burst 41000914 of the BER harness, which enters
+track 0.53 bins off. With the RTL and model of 5cefc9d it failed with "101
+of 128 bits decoded, 26 errors", and with the change it passed with 2
+errors and every record and NCO word equal to the model's. The noisy bank
+runs now release the tracker in the second half of a window, found by a
+model pass, because a release while the engine works on an end event drops
+that window's decision in the RTL and not in the model (the first run of
+the new test released at the burst's last sample and differed from the
+model in its last record only). ``make unit`` passed 50 of 50 and ``make
+bench`` 16 of 16, and ``make cases`` changed the expected records of
+sustained, acquisition, plateau_seed and noisy_drift. In plateau_seed the
+first tracker of burst 0 now decodes 4 errors in 18 bits, where it decoded
+2 in 19. noisy_drift still decodes 2 errors in 19 bits, so both stay
+listed misses.
+
+3. Variants not taken
+=====================
+
+The variants below were measured with the draws of ``loop_study.py`` on
+copies of the model outside the repository. The targets were the bursts
+that release 1.4's or release 1.6's model decodes (all 400 far bursts and
+718 of each matrix draw).
+
+.. table:: Model variants: far lost of 400, matrix decoded, 12 dB errors and lost
+
+   ========================================================== ===== =========== ========= ========= ==========
+   Variant                                                    Far   Matrix      Seed 21   Seed 41   Seed 23
+   ========================================================== ===== =========== ========= ========= ==========
+   Release 1.6 (5cefc9d)                                      35    699, 692    1, 0      37, 1     290, 7
+   Pair error in track (taken, b2a785e)                       35    699, 692    1, 0      3, 0      90, 2
+   Two full-turn chains in the coarse search                  0     716, 719    1, 0      0, 0      290, 7
+   Chains and the pair error in track                         0     716, 719    1, 0      0, 0      90, 2
+   Chains, pair error, decided error for the last 4 pull-in   0     716, 719    0, 0      1, 0      159, 4
+   symbols
+   Same for the last 8 pull-in symbols                        0     713, 715    34, 1     1, 0      271, 7
+   Pull-in gains not slowed                                   24    702, 701    3,334, 81 3,401, 82 3,140, 76
+   Pull-in gains halved only                                  35    700, 693    251, 6    200, 5    432, 11
+   Drift products only where both unit turns have ``dot > 0``  38    666, 665    40, 1     167, 4    408, 10
+   ========================================================== ===== =========== ========= ========= ==========
+
+The full-turn chains pair the half turns around each half, form the product
+of two full turns a window apart, and learn the drift step mid-search from
+a run of four such products within about 12 degrees of their sum. They
+decode every far burst and every matrix burst of seed 5000 that release 1.4
+or 1.6 decodes, but lose matrix bursts 1351, 1497, 1533 and 1538 of seed
+1000 (1497 is decoded by release 1.6). They need about 95 to 120 flops and
+about 12 more products at each search event in each tracker, 760 to 960
+flops in the bank, while the die has about 9,700 um2 of scan-netlist area
+left below the row that would take it over its ceiling (floorplan rule,
+planned die of release-15 less the 4,538 um2 that the sign test saved). A
+single chain chosen by the lean (one flop) lost 21 far bursts and decoded
+688 and 683 matrix bursts, since the lean is wrong in 10 to 15% of clean
+far bursts at windows 1 and 2.
+
+The plateau and drift-line rules were measured at the top level on 144
+random placements of two bursts 20 dB and 30 dB above the noise, with the
+drift drawn from -1,920 to 2,048 units, counting per burst whether its
+first tracker decoded 16 bits without error. The table gives 20 dB / 30 dB
+of 288 bursts.
+
+.. table:: Peak and drift-line rules, first tracker decoded (20 dB / 30 dB)
+
+   ============================================================= ============ =================
+   Rule                                                          Lost         First tracker ok
+   ============================================================= ============ =================
+   Lowest bin, line 0 on a tie (release 1.6)                     26 / 21      181 / 184
+   Middle of a bridged run, line 16 where every line ties        26 / 8       228 / 268
+   Middle of a plain run, line 16 where every line ties          22 / 11      205 / 239
+   ============================================================= ============ =================
+
+Both middle rules decode more bursts of the uniform drift, but with line 16
+on a tie a burst drifting 2,048 units is seeded 2,048 units off, and on
+the 144 placements at +2,048 units the plain rule left 31 and 9 bursts
+lost, where the present rule seeds them exactly (5 and 2 lost on 48
+placements). The remaining losses are the far-drift fault above. In RTL
+the plain rule took 34 flops in ``peak_allocator`` and the full-tie test
+16 in ``drift_search``, and Yosys of the two modules alone at ``LANES = 2``
+gave 5,307 um2 and 4,418 um2 more cells, so the rules and a far-drift mend
+cannot both fit the die as built. The cases acquisition, edges_a, edges_b
+and config needed new stimuli under the middle rule, and sustained decoded
+2 wrong bits of 8 on a burst now seeded 0.28 bins off. None of this is in
+the repository.
+
+4. Not run
+==========
+
+The change is not laid out: no synthesis, gate-level simulation, flow or
+sign-off run was made of b2a785e outside CI, so its area and timing are not
+measured. The far-drift and plateau faults stay open (design review A-1
+and A-2), and the 12 dB rate with the seed half a bin and one row off is
+8.7e-4 (T-7).

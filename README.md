@@ -52,6 +52,12 @@ The 1e-4 bit error rate asked of a tracker seeded from a detection is not
 met on every draw, and the tracker still loses bursts that release 1.4's
 tracker decoded when the seed drift is 2,048 units off (open items below).
 
+The commits after ecec71c are not laid out, and release 1.6 (ecec71c, run
+release-16) is the last finished layout. They add the pair error that
+takes the place of a folded decided error in track (b2a785e; tracker
+arithmetic, section 7.1.7; run acquisition-04), the testbench cases
+`tied_drift_far` and `noisy_drift` (listed misses), and documents.
+
 Release 1.3, release 1.2's database with the band power registers as ECO 1,
 was set aside before its routing closed (records eco1-01 and eco1-02). Its
 patches and stage scripts stay in `eco/eco1/`, outside the build and CI,
@@ -292,12 +298,16 @@ Open, and not items of the sign-off command:
   `tracker_falling` kills 24, and `doc/mutants.rst` argues that the other
   five cannot change an output; the argument for 92 rests on the engine's
   measured service time, not on a proof.
-- At 12 dB Es/N0 the tracker model of this checkout makes 9.7e-6 bit
-  errors with the seed on the carrier in the draw of seed 21 but 3.6e-4 in
-  that of seed 41, and 2.8e-3 with the seed half a bin and one row off, on
-  1,000 bursts each, with 0, 1 and 7 bursts lost (tracker arithmetic,
-  section 7.1.10), so the 1e-4 asked of it is not met (design review T-7).
-  Release 1.5's model made 4.1e-4 on the draw of seed 21.
+- At 12 dB Es/N0 the tracker model of this checkout makes 9.7e-6 and
+  2.9e-5 bit errors with the seed on the carrier (draws of seeds 21 and
+  41), but 8.7e-4 with the seed half a bin and one row off, on 1,000 bursts
+  each, with 0, 0 and 2 bursts lost (tracker arithmetic, section 7.1.10),
+  so the 1e-4 asked of it is not met from every seed (design review T-7).
+  Release 1.6's model made 3.6e-4 and 2.8e-3 on the last two draws. The
+  pair error that mends the folded decided error in track loses bursts at
+  10.7 dB that release 1.6 decodes (2 of 200 lost on the carrier, where
+  release 1.6 lost 1; run acquisition-04), and the testbench case
+  `noisy_drift` stays a listed miss.
 - A review of the new tracker loops found four open cases in the model
   (design review, section 6): a restart of the coarse search drops an
   agreeing drift estimate (T-1), the first correction shrinks past about a
@@ -308,16 +318,22 @@ Open, and not items of the sign-off command:
   listed miss of `make unit`). 19 of them are decoded by release 1.4's
   tracker model, and of 400 clean bursts seeded 2,048 units off
   (`seed_drift_far.py`) 35 are lost against its 3 (design review A-2, run
-  acquisition-01). Run acquisition-03 found no change of the tracker
-  loops that decodes more of them without losing bursts that release 1.5
-  decodes.
+  acquisition-01). The testbench case `tied_drift_far` shows one such
+  burst at the top level and is a listed miss. Run acquisition-04 traced
+  the cause to the half that holds the symbol edge, which mirrors the
+  drift products once the carrier is about a bin off; products of full
+  turns decode all 400 far bursts in the model but need about 100 flops in
+  each tracker, more than the die can take under its ceiling, so no change
+  was made.
 - A burst strong enough to saturate the codes over several bins is peaked
   at the lowest bin of the plateau of best sums, which can seed its
   tracker up to three bins below the carrier (design review A-1). Peaking
   the middle of the plateau lost more bursts of random drift in the model
   (run acquisition-01). With tied drift lines taken from line 16 it lost
-  fewer of those but most of the bursts that drift 2,048 units (run
-  acquisition-02), so the peak rule is unchanged. The testbench case
+  fewer of those but most of the bursts that drift 2,048 units (runs
+  acquisition-02 and acquisition-04, where both rules together decoded
+  more bursts of random drift but still lost those that drift 2,048 units,
+  and took about 9,700 um2 of cells), so the peak rule is unchanged. The testbench case
   `plateau_seed` is a listed miss: it reports the design's decoding faults
   on such a burst as notes and fails once there are none.
 - A tracker assigned after `enable` is cleared holds the input from its
