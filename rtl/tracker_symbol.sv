@@ -1356,14 +1356,13 @@ module tracker_symbol (
   // A decided turn past about 63 degrees may have folded past half a bin.
   // When the pair within the window turns the other way, its error takes
   // the decided error's place at half scale.
-  logic signed [15:0] pair_half;
   logic signed [15:0] tracked_error;
+  logic               pair_limited;
 
-  assign pair_half     = signed_error >>> 1;
-  assign tracked_error = !pair_unwrap             ? signed_error >>> 2
-                       : (pair_half > DECIDED_LARGEST)  ? DECIDED_LARGEST
-                       : (pair_half < -DECIDED_LARGEST) ? -DECIDED_LARGEST
-                       : pair_half;
+  assign pair_limited  = error[14] | (error_negative & (&error[13:0]));
+  assign tracked_error = !pair_unwrap  ? signed_error >>> 2
+                       : !pair_limited ? signed_error >>> 1
+                       : error_negative ? -DECIDED_LARGEST : DECIDED_LARGEST;
 
   assign correction = skip ? 16'sd0 : tracking ? tracked_error : signed_error;
 
