@@ -319,6 +319,10 @@ floorplan-check-test: $(FLOW_BUILD)/place.odb
 	! openroad -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/tests/keepout.odb \
 	  > $(FLOW_BUILD)/tests/keepout.txt
 	grep '^FAIL  keepout_cells' $(FLOW_BUILD)/tests/keepout.txt
+	openroad -python -exit tests/cases/bad_floorplan.py $< grown $(FLOW_BUILD)/tests/grown.odb
+	! openroad -python -exit scripts/check_floorplan.py $(FLOW_BUILD)/tests/grown.odb \
+	  > $(FLOW_BUILD)/tests/grown.txt
+	grep '^FAIL  die_area' $(FLOW_BUILD)/tests/grown.txt
 
 # Synthesis through global placement on the full design, then the early
 # sign-off of constraints and the floorplan check. CI runs it with 8 threads.

@@ -109,7 +109,26 @@ first tracker of burst 0 now decodes 4 errors in 18 bits, where it decoded
 2 in 19. noisy_drift still decodes 2 errors in 19 bits, so both stay
 listed misses.
 
-3. Variants not taken
+3. Area
+=======
+
+``.ci/run`` on a clean clone of b2a785e passed 7 of 7 steps, but its flow
+step sized a core of 439 rows, a die of 2,556.96 x 1,704.78 um (4,359,054
+um2), over the ceiling of 4,345,000 um2. The floorplan stage of that run
+reported 798,149 um2 of cells, against 786,767 um2 for 5cefc9d
+(``make synth floorplan THREADS=8`` in a clone). The clamp of the pair
+error had been written as two 16-bit signed compares. In d3eb33a it is
+taken from the quotient's top bits, the same function, and the same
+commands gave 791,496 um2 and release 1.6's die of 438 rows, which leaves
+about 4,970 um2 of scan-netlist area before row 439. The bank runs
+noisy_fold, noisy_sign, seed 7 and aligned with every seed drift off passed
+on d3eb33a. The floorplan check had no item for the die, so CI passed on
+the larger die. It now compares the die with the ``die_area_um2`` goal of
+the sign-off limits (floorplan document, section 9), and on the placed
+database of b2a785e it reports "FAIL die_area 4,359,054 um2, ceiling
+4,345,000 um2".
+
+4. Variants not taken
 =====================
 
 The variants below were measured with the draws of ``loop_study.py`` on
@@ -177,11 +196,10 @@ and config needed new stimuli under the middle rule, and sustained decoded
 2 wrong bits of 8 on a burst now seeded 0.28 bins off. None of this is in
 the repository.
 
-4. Not run
+5. Not run
 ==========
 
-The change is not laid out: no synthesis, gate-level simulation, flow or
-sign-off run was made of b2a785e outside CI, so its area and timing are not
-measured. The far-drift and plateau faults stay open (design review A-1
+The change is not laid out: no gate-level simulation, flow past placement
+or sign-off run was made of it, so its timing is not measured. The far-drift and plateau faults stay open (design review A-1
 and A-2), and the 12 dB rate with the seed half a bin and one row off is
 8.7e-4 (T-7).

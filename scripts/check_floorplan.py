@@ -6,7 +6,9 @@
 #     openroad -python -exit scripts/check_floorplan.py build/flow/place.odb
 
 import fnmatch
+import pathlib
 import sys
+import tomllib
 
 import odb
 
@@ -27,6 +29,11 @@ KEEPOUT_HEIGHT = PLAN["keepout_height"]
 KEEPOUT_HALO = PLAN["keepout_halo"]
 MACRO_HALO = PLAN["macro_halo"]
 CHAINS = 8
+
+# The die goal of the sign-off limits, which the floorplan rule must stay
+# under: a row more of core is about 19,000 um2 of die.
+LIMITS = pathlib.Path(__file__).resolve().parents[1] / "signoff" / "cotopaxi_unbd.limits.toml"
+DIE_FIGURE = "die_area_um2"
 
 # The planned utilization is reached after the tree and repair. At placement
 # the cells other than buffers, which synthesis' buffers were removed from,
@@ -112,6 +119,26 @@ def check_outline(block, dbu):
     item("outline", abs(ratio - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
          f"{width:.2f} x {height:.2f} um, ratio {ratio:.4f} against {ASPECT}")
     return die
+
+
+def die_ceiling():
+    try:
+        goals = tomllib.loads(LIMITS.read_text()).get("goal", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        return None, f"cannot read {LIMITS.name}: {error}"
+    ceilings = [goal.get("max") for goal in goals if goal.get("figure") == DIE_FIGURE]
+    if len(ceilings) != 1 or not isinstance(ceilings[0], (int, float)):
+        return None, f"{LIMITS.name} holds {len(ceilings)} {DIE_FIGURE} goals with a max, one needed"
+    return ceilings[0], None
+
+
+def check_die_area(die):
+    die_area = area(die)
+    ceiling, problem = die_ceiling()
+    if ceiling is None:
+        item("die_area", False, problem)
+        return
+    item("die_area", die_area <= ceiling, f"{die_area:,.0f} um2, ceiling {ceiling:,.0f} um2 ({LIMITS.name})")
 
 
 def planned_keepout(die):
@@ -437,6 +464,7 @@ def main(path):
     dbu = block.getDbUnitsPerMicron()
 
     die = check_outline(block, dbu)
+    check_die_area(die)
     keepout = planned_keepout(die)
     check_utilization(block, dbu, keepout)
     check_keepout(block, tech, dbu, keepout)

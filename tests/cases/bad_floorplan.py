@@ -5,6 +5,7 @@
 # Each fault must make scripts/check_floorplan.py fail on the item named:
 #     rotated   u_history0 turned from R0 to MX        macro *u_history_store*u_history0*
 #     keepout   a placed cell moved into the keep-out   keepout_cells
+#     grown     die two rows higher at the same ratio   die_area
 #
 # Run with OpenROAD's Python:
 #     openroad -python -exit tests/cases/bad_floorplan.py PLACED.odb FAULT OUT.odb
@@ -36,7 +37,16 @@ def keepout(block):
     raise SystemExit("bad_floorplan: no placed cell found")
 
 
-FAULTS = {"rotated": rotate, "keepout": keepout}
+def grown(block):
+    die = block.getDieArea()
+    rows = 2 * 3780 * block.getDbUnitsPerMicron() // 1000
+    height = die.yMax() - die.yMin() + rows
+    width = die.xMax() - die.xMin() + rows * 3 // 2
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMin() + width, die.yMin() + height))
+    return block.getName()
+
+
+FAULTS = {"rotated": rotate, "keepout": keepout, "grown": grown}
 
 
 def main(source, fault, target):

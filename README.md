@@ -54,9 +54,12 @@ tracker decoded when the seed drift is 2,048 units off (open items below).
 
 The commits after ecec71c are not laid out, and release 1.6 (ecec71c, run
 release-16) is the last finished layout. They add the pair error that
-takes the place of a folded decided error in track (b2a785e; tracker
-arithmetic, section 7.1.7; run acquisition-04), the testbench cases
-`tied_drift_far` and `noisy_drift` (listed misses), and documents.
+takes the place of a folded decided error in track (b2a785e, with its
+limit made smaller in d3eb33a so that the floorplan rule keeps release
+1.6's die of 438 rows; tracker arithmetic, section 7.1.7; run
+acquisition-04), the testbench cases `tied_drift_far` and `noisy_drift`
+(listed misses), a floorplan check item that holds the die to the
+`die_area_um2` goal, and documents.
 
 Release 1.3, release 1.2's database with the band power registers as ECO 1,
 was set aside before its routing closed (records eco1-01 and eco1-02). Its
