@@ -6,7 +6,6 @@
 import argparse
 import importlib.util
 import json
-import math
 import multiprocessing
 import pathlib
 import sys
@@ -16,10 +15,12 @@ import numpy as np
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
+import ber_curve  # noqa: E402
 import bursts  # noqa: E402
+import seed_drift_far  # noqa: E402
 import test_model_bursts  # noqa: E402
 
-# Far draw, as seed_drift_far.py
+# Far draw of seed_drift_far.py
 FAR_BURSTS = 400
 FAR_SEED = 1_000_000
 
@@ -33,9 +34,6 @@ BER_DRAWS = (("b21", 12.0, 21, 0.0, 0, 0),
              ("b31", 10.7, 31, 0.0, 0, 0),
              ("b33", 10.7, 33, 0.5, 2048, 128))
 BER_BURSTS = 1000
-BER_AMPLITUDE = 1500.0
-BER_SYMBOLS = 128
-LOST_SHARE = 0.2
 
 MODEL = None
 
@@ -45,6 +43,7 @@ def load(path):
     spec = importlib.util.spec_from_file_location("tracker", path)
     MODEL = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(MODEL)
+    seed_drift_far.MODEL = MODEL
 
 
 def decode(signal, frequency, drift, settings):
@@ -65,16 +64,7 @@ def decode(signal, frequency, drift, settings):
 
 
 def far(seed):
-    rng = np.random.default_rng(seed)
-    seed_drift = 2048 if seed % 2 else -2048
-    frequency = int(rng.integers(0, 1 << 32))
-    seed_error = rng.uniform(-0.5, 0.5)
-    amplitude = rng.uniform(1050.0, 1950.0)
-    offset = int(rng.integers(0, bursts.SYMBOL_SAMPLES))
-    signal, sent = bursts.burst(rng, 72, offset, frequency, 0, amplitude=amplitude, sigma=0.0)
-    received, _ = decode(signal, frequency + round(seed_error * bursts.BIN), seed_drift, MODEL.Settings())
-    received = received[:16]
-    return seed, int(len(received) == 16 and bursts.best_match(sent, received)[0] == 0)
+    return seed, int(seed_drift_far.run_burst(seed)[1])
 
 
 def matrix(case):
@@ -91,12 +81,7 @@ def matrix(case):
 
 def ber(job):
     esn0_db, seed, seed_error, drift, drift_error = job
-    rng = np.random.default_rng(seed)
-    sigma = math.sqrt(BER_AMPLITUDE ** 2 * bursts.SYMBOL_SAMPLES / (2.0 * 10.0 ** (esn0_db / 10.0)))
-    frequency = int(rng.integers(0, 1 << 32))
-    offset = int(rng.integers(0, bursts.SYMBOL_SAMPLES))
-    signal, sent = bursts.burst(rng, BER_SYMBOLS, offset, frequency, drift,
-                                amplitude=BER_AMPLITUDE / math.sqrt(2.0), sigma=sigma)
+    signal, sent, frequency = ber_curve.draw(seed, esn0_db, drift)
     received, _ = decode(signal, frequency + round(seed_error * bursts.BIN), drift - drift_error,
                          MODEL.Settings(loss=0xFF00, max_symbols=0))
     if not received:
@@ -107,7 +92,7 @@ def ber(job):
 
 def ber_kept(outcome):
     errors, bits = outcome
-    return bits > 0 and errors <= LOST_SHARE * bits
+    return bits > 0 and errors <= ber_curve.LOST_SHARE * bits
 
 
 def run(arguments):
