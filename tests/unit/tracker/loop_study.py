@@ -4,7 +4,6 @@
 # =============================================================================
 
 import argparse
-import importlib.util
 import json
 import multiprocessing
 import pathlib
@@ -40,10 +39,8 @@ MODEL = None
 
 def load(path):
     global MODEL
-    spec = importlib.util.spec_from_file_location("tracker", path)
-    MODEL = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(MODEL)
-    seed_drift_far.MODEL = MODEL
+    seed_drift_far.load(path)
+    MODEL = seed_drift_far.MODEL
 
 
 def decode(signal, frequency, drift, settings):
