@@ -148,10 +148,22 @@ that release 1.4's or release 1.6's model decodes (all 400 far bursts and
    Chains, pair error, decided error for the last 4 pull-in   0     716, 719    0, 0      1, 0      159, 4
    symbols
    Same for the last 8 pull-in symbols                        0     713, 715    34, 1     1, 0      271, 7
+   Chains, pair error, small moves keep their correction,     0     716, 719    0, 0      0, 0      34, 1
+   settled pull-in on the decided turn, later drift boost,
+   band learning checked against the chains
+   Pair error, small moves keep their correction              24    702, 694    42, 1     2, 0      120, 3
+   Pair error, drift boost from the fifth large error         76    679, 673    1, 0      1, 0      86, 2
    Pull-in gains not slowed                                   24    702, 701    3,334, 81 3,401, 82 3,140, 76
    Pull-in gains halved only                                  35    700, 693    251, 6    200, 5    432, 11
    Drift products only where both unit turns have ``dot > 0``  38    666, 665    40, 1     167, 4    408, 10
    ========================================================== ===== =========== ========= ========= ==========
+
+Without the chains, every pull-in change that helped at 12 dB lost far or
+matrix bursts that the model of b2a785e decodes (for example far 1000189
+and matrix 1672 with small moves keeping their correction). With the
+chains, the four pull-in changes of the third row bring the carrier at the
+first decision of the seed-23 draw from 0.089 bins mean and 0.119 rms off
+to 0.006 and 0.098, and the errors of its decoded bursts from 15 to 4.
 
 The full-turn chains pair the half turns around each half, form the product
 of two full turns a window apart, and learn the drift step mid-search from
