@@ -145,6 +145,7 @@ that release 1.4's or release 1.6's model decodes (all 400 far bursts and
    Pair error in track (taken, b2a785e)                       35    699, 692    1, 0      3, 0      90, 2
    Two full-turn chains in the coarse search                  0     716, 719    1, 0      0, 0      290, 7
    Chains and the pair error in track                         0     716, 719    1, 0      0, 0      90, 2
+   Lean chains and the pair error in track (patch below)      0     720, 719    1, 0      1, 0      131, 3
    Chains, pair error, decided error for the last 4 pull-in   0     716, 719    0, 0      1, 0      159, 4
    symbols
    Same for the last 8 pull-in symbols                        0     713, 715    34, 1     1, 0      271, 7
@@ -179,6 +180,31 @@ single chain chosen by the lean (one flop) lost 21 far bursts and decoded
 688 and 683 matrix bursts, since the lean is wrong in 10 to 15% of clean
 far bursts at windows 1 and 2.
 
+The lean chains need no full-turn state. The product of two full turns a
+window apart equals the product of the two turn products that share the
+middle half, so each search event multiplies its new turn product with the
+last turn product of the other set, kept in 8 + 8 bits in the stored value,
+which no decision reads before the search ends. Each chain keeps only its
+run (length 0 to 5, sign and band, 5 bits), held in the amount, direction
+and edge flip of the tracker, which only end events after the search read,
+and one new flop. A run of four products in one band (five in the band of
+a 1,024-unit error) on one side learns a fixed step of 6,518 or 13,573 for
+that band, with the frequency run-up passes chosen by the window of
+learning (up to six passes, one more than today). Opposed runs of equal
+length are settled by the lean. A gathering event issues two more 16 x 16
+products, and the end event that starts a search three, and no division is
+added. On the model of b2a785e (``runs/acquisition-04/tracker_lean.patch``,
+``patch -o lean.py model/tracker.py runs/acquisition-04/tracker_lean.patch``
+and then ``loop_study.py lean.py``) it decodes every far burst and 720 and
+719 matrix bursts, every burst that release 1.4's or release 1.6's model
+decodes in those draws, and at 12 dB 1, 1 and 131 errors. It loses burst
+23000892 of the seed-23 draw, which the model of b2a785e decodes and
+release 1.6's loses, by a drift learned from noise in band 2. Without the
+pair error in track it lost no BER burst that release 1.6 decodes and added
+no bit error. It is not built in RTL: its chain logic, the run-up table in
+the tracker's pass sequence and the state shared with the amount and the
+stored value are the next work, and its area is not measured.
+
 The plateau and drift-line rules were measured at the top level on 144
 random placements of two bursts 20 dB and 30 dB above the noise, with the
 drift drawn from -1,920 to 2,048 units, counting per burst whether its
@@ -212,6 +238,7 @@ the repository.
 ==========
 
 The change is not laid out: no gate-level simulation, flow past placement
-or sign-off run was made of it, so its timing is not measured. The far-drift and plateau faults stay open (design review A-1
+or sign-off run was made of it, so its timing is not measured. The lean
+chains were measured in the model only. The far-drift and plateau faults stay open (design review A-1
 and A-2), and the 12 dB rate with the seed half a bin and one row off is
 8.7e-4 (T-7).
