@@ -201,9 +201,15 @@ decodes in those draws, and at 12 dB 1, 1 and 131 errors. It loses burst
 23000892 of the seed-23 draw, which the model of b2a785e decodes and
 release 1.6's loses, by a drift learned from noise in band 2. Without the
 pair error in track it lost no BER burst that release 1.6 decodes and added
-no bit error. It is not built in RTL: its chain logic, the run-up table in
-the tracker's pass sequence and the state shared with the amount and the
-stored value are the next work, and its area is not measured.
+no bit error. It is not built in RTL, and its area is not measured. Its
+count of one new flop is that of the model's state. In the RTL the amount,
+direction and edge flip are bits of the search word that holds the edge
+sum while the search gathers (``selected_search[EDGE_IMAG]`` in
+``tracker_symbol.sv``), the stored value is written early in an end event,
+before the event knows whether the search ends, and the first end event
+forms no pair products, so the RTL needs its own mapping of the chain
+state, a held copy of the window sum in the engine and the products of the
+first pair. The run-up table also changes the tracker's pass sequence.
 
 The plateau and drift-line rules were measured at the top level on 144
 random placements of two bursts 20 dB and 30 dB above the noise, with the

@@ -325,10 +325,11 @@ Open, and not items of the sign-off command:
   burst at the top level and is a listed miss. Run acquisition-04 traced
   the cause to the half that holds the symbol edge, which mirrors the
   drift products once the carrier is about a bin off. A lean form of
-  products of full turns, with one new flop in each tracker, decodes all
-  400 far bursts and 720 and 719 matrix bursts in the model
-  (`runs/acquisition-04/tracker_lean.patch`); it is not built in RTL, so
-  the design is unchanged there.
+  products of full turns, with one new bit of model state in each tracker,
+  decodes all 400 far bursts and 720 and 719 matrix bursts in the model
+  (`runs/acquisition-04/tracker_lean.patch`); it is not built in RTL, where
+  the state it shares is laid out differently, so the design is unchanged
+  there.
 - A burst strong enough to saturate the codes over several bins is peaked
   at the lowest bin of the plateau of best sums, which can seed its
   tracker up to three bins below the carrier (design review A-1). Peaking
