@@ -210,6 +210,12 @@ before the event knows whether the search ends, and the first end event
 forms no pair products, so the RTL needs its own mapping of the chain
 state, a held copy of the window sum in the engine and the products of the
 first pair. The run-up table also changes the tracker's pass sequence.
+Read against the RTL's state layout (tracker arithmetic, section 7.1.2),
+the stored value can hold the last turn product, but no other tracker flop
+is idle while the search gathers, so the two chain runs would need about
+ten new flops in each tracker, 80 in the bank. That is an estimate from
+the state layout, not a synthesis, and with the engine's chain logic it is
+about the area left before the die crosses its ceiling.
 
 The plateau and drift-line rules were measured at the top level on 144
 random placements of two bursts 20 dB and 30 dB above the noise, with the
