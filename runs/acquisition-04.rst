@@ -233,6 +233,37 @@ of 288 bursts.
    Middle of a plain run, line 16 where every line ties          22 / 11      205 / 239
    ============================================================= ============ =================
 
+The same placements were run with the lean chains in the tracker, 144 of
+each draw (uniform drift, every burst at +2,048 and at -1,920 units, 20 dB
+and 30 dB, 1,728 bursts). The table counts lost bursts and bursts whose
+first tracker decoded 16 bits without error, against the present rules
+and tracker.
+
+.. table:: Peak and drift-line rules with the lean chains, 1,728 bursts
+
+   ============================================================= ====== ================= ===================
+   Rules and tracker                                             Lost   First tracker ok  Lost that the
+                                                                                          present design
+                                                                                          decodes
+   ============================================================= ====== ================= ===================
+   Present rules, present tracker                                133    852               -
+   Present rules, lean chains                                    135    848               11
+   Lowest bin, lines 16 to 31 win a tie, lean chains             147    944               142
+   Plain middle, lines 16 to 31 win a tie, lean chains           94     1,153             88
+   Plain middle, line 16 where every line ties, lean chains      87     1,152             80
+   ============================================================= ====== ================= ===================
+
+With the present rules the lean chains lose bursts that today's tracker
+decodes, seeded within 0.36 bins and 2,309 to 2,589 units off (4 to 6
+errors in 19 bits). A tracker alone, seeded with drift 0 on a burst
+drifting 2,048 units and 1.5 to 2 bins above its carrier, lost 121 of 300
+bursts at 20 dB with the lean chains where today's tracker lost 102, and
+115 against 54 at 30 dB. With line 16 on a tie most losses
+are bursts at 20 dB seeded within 1.5 bins and 1,920 to 2,048 units off,
+whose seed error and drift error run the NCO away from the carrier. So no
+rule set was taken, and the tracker must first decode a 20 dB burst seeded
+about 2,000 units off on that side.
+
 Both middle rules decode more bursts of the uniform drift, but with line 16
 on a tie a burst drifting 2,048 units is seeded 2,048 units off, and on
 the 144 placements at +2,048 units the plain rule left 31 and 9 bursts

@@ -327,9 +327,9 @@ Open, and not items of the sign-off command:
   drift products once the carrier is about a bin off. A lean form of
   products of full turns, with one new bit of model state in each tracker,
   decodes all 400 far bursts and 720 and 719 matrix bursts in the model
-  (`runs/acquisition-04/tracker_lean.patch`); it is not built in RTL, where
-  the state it shares is laid out differently, so the design is unchanged
-  there.
+  (`runs/acquisition-04/tracker_lean.patch`), but at the top level at 20
+  dB it loses bursts seeded 2,300 to 2,600 units off that today's tracker
+  decodes, and it is not built in RTL, so the design is unchanged there.
 - A burst strong enough to saturate the codes over several bins is peaked
   at the lowest bin of the plateau of best sums, which can seed its
   tracker up to three bins below the carrier (design review A-1). Peaking
