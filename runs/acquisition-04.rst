@@ -233,8 +233,8 @@ of 288 bursts.
    Middle of a plain run, line 16 where every line ties          22 / 11      205 / 239
    ============================================================= ============ =================
 
-The same placements were run with the lean chains in the tracker, 144 of
-each draw (uniform drift, every burst at +2,048 and at -1,920 units, 20 dB
+The same placements were run, with study scripts outside the repository,
+with the lean chains in the tracker, 144 of each draw (uniform drift, every burst at +2,048 and at -1,920 units, 20 dB
 and 30 dB, 1,728 bursts). The table counts lost bursts and bursts whose
 first tracker decoded 16 bits without error, against the present rules
 and tracker.
