@@ -611,7 +611,6 @@ class Tracker:
         dot, cross, power_sum, power_difference = pair_products(second_real, second_imag,
                                                                 half_real, half_imag)
         error = frequency_error(dot, cross, power_sum)
-        error_pair = error
         inner = imbalance(power_difference, power_sum)
 
         self.previous_half = (second_real, second_imag, block + second_shift)
@@ -668,9 +667,10 @@ class Tracker:
         # unambiguous to two bins, is taken at the decided error's scale.
         if tracking and decided:
             size, negative = decided_quotient(real, imag, previous_real, previous_imag)
-            error = (-size if negative else size) >> DECIDED_SHIFT
             if size == QUOTIENT_LARGEST and (cross < 0) != negative:
-                error = max(-DECIDED_LARGEST, min(DECIDED_LARGEST, error_pair >> 1))
+                error = max(-DECIDED_LARGEST, min(DECIDED_LARGEST, error >> 1))
+            else:
+                error = (-size if negative else size) >> DECIDED_SHIFT
             skip = False
 
         self.move = move
