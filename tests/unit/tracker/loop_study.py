@@ -9,13 +9,10 @@ import multiprocessing
 import pathlib
 import sys
 
-import numpy as np
-
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
 import ber_curve  # noqa: E402
-import bursts  # noqa: E402
 import seed_drift_far  # noqa: E402
 import test_model_bursts  # noqa: E402
 
@@ -34,30 +31,12 @@ BER_DRAWS = (("b21", 12.0, 21, 0.0, 0, 0),
              ("b33", 10.7, 33, 0.5, 2048, 128))
 BER_BURSTS = 1000
 
-MODEL = None
-
-
+# The harnesses' own burst functions run the loaded model: seed_drift_far
+# reads its MODEL, ber_curve and test_model_bursts their module "tracker".
 def load(path):
-    global MODEL
     seed_drift_far.load(path)
-    MODEL = seed_drift_far.MODEL
-
-
-def decode(signal, frequency, drift, settings):
-    unit = MODEL.Tracker(0)
-    unit.arm(frequency & MODEL.WORD_MASK, drift & MODEL.WORD_MASK)
-    records = []
-    first = None
-    for index, (in_phase, quadrature) in enumerate(bursts.quantize(signal)):
-        new = unit.sample(in_phase, quadrature, settings)
-        if first is None and any(record[0] == "bits" for record in new):
-            first = (index + 1) / bursts.SYMBOL_SAMPLES
-        records += new
-        if not unit.active:
-            break
-    if unit.active:
-        records += unit.release(MODEL.DISABLED)
-    return bursts.record_bits(records), first
+    ber_curve.tracker = seed_drift_far.MODEL
+    test_model_bursts.tracker = seed_drift_far.MODEL
 
 
 def far(seed):
@@ -65,26 +44,14 @@ def far(seed):
 
 
 def matrix(case):
-    sigma, true_drift, drift_error, seed_error, offset, seed = case
-    rng = np.random.default_rng(seed)
-    frequency = int(rng.integers(0, 1 << 32))
-    signal, sent = bursts.burst(rng, test_model_bursts.SYMBOLS, offset, frequency, true_drift, sigma=sigma)
-    received, first = decode(signal, frequency + round(seed_error * bursts.BIN), true_drift - drift_error,
-                             MODEL.Settings())
-    decoded = len(received) >= 16 and bursts.best_match(sent, received, overhang=2)[0] == 0
-    in_time = decoded and first is not None and first <= test_model_bursts.FIRST_RECORD_SYMBOLS
-    return seed, int(decoded) + int(in_time)
+    _, received, errors, _, first_record, _ = test_model_bursts.run_case(case)
+    decoded = errors == 0 and len(received) >= 16
+    in_time = decoded and first_record is not None and first_record <= test_model_bursts.FIRST_RECORD_SYMBOLS
+    return case[-1], int(decoded) + int(in_time)
 
 
 def ber(job):
-    esn0_db, seed, seed_error, drift, drift_error = job
-    signal, sent, frequency = ber_curve.draw(seed, esn0_db, drift)
-    received, _ = decode(signal, frequency + round(seed_error * bursts.BIN), drift - drift_error,
-                         MODEL.Settings(loss=0xFF00, max_symbols=0))
-    if not received:
-        return seed, (0, 0)
-    errors, start = bursts.best_match(sent, received, overhang=2)
-    return seed, (errors, min(len(received), len(sent) - start))
+    return job[1], list(ber_curve.run_burst((*job, ber_curve.tracker.GAIN_RESET)))
 
 
 def ber_kept(outcome):
@@ -112,7 +79,7 @@ def run(arguments):
             jobs = [(esn0_db, seed * 1_000_000 + burst, seed_error if burst % 2 else -seed_error, drift, drift_error)
                     for burst in range(BER_BURSTS)]
             outcomes = pool.map(ber, jobs, chunksize=4)
-            results[name] = {str(seed): list(value) for seed, value in outcomes}
+            results[name] = {str(seed): value for seed, value in outcomes}
             errors = sum(value[0] for value in results[name].values())
             bits = sum(value[1] for value in results[name].values())
             lost = sum(1 for value in results[name].values() if not ber_kept(value))
