@@ -20,8 +20,10 @@ set abc_args [list -script $abc_script {*}$lib_args {*}$lib_dont_use_args \
 # Coarse
 # -----------------------------------------------------------------------------
 
-set synth_args [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+# Adders keep the Brent-Kung carry tree of Yosys. The platform's
+# Kogge-Stone map took about 11,600 um2 more, mostly in the final adders of
+# the six multipliers, for 0.04 ns of setup slack after placement.
+synth -flatten -run :fine
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
@@ -31,7 +33,7 @@ exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
 # Fine
 # -----------------------------------------------------------------------------
 
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine:
 chformal -remove
 delete t:\$print
 

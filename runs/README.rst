@@ -70,6 +70,7 @@ folder under its name.
    antenna-01       bcf881c    final   +0.222    0.000      +0.069    0          -         -          antenna-01.rst
    release-16       ecec71c    final   +0.209    0.000      +0.070    0          0         1,091,558  release-16.rst
    acquisition-04   5cefc9d+   model   -         -          -         -          -         -          acquisition-04.rst
+   synth-area-01    afd25fc+   place   +0.052    0.000      -0.244    -          -         971,337    synth-area-01.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -142,3 +143,6 @@ band power registers only; its WNS and hold are sign-off's. fabric-reset-01 is
 the RTL simulation of records around reset releases whose figures the
 interface specification and the integration notes quote; its record is the
 README of ``tests/unit/fabric_reset``.
+synth-area-01 is the placement of afd25fc with the Brent-Kung adder map of
+the synthesis, run from a copy; its area is the design area of the
+placement report less the macros.
