@@ -70,6 +70,7 @@ folder under its name.
    antenna-01       bcf881c    final   +0.222    0.000      +0.069    0          -         -          antenna-01.rst
    release-16       ecec71c    final   +0.209    0.000      +0.070    0          0         1,091,558  release-16.rst
    acquisition-04   5cefc9d+   model   -         -          -         -          -         -          acquisition-04.rst
+   release-17       afd25fc    final   +0.165    0.000      +0.048    0          0         1,094,845  release-17.rst
    synth-area-01    afd25fc+   place   +0.052    0.000      -0.244    -          -         971,337    synth-area-01.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
@@ -143,6 +144,7 @@ band power registers only; its WNS and hold are sign-off's. fabric-reset-01 is
 the RTL simulation of records around reset releases whose figures the
 interface specification and the integration notes quote; its record is the
 README of ``tests/unit/fabric_reset``.
+release-17 is release 1.7, one make signoff on a clean clone of afd25fc.
 synth-area-01 is the placement of afd25fc with the Brent-Kung adder map of
 the synthesis, run from a copy; its area is the design area of the
 placement report less the macros.

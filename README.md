@@ -7,11 +7,11 @@ wide with a windowed 1,024-point transform and a 32-row drift search, and
 demodulates up to eight of them at once. It is hardened flat on IHP SG13G2 at
 115 MHz (slow corner, 1.08 V, 125 C) with seven SRAM macros.
 
-![Final layout, run release-16](runs/img/release-16.png)
+![Final layout, run release-17](runs/img/release-17.png)
 
-**Status: release 1.6 signed off, with every own check run and passed
-(run release-16).** Run release-16 is one uninterrupted `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit ecec71c with an
+**Status: release 1.7 signed off, with every own check run and passed
+(run release-17).** Run release-17 is one uninterrupted `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit afd25fc with an
 empty `build/`, which exited with 0. The sign-off command said SIGNOFF PASS
 (29 groups, goals 9 of 9, drc 3 of 3, lvs 11 of 11, antenna 1 of 1). In the
 same `make signoff` the views were written, the integration shell passed 11
@@ -19,6 +19,17 @@ of 11 groups, the flat timing check passed 91 of 91 ports, and the eight own
 checks passed, among them the stricter antenna check of the GDS (no gate at
 a ratio of 200 or more). The release bars (`signoff run --release`) were
 not run. `tb/pending` is empty.
+
+Release 1.7 is release 1.6 with one change to the RTL. In track, when the
+decided quotient is at its limit and the pair within the window turns the
+other way, the pair's turn error at the scale of the decided error replaces
+it (tracker arithmetic, section 7.1.7; run acquisition-04). Its flow,
+floorplan rule and die are release 1.6's, and it adds a floorplan check
+item that holds the die to the `die_area_um2` goal and the testbench cases
+`tied_drift_far` and `noisy_drift` (listed misses). Setup closed at
++0.165 ns and hold at +0.048 ns (record release-17). The hand-off tables,
+the integration datasheet and the flat timing tables were not generated
+again from release-17.
 
 Release 1.6 is release 1.5 with three changes. The flow puts an antenna
 diode beside each SRAM input and beside each gate that an SRAM output
@@ -52,14 +63,11 @@ The 1e-4 bit error rate asked of a tracker seeded from a detection is not
 met on every draw, and the tracker still loses bursts that release 1.4's
 tracker decoded when the seed drift is 2,048 units off (open items below).
 
-The commits after ecec71c are not laid out, and release 1.6 (ecec71c, run
-release-16) is the last finished layout. They add the pair error that
-takes the place of a folded decided error in track (b2a785e, with its
-limit made smaller in d3eb33a so that the floorplan rule keeps release
-1.6's die of 438 rows; tracker arithmetic, section 7.1.7; run
-acquisition-04), the testbench cases `tied_drift_far` and `noisy_drift`
-(listed misses), a floorplan check item that holds the die to the
-`die_area_um2` goal, and documents.
+The commits after afd25fc are not laid out, and release 1.7 (afd25fc, run
+release-17) is the last finished layout. They build carry chains with
+Yosys's own Brent-Kung tree instead of the platform's Kogge-Stone map,
+which takes 11,616 um2 off the synthesized cells of afd25fc (record
+synth-area-01).
 
 Release 1.3, release 1.2's database with the band power registers as ECO 1,
 was set aside before its routing closed (records eco1-01 and eco1-02). Its
@@ -77,6 +85,7 @@ and run at commit d337519.
 | 1.4 | 6c968b3 (stages up to the ECO run from d8656d1) | release-14 | SIGNOFF PASS; own checks 7 of 7; flat-check could not run (listed); release bars not run |
 | 1.5 | 45168ef (run release-15: 24143f5) | release-15b (release-15) | SIGNOFF PASS; shell 11 of 11 groups; flat-check 91 of 91 ports; own checks 7 of 7 (release-15: 6 of 7, xprop could not elaborate 24143f5); release bars not run |
 | 1.6 | ecec71c | release-16 | SIGNOFF PASS; shell 11 of 11 groups; flat-check 91 of 91 ports; own checks 8 of 8, the stricter antenna check included; release bars not run |
+| 1.7 | afd25fc | release-17 | SIGNOFF PASS; shell 11 of 11 groups; flat-check 91 of 91 ports; own checks 8 of 8, the stricter antenna check included; release bars not run |
 
 A release is rebuilt from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`. The repository carries no tags.
@@ -94,7 +103,7 @@ apart from source attributes (record release-15, section 2), and the own
 X-propagation check cannot elaborate it.
 Release 1.6 is rebuilt from ecec71c (run release-16); the commits after it
 up to its record change documents, records and the comments of
-`flow/diodes.tcl`.
+`flow/diodes.tcl`. Release 1.7 is rebuilt from afd25fc (run release-17).
 
 Release 1.1 rebuilt the clock trees without latency balancing (records
 diag-01, tree-01 and release-11, and `doc/flow.rst`, section 2). Release
@@ -126,48 +135,46 @@ the RTL before it (run acquisition-03).
 ## Targets
 
 Each figure names the run that made it. Records of the runs are in `runs/`.
-Release 1.5's column is run release-15 of commit 24143f5, whose figures run
-release-15b of 45168ef gave again, with the X-propagation check that
-release-15 could not run, and release 1.6's is run release-16 of ecec71c
-(record release-16, section 2). Earlier releases' figures are in their
-records.
+Release 1.6's column is run release-16 of ecec71c (record release-16,
+section 2), and release 1.7's is run release-17 of afd25fc (record
+release-17, section 2). Earlier releases' figures are in their records.
 
-| Target | Limit | Release 1.5 | Release 1.6 |
+| Target | Limit | Release 1.6 | Release 1.7 |
 |---|---|---|---|
-| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.143 ns | WNS +0.209 ns |
+| Core clock, func setup at the slow corner | 8.695 ns (115 MHz) | WNS +0.209 ns | WNS +0.165 ns |
 | Fabric clock | 20 ns (50 MHz) | met, within the func figure above | met, within the func figure above |
-| Setup slack (release 1.1 target) | at least +0.10 ns | +0.143 ns | +0.209 ns |
-| Hold, every mode and corner | slack >= 0 | worst +0.052 ns | worst +0.070 ns |
-| Clock power of the sign-off power group (release 1.1 target) | 9.0 mW | 6.48 mW | 6.51 mW |
-| Total power of the sign-off power group (release 1.1 target) | 20.0 mW | 17.26 mW | 17.26 mW |
-| core_clk mean register arrival, func, slow (release 1.1 target) | 2.6 ns | 2.232 ns | 2.199 ns |
-| core_clk mean register arrival, typical and fast | recorded | 1.399 ns, 0.928 ns | 1.376 ns, 0.908 ns |
-| clock_skew_ns | recorded | 1.509 | 1.472 |
-| Global-route setup before and after repair | recorded | -0.677 ns, -0.076 ns | -0.849 ns, -0.021 ns |
-| ECO hold buffers | recorded | 630 | 96 |
+| Setup slack (release 1.1 target) | at least +0.10 ns | +0.209 ns | +0.165 ns |
+| Hold, every mode and corner | slack >= 0 | worst +0.070 ns | worst +0.048 ns |
+| Clock power of the sign-off power group (release 1.1 target) | 9.0 mW | 6.51 mW | 6.44 mW |
+| Total power of the sign-off power group (release 1.1 target) | 20.0 mW | 17.26 mW | 17.06 mW |
+| core_clk mean register arrival, func, slow (release 1.1 target) | 2.6 ns | 2.199 ns | 2.263 ns |
+| core_clk mean register arrival, typical and fast | recorded | 1.376 ns, 0.908 ns | 1.426 ns, 0.948 ns |
+| clock_skew_ns | recorded | 1.472 | 1.433 |
+| Global-route setup before and after repair | recorded | -0.849 ns, -0.021 ns | -0.623 ns, -0.194 ns |
+| ECO hold buffers | recorded | 96 | 683 |
 | Slew, capacitance, fanout | Liberty limits | electrical 19 of 19 items | electrical 19 of 19 items |
-| Clock-pin slew at typical | 150 ps | 60.20 ps, clocks 16 of 16 items | 59.84 ps, clocks 16 of 16 items |
-| Port skew, core_clk, func, slow corner | 0.5 ns | 0.309 ns (clocks group, core_clk func slow; fabric_clk 0.287 ns) | 0.290 ns (clocks group, core_clk func slow; fabric_clk 0.280 ns) |
+| Clock-pin slew at typical | 150 ps | 59.84 ps, clocks 16 of 16 items | 78.37 ps, clocks 16 of 16 items |
+| Port skew, core_clk, func, slow corner | 0.5 ns | 0.290 ns (clocks group, core_clk func slow; fabric_clk 0.280 ns) | 0.240 ns (clocks group, core_clk func slow; fabric_clk 0.287 ns) |
 | Hop interval, samples back to back | 49,152 cycles | 33,992 cycles | 33,992 cycles |
 | Last sample to first burst report | 57,500 cycles (0.5 ms) | 45,239 cycles | 45,239 cycles |
 | Die area | 4,345,000 um2 (release 1.5 goal: the rule's die, 4,341,000 um2) | 4,340,408 um2 (2,551.68 x 1,701.00 um, 1.5:1) | 4,340,408 um2 (2,551.68 x 1,701.00 um, 1.5:1) |
-| Cells | about 33,000, ceiling 66,000 | 62,496 counted (own check); 49,127 without buffers at synthesis | 63,549 counted (own check) |
-| Standard-cell area, final |  | 1,093,064 um2 | 1,091,558 um2 |
-| Utilization, measured on the final database | 52% +- 1 point | 52.37% (own check) | 52.33% (own check) |
+| Cells | about 33,000, ceiling 66,000 | 63,549 counted (own check) | 63,585 counted (own check) |
+| Standard-cell area, final |  | 1,091,558 um2 | 1,094,845 um2 |
+| Utilization, measured on the final database | 52% +- 1 point | 52.33% (own check) | 52.41% (own check) |
 | Global-route overflow, routing DRC | none | 0 overflow (global-route log), routing 6 of 6 items | 0 overflow (global-route log), routing 6 of 6 items |
 | Layout DRC, LVS, antenna | clean | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 | drc 3 of 3 items, lvs 11 of 11, antenna 1 of 1 |
-| Antenna ratio in the GDS, a diode or driver counted from the metal that joins it, SRAM contents included | 200 (up to 220 may stand) | not measured | no gate at 200 or more (own check) |
-| Static IR drop per rail | 3% | 0.050% on VDD, 0.050% on VSS | 0.047% on VDD, 0.051% on VSS |
+| Antenna ratio in the GDS, a diode or driver counted from the metal that joins it, SRAM contents included | 200 (up to 220 may stand) | no gate at 200 or more (own check) | no gate at 200 or more (own check) |
+| Static IR drop per rail | 3% | 0.047% on VDD, 0.051% on VSS | 0.069% on VDD, 0.070% on VSS |
 | Gate-level simulation, equivalence, RTL match | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6 |
 | Scan | eight chains | eight chains of 1,047 to 1,048 flops, each shifts exactly its length (own check) | eight chains of 1,047 to 1,048 flops, each shifts exactly its length (own check) |
-| Flops behind clock gates | at least 90% | 99.5% of 8,377 flops (own check) | 99.5% of 8,377 flops (own check) |
-| Idle power / full load | at most 12% | 4.3% of 21.89 mW (own check) | 4.5% of 21.92 mW (own check) |
-| Partial-load power / full load | at most 25% | 13.7% | 14.0% |
+| Flops behind clock gates | at least 90% | 99.5% of 8,377 flops (own check) | 99.5% of 8,378 flops (own check) |
+| Idle power / full load | at most 12% | 4.5% of 21.92 mW (own check) | 4.8% of 21.33 mW (own check) |
+| Partial-load power / full load | at most 25% | 14.0% | 14.6% |
 | Multiplier inputs toggling without valid data | none | none in 6 multipliers (own check) | none in 6 multipliers (own check) |
-| Grid electromigration | DC limits | worst 16.5% of the limit (own check) | worst 19.6% of the limit (own check) |
-| Unknown control outputs after reset | none | 0 of 5,842 samples (own check, release-15b; it could not run on release-15's 24143f5) | 0 of 5,842 samples (own check) |
-| Coverage, lines and branches | at least 90% | 99.48%, 98.13% | 99.48%, 98.13% |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 75%; survivors 24, 90, 91, 92, 99 and 101 in `doc/mutants.rst` | 96.7%, 75%; the same six survivors |
+| Grid electromigration | DC limits | worst 19.6% of the limit (own check) | worst 19.7% of the limit (own check) |
+| Unknown control outputs after reset | none | 0 of 5,842 samples (own check) | 0 of 5,842 samples (own check) |
+| Coverage, lines and branches | at least 90% | 99.48%, 98.13% | 99.58%, 98.32% |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 75%; survivors 24, 90, 91, 92, 99 and 101 in `doc/mutants.rst` | 100%, 75%; survivors 90, 91, 92, 99 and 101 |
 | Hand-off views as a hardened block | integration shell | 11 of 11 groups; flat-check 91 of 91 ports (views, shell and flat check in the same `make signoff`) | 11 of 11 groups; flat-check 91 of 91 ports (views, shell and flat check in the same `make signoff`) |
 
 ## Required tools
@@ -240,7 +247,7 @@ generated file and is never committed.
 
 ## Closed and open
 
-Closed in release-16: every sign-off group (SIGNOFF PASS), the views judged
+Closed in release-17: every sign-off group (SIGNOFF PASS), the views judged
 as a hardened block and against the flat netlist, and the eight own checks
 listed above, utilization, X-propagation and the stricter antenna check
 included. `tb/pending`, the one list of
@@ -250,18 +257,20 @@ open items, is empty. The own checks run by `make signoff` are described in
 Open, and not items of the sign-off command:
 
 - The stricter antenna check lists gates, not nets, and it was run on the
-  GDS of two layouts only (records antenna-01 and release-16). The SRAM
+  GDS of three layouts only (records antenna-01, release-16 and
+  release-17). The SRAM
   inputs that a tie cell drives within 45 um of the pin get no diode of
   their own: the tie cell's output diffusion joins the net beside the pin,
-  and release-16's GDS has no gate at 200 or more, but this rests on that
-  one measurement. The ECO and post stages add a diode wherever one is
+  and the GDS of release-16 and release-17 has no gate at 200 or more, but
+  this rests on those two measurements. The ECO and post stages add a diode wherever one is
   missing within reach, after their own buffering or a legalization that
   moved one; in release-16 the post stage's three diodes cost a full
   detailed route.
 - The integration datasheet gives release-15's timing, power and flat
-  timing figures; release-16's hand-off tables equal release-15's, and its
-  flat timing check passed (91 of 91 ports), but the datasheet was not
-  generated again from it.
+  timing figures; release-16's hand-off tables equal release-15's, and the
+  flat timing checks of release-16 and release-17 passed (91 of 91 ports),
+  but neither the datasheet nor release-17's hand-off tables were
+  generated again.
 - After detailed routing, drift-search nets that cross the middle SRAM
   row are routed at two to four times their half-perimeter (release-12,
   section 4.2), and one of them, driven by a sg13g2_o21ai_1, ended at
@@ -276,16 +285,17 @@ Open, and not items of the sign-off command:
   3.218 ns latest at the slow corner, release-12); cloning its gate by
   region was not tried.
 - The clock-pin slew at typical was 115.19 ps in release-12
-  (`u_core_reset.sync`), 60.20 ps in release-15 and 59.84 ps in
-  release-16; the limit is 150 ps.
+  (`u_core_reset.sync`), 60.20 ps in release-15, 59.84 ps in release-16
+  and 78.37 ps in release-17 (`u_quantizer.quotient_b[3]`); the limit is
+  150 ps.
 - The views' Liberty models take the raw resets' test-mode arcs, which are
   pessimistic in the func mode (record views-01). The abstract gives gate
   and diffusion antenna areas only. No SoC-level router other than
   OpenROAD's has read the abstract. The models were compared with the flat
-  netlist at the slow and fast corners, without derates, on release-16's
-  views (91 of 91 ports within their allowance, worst -0.108 ns early at
-  `scan_out[0]` at the slow corner; release-15: -0.132 ns late at
-  `scan_out[7]`).
+  netlist at the slow and fast corners, without derates, on release-17's
+  views (91 of 91 ports within their allowance, worst -0.123 ns at
+  `scan_en` setup at the slow corner; release-16: -0.108 ns early at
+  `scan_out[0]`).
 - The integration shell leaves out drc and lvs, and slack: on release-12's
   views (not run on later views) its slack group failed every hold item (for example -1.282 ns on
   `s_axis_tdata[0]`), because the shell's budgets count from its clock
@@ -296,8 +306,9 @@ Open, and not items of the sign-off command:
   tracker has released for loss.
 - The input's wait for a late symbol engine has been made to act only by
   the bank test's held engine (run tracker-rtl-01).
-- The mutant checks of release-15 and release-16 left the same six
-  survivors, 24, 90, 91, 92, 99 and 101. The unit test
+- The mutant checks of release-15 and release-16 left six survivors, 24,
+  90, 91, 92, 99 and 101, and that of release-17 left the same five
+  without 24, which its testbench now catches. The unit test
   `tracker_falling` kills 24, and `doc/mutants.rst` argues that the other
   five cannot change an output; the argument for 92 rests on the engine's
   measured service time, not on a proof.
@@ -349,7 +360,7 @@ Open, and not items of the sign-off command:
   some release phases with fabric_clk periods from 97.5 ns to 120 ns and at
   15 of 90 periods from 130 ns to 1 us (run fabric-reset-01). The
   integration notes limit the period to 75 ns; the RTL is unchanged.
-- clock_skew_ns is 1.472 ns (release-16), since the branches are not
+- clock_skew_ns is 1.433 ns (release-17), since the branches are not
   balanced; setup and hold are met with it, and the SoC sees only the port
   registers' arrivals, which the port-skew items hold within 0.5 ns of the
   mean.
