@@ -198,7 +198,7 @@ measured the unchanged model on more bursts than section 7.1.10 had.
                  with one burst lost; half a bin and one row      decided error at the quotient limit gives way to  noisy_drift (a listed miss); open
                  off, 6 lost (2.4e-3)                             a pair error of the other sign (tracker           for the rest, tracker arithmetic
                                                                   arithmetic 7.1.5 and 7.1.7). Open for             7.1.10, 1,000 bursts a point
-                                                                  acquisitions that lag in the pull-in (8.7e-4
+                                                                  acquisitions that lag in the pull-in (8.3e-4
                                                                   half a bin and one row off)
    ==== ======== ================================================ ================================================= ==================================
 
@@ -207,13 +207,15 @@ measured the unchanged model on more bursts than section 7.1.10 had.
 
 The two cases below were found at the ports of the top level after the
 tracker loops of section 6 were in the RTL. Run acquisition-01 records the
-studies. A-2 is mended in part in the tracker arithmetic (section 7.1.7,
-evident drift and the drift learned during the coarse search), and A-1 is
+studies. A-2 is mended in the tracker arithmetic (section 7.1.7, the drift
+learned during the coarse search) but for one burst of the second burst
+matrix (section 7.1.11), and A-1 is
 open. Run acquisition-02 studied a further tracker change and plateau and
-drift-line rules on development branches, and runs acquisition-03 and
-acquisition-04 more variants of the tracker loops and of the peak and
-drift-line rules. Of these only the sign test of rule 4 and the pair error
-in track (T-7) are in this design.
+drift-line rules on development branches, and runs acquisition-03 to
+acquisition-05 more variants of the tracker loops and of the peak and
+drift-line rules. Of these the sign test of rule 4, the pair error in track
+(T-7) and the full-turn chains of the coarse search (A-2) are in this
+design.
 
 .. table:: Acquisition review
 
@@ -225,10 +227,11 @@ in track (T-7) are in this design.
                  77, the best sums form a plateau from bin 72,    (32 of 96 against 26 at 20 dB), because line 0     a listed miss; run acquisition-01
                  and the lowest bin seeds the tracker 2.8 bins    seeds 2,048 units on early hops and the lowest
                  below the carrier (2 errors in 19 bits)          bin partly offsets it
-   A-2  serious  Clean bursts without drift found at hop 1,       The drift learned at the fourth product of the    Case tied_drift of the patched
-                 where every line ties and line 0 arms each       coarse search and the evident drift at its end    testbench (``enable`` run);
-                 tracker 2,048 units off: a burst is released     (seed_drift_far.py 35 of 400 lost, was 65). Open  bank tests ``tracker_drift_off``,
-                 for loss after 22 symbols without a bit          for the rest: the previous release loses 3 of     ``tracker_drift_learned``; case
-                                                                  400, and 19 matrix bursts that it decodes still   tied_drift_far (``edges_b`` run),
-                                                                  fail                                              a listed miss
+   A-2  serious  Clean bursts without drift found at hop 1,       The drift learned during the coarse search from   Cases tied_drift (``enable`` run)
+                 where every line ties and line 0 arms each       runs of full-turn products, with the run-up of    and tied_drift_far (``edges_b``
+                 tracker 2,048 units off: a burst is released     the learned step left out when the carrier        run) of the patched testbench;
+                 for loss after 22 symbols without a bit          already turns the other way (tracker arithmetic   bank tests ``tracker_drift_off``,
+                                                                  7.1.7): seed_drift_far.py 0 of 400 lost and the   ``tracker_drift_learned``; unit
+                                                                  burst matrix 720 and 719 of 720 (run              test ``model_bursts``
+                                                                  acquisition-05)
    ==== ======== ================================================ ================================================= ==================================

@@ -65,7 +65,7 @@ seed (section 7.1.3), sets the mode to pull-in and clears all other state.
    hold real, imag       16 + 16  Sum at the last middle or end, normalized, 4-bit exponent
    position              10       Sample position in the window, 0 to 511, unsigned
    stored half           16 + 16  Previous half sum, mantissas, and a 4-bit exponent
-   stored value          8 + 8    Previous symbol sum
+   stored value          8 + 8    Previous symbol sum, during the coarse search the last turn product
    correction            16       Frequency error awaiting its passes
    drift step            16       Drift estimate awaiting its passes
    move                  2 + 8    Direction and size of the next timing move
@@ -82,6 +82,9 @@ seed (section 7.1.3), sets the mode to pull-in and clears all other state.
    drift weak            1        A product of the drift sum was weak
    drift band            2        Band shared by the drift products so far, 0 to 2, unsigned
    drift learned         1        The drift was learned during the coarse search
+   run-up                1        The step learned during the search returns its run-up
+   end chain, mid chain  5 + 5    Chain runs of the coarse search: count 0 to 7, side, band
+   end miss, mid miss    1 + 1    The chain run has passed one product over
    unwrapped             1        The first correction was unwrapped by evident drift
    lean                  11       Sum of the signed inner imbalances of the coarse search
    leaned                1        The coarse search ended with a quarter move
@@ -111,6 +114,23 @@ passes, as no other restart of the search leaves that state. The
 turns and the stored value are written before they are read and are not
 cleared at arming, and the drift sums, drift weak, the drift band and the
 lean are cleared at the first end event after arming.
+
+Only whether the products of the drift sum agree is read of drift rising,
+so the RTL keeps two bits, set by a product with a positive imaginary part
+and by one without. The chain runs are read only while the search gathers
+and the drift is not learned, and each tracker holds them in four flops of
+their own, a band flag and a miss flag for each chain, and in flags idle
+until then. The end chain uses ``pending`` and
+``pending_pull_in``, which only a search that has ended or a learned step
+reads, the high bit of the mode, which is pull-in or search until the search
+ends, and ``first``, which marks an undecided window only while no symbol
+is counted. The middle chain uses the two drift state bits freed from drift
+rising and the release reason, which every release sets. Arming clears the
+reason and the first end event the drift state bits, which clears the count
+of the middle chain. A miss flag is read only with a count of 2 or more, so
+neither is cleared at arming. The run-up flag is read only by the passes
+of a learned step, after which no chain is read, so it is held in the miss
+flag of the end chain, which the next end event clears.
 
 7.1.3 NCO and mixer
 ~~~~~~~~~~~~~~~~~~~
@@ -229,7 +249,9 @@ At an end event, with ``(sr, si, ks) = norm(s)``:
    the pair's turn error shifted right by 1 (arithmetic) and limited to
    -8,191 to 8,191.
 4. ``(dr, di)`` is stored as the new half with exponent ``E + kd``, and
-   ``(sr >> 8, si >> 8)`` as the stored value.
+   ``(sr >> 8, si >> 8)`` as the stored value once the coarse search has
+   ended, at this event or before. While it gathers, the stored value holds
+   the last turn product instead (section 7.1.7).
 5. The level is the larger of ``ks`` and ``E + kd - m``, where ``m`` is the
    number of left shifts for which both ``dr`` and ``di`` stay within 16 bits
    (at most 15).
@@ -240,7 +262,7 @@ Each quotient is formed by restoring division, one bit a cycle.
 7.1.6 Loop corrections
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The result of an end event is applied by one to five NCO updates, called
+The result of an end event is applied by one to six NCO updates, called
 passes, one a sample in the order below, starting with the sample after
 position 112 of the next window. Each pass carries a 16-bit value ``v``,
 and its addend with shift ``G`` is ``A = (v << 16) >> G``
@@ -267,9 +289,7 @@ that a drift step learned during the search is applied alone, in any mode.
    Search and track            second    drift       ``16 + Gu``                              ``c``
    Drift learned mid-search    first     drift       19                                       ``d``
    Drift learned mid-search    second    drift       21                                       ``d``
-   Drift learned mid-search    third     frequency   8                                        ``d``
-   Drift learned mid-search    fourth    frequency   10                                       ``d``
-   Drift learned mid-search    fifth     frequency   12                                       ``d``
+   Drift learned, run-up       third on  frequency   by window, table below                   ``d``
    =========================== ========= =========== ======================================== =======
 
 ``updates`` counts the end events whose correction was not left out, in
@@ -300,28 +320,46 @@ unambiguous within half a bin. The drift estimate is about ``2 pi`` times
 the drift error, and the two drift passes of the step add 5/32 of it, close
 to ``1 / (2 pi)``. Its frequency pass adds ``d << 8``, or ``d << 7`` after an
 early end, for the frequency that the drift error has run up since the
-middle of the search. A step learned during the search is always learned at
-the same window, so its three frequency passes add a fixed ``336 d`` for the
-frequency that the drift error has run up since the arming.
+middle of the search. A step learned during the search returns the
+frequency that the drift error has run up since the arming, about
+``81.5 (n + 1) d`` for a step learned at the end of window ``n``, which is
+also the symbol count then, as no search has restarted before. When the
+run-up flag is set (section 7.1.7), its frequency passes take the shifts
+below, one a sample after the two drift passes; otherwise the step ends
+with the two drift passes.
+
+.. table:: Frequency passes of a step learned mid-search
+
+   ====== ================= ===========
+   Window Shifts ``G``      Run-up
+   ====== ================= ===========
+   3      8, 10, 12         ``336 d``
+   4      8, 9, 11, 13      ``424 d``
+   5      7                 ``512 d``
+   6      7, 10, 12         ``592 d``
+   7      7, 9, 11, 13      ``680 d``
+   8      7, 8              ``768 d``
+   ====== ================= ===========
 
 The results of a window end are applied 113 samples after it, which at the
 fastest sample rate of section 7.1.9 leaves the engine about 1,130 cycles
 for the events of all eight trackers. The longest event is the end of a
 coarse search that divides both the first correction and the drift
-estimate, which took 153 cycles in the bank tests
-(``run_bank.py --seed 7 --falling --drift-off 2048``). Eight such events on
-one sample take 1,224 cycles, more than that time. So that no mix of events can
+estimate, which took 164 cycles in the bank tests
+(``run_bank.py --seed 7 --falling --drift-off 2048``). Eight such events
+on one sample take 1,312 cycles, more than that time. So that no mix of events can
 overrun it, a tracker holds ``tracker_sample_ready`` low while the result
 of an event not yet written is due within two samples (window position 110
 to 112 after an end event, 509 to 511 after a middle event), and the input
 waits for the engine. Assertions in ``tracker`` check that the engine is
 never late. In the bank test with all eight trackers armed together the
-longest wait from an event to its result was 911 cycles, or 91 samples
-(``run_bank.py --aligned --seed 7``), and 954 cycles, or 96 samples, with
+longest wait from an event to its result was 1,101 cycles, or 110 samples
+(``run_bank.py --aligned --seed 7``), and 1,128 cycles, or 110 samples, with
 every seed drift 2,048 units off
-(``run_bank.py --aligned --seed 5 --drift-off 2048``). With
-the engine held off its multiplier for 3,000 cycles the input waited and
-every record matched the model.
+(``run_bank.py --aligned --seed 5 --drift-off 2048``). There the input
+waited for 8 and 36 cycles in all while the eight trackers searched
+together. With the engine held off its multiplier for 3,000 cycles the
+input waited and every record matched the model.
 
 7.1.7 Acquisition and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,10 +373,13 @@ event after the first.
    is made. Pull-in ends at the end event that brings the symbols decided
    to ``TRACK_ACQUIRE`` or more, so 0 acts as 1.
 2. Search. The loop runs at the tracking gains on the frequency error, and
-   the tracker waits for the coarse search to end. Search is passed through
-   in the same event when the coarse search has ended by the event that
-   ends pull-in, which without a restart of the search is the case for a
-   ``TRACK_ACQUIRE`` of 8 or more.
+   the tracker waits for the coarse search to end. Search ends at the
+   first end event that starts with the coarse search already ended, so
+   the event that ends the coarse search never enters track, and the first
+   decision comes after the first correction has been applied. Search is
+   passed through in the same event when the coarse search had ended
+   before the event that ends pull-in, which without a restart of the
+   search is the case for a ``TRACK_ACQUIRE`` of 9 or more.
 3. Track. Every end event sends its decision, and the decided error drives
    the loop at the tracking gains. A decided turn past about 63 degrees can
    be a turn past half a bin folded to the other sign, which would push
@@ -355,8 +396,9 @@ part. With ``|z|`` standing for ``|re| + |im|``, the sums are decisive when
 ``|inner + edge| >= (|inner| + |edge|) >> 1`` and the larger of ``|inner|``
 and ``|edge|`` is more than twice the smaller. The search ends at the
 event that gathers its third to seventh window when the sums are decisive
-after it, and otherwise at the event that gathers its eighth. An early end
-leaves a strong carrier on a seed drift far off less time to run away.
+after it, no chain run is promising and the lean is not saturated (below),
+and otherwise at the event that gathers its eighth. An early end leaves a
+strong carrier on a seed drift far off less time to run away.
 
 At the end, the search starts again from empty inner, edge and lean sums
 when ``|inner + edge| < (|inner| + |edge|) >> 3``. Sums that cancel come
@@ -404,14 +446,80 @@ a later product in another band clears it to 0. A seed drift 2,048 or 1,024
 units off turns every clean product by about 22 or 11 degrees, while noise at
 12 dB Es/N0 spreads the products over the whole eighth of a turn.
 
+A half that holds a symbol edge is turned by about 45 degrees for each bin
+of carrier offset whenever the data changes there, and the two half turns
+that share that half take the offset with opposite signs, so past a bin off
+the fold mirrors the products. The product of the two turn products that
+share a half, one of each set, is the product of the full turns around that
+half a window apart, which is free of that offset. The first end event after
+arming takes the unit turn of its pair as the inner turn, so that the end
+event that starts a search forms a turn product too. Every turn product goes
+to the stored value, both parts shifted right together until they fit 8
+bits, and every one after the first of a search, ``t``, is also multiplied
+with the one held there before, ``l``, the last of the other set. The
+product ``(x, y) = t l`` is negated when ``x < 0`` and falls in band 2 when
+``(x >> 1) + (x >> 3) <= |y| < u``, in band 1 when
+``(x >> 3) + (x >> 4) <= |y| < (x >> 1) + (x >> 3)`` and in band 0
+otherwise. The upper bound ``u`` is ``x + (x >> 1) + (x >> 4)``, about 57
+degrees, and ``(x << 1) + (x >> 1)``, about 68 degrees, when the carrier has
+run off and the product has the side of the drift sum (``y > 0``), this
+window's product included. The carrier has run off when the leading pair sum
+``(x, y)``, edge or inner as for the half move, turns by 63 to 135 degrees:
+``|y| >> 1 >= x`` for ``x >= 0`` and ``|y| >= -x`` otherwise. The end chain
+takes the products of end events and the middle chain those of middle
+events. A chain's run is a count of 0 to 7, a side (``y > 0``), a band and a
+miss flag: a product in band 1 or 2 of the run's band and side raises a
+count that is not 0. Otherwise, once the carrier has run off, a band-2 run
+of 2 or more without the flag keeps its count and sets the flag: at 20 dB a
+drift error near 2,500 units now and then throws one product out of the
+band. Any other product starts a new run of 1 in its band, or of 0 in band
+0, and clears the flag. The end event that starts a search clears the end
+chain, and arming the middle chain. The end chain is not taken for a lean of
+-128 or less, nor the middle chain for 128 or more. Of the chains taken with
+a run of 2 or more, the longer leads, the end chain on equal runs; when both
+have runs of one length and opposite sides while ``|lean|`` is below 128,
+the chain found is the end chain for a positive lean, the middle chain for a
+negative one, and none for a lean of 0. The step of a run is 6,518 in band 1
+and 13,573 in band 2, positive on the rising side.
+
 The drift is learned at the end event whose gathering brings
-``drift products`` to exactly 4, before the test for an early end, when it is
-not yet learned, the products agree and the drift band is not 0. The drift step then
-becomes ``q`` and drift learned is set. The drift sum, drift products, drift
-rising, drift band, lean, gathered, gathered all and the inner and edge sums
-are cleared, so the search starts again. The next window applies the step
-alone (section 7.1.6), and the restarted search gathers its own drift sum
-for the choice below.
+``drift products`` to exactly 4, before the test for an early end, when it
+is not yet learned, the products agree, the drift band is not 0, and either
+no chain has a run of 2 or more or the chain found has the side of the drift
+sum. The drift step then becomes ``q`` and drift learned is set. Otherwise
+the drift is learned from the leading chain when no search has restarted
+since the arming, the drift is not yet learned, the runs are not opposed and
+the leader has 5 products in band 1, or 4 in band 2 and a count no less than
+``gathered - 2`` after the event; a leader with its miss flag set must also
+have the side of the drift sum. The drift step is then the leader's step. A
+band-2 run from noise often starts late in the search, while a drift error
+far off starts its run within the first two products. In either case the
+drift sum, drift products, drift rising, drift band, lean, gathered,
+gathered all and the inner and edge sums are cleared, so the search starts
+again. The next window applies the step alone (section 7.1.6), and the
+restarted search gathers its own drift sum for the choice below.
+
+The learning event also writes the run-up flag, clear when the leading pair
+sum ``(x, y)`` has ``y > 0`` where the step is not positive or ``y <= 0``
+where it is, ``|y| >= |x| >> 1`` and ``x > -(|y| >> 1)``, a turn of about 27
+to 117 degrees to the other side from the step, and the inner and edge sums
+have ``y > 0`` alike or the larger of ``|inner|`` and ``|edge|`` is more
+than ``s + (s >> 2)`` for the smaller ``s``. A carrier that the drift error
+has run toward the NCO and past it is then nearer than at the arming, and
+the run-up would take it past the two bins that the first correction reads.
+Sums of like size on both sides come from a window near a quarter offset,
+and a turn past 117 degrees may have folded from past two bins, so neither
+clears the flag.
+
+A chain run may still teach the drift while the drift is not learned and the
+search has gathered fewer than eight windows. It is promising when a chain
+taken without its miss flag has a run of 3, or of 2 in band 2 or where the
+leading pair sum, edge or inner as for the half move, has ``|y| >= x``. Past
+the fourth window a promising run holds off an early end only when a chain
+taken has a run of 3. The lean is saturated when ``|lean|`` is 128 or more
+and the leading pair sum has ``|y| >> 1 >= max(|x|, 1)``: a window a quarter
+symbol off holds a phase change in both sets, and a run of changes then
+reads as a carrier past a bin.
 
 At the end of the search, the drift step ``d`` is chosen from ``q`` and the
 first correction ``c`` by the first of these rules that applies. The
@@ -425,8 +533,8 @@ The drift is evident when it is not learned, the products agree,
    windows.
 3. ``d = q`` when the drift is evident.
 4. ``d = q >> 1`` (arithmetic) when the search gathered all eight windows,
-   ``|q|`` is 4,096 or more, ``|c| = 32,767`` and ``q`` and ``c`` have the
-   same sign.
+   ``|q|`` is 4,096 or more, ``|c| = 32,767``, ``q`` and ``c`` have the
+   same sign and ``|lean|`` is below 128.
 5. ``d = 0`` otherwise.
 
 A window a quarter symbol off mixes data into the products, and a few
@@ -593,7 +701,7 @@ below the carrier's. It was measured by the model's BER harness,
    ========= ============= ======== ========== ======= =========================
    Es/N0     Bits          Errors   Rate       Lost    Differential detection
    ========= ============= ======== ========== ======= =========================
-   10.7 dB   20,587        94       4.6e-3     2/200   4.0e-6
+   10.7 dB   20,587        93       4.5e-3     2/200   4.0e-6
    12.0 dB   20,591        40       1.9e-3     1/200   6.5e-8
    15.0 dB   20,593        0        0          0/200   9.2e-15
    ========= ============= ======== ========== ======= =========================
@@ -602,7 +710,7 @@ At 10.7 dB most of the errors fall in the lost bursts, whose acquisition
 failed.
 
 On 1,000 bursts a point the rate at 12 dB is below 1e-4 with the seed on
-the carrier and 8.7e-4 with the seed half a bin and one row off, where two
+the carrier and 8.3e-4 with the seed half a bin and one row off, where two
 acquisitions in a thousand fail and about one tracker in twenty enters track
 more than 0.3 bins off, whose first decisions can be wrong. The table below was measured by
 the model's BER harness with ``--esn0 12.0 --bursts 1000 --jobs 4`` and the
@@ -614,9 +722,9 @@ show these rates at 12 dB.
    ============================================================= ========= ======== ========== =======
    Seeding (harness arguments)                                   Bits      Errors   Rate       Lost
    ============================================================= ========= ======== ========== =======
-   On the carrier (``--seed 21``)                                102,872   1        9.7e-6     0/1000
-   On the carrier (``--seed 41``)                                102,883   3        2.9e-5     0/1000
-   0.5 bins and one row off (``--seed 23 --seed-error 0.5``      102,877   90       8.7e-4     2/1000
+   On the carrier (``--seed 21``)                                102,873   1        9.7e-6     0/1000
+   On the carrier (``--seed 41``)                                102,883   1        9.7e-6     0/1000
+   0.5 bins and one row off (``--seed 23 --seed-error 0.5``      102,878   85       8.3e-4     2/1000
    ``--drift 2048 --drift-error 128``)
    ============================================================= ========= ======== ========== =======
 
@@ -631,9 +739,9 @@ and the ``--drift-error`` of each row.
    ================ ============= ======== ========== =======
    Seed drift off   Bits          Errors   Rate       Lost
    ================ ============= ======== ========== =======
-   1,024 units      10,328        0        0          0/100
-   1,408 units      10,326        0        0          0/100
-   2,048 units      10,307        535      5.2e-2     13/100
+   1,024 units      10,326        0        0          0/100
+   1,408 units      10,329        0        0          0/100
+   2,048 units      10,327        0        0          0/100
    ================ ============= ======== ========== =======
 
 The loop reads the frequency error from the turn between two halves, which
@@ -642,18 +750,17 @@ unambiguous to half a bin. A tracker acquires when the coarse search and
 the pull-in bring the carrier within half a bin before track starts. A seed
 drift far off moves the carrier during the coarse search, and the drift
 learned during the search, the drift step, the unwrapped first correction
-and the runs of the pull-in (section 7.1.7) follow it. With a seed drift
-2,048 units off, which arms a tracker with drift 0 on a carrier at the
-largest drift of the search, 13 of the 100 bursts above are still lost. The burst matrix of section 7.1.11 shows the
-same limit, worst with the seed 1.25 bins behind the carrier.
+and the runs of the pull-in (section 7.1.7) follow it. A seed 1.25 bins
+behind the carrier with a seed drift 2,048 units off is the hardest case of
+the burst matrix of section 7.1.11, where the carrier can run past two bins
+before the search ends.
 
 The study script ``tests/unit/tracker/seed_drift_far.py`` measures clean
 bursts of 72 symbols, amplitude 1,050 to 1,950 per component, on a carrier
 without drift, with the seed drift 2,048 units above or below it, the seed
 frequency up to half a bin off and the first symbol anywhere in the first
 window. A burst counts as lost unless its first 16 decoded bits are right.
-With ``--bursts 400`` (seed 1), 35 of the 400 bursts are lost, 17 of 200
-with the seed drift above the carrier's and 18 of 200 with it below.
+With ``--bursts 400`` (seed 1), none of the 400 bursts is lost.
 
 A run of DBPSK ones is a pair of tones one bin either side of the carrier,
 and it cannot be told from a carrier two bins away. The coarse search then
@@ -673,30 +780,13 @@ and below, and first symbols 0, 64, 128, 192, 255, 256, 320, 384 and 448
 samples after the arming. A burst passes when at least 16 bits are decoded
 with no bit error and the first record leaves within 44 symbols of the
 arming. Run as ``python3 tests/unit/tracker/test_model_bursts.py --jobs 4``,
-which draws its bursts from seed 1000, 699 of the 720 pass, so the test
-fails. All 432 bursts with a seed drift up to 256 units off pass, 138 of 144
-at 1,024 units and 129 of 144 at 2,048 units. 718 bursts start sending
-decisions after 24 symbols decided, and the latest first record leaves 42.8
-symbols after the arming. The remaining two bursts are released by their
-loss count after 21 and 23 symbols, before they send a decision. With
-``--seed 5000``, 692 of the 720 pass, again all 432 up to 256 units off, 136
-of 144 at 1,024 units and 124 of 144 at 2,048 units.
-
-The table below gives the failing bursts of both runs by seed drift and by
-seed frequency in bins. A seed is behind when it lies on the side that the
-carrier drifts away from, as below a carrier whose frequency rises. Each
-entry counts the two drifts, both noise levels and the nine first symbols.
-
-.. table:: Failing bursts of the model burst matrix
-
-   ================ ======== ============= ============= ============= =============
-   Seed drift off   Seed     1.25 behind   0.5 behind    0.5 ahead     1.25 ahead
-   ================ ======== ============= ============= ============= =============
-   1,024 units      1000     6/36          0/36          0/36          0/36
-   2,048 units      1000     11/36         2/36          1/36          1/36
-   1,024 units      5000     8/36          0/36          0/36          0/36
-   2,048 units      5000     12/36         6/36          2/36          0/36
-   ================ ======== ============= ============= ============= =============
+which draws its bursts from seed 1000, all 720 pass. Every burst starts
+sending decisions after 24 symbols decided, and the latest first record
+leaves 41.6 symbols after the arming. With ``--seed 5000``, 719 of the 720
+pass. The one that fails, with noise, a carrier drifting -2,048 units, the
+seed drift 2,048 units off, the seed 1.25 bins behind the carrier and the
+first symbol 192 samples after the arming, sends one decision before its
+release.
 
 ``tests/unit/tracker/run_bank.py`` drives ``tracker_bank`` in Verilator with
 one stream that carries nine bursts on eight trackers, two pairs of trackers
@@ -706,10 +796,11 @@ every tracker matches the model and releases of all three reasons occur. It
 is also run with stimulus seeds 3 and 7, with ``--aligned``, in which all
 eight trackers are armed between the same two samples, and with
 ``--falling --drift-off 2048``, in which every seed drift is 2,048 units
-off, four trackers learn the drift during the search and a fifth unwraps
-its first correction by evident drift. It is run with
-``--seed 11 --drift-off 2048`` as well, in which four trackers learn drift
-steps of both signs, and with ``--noisy-burst 21000771``, burst 21000771 of
+off and eight of the nine bursts learn the drift during the search, four
+from the half-turn products and four from a chain. It is run with
+``--seed 11 --drift-off 2048`` as well, in which all nine learn it, four
+from the half-turn products and five from a chain, and with
+``--noisy-burst 21000771``, burst 21000771 of
 the BER harness at 12 dB Es/N0 seeded on the carrier, whose coarse search
 ends on a saturated first correction of the other sign than its drift
 estimate. That run also fails unless every decision of the burst is right.

@@ -902,12 +902,9 @@ def case_tied_drift(seed=121):
 # 1,024 units a sample, so that line 0 arms its tracker 1,024 to 2,048 units
 # above the burst's drift. At seed 2412 the first tracker of burst 3 (bin
 # 406.7, drift 43) starts 1.03 bins above its carrier and 2,005 units above
-# its drift, never acquires and is released for loss at 18 symbols without a
-# decoded bit, while the other seven decode all 47 bits. Their seeds are
-# within 0.91 bins of their carriers. The tracker model of release 1.4
-# decodes all eight bursts on the same stimulus, burst 3 included. The case
-# is a listed miss of the model and of the testbench until a tracker
-# acquires from a seed this far off in drift.
+# its drift, and the other seeds lie within 0.91 bins of their carriers.
+# Every burst must decode without error, its first tracker at least 16
+# bits.
 TIED_DRIFT_FAR_OFF = SEED_DRIFT // 2
 
 # bin, amplitude and drift of each burst
@@ -919,7 +916,7 @@ def case_tied_drift_far(seed=2412):
     case = tied_case("tied_drift_far", seed, TIED_DRIFT_FAR_LAYOUT)
     case.checks.append(("seed drift off", (TIED_DRIFT_FAR_OFF, SEED_DRIFT)))
     case.checks.append(("settled at clear", None))
-    case.checks.append(("decoded or listed", TIED_DRIFT_LEAST))
+    case.checks.append(("decoded", TIED_DRIFT_LEAST))
     return case
 
 
@@ -929,7 +926,7 @@ def case_tied_drift_far(seed=2412):
 # 0. At seed 804 hop 3 reports every burst on line 0, which gives its drift,
 # and seeds its first tracker 0.48 to 0.78 bins below its carrier. The
 # tracker of burst 0 (bin 172, seeded 0.78 bins low) decodes 19 bits in step
-# with the burst, 2 of them wrong, and the other two decode without error.
+# with the burst, 1 of them wrong, and the other two decode without error.
 # No later report is within 2 bins of a burst. The case is a listed miss of
 # the model and of the testbench until a weak burst seeded this close
 # decodes without error.

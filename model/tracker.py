@@ -54,7 +54,16 @@ DRIFT_LEAST = 4096
 
 # Drift learned during the coarse search
 DRIFT_BAND_PRODUCTS = 4
-RUN_UP_SHIFTS = (8, 10, 12)
+
+# Drift from the turns between like halves of the coarse search
+CHAIN_AGREEING = 4
+CHAIN_COUNT_LARGEST = 7
+CHAIN_PRODUCT_BITS = 8
+CHAIN_STEPS = (0, 6518, 13573)
+CHAIN_LAST = 8
+PROMISING_LAST = 4
+RUN_UP_SHIFTS_BY_WINDOW = {3: (8, 10, 12), 4: (8, 9, 11, 13), 5: (7,), 6: (7, 10, 12),
+                           7: (7, 9, 11, 13), 8: (7, 8)}
 
 # Drift evident from the products alone
 EVIDENT_PRODUCTS_LEAST = 5
@@ -203,6 +212,35 @@ def decided_quotient(real, imag, previous_real, previous_imag):
     return quotient(abs(cross) >> 8, abs(dot) >> 7), (cross < 0) != (dot < 0)
 
 
+def turn_product(turn, previous):
+    """Turn of the frequency error over one window, unfolded.
+
+    Three products instead of four, as ac - bd = c(a + b) - b(c + d) and
+    ad + bc = c(a + b) + a(d - c), here with the previous turn conjugated.
+    """
+    real, imag = previous[0], -previous[1]
+    common = real * (turn[0] + turn[1])
+    return ((common - turn[1] * (real + imag)) >> DRIFT_PRODUCT_SHIFT,
+            (common + turn[0] * (imag - real)) >> DRIFT_PRODUCT_SHIFT)
+
+
+def complex_product(first, second):
+    """Product of two complex values in three multiplications."""
+    common = second[0] * (first[0] + first[1])
+    return (common - first[1] * (second[0] + second[1]),
+            common + first[0] * (second[1] - second[0]))
+
+
+def shrink(value, bits):
+    """Both parts shifted right together until they fit `bits` bits."""
+    real, imag = value
+    limit = 1 << (bits - 1)
+    while not (-limit <= real < limit and -limit <= imag < limit):
+        real >>= 1
+        imag >>= 1
+    return real, imag
+
+
 def imbalance(power_difference, power_sum):
     """128 times the power difference of a pair over its sum, 0 to 127."""
     return quotient(abs(power_difference) >> 16, power_sum >> 16) >> 8
@@ -257,12 +295,15 @@ class Tracker:
         self.edge_flip = False
         self.turn_inner = (0, 0)
         self.turn_edge = (0, 0)
+        self.chain_run = {True: (0, False, 0), False: (0, False, 0)}
+        self.chain_missed = {True: False, False: False}
         self.sum_drift = (0, 0)
         self.drift_products = 0
         self.drift_rising = 0
         self.drift_step = 0
         self.drift_band = 0
         self.drift_learned = False
+        self.run_up = False
         self.drift_weak = False
         self.unwrapped = False
         self.halfway = 0
@@ -345,10 +386,13 @@ class Tracker:
         if self.drift_step and self.gathered < COARSE_WINDOWS:
             # The mid-search step also returns the frequency that the drift
             # error ran up since arming, so the restarted search sees only
-            # the seed frequency error. The step always fires at the same
-            # window, so the run-up is a fixed 336 times the step.
+            # the seed frequency error. The run-up is about 81.5 (n + 1) times
+            # the step for a step learned at the end of window n, which is
+            # also the symbol count then, because no search restarted before.
             self.passes = [(DRIFT, shift, self.drift_step) for shift in DRIFT_SHIFTS]
-            self.passes += [(FREQUENCY, shift, self.drift_step) for shift in RUN_UP_SHIFTS]
+            if self.run_up:
+                run_up = RUN_UP_SHIFTS_BY_WINDOW[self.symbols]
+                self.passes += [(FREQUENCY, shift, self.drift_step) for shift in run_up]
             self.drift_step = 0
         elif self.pending_pull_in:
             index = max(self.updates - 1, 0)
@@ -400,7 +444,9 @@ class Tracker:
                 turn = unit_turn(dot, cross, power_sum)
                 self.sum_edge = (self.sum_edge[0] + turn[0], self.sum_edge[1] + turn[1])
                 if self.gathered:
-                    self.add_drift(turn, self.turn_edge)
+                    product = turn_product(turn, self.turn_edge)
+                    self.add_drift(product)
+                    self.chain(False, product)
                 self.turn_edge = turn
             stored = (real, imag, block)
         self.previous_half = stored
@@ -450,11 +496,10 @@ class Tracker:
     # about a quarter, so each product is folded to within an eighth of the
     # positive axis; the drift of the range turns it by less. The sums keep
     # their first 15 products, across restarts of the search.
-    def add_drift(self, turn, previous):
+    def add_drift(self, product):
         if self.drift_products == DRIFT_PRODUCTS_LARGEST:
             return
-        dot = (turn[0] * previous[0] + turn[1] * previous[1]) >> DRIFT_PRODUCT_SHIFT
-        cross = (turn[1] * previous[0] - turn[0] * previous[1]) >> DRIFT_PRODUCT_SHIFT
+        dot, cross = product
         if dot < 0:
             dot, cross = -dot, -cross
         if cross > dot:
@@ -466,6 +511,118 @@ class Tracker:
         self.drift_rising += cross > 0
         self.drift_weak |= not dot >> EVIDENT_SHIFT < abs(cross) < (dot >> 1) + (dot >> 2)
         self.count_drift_band(dot, cross)
+
+    # A half that holds a symbol edge is turned by an offset that grows with
+    # the carrier offset, about 45 degrees a bin, and the two half turns
+    # that share that half take it with opposite signs. The two turn
+    # products that share it, one of each set, multiply to the product of
+    # the full turns around that half a window apart, which is free of the
+    # offset and reads twice the drift turn, turned only by data. The end
+    # chain takes the products around a first half and the middle chain
+    # those around a second half. Only the chain around the half that holds
+    # the edge keeps its products in one band on one side. The last turn
+    # product is kept in the stored value, which no decision reads before
+    # the search ends.
+    def chain(self, end, product):
+        last = self.previous_symbol
+        self.previous_symbol = shrink(product, CHAIN_PRODUCT_BITS)
+        if not self.gathered:
+            self.chain_run[end] = (0, False, 0)
+            self.chain_missed[end] = False
+            return
+        dot, cross = complex_product(product, last)
+        if dot < 0:
+            dot, cross = -dot, -cross
+
+        # about 11 to 32 or 32 to 58 degrees, drift errors near 1,024 and 2,048;
+        # up to 68 degrees, 3,000 units, once the carrier has run off and
+        # when the half turns' drift sum turns the same way
+        size = abs(cross)
+        wide = self.run_off() and (self.sum_drift[1] > 0) == (cross > 0)
+        upper = (dot << 1) + (dot >> 1) if wide else dot + (dot >> 1) + (dot >> 4)
+        if (dot >> 1) + (dot >> 3) <= size < upper:
+            band = 2
+        elif (dot >> 3) + (dot >> 4) <= size < (dot >> 1) + (dot >> 3):
+            band = 1
+        else:
+            band = 0
+        rising = cross > 0
+        count, run_rising, run_band = self.chain_run[end]
+        if band and count and rising == run_rising and band == run_band:
+            self.chain_run[end] = (min(count + 1, CHAIN_COUNT_LARGEST), rising, band)
+        # At 20 dB a 2,500-unit error now and then throws one product out of
+        # the band; a band-2 run past two passes over one such product once
+        # the carrier has run off.
+        elif count >= 2 and run_band == 2 and not self.chain_missed[end] and self.run_off():
+            self.chain_missed[end] = True
+        else:
+            self.chain_run[end] = (1 if band else 0, rising, band)
+            self.chain_missed[end] = False
+
+    # tan of half the band's mid turn
+    def chain_step(self, end):
+        count, rising, band = self.chain_run[end]
+        return CHAIN_STEPS[band] if rising else -CHAIN_STEPS[band]
+
+    # A chain is not taken against a lean past a quarter move. The leader
+    # has the longer run of two or more.
+    def chain_leader(self):
+        runs = []
+        for end in (True, False):
+            count = self.chain_run[end][0]
+            against = -self.lean if end else self.lean
+            if count >= 2 and against < LEAN_LEAST:
+                runs.append((count, end))
+        return max(runs)[1] if runs else None
+
+    # None when no chain has a run of two, 0 when both have runs of one
+    # length and opposite signs.
+    def chain_found(self):
+        leader = self.chain_leader()
+        if leader is None:
+            return None
+        if self.chain_run[True][0] == self.chain_run[False][0] \
+                and self.chain_run[True][1] != self.chain_run[False][1] \
+                and max(self.lean, -self.lean) < LEAN_LEAST:
+            return 0
+        return self.chain_step(leader)
+
+    # While the carrier is within two bins the lean tells which half holds
+    # the edge, so it settles opposed runs of one length. Past two bins it
+    # turns over, so it is asked only at the fourth product.
+    def chain_by_lean(self):
+        if not self.lean:
+            return 0
+        return self.chain_step(self.lean > 0)
+
+    # Noise at 10.7 dB now and then keeps two products in the band of a
+    # 1,024-unit drift error. Such a run holds the search only when the
+    # carrier has already run past half a bin. A run that passed a product
+    # over does not hold it.
+    def chain_promising(self):
+        for end in (True, False):
+            count, rising, band = self.chain_run[end]
+            against = -self.lean if end else self.lean
+            if self.chain_missed[end]:
+                continue
+            if against < LEAN_LEAST and (count >= 3 or count >= 2 and (band == 2 or self.wide_turn())):
+                return True
+        return False
+
+    # Noise at 12 dB keeps four products in the wider 1,024-unit band now
+    # and then, so that band takes one more. A band-2 run from noise often
+    # starts late in the search, while a drift error far off starts its run
+    # within the first two products. A run that passed a product over must
+    # turn the way the half turns' drift sum does.
+    def chain_ready(self):
+        count, rising, band = self.chain_run[self.chain_leader()]
+        leader = self.chain_leader()
+        sided = not self.chain_missed[leader] or (self.sum_drift[1] > 0) == rising
+        return count >= CHAIN_AGREEING + (band == 1) and (band == 1 or count >= self.gathered - 2) and sided
+
+    def chain_count(self):
+        return max(self.chain_run[end][0] for end in (True, False)
+                   if (-self.lean if end else self.lean) < LEAN_LEAST)
 
     # A drift error of 1,024 or 2,048 units turns every clean product by 11
     # or 22 degrees. Noise at 12 dB Es/N0 spreads a product by about 30
@@ -500,8 +657,9 @@ class Tracker:
 
     # The search restarts with the drift step pending and the drift sums
     # cleared, so the end-of-search choice sees only the error left over.
-    def learn_drift(self):
-        self.drift_step = self.drift_result()
+    def learn_drift(self, step):
+        self.drift_step = step
+        self.run_up = not self.run_past(step)
         self.drift_learned = True
         self.drift_band = 0
         self.sum_drift = (0, 0)
@@ -542,7 +700,7 @@ class Tracker:
         if self.evident():
             return estimate
         if self.gathered_all and abs(estimate) >= DRIFT_LEAST and abs(error) == QUOTIENT_LARGEST \
-                and (estimate < 0) == (error < 0):
+                and (estimate < 0) == (error < 0) and abs(self.lean) < LEAN_LEAST:
             return estimate >> 1
         return 0
 
@@ -557,6 +715,45 @@ class Tracker:
         if total_size < (inner_size + edge_size) >> 1:
             return False
         return max(inner_size, edge_size) > min(inner_size, edge_size) << 1
+
+    # A carrier that the drift error has run toward and past the NCO lies
+    # nearer now than at arming, so the run-up is left out when the mean
+    # turn lies more than about 27 degrees on the other side than the step
+    # turns to. Sums of like size on both sides come from a window near a
+    # quarter offset, and a mean turn past 117 degrees, beyond what a seed
+    # within 1.25 bins reaches on that side, may have folded from past two
+    # bins; neither is read.
+    def run_past(self, step):
+        dot, cross = self.leading_sum()
+        inner_size = abs(self.sum_inner[0]) + abs(self.sum_inner[1])
+        edge_size = abs(self.sum_edge[0]) + abs(self.sum_edge[1])
+        agree = (self.sum_inner[1] > 0) == (self.sum_edge[1] > 0)
+        clear = edge_size > inner_size + (inner_size >> 2) or inner_size > edge_size + (edge_size >> 2)
+        wide = abs(cross) >= abs(dot) >> 1
+        return (cross > 0) != (step > 0) and wide and dot > -(abs(cross) >> 1) and (agree or clear)
+
+    # mean turn of 63 to 135 degrees
+    def run_off(self):
+        dot, cross = self.leading_sum()
+        return abs(cross) >> 1 >= dot if dot >= 0 else abs(cross) >= -dot
+
+    def leading_sum(self):
+        inner_size = abs(self.sum_inner[0]) + abs(self.sum_inner[1])
+        edge_size = abs(self.sum_edge[0]) + abs(self.sum_edge[1])
+        return self.sum_edge if edge_size > inner_size + (inner_size >> 2) else self.sum_inner
+
+    # A window a quarter symbol off holds a phase change in both sets, and a
+    # run of changes then reads as a carrier past a bin. An early end that
+    # would take a saturated first correction on such a window gathers on.
+    def saturated_lean(self):
+        dot, cross = self.leading_sum()
+        return abs(self.lean) >= LEAN_LEAST and abs(cross) >> 1 >= max(abs(dot), 1)
+
+    # A drift error far off has turned the mean pair past 45 degrees, half
+    # a bin, by the third window. Noise near the carrier seldom does.
+    def wide_turn(self):
+        dot, cross = self.leading_sum()
+        return abs(cross) >= dot
 
     def half_turn(self, inner_flip, edge_flip):
         """Votes for a phase change inside the window rather than at its start."""
@@ -598,6 +795,7 @@ class Tracker:
     def end_event(self, settings):
         real, imag, shift = normalize(self.real, self.imag)
         decided = not self.first
+        searched = self.gathered == COARSE_WINDOWS
         pulling = self.mode == PULL_IN
         tracking = self.mode == TRACK
         previous_real, previous_imag = self.previous_symbol
@@ -614,7 +812,7 @@ class Tracker:
         inner = imbalance(power_difference, power_sum)
 
         self.previous_half = (second_real, second_imag, block + second_shift)
-        self.previous_symbol = (real >> 8, imag >> 8)
+        symbol = (real >> 8, imag >> 8)
         level = max(shift, block + second_shift - headroom(second_real, second_imag))
 
         # timing search and the corrections it leaves out
@@ -623,20 +821,39 @@ class Tracker:
         skip = not decided or moved or inner >= SETTLED_LARGEST
         if self.gathered < COARSE_WINDOWS:
             skip = True
+            # The first pair seeds the middle chain.
+            if not decided:
+                self.turn_inner = unit_turn(dot, cross, power_sum)
             if decided:
                 turn = unit_turn(dot, cross, power_sum)
                 self.sum_inner = (self.sum_inner[0] + turn[0], self.sum_inner[1] + turn[1])
+                product = turn_product(turn, self.turn_inner)
                 if self.gathered:
-                    self.add_drift(turn, self.turn_inner)
+                    self.add_drift(product)
+                self.chain(True, product)
                 self.turn_inner = turn
                 # A half that holds a phase change loses power, so the
                 # signed imbalance tells which half the symbol edge is in.
                 self.lean += inner if power_difference > 0 else -inner
                 self.gathered += 1
                 self.gathered_all = self.gathered == COARSE_WINDOWS
-                if self.drift_band_found():
-                    self.learn_drift()
-                if EARLY_WINDOWS <= self.gathered < COARSE_WINDOWS and self.decisive():
+
+                # drift learned from the half turns or from a chain
+                chained = self.chain_found()
+                sided = self.chain_by_lean() if chained == 0 else chained
+                if self.drift_band_found() \
+                        and (chained is None or sided and (sided < 0) == (self.sum_drift[1] < 0)):
+                    self.learn_drift(self.drift_result())
+                elif self.gathered <= CHAIN_LAST and self.symbols == self.gathered - 1 and chained \
+                        and self.chain_ready() and not self.drift_learned:
+                    self.learn_drift(chained)
+
+                # early end, unless a chain run may still teach the drift
+                promising = self.chain_promising() and not self.drift_learned \
+                    and self.gathered < CHAIN_LAST \
+                    and (self.gathered <= PROMISING_LAST or self.chain_count() >= CHAIN_AGREEING - 1)
+                if EARLY_WINDOWS <= self.gathered < COARSE_WINDOWS and self.decisive() and not promising \
+                        and not self.saturated_lean():
                     self.gathered = COARSE_WINDOWS
                 if self.gathered == COARSE_WINDOWS:
                     result = self.coarse_result()
@@ -673,6 +890,10 @@ class Tracker:
                 error = (-size if negative else size) >> DECIDED_SHIFT
             skip = False
 
+        # stored value, unless the search holds its turn product there
+        if self.gathered == COARSE_WINDOWS:
+            self.previous_symbol = symbol
+
         self.move = move
         self.correction = 0 if skip else error
         if not skip:
@@ -694,7 +915,9 @@ class Tracker:
         self.symbols = min(self.symbols + 1, 0xFFFF)
         if self.mode == PULL_IN and self.symbols >= settings.pull_in:
             self.mode = SEARCH
-        if self.mode == SEARCH and self.gathered == COARSE_WINDOWS:
+        # Track starts one event after the search ends, once the first
+        # correction of the coarse result has been applied.
+        if self.mode == SEARCH and searched:
             self.mode = TRACK
         self.loss = min(self.loss + 1, 255) if level < settings.loss_floor else 0
         # at or above a count other than 0, which a write may lower below a

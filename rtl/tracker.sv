@@ -80,6 +80,7 @@ module tracker #(
   output logic [7:0]         loss,
   output logic [50:0]        loop_state,
   output logic [39:0]        drift_state,
+  output logic [7:0]         chain_state,
 
   // symbol engine writes
   input  logic               engine_select,
@@ -93,6 +94,11 @@ module tracker #(
   input  logic [12:0]        write_search_value,
   input  logic               write_restart,
   input  logic               write_book,
+  input  logic               write_pending,
+  input  logic               write_first,
+  input  logic               write_chain,
+  input  logic [3:0]         write_chain_value,
+  input  logic [1:0]         write_chain_end,
   input  logic               write_symbol,
   input  logic signed [7:0]  write_symbol_real,
   input  logic signed [7:0]  write_symbol_imag,
@@ -257,12 +263,37 @@ module tracker #(
   // A run of four like-signed large errors takes the frequency pass back to
   // the first shift and the drift pass four below its schedule. A coarse
   // drift step then follows in three passes of its own.
+  //
+  // A step learned mid-search returns the frequency run up since arming in
+  // one to four passes chosen by the window it was learned at, which is
+  // also the symbol count then, unless the run-up flag leaves them out.
+  // Before the search ends the drift pass flag tells the bank whether
+  // another of them follows.
+  logic [3:0] step_window;
+  logic       run_up;
+  logic       run_up_long;
+  logic       run_up_more;
+
+  assign step_window = symbols[3:0];
+  assign run_up      = chain_state[6];
+  assign run_up_long = (step_window == 4'd4) | (step_window == 4'd7);
+
+  always_comb begin
+    unique case (pass)
+      PASS_STEP_LOW:   run_up_more = run_up;
+      PASS_STEP_LAG:   run_up_more = (step_window != 4'd5);
+      PASS_RUN_UP:     run_up_more = ~step_window[3];
+      PASS_RUN_UP_LOW: run_up_more = run_up_long;
+      default:         run_up_more = 1'b0;
+    endcase
+  end
+
   assign running    = loop_state[LOOP_RUN + 2];
-  assign drift_pass = ~pending_pull_in | (updates >= 3'd2) | running;
+  assign drift_pass = searched ? ~pending_pull_in | (updates >= 3'd2) | running : run_up_more;
 
   // A drift learned mid-search restarts the search with band 3 and no
   // products, a state that lasts until the next end event and that no other
-  // restart leaves. Its step alone is applied then, in five passes.
+  // restart leaves. Its step alone is applied then, in two to six passes.
   logic learned_step;
 
   assign learned_step = (drift_state[DRIFT_BAND +: 2] == 2'd3) & (drift_state[DRIFT_PRODUCTS +: 4] == 4'd0)
@@ -281,7 +312,9 @@ module tracker #(
   always_comb begin
     unique case (pass)
       PASS_FREQUENCY: begin
-        if (!pending_pull_in) begin
+        if (!searched) begin
+          pass_shift = 6'd13;
+        end else if (!pending_pull_in) begin
           pass_shift = {2'b00, track_gain[11:8]};
         end else if (running) begin
           pass_shift = {2'b00, track_gain[3:0]};
@@ -302,16 +335,17 @@ module tracker #(
       end
       PASS_STEP_HIGH:  pass_shift = 6'd19;
       PASS_STEP_LOW:   pass_shift = 6'd21;
-      PASS_STEP_LAG:   pass_shift = (gathered_all | ~searched) ? 6'd8 : 6'd9;
-      PASS_RUN_UP:     pass_shift = 6'd10;
-      PASS_RUN_UP_LOW: pass_shift = 6'd12;
+      PASS_STEP_LAG:   pass_shift = !searched ? ((step_window >= 4'd5) ? 6'd7 : 6'd8)
+                                  : gathered_all ? 6'd8 : 6'd9;
+      PASS_RUN_UP:     pass_shift = step_window[3] ? 6'd8 : run_up_long ? 6'd9 : 6'd10;
+      PASS_RUN_UP_LOW: pass_shift = run_up_long ? 6'd11 : 6'd12;
       default:         pass_shift = 6'd0;
     endcase
   end
 
   assign target     = (pass == PASS_FREQUENCY || pass >= PASS_STEP_LAG) ? TARGET_FREQUENCY
                     : (pass == PASS_NONE) ? TARGET_NONE : TARGET_DRIFT;
-  assign pass_value = (pass >= PASS_STEP_HIGH) ? drift_step : correction;
+  assign pass_value = (pass >= PASS_STEP_HIGH || !searched) ? drift_step : correction;
 
   // Digit k of ((value << 16) >>> shift) is bits 4k + shift upward of the
   // value placed at bit 16 of a sign-extended word. Nibble n of that word is
@@ -575,7 +609,7 @@ module tracker #(
       pending         <= 1'b0;
       pending_pull_in <= 1'b0;
     end else if (write_enable & write_book) begin
-      pending         <= 1'b1;
+      pending         <= write_pending;
       pending_pull_in <= write_pull_in;
     end else if (apply) begin
       pending <= 1'b0;
@@ -598,7 +632,7 @@ module tracker #(
     end else if (write_enable & write_book) begin
       mode     <= write_mode;
       gathered <= write_gathered;
-      first    <= 1'b0;
+      first    <= write_first;
       symbols  <= write_symbols;
       loss     <= write_loss;
     end
@@ -714,8 +748,41 @@ module tracker #(
       reason    <= 2'd2;
     end else if (record_accept & record_end) begin
       releasing <= 1'b0;
+    end else if (write_enable & write_chain) begin
+      reason <= write_chain_value[1:0];
     end
   end
+
+  // Chain runs of the coarse search, in these four flops and in flags that
+  // mean nothing until the search ends: pending, pending_pull_in, the high
+  // mode bit and first for the end chain, the reason and two drift state
+  // bits for the middle chain. Every release sets the reason again. The end
+  // chain's miss flag holds the run-up flag of a learned step until the
+  // step is applied.
+  logic chain_end;
+  logic chain_middle;
+  logic end_missed;
+  logic middle_missed;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_end  <= 1'b0;
+      end_missed <= 1'b0;
+    end else if (write_enable & write_book) begin
+      {end_missed, chain_end} <= write_chain_end;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_middle  <= 1'b0;
+      middle_missed <= 1'b0;
+    end else if (write_enable & write_chain) begin
+      {middle_missed, chain_middle} <= write_chain_value[3:2];
+    end
+  end
+
+  assign chain_state = {middle_missed, end_missed, chain_middle, chain_end, reason, pending_pull_in, pending};
 
   assign record_full   = (bit_count == 5'd16);
   assign record_valid  = record_full | releasing;
@@ -759,7 +826,8 @@ module tracker #(
     else $error("tracker %0d decision during the coarse search", NUMBER);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   write_enable & write_book & first |-> write_drift && write_loop[2] && !searched)
+                   write_enable & write_book & first & (symbols == 16'd0)
+                   |-> write_drift && write_loop[2] && !searched)
     else $error("tracker %0d drift state or lean not cleared at the first end event", NUMBER);
 
 endmodule

@@ -212,6 +212,7 @@ module tracker_bank (
   logic [7:0][7:0]         loss;
   logic [7:0][50:0]        loop_state;
   logic [7:0][39:0]        drift_state;
+  logic [7:0][7:0]         chain_state;
 
   logic [2:0]              engine_tracker;
   logic                    write_done;
@@ -224,6 +225,11 @@ module tracker_bank (
   logic [12:0]             write_search_value;
   logic                    write_restart;
   logic                    write_book;
+  logic                    write_pending;
+  logic                    write_first;
+  logic                    write_chain;
+  logic [3:0]              write_chain_value;
+  logic [1:0]              write_chain_end;
   logic                    write_symbol;
   logic signed [7:0]       write_symbol_real;
   logic signed [7:0]       write_symbol_imag;
@@ -315,6 +321,7 @@ module tracker_bank (
       .loss                   (loss[t]),
       .loop_state             (loop_state[t]),
       .drift_state            (drift_state[t]),
+      .chain_state            (chain_state[t]),
       .engine_select          (engine_tracker == 3'(t)),
       .write_done             (write_done),
       .write_half             (write_half),
@@ -326,6 +333,11 @@ module tracker_bank (
       .write_search_value     (write_search_value),
       .write_restart          (write_restart),
       .write_book             (write_book),
+      .write_pending          (write_pending),
+      .write_first            (write_first),
+      .write_chain            (write_chain),
+      .write_chain_value      (write_chain_value),
+      .write_chain_end        (write_chain_end),
       .write_symbol           (write_symbol),
       .write_symbol_real      (write_symbol_real),
       .write_symbol_imag      (write_symbol_imag),
@@ -439,19 +451,23 @@ module tracker_bank (
 
   // Pass sequence: frequency, then drift unless the schedule leaves it out,
   // then the drift step. A step learned mid-search starts at the drift step
-  // and adds two frequency passes of its run-up.
+  // and, with its run-up, goes on to the lag pass and up to three more
+  // frequency passes, the last in the frequency slot, while the tracker's
+  // drift pass flag asks for them.
   always_comb begin
     if (next_apply) begin
       next_pass = control_searched ? PASS_FREQUENCY : PASS_STEP_HIGH;
     end else begin
       unique case (control_pass)
-        PASS_FREQUENCY: next_pass = control_drift_pass ? PASS_DRIFT : control_stepping ? PASS_STEP_HIGH : PASS_NONE;
-        PASS_DRIFT:     next_pass = control_stepping ? PASS_STEP_HIGH : PASS_NONE;
-        PASS_STEP_HIGH: next_pass = PASS_STEP_LOW;
-        PASS_STEP_LOW:  next_pass = PASS_STEP_LAG;
-        PASS_STEP_LAG:  next_pass = control_searched ? PASS_NONE : PASS_RUN_UP;
-        PASS_RUN_UP:    next_pass = PASS_RUN_UP_LOW;
-        default:        next_pass = PASS_NONE;
+        PASS_FREQUENCY:  next_pass = !control_searched ? PASS_NONE
+                                   : control_drift_pass ? PASS_DRIFT : control_stepping ? PASS_STEP_HIGH : PASS_NONE;
+        PASS_DRIFT:      next_pass = control_stepping ? PASS_STEP_HIGH : PASS_NONE;
+        PASS_STEP_HIGH:  next_pass = PASS_STEP_LOW;
+        PASS_STEP_LOW:   next_pass = (control_searched || control_drift_pass) ? PASS_STEP_LAG : PASS_NONE;
+        PASS_STEP_LAG:   next_pass = (control_searched || !control_drift_pass) ? PASS_NONE : PASS_RUN_UP;
+        PASS_RUN_UP:     next_pass = control_drift_pass ? PASS_RUN_UP_LOW : PASS_NONE;
+        PASS_RUN_UP_LOW: next_pass = control_drift_pass ? PASS_FREQUENCY : PASS_NONE;
+        default:         next_pass = PASS_NONE;
       endcase
     end
   end
@@ -655,6 +671,7 @@ module tracker_bank (
     .loss                   (loss),
     .loop_state             (loop_state),
     .drift_state            (drift_state),
+    .chain_state            (chain_state),
     .product_request        (engine_request),
     .operand_a              (engine_operand_a),
     .operand_b              (engine_operand_b),
@@ -673,6 +690,11 @@ module tracker_bank (
     .write_search_value     (write_search_value),
     .write_restart          (write_restart),
     .write_book             (write_book),
+    .write_pending          (write_pending),
+    .write_first            (write_first),
+    .write_chain            (write_chain),
+    .write_chain_value      (write_chain_value),
+    .write_chain_end        (write_chain_end),
     .write_symbol           (write_symbol),
     .write_symbol_real      (write_symbol_real),
     .write_symbol_imag      (write_symbol_imag),

@@ -30,6 +30,7 @@ module tracker_symbol (
   input  logic [7:0][7:0]       loss,
   input  logic [7:0][50:0]      loop_state,
   input  logic [7:0][39:0]      drift_state,
+  input  logic [7:0][7:0]       chain_state,
 
   // products on a free multiplier
   output logic                  product_request,
@@ -52,6 +53,11 @@ module tracker_symbol (
   output logic [12:0]           write_search_value,
   output logic                  write_restart,
   output logic                  write_book,
+  output logic                  write_pending,
+  output logic                  write_first,
+  output logic                  write_chain,
+  output logic [3:0]            write_chain_value,
+  output logic [1:0]            write_chain_end,
   output logic                  write_symbol,
   output logic signed [7:0]     write_symbol_real,
   output logic signed [7:0]     write_symbol_imag,
@@ -102,6 +108,9 @@ module tracker_symbol (
   localparam logic [3:0]         BAND_PRODUCTS    = 4'd4;
   localparam logic signed [15:0] UNWRAP_HALF_TURN = 16'sd16384;
   localparam logic signed [15:0] DECIDED_LARGEST  = 16'sd8191;
+  localparam logic [2:0]         CHAIN_LARGEST    = 3'd7;
+  localparam logic signed [15:0] CHAIN_STEP_NEAR  = 16'sd6518;
+  localparam logic signed [15:0] CHAIN_STEP_FAR   = 16'sd13573;
 
   // Loop state fields: turns and lean while the coarse search gathers, loop
   // registers after it. tracker.sv reads the loop registers at the same bits.
@@ -120,8 +129,11 @@ module tracker_symbol (
 
   // Drift state fields while gathering. The flag marks a weak product until
   // the search ends and an unwrapped first correction after it. Band 3
-  // stands for drift learned, after which the band is never read.
+  // stands for drift learned, after which the band is never read. Only
+  // whether the products agree is kept of their signs, in two bits: some
+  // rising, some not. The two bits above them hold part of the middle chain.
   localparam int DRIFT_RISING      = 0;
+  localparam int DRIFT_CHAIN       = 2;
   localparam int DRIFT_PRODUCTS    = 4;
   localparam int DRIFT_CROSS       = 8;
   localparam int DRIFT_DOT         = 23;
@@ -136,11 +148,12 @@ module tracker_symbol (
     GROUP_SUM,
     GROUP_DIFFERENCE,
     GROUP_TOTAL,
-    GROUP_SIZES,
     GROUP_COARSE_DOT,
     GROUP_COARSE_CROSS,
     GROUP_DRIFT_DOT,
-    GROUP_DRIFT_CROSS
+    GROUP_DRIFT_CROSS,
+    GROUP_CHAIN,
+    GROUP_BAND
   } group_t;
 
   typedef enum logic [4:0] {
@@ -160,8 +173,13 @@ module tracker_symbol (
     FOLD_SIGN,
     FOLD_TURN,
     ADD_DRIFT,
+    UNFOLD,
+    SHRINK,
     MEASURE,
     DECIDE,
+    LEAD_DOT,
+    LEAD_CROSS,
+    LEAD_TEST,
     CHOOSE,
     DRIFT_LOAD,
     DRIFT_CHECK,
@@ -198,9 +216,10 @@ module tracker_symbol (
   logic [7:0]         selected_loss;
   logic [50:0]        selected_loop;
   logic [39:0]        selected_drift;
+  logic [7:0]         selected_chain;
 
   // A one-hot AND-OR takes fewer gates than indexing by the tracker number.
-  localparam int VIEW_BITS = 2 * 16 + 4 + 2 * 16 + 4 + 2 * 8 + 2 + 4 + 52 + 1 + 16 + 8 + 51 + 40;
+  localparam int VIEW_BITS = 2 * 16 + 4 + 2 * 16 + 4 + 2 * 8 + 2 + 4 + 52 + 1 + 16 + 8 + 51 + 40 + 8;
 
   logic [7:0]                chosen;
   logic [7:0][VIEW_BITS-1:0] view;
@@ -212,7 +231,7 @@ module tracker_symbol (
     assign view[index] = {hold_real[index], hold_imag[index], hold_shift[index], half_real[index], half_imag[index],
                           half_shift[index], symbol_real[index], symbol_imag[index], mode[index],
                           gathered[index], search[index], first[index], symbols[index], loss[index],
-                          loop_state[index], drift_state[index]};
+                          loop_state[index], drift_state[index], chain_state[index]};
   end
 
   always_comb begin
@@ -225,22 +244,27 @@ module tracker_symbol (
   assign {selected_hold_real, selected_hold_imag, selected_hold_shift, selected_half_real, selected_half_imag,
           selected_half_shift, selected_symbol_real, selected_symbol_imag, selected_mode,
           selected_gathered, selected_search, selected_first, selected_symbols, selected_loss,
-          selected_loop, selected_drift} = selected_view;
+          selected_loop, selected_drift, selected_chain} = selected_view;
 
-  logic pulling;
-  logic tracking;
-  logic decided;
-  logic gathering;
-  logic completing;
-  logic testing;
-  logic drift_add;
+  logic       pulling;
+  logic       tracking;
+  logic       decided;
+  logic       gathering;
+  logic       completing;
+  logic       testing;
+  logic       drift_add;
+  logic [1:0] present_mode;
 
-  assign pulling    = (selected_mode == PULL_IN);
-  assign tracking   = (selected_mode == TRACK);
-  assign decided    = ~selected_first;
-  assign gathering  = (selected_gathered != COARSE_WINDOWS);
-  assign completing = (selected_gathered == COARSE_WINDOWS - 4'd1);
-  assign testing    = (selected_gathered >= EARLY_WINDOWS - 4'd1);
+  // While the search gathers the mode is pull-in or search, and its high
+  // bit holds part of the end chain. The first flag holds another part once
+  // a symbol is counted, so a counted symbol also marks a decided window.
+  assign gathering    = (selected_gathered != COARSE_WINDOWS);
+  assign present_mode = gathering ? {1'b0, selected_mode[0]} : selected_mode;
+  assign pulling      = (present_mode == PULL_IN);
+  assign tracking     = (present_mode == TRACK);
+  assign decided      = ~selected_first | (selected_symbols != 16'd0);
+  assign completing   = (selected_gathered == COARSE_WINDOWS - 4'd1);
+  assign testing      = (selected_gathered >= EARLY_WINDOWS - 4'd1);
 
   // Until the coarse search ends the loop registers read as at arming, which
   // is all the engine would have written to them.
@@ -255,7 +279,7 @@ module tracker_symbol (
   logic [13:0]        selected_sum_dot;
   logic signed [14:0] selected_sum_cross;
   logic [3:0]         selected_products;
-  logic [3:0]         selected_rising;
+  logic [1:0]         selected_rising;
   logic               selected_weak;
   logic [1:0]         selected_band;
 
@@ -273,9 +297,38 @@ module tracker_symbol (
   assign selected_sum_dot      = selected_drift[DRIFT_DOT +: 14];
   assign selected_sum_cross    = selected_drift[DRIFT_CROSS +: 15];
   assign selected_products     = selected_drift[DRIFT_PRODUCTS +: 4];
-  assign selected_rising       = selected_drift[DRIFT_RISING +: 4];
+  assign selected_rising       = selected_drift[DRIFT_RISING +: 2];
   assign selected_weak         = selected_drift[DRIFT_FLAG];
   assign selected_band         = selected_drift[DRIFT_BAND +: 2];
+
+  // Chain runs of the coarse search, each {count, rising, far}: a count of
+  // 0 to 7 products in one band on one side, the side, and band 2. They are
+  // kept in flags that carry meaning only once the search ends or the drift
+  // is learned. The end chain uses pending, the high mode bit and
+  // pending_pull_in for its count, first for its side, and a flop of its
+  // own. The middle chain uses the reason and two drift state bits, and a
+  // flop of its own. Each chain has a flop that marks a run that passed one
+  // product over. After a learned step the end chain's one holds the run-up
+  // flag until the step is applied, as no chain is read again.
+  localparam int CHAIN_PENDING       = 0;
+  localparam int CHAIN_PULL_IN       = 1;
+  localparam int CHAIN_REASON        = 2;
+  localparam int CHAIN_END           = 4;
+  localparam int CHAIN_MIDDLE        = 5;
+  localparam int CHAIN_END_MISSED    = 6;
+  localparam int CHAIN_MIDDLE_MISSED = 7;
+
+  logic [4:0] end_run;
+  logic [4:0] middle_run;
+  logic       end_missed;
+  logic       middle_missed;
+
+  assign end_run    = {selected_chain[CHAIN_PENDING], selected_mode[1], selected_chain[CHAIN_PULL_IN],
+                       selected_first, selected_chain[CHAIN_END]};
+  assign middle_run = {selected_chain[CHAIN_REASON], selected_drift[DRIFT_CHAIN +: 2],
+                       selected_chain[CHAIN_REASON + 1], selected_chain[CHAIN_MIDDLE]};
+  assign end_missed    = selected_chain[CHAIN_END_MISSED];
+  assign middle_missed = selected_chain[CHAIN_MIDDLE_MISSED];
 
   // Once gathered reaches 8 the coarse sums are spent. The edge words then
   // hold the fine search: EDGE_REAL is written by end events, EDGE_IMAG by
@@ -324,6 +377,14 @@ module tracker_symbol (
   logic [2:0]         issued;
   logic [2:0]         returned;
 
+  // chain product dot and the band operands taken from it
+  logic [17:0]        chain_dot;
+  logic [13:0]        chain_sixteenth;
+  logic [2:0]         chain_low_middle;
+  logic [3:0]         chain_low_upper;
+  logic [4:0]         chain_low_outer;
+  logic [5:0]         chain_low_wide;
+
   logic               fits;
   logic signed [15:0] work_real16;
   logic signed [15:0] work_imag16;
@@ -348,6 +409,8 @@ module tracker_symbol (
   logic signed [12:0] turn_sum;
   logic [14:0]        error;
   logic [6:0]         inner;
+  logic               chain_run_off;
+  logic               band_wide;
 
   // coarse search and its drift estimate
   logic signed [9:0]  turn_dot;
@@ -356,8 +419,7 @@ module tracker_symbol (
   logic               pair_unwrap;
 
   // The drift product and the coarse sums are kept in the previous half,
-  // idle after the pair products. The sizes stay in the accumulator for the
-  // cycle that compares them.
+  // idle after the pair products. The sizes come from the search words.
   logic signed [11:0] product_dot;
   logic signed [11:0] product_cross;
   logic signed [13:0] total_real;
@@ -371,8 +433,6 @@ module tracker_symbol (
   assign product_cross = previous_imag[11:0];
   assign total_real    = previous_real[13:0];
   assign total_imag    = previous_imag[13:0];
-  assign inner_size    = accumulator[13:0];
-  assign edge_size     = accumulator[27:14];
   assign size_sum      = {1'b0, inner_size} + {1'b0, edge_size};
   assign total_size    = (total_real < 0 ? -15'(total_real) : 15'(total_real))
                        + (total_imag < 0 ? -15'(total_imag) : 15'(total_imag));
@@ -420,6 +480,11 @@ module tracker_symbol (
     end
   end
 
+  // turn product within 8 bits, as the stored value holds it
+  logic shrunk;
+
+  assign shrunk = (previous_real[15:7] == {9{previous_real[15]}}) & (previous_imag[15:7] == {9{previous_imag[15]}});
+
   function automatic logic signed [15:0] widen(input logic signed [11:0] value);
     return 16'(value);
   endfunction
@@ -433,8 +498,7 @@ module tracker_symbol (
 
   always_comb begin
     unique case (group)
-      GROUP_TOTAL,
-      GROUP_SIZES:        word = {~issued[0], issued[1]};
+      GROUP_TOTAL:        word = {~issued[0], issued[1]};
       GROUP_COARSE_DOT:   word = edge_larger ? EDGE_REAL : INNER_REAL;
       GROUP_COARSE_CROSS: word = edge_larger ? EDGE_IMAG : INNER_IMAG;
       GROUP_CROSS:        word = is_end ? INNER_IMAG : EDGE_IMAG;
@@ -443,6 +507,58 @@ module tracker_symbol (
   end
 
   assign search_word = selected_search[word];
+
+  // Sizes of the coarse sums, |re| + |im|, and the leading sum, the edge sum
+  // once it is clearly the larger.
+  logic [3:0][12:0]   word_size;
+  logic               edge_leads;
+  logic signed [12:0] lead_dot;
+  logic signed [12:0] lead_cross;
+  logic [12:0]        lead_dot_size;
+  logic [12:0]        lead_cross_size;
+  logic               lead_run_off;
+  logic               run_past;
+  logic               run_up;
+
+  function automatic logic rising13(input logic signed [12:0] value);
+    return ~value[12] & (value != 13'sd0);
+  endfunction
+
+  for (genvar index = 0; index < 4; index++) begin : g_word_size
+    assign word_size[index] = selected_search[index][12] ? 13'(-selected_search[index]) : 13'(selected_search[index]);
+  end
+
+  // The sizes and then the lead choice are registered, so they lag the
+  // search words by one and two cycles, which keeps the tracker multiplexer
+  // and the adders out of the paths that read them. Every reader, MEASURE,
+  // the band group and the run-up test at STORE, comes more than three
+  // cycles after the last search write of its event. A size is at most 8192.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inner_size <= '0;
+      edge_size  <= '0;
+    end else begin
+      inner_size <= 14'(word_size[INNER_REAL]) + 14'(word_size[INNER_IMAG]);
+      edge_size  <= 14'(word_size[EDGE_REAL]) + 14'(word_size[EDGE_IMAG]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_leads <= 1'b0;
+    end else begin
+      edge_leads <= {1'b0, edge_size} > {1'b0, inner_size} + {3'b000, inner_size[13:2]};
+    end
+  end
+
+  assign lead_dot        = edge_leads ? selected_search[EDGE_REAL] : selected_search[INNER_REAL];
+  assign lead_cross      = edge_leads ? selected_search[EDGE_IMAG] : selected_search[INNER_IMAG];
+  assign lead_dot_size   = edge_leads ? word_size[EDGE_REAL] : word_size[INNER_REAL];
+  assign lead_cross_size = edge_leads ? word_size[EDGE_IMAG] : word_size[INNER_IMAG];
+
+  // mean turn of 63 to 135 degrees
+  assign lead_run_off = lead_dot[12] ? (lead_cross_size >= lead_dot_size)
+                                     : ({1'b0, lead_cross_size[12:1]} >= lead_dot_size);
 
   // Turn of a pair: dot or cross shifted right until the power sum fits
   // 10 bits. Both are at most half the power sum, so the turn fits 10 bits
@@ -482,7 +598,7 @@ module tracker_symbol (
     if (!rst_n) begin
       turn_pending <= 1'b0;
     end else begin
-      turn_pending <= turn_result;
+      turn_pending <= turn_result & decided;
     end
   end
 
@@ -517,18 +633,18 @@ module tracker_symbol (
 
   always_comb begin
     unique case (group)
+      GROUP_BAND:                 group_length = 3'd6;
       GROUP_TOTAL:                group_length = 3'd5;
       GROUP_SUM, GROUP_DIFFERENCE,
-      GROUP_SIZES:                group_length = 3'd4;
+      GROUP_CHAIN:                group_length = 3'd4;
       default:                      group_length = 3'd2;
     endcase
   end
 
   assign product_request = (state == PRODUCTS) & (issued != group_length);
 
-  // Coarse sums, each part 13 bits:
-  //   total  (re + 8192) + 2^14 im of the sum inner + edge
-  //   sizes  |inner| + 2^14 |edge|, with |x| = |re| + |im|
+  // Coarse total, each part 13 bits: (re + 8192) + 2^14 im of the sum
+  // inner + edge.
   // Drift products take the turn of this pair against the previous one.
   always_comb begin
     operand_a = work_real16;
@@ -546,15 +662,6 @@ module tracker_symbol (
         operand_a = issued[2] ? 16'sd8192 : 16'(search_word);
         operand_b = (issued[1] && !issued[2]) ? 16'sd16384 : 16'sd1;
       end
-      GROUP_SIZES: begin
-        operand_a = 16'(search_word);
-        unique case ({word[1], search_word[12]})
-          2'b00:   operand_b = 16'sd1;
-          2'b01:   operand_b = -16'sd1;
-          2'b10:   operand_b = 16'sd16384;
-          default: operand_b = -16'sd16384;
-        endcase
-      end
       GROUP_DRIFT_DOT: begin
         operand_a = issued[0] ? 16'(turn_cross) : 16'(turn_dot);
         operand_b = issued[0] ? 16'($signed(selected_turn[1])) : 16'($signed(selected_turn[0]));
@@ -562,6 +669,24 @@ module tracker_symbol (
       GROUP_DRIFT_CROSS: begin
         operand_a = issued[0] ? 16'(turn_dot) : 16'(turn_cross);
         operand_b = issued[0] ? 16'($signed(selected_turn[1])) : 16'($signed(selected_turn[0]));
+      end
+      // dot p0 l0 - p1 l1, then cross p0 l1 + p1 l0
+      GROUP_CHAIN: begin
+        operand_a = issued[0] ? previous_imag : previous_real;
+        operand_b = (issued[0] ^ issued[1]) ? 16'(selected_symbol_imag) : 16'(selected_symbol_real);
+      end
+      // |cross| less the upper bound of band 1, then less its lower bound,
+      // then less the upper bound of band 2, wide or not
+      GROUP_BAND: begin
+        operand_a = !issued[0] ? 16'(chain_sixteenth) : band_wide ? 16'(chain_low_wide) : 16'(chain_low_outer);
+        unique case (issued)
+          3'd0:    operand_b = -16'sd10;
+          3'd1:    begin operand_a = 16'(chain_low_upper);  operand_b = -16'sd1; end
+          3'd2:    operand_b = 16'sd7;
+          3'd3:    begin operand_a = 16'(chain_low_middle); operand_b = 16'sd1;  end
+          3'd4:    operand_b = band_wide ? -16'sd37 : -16'sd22;
+          default: operand_b = -16'sd1;
+        endcase
       end
       default: begin
         unique case (issued[1:0])
@@ -580,13 +705,22 @@ module tracker_symbol (
     unique case (group)
       GROUP_CROSS,
       GROUP_DRIFT_CROSS: subtract = returned[0];
+      GROUP_CHAIN:       subtract = (returned == 3'd1);
       GROUP_DIFFERENCE:  subtract = returned[1];
       default:           subtract = 1'b0;
     endcase
   end
 
-  logic [33:0] magnitude;
-  logic [17:0] magnitude_top;
+  logic signed [33:0] accumulated;
+  logic [33:0]        magnitude;
+  logic [17:0]        magnitude_top;
+
+  // The chain group sums its dot, then starts again for its cross.
+  logic restarting;
+
+  assign restarting  = (group == GROUP_CHAIN) & (returned == 3'd2);
+  assign accumulated = (restarting ? 34'sd0 : accumulator) + (34'(product) ^ {34{subtract}}) + 34'(subtract);
+
   logic [16:0] divisor_candidate;
   logic        positive;
 
@@ -618,6 +752,22 @@ module tracker_symbol (
   assign divisor      = divide_error ? divisor_pair : divisor_sum;
   assign doubled      = {accumulator[16:0], 1'b0};
   assign quotient_bit = (doubled >= {1'b0, divisor});
+
+  // The chain product of a turn product with the last one has a dot d of up
+  // to 18 bits. Its size waits in the power sum divisor and the change flag,
+  // both idle while the search gathers. With h = d >> 4 and the low bits of
+  // d, the band bounds are (d >> 3) + (d >> 4) = 3h + d[3],
+  // (d >> 1) + (d >> 3) = 10h + 5 d[3] + d[2:1] and
+  // d + (d >> 1) + (d >> 4) = 25h + 12 d[3] + d[2:0] + d[2:1]. The wide
+  // bound (d << 1) + (d >> 1) is 40h + 20 d[3] + 2 d[2:0] + d[2:1].
+  assign chain_dot        = {divisor_sum[16:0], change};
+  assign chain_sixteenth  = chain_dot[17:4];
+  assign chain_low_middle = {chain_dot[3], chain_dot[2:1]};
+  assign chain_low_upper  = {1'b0, chain_low_middle} + {3'd0, chain_dot[3]};
+  assign chain_low_outer  = {1'b0, chain_dot[3], 1'b0, chain_dot[3], chain_dot[3]} + {2'b00, chain_dot[2:0]}
+                          + {3'b000, chain_dot[2:1]};
+  assign chain_low_wide   = {1'b0, chain_dot[3], 2'b00, chain_dot[3], chain_dot[3]} + {2'b00, chain_dot[2:0], 1'b0}
+                          + {4'd0, chain_dot[2:1]};
 
   // ===========================================================================
   // Fine timing step, gain 1/count
@@ -724,14 +874,133 @@ module tracker_symbol (
     end
   end
 
-  // The drift is learned at the end event that brings the products to four,
-  // and the search then starts again in place of any end.
+  // Chain runs after this window's products, each with its miss flag above.
+  // The band of the new chain product waits in power_positive (band 2) and
+  // pair_unwrap (band 1), its side in cross_negative, all idle while the
+  // search gathers. Once the carrier has run off, a band-2 run of two or
+  // more passes over one product that leaves it.
+  function automatic logic [5:0] extend_run(input logic [4:0] run, input logic missed, input logic far,
+                                            input logic near, input logic rising, input logic turned);
+    if ((far | near) && run[4:2] != 3'd0 && rising == run[1] && far == run[0]) begin
+      return {missed, (run[4:2] == CHAIN_LARGEST) ? run[4:2] : run[4:2] + 3'd1, run[1:0]};
+    end
+    if (run[4:2] >= 3'd2 && run[0] && !missed && turned) begin
+      return {1'b1, run};
+    end
+    return {3'b000, far | near, rising, far};
+  endfunction
+
+  logic [4:0] next_end_run;
+  logic [4:0] next_middle_run;
+  logic       next_end_missed;
+  logic       next_middle_missed;
+
+  assign {next_end_missed, next_end_run} = (!decided || selected_gathered == 4'd0) ? 6'd0
+                         : extend_run(end_run, end_missed, power_positive, pair_unwrap, cross_negative, chain_run_off);
+  assign {next_middle_missed, next_middle_run} = extend_run(middle_run, middle_missed, power_positive, pair_unwrap,
+                                                            cross_negative, chain_run_off);
+
+  // A chain is not taken against a lean past a quarter move: the end chain
+  // for a lean of -128 or less, the middle chain for 128 or more. The longer
+  // run of two or more leads, the end chain on a tie.
+  logic [2:0]         end_count;
+  logic [2:0]         middle_count;
+  logic               end_allowed;
+  logic               middle_allowed;
+  logic               end_runs;
+  logic               middle_runs;
+  logic               chain_found;
+  logic               chain_tied;
+  logic [4:0]         leader;
+  logic               leader_end;
+  logic               leader_missed;
+  logic               drift_rising;
+  logic               sided_rising;
+  logic               sided_zero;
+  logic               chain_agrees;
+  logic               chain_ready;
+  logic signed [15:0] chain_step;
+
+  assign end_count      = next_end_run[4:2];
+  assign middle_count   = middle_run[4:2];
+  assign end_allowed    = (lean_next > -11'sd128);
+  assign middle_allowed = (lean_next < 11'sd128);
+  assign end_runs       = end_allowed & (end_count >= 3'd2);
+  assign middle_runs    = middle_allowed & (middle_count >= 3'd2);
+  assign chain_found    = end_runs | middle_runs;
+  assign leader_end     = end_runs & (~middle_runs | (end_count >= middle_count));
+  assign leader         = leader_end ? next_end_run : middle_run;
+  assign leader_missed  = leader_end ? next_end_missed : middle_missed;
+
+  // Opposed runs of one length are settled by the lean, none when it is 0.
+  assign chain_tied   = (end_count == middle_count) & (next_end_run[1] != middle_run[1])
+                      & end_allowed & middle_allowed;
+  assign sided_rising = !chain_tied ? leader[1] : (lean_next > 11'sd0) ? next_end_run[1] : middle_run[1];
+  assign sided_zero   = chain_tied & (lean_next == 11'sd0);
+  assign chain_agrees = ~chain_found | (~sided_zero & (sided_rising != selected_sum_cross[14]));
+
+  // Four products in band 2, five in the wider band 1. A band-2 run from
+  // noise often starts late, so it must have started within the first two
+  // products, and a run that passed a product over must turn as the drift
+  // sum does.
+  assign drift_rising = ~selected_sum_cross[14] & (selected_sum_cross != 15'sd0);
+  assign chain_ready  = (leader[4:2] >= (leader[0] ? 3'd4 : 3'd5))
+                      & (~leader[0] | ({1'b0, leader[4:2]} + 4'd1 >= selected_gathered))
+                      & (~leader_missed | (drift_rising == leader[1]));
+  assign chain_step  = leader[1] ? (leader[0] ? CHAIN_STEP_FAR : CHAIN_STEP_NEAR)
+                                 : (leader[0] ? -CHAIN_STEP_FAR : -CHAIN_STEP_NEAR);
+
+  // The drift is learned from the half-turn products at the end event that
+  // brings them to four, unless a chain disagrees, or from a chain run while
+  // no search has restarted, and the search then starts again in place of
+  // any end.
   logic unanimous;
+  logic band_learning_now;
+  logic chain_learning_now;
+  logic band_learning;
+  logic chain_learning;
   logic learning;
 
-  assign unanimous = (selected_rising == 4'd0) | (selected_rising == selected_products);
-  assign learning  = is_end & gathering & decided & (selected_products == BAND_PRODUCTS) & unanimous
-                   & (selected_band[0] ^ selected_band[1]);
+  assign unanimous      = ~(selected_rising[0] & selected_rising[1]);
+  assign band_learning_now  = is_end & gathering & decided & (selected_products == BAND_PRODUCTS) & unanimous
+                            & (selected_band[0] ^ selected_band[1]) & chain_agrees;
+  // A search that restarted has counted eight symbols or more, and one that
+  // has not counts one symbol for each window it gathered.
+  assign chain_learning_now = is_end & gathering & decided & ~band_learning_now & chain_found & ~chain_tied
+                            & chain_ready & (selected_symbols[15:3] == 13'd0) & (selected_band != BAND_LEARNED);
+
+  // The choice is registered, a cycle late, to keep the chain logic out of
+  // the bookkeeping paths. It is read only at CHOOSE and BOOK, and its
+  // inputs hold still from the drift write at ADD_DRIFT until BOOK.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_learning <= 1'b0;
+      learning      <= 1'b0;
+    end else begin
+      band_learning <= band_learning_now;
+      learning      <= band_learning_now | chain_learning_now;
+    end
+  end
+
+  assign chain_learning = learning & ~band_learning;
+
+  // A run that may still teach the drift holds off an early end, unless it
+  // passed a product over. Runs of two count only in band 2 or once the
+  // leading pair sum has turned past 45 degrees, and past the fourth window
+  // only runs of three.
+  logic wide_turn;
+  logic end_promising;
+  logic middle_promising;
+  logic long_run;
+  logic promising;
+
+  assign end_promising    = end_allowed & ~next_end_missed & ((end_count >= 3'd3)
+                                         | ((end_count >= 3'd2) & (next_end_run[0] | wide_turn)));
+  assign middle_promising = middle_allowed & ~middle_missed & ((middle_count >= 3'd3)
+                                            | ((middle_count >= 3'd2) & (middle_run[0] | wide_turn)));
+  assign long_run         = (end_allowed & (end_count >= 3'd3)) | (middle_allowed & (middle_count >= 3'd3));
+  assign promising        = (end_promising | middle_promising) & (selected_band != BAND_LEARNED)
+                          & ((selected_gathered <= 4'd3) | long_run);
 
   // coarse end, early once the sums are decisive
   assign ending     = (completing | decisive) & ~learning;
@@ -745,7 +1014,7 @@ module tracker_symbol (
   // comes from the total of both sums.
   logic signed [13:0] coarse_part;
 
-  assign coarse_part = !blending ? 14'(search_word)
+  assign coarse_part = (!blending || state != COARSE) ? 14'(search_word)
                      : (group == GROUP_COARSE_DOT) ? total_real : total_imag;
 
   // drift estimate, divided only where the choice can take it
@@ -771,14 +1040,52 @@ module tracker_symbol (
         drift_choice = drift_estimate;
       end else if (evident) begin
         drift_choice = drift_estimate;
-      end else if (completing && drift_size >= DRIFT_LEAST && error_largest
+      end else if (completing && drift_size >= DRIFT_LEAST && error_largest && !leaning
                    && (selected_sum_cross[14] == error_negative)) begin
         drift_choice = drift_estimate >>> 1;
       end
-    end else if (learning) begin
+    end else if (band_learning) begin
       drift_choice = drift_estimate;
+    end else if (chain_learning) begin
+      drift_choice = chain_step;
     end
   end
+
+  // The run-up of a learned step is left out when the mean turn lies past
+  // about 27 degrees on the other side from the step and not past about
+  // 117 degrees, and the sums agree in sign or clearly differ in size. The
+  // sizes were compared at this event, so apart holds that last test. The
+  // test is registered: BOOK reads the value taken at STORE, where its
+  // inputs already hold their BOOK values.
+  logic lead_rising;
+  logic lead_turned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_rising <= 1'b0;
+      lead_turned <= 1'b0;
+    end else begin
+      lead_rising <= rising13(lead_cross);
+      lead_turned <= (lead_cross_size >= {1'b0, lead_dot_size[12:1]})
+                   & ($signed({lead_dot[12], lead_dot}) + $signed({2'b00, lead_cross_size[12:1]}) > 14'sd0)
+                   & ((rising13(selected_search[INNER_IMAG]) == rising13(selected_search[EDGE_IMAG])) | apart);
+    end
+  end
+
+  assign run_past = (lead_rising != (~drift_choice[15] & (drift_choice != 16'sd0))) & lead_turned;
+  assign run_up   = ~run_past;
+
+  // The leading pair sum, inner or edge as for a half move, against the
+  // lean and the chains. Its |dot| waits in the pair divisor, which is set
+  // again before the coarse error is divided, and its sign in dot_negative.
+  logic pair_saturated;
+  logic saturated;
+  logic early_held;
+
+  assign pair_saturated = (magnitude_top >= {1'b0, divisor_pair});
+  assign wide_turn      = dot_negative | (divisor_candidate >= divisor_pair);
+  assign saturated      = leaning & pair_saturated & (magnitude_top != 18'd0);
+  assign early_held     = ~completing & (promising | saturated);
 
   always_comb begin
     skip           = ~decided | selected_moved | (inner >= SETTLED_LARGEST);
@@ -841,7 +1148,7 @@ module tracker_symbol (
   always_comb begin
     next_symbols = selected_symbols;
     next_loss    = selected_loss;
-    next_mode    = selected_mode;
+    next_mode    = present_mode;
     decision_bit = 1'b0;
     lost         = 1'b0;
     longest      = 1'b0;
@@ -851,7 +1158,9 @@ module tracker_symbol (
       if (pulling && next_symbols >= {8'd0, track_acquire[7:0]}) begin
         next_mode = SEARCH;
       end
-      if (next_mode == SEARCH && next_gathered == COARSE_WINDOWS) begin
+      // Track waits one event after the search ends, so that the first
+      // decision comes with the first correction applied.
+      if (next_mode == SEARCH && !gathering) begin
         next_mode = TRACK;
       end
       if (below_floor) begin
@@ -875,14 +1184,20 @@ module tracker_symbol (
   // halves within the window: power sum and dot, and in track the
   // imbalance. Otherwise the cross follows, and once the coarse search is
   // over the error and imbalance divisions. The coarse windows add their
-  // turn, the imbalance to the lean and the drift product instead. From the
-  // third the sums are measured; a decisive pair or the eighth ends the
-  // search unless the eighth restarts it, and the chosen sum is divided,
-  // then the drift sums where the choice needs them. A drift learned at the
-  // third divides the drift sums alone and restarts the search.
+  // turn, the imbalance to the lean and the turn product instead. The turn
+  // product times the last one gives the chain product, whose band products
+  // extend a chain run, and the turn product, folded into the drift sum and
+  // unfolded, is shrunk into the stored value. From the third the sums are
+  // measured, and a decisive pair before the eighth first has its leading
+  // sum tested against the chains and the lean; a decisive pair or the
+  // eighth ends the search unless the eighth restarts it, and the chosen sum
+  // is divided, then the drift sums where the choice needs them. A drift
+  // learned from the half-turn products divides the drift sums alone, one
+  // learned from a chain takes its step, and either restarts the search.
+  // The first end event takes only the turn of its pair.
   // Middle of a window: the pair across the window start, its power sum
-  // and dot, then the cross and drift product while gathering or the
-  // imbalance after it.
+  // and dot, then the cross, turn product and chain product while gathering
+  // or the imbalance after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= IDLE;
@@ -963,19 +1278,15 @@ module tracker_symbol (
               previous_imag <= previous_imag >>> 1;
             end
           end else if (after_difference) begin
-            if (!decided) begin
-              state <= STORE;
-            end else begin
-              group <= GROUP_SUM;
-              state <= PRODUCTS;
-            end
+            group <= GROUP_SUM;
+            state <= PRODUCTS;
           end else if (is_end && decided && !pulling) begin
             deciding <= 1'b1;
             group    <= GROUP_DOT;
             state    <= PRODUCTS;
           end else if (is_end) begin
             state <= KEEP;
-          end else if (selected_first) begin
+          end else if (!decided) begin
             state <= STORE;
           end else begin
             state <= ALIGN_LOAD;
@@ -987,8 +1298,19 @@ module tracker_symbol (
             issued <= issued + 3'd1;
           end
           if (product_valid) begin
-            accumulator <= accumulator + (34'(product) ^ {34{subtract}}) + 34'(subtract);
+            accumulator <= accumulated;
             returned    <= returned + 3'd1;
+          end
+          if (product_valid && restarting) begin
+            dot_negative                <= accumulator[33];
+            {divisor_sum[16:0], change} <= magnitude[17:0];
+          end
+          // |cross| against the upper bound of band 1, then the lower one
+          if (product_valid && group == GROUP_BAND && returned == 3'd1) begin
+            power_positive <= ~accumulated[33];
+          end
+          if (product_valid && group == GROUP_BAND && returned == 3'd3) begin
+            pair_unwrap <= ~accumulated[33];
           end
           if (returned == group_length) begin
             state <= RESULT;
@@ -1029,10 +1351,12 @@ module tracker_symbol (
                 cross_negative <= accumulator[33];
               end
               if (group == GROUP_CROSS && gathering && !deciding) begin
-                if (is_end) begin
+                if (is_end && !decided) begin
+                  state <= STORE;
+                end else if (is_end) begin
                   group <= GROUP_DIFFERENCE;
                   state <= PRODUCTS;
-                end else if (drift_add) begin
+                end else if (selected_gathered != 4'd0) begin
                   group <= GROUP_DRIFT_DOT;
                   state <= PRODUCTS;
                 end else begin
@@ -1048,7 +1372,7 @@ module tracker_symbol (
                 divide_error   <= 1'b1;
                 accumulator    <= 34'(magnitude_top);
                 steps          <= 4'd15;
-                if (magnitude_top >= {1'b0, divisor_pair}) begin
+                if (pair_saturated) begin
                   error <= '1;
                   state <= DIVIDED;
                 end else begin
@@ -1073,12 +1397,7 @@ module tracker_symbol (
             GROUP_TOTAL: begin
               previous_real <= 16'($signed({~accumulator[13], accumulator[12:0]}));
               previous_imag <= 16'($signed(accumulator[27:14]));
-              group         <= GROUP_SIZES;
-              state         <= PRODUCTS;
-            end
-            GROUP_SIZES: begin
-              accumulator <= accumulator;
-              state       <= MEASURE;
+              state         <= MEASURE;
             end
             GROUP_DRIFT_DOT: begin
               previous_real <= widen(accumulator[19:8]);
@@ -1087,7 +1406,26 @@ module tracker_symbol (
             end
             GROUP_DRIFT_CROSS: begin
               previous_imag <= widen(accumulator[19:8]);
-              state         <= FOLD_SIGN;
+              if (!is_end || selected_gathered != 4'd0) begin
+                group <= GROUP_CHAIN;
+                state <= PRODUCTS;
+              end else begin
+                state <= drift_add ? FOLD_SIGN : SHRINK;
+              end
+            end
+            // The side of the chain product once its dot is made positive.
+            // The drift product is folded before the band, whose wide bound
+            // reads the new drift sum.
+            GROUP_CHAIN: begin
+              cross_negative <= dot_negative ? accumulator[33] : positive;
+              accumulator    <= magnitude;
+              group          <= GROUP_BAND;
+              state          <= drift_add ? FOLD_SIGN : PRODUCTS;
+            end
+            GROUP_BAND: begin
+              power_positive <= power_positive & accumulator[33];
+              pair_unwrap    <= pair_unwrap & ~power_positive;
+              state          <= ADD_DRIFT;
             end
             // The sign of the chosen dot replaces that of the pair, which
             // no later step of the last coarse event reads.
@@ -1144,19 +1482,15 @@ module tracker_symbol (
         end
 
         LEAN: begin
-          if (drift_add) begin
-            group <= GROUP_DRIFT_DOT;
-            state <= PRODUCTS;
-          end else if (testing) begin
-            group <= GROUP_TOTAL;
-            state <= PRODUCTS;
-          end else begin
-            state <= STORE;
-          end
+          group <= GROUP_DRIFT_DOT;
+          state <= PRODUCTS;
         end
 
-        // drift product folded to within an eighth of the positive axis
+        // Drift product folded to within an eighth of the positive axis. The
+        // folds are kept in apart, edge_larger and error_negative, idle
+        // until the sums are measured, and undone after the drift sum.
         FOLD_SIGN: begin
+          apart <= (product_dot < 0);
           if (product_dot < 0) begin
             previous_real <= widen(-product_dot);
             previous_imag <= widen(-product_cross);
@@ -1165,6 +1499,8 @@ module tracker_symbol (
         end
 
         FOLD_TURN: begin
+          edge_larger    <= (product_cross > product_dot);
+          error_negative <= !(product_cross > product_dot) && (-product_cross > product_dot);
           if (product_cross > product_dot) begin
             previous_real <= widen(product_cross);
             previous_imag <= widen(-product_dot);
@@ -1172,11 +1508,47 @@ module tracker_symbol (
             previous_real <= widen(-product_cross);
             previous_imag <= widen(product_dot);
           end
-          state <= ADD_DRIFT;
+          state <= PRODUCTS;
         end
 
         ADD_DRIFT: begin
-          if (is_end && testing) begin
+          state <= drift_add ? UNFOLD : SHRINK;
+        end
+
+        UNFOLD: begin
+          unique case ({edge_larger, error_negative, apart})
+            3'b001: begin
+              previous_real <= widen(-product_dot);
+              previous_imag <= widen(-product_cross);
+            end
+            3'b100: begin
+              previous_real <= widen(-product_cross);
+              previous_imag <= widen(product_dot);
+            end
+            3'b101: begin
+              previous_real <= widen(product_cross);
+              previous_imag <= widen(-product_dot);
+            end
+            3'b010: begin
+              previous_real <= widen(product_cross);
+              previous_imag <= widen(-product_dot);
+            end
+            3'b011: begin
+              previous_real <= widen(-product_cross);
+              previous_imag <= widen(product_dot);
+            end
+            default: begin
+            end
+          endcase
+          state <= SHRINK;
+        end
+
+        // turn product into the stored value
+        SHRINK: begin
+          if (!shrunk) begin
+            previous_real <= previous_real >>> 1;
+            previous_imag <= previous_imag >>> 1;
+          end else if (is_end && testing) begin
             group <= GROUP_TOTAL;
             state <= PRODUCTS;
           end else begin
@@ -1189,14 +1561,38 @@ module tracker_symbol (
           opposed     <= (size_sum >> 3) > total_size;
           decisive    <= ((size_sum >> 1) <= total_size)
                        & (({1'b0, edge_size} > {inner_size, 1'b0}) | ({1'b0, inner_size} > {edge_size, 1'b0}));
-          edge_larger <= {1'b0, edge_size} > {1'b0, inner_size} + {3'd0, inner_size[13:2]};
-          apart       <= ({1'b0, edge_size} > {1'b0, inner_size} + {3'd0, inner_size[13:2]})
-                       | ({1'b0, inner_size} > {1'b0, edge_size} + {3'd0, edge_size[13:2]});
+          edge_larger <= edge_leads;
+          apart       <= edge_leads | ({1'b0, inner_size} > {1'b0, edge_size} + {3'd0, edge_size[13:2]});
           state       <= DECIDE;
         end
 
         DECIDE: begin
-          state <= CHOOSE;
+          if (decisive && !completing) begin
+            group <= GROUP_COARSE_DOT;
+            state <= LEAD_DOT;
+          end else begin
+            state <= CHOOSE;
+          end
+        end
+
+        LEAD_DOT: begin
+          accumulator <= 34'(coarse_part) <<< 15;
+          group       <= GROUP_COARSE_CROSS;
+          state       <= LEAD_CROSS;
+        end
+
+        LEAD_CROSS: begin
+          dot_negative <= accumulator[33];
+          divisor_pair <= divisor_candidate;
+          accumulator  <= 34'(coarse_part) <<< 15;
+          state        <= LEAD_TEST;
+        end
+
+        // an early end held off by a chain run or a saturated lean
+        LEAD_TEST: begin
+          decisive    <= ~early_held;
+          accumulator <= '0;
+          state       <= CHOOSE;
         end
 
         CHOOSE: begin
@@ -1204,7 +1600,7 @@ module tracker_symbol (
             divisor_pair <= 17'd1;
             group        <= GROUP_COARSE_DOT;
             state        <= COARSE;
-          end else if (learning) begin
+          end else if (band_learning) begin
             state <= DRIFT_LOAD;
           end else begin
             state <= STORE;
@@ -1392,14 +1788,26 @@ module tracker_symbol (
     end
   end
 
-  // The stored value is written as soon as the window sum is normalized,
-  // because the engine reads it only at the next end event.
+  // While the search gathers the stored value holds the last turn product.
+  // The window sum goes there once the search has ended, taken from the
+  // hold, which keeps it normalized until the next event.
+  logic chain_kept;
+
+  assign chain_kept = (next_gathered != COARSE_WINDOWS) & ~learning & (selected_band != BAND_LEARNED);
+
   assign write_book        = (state == BOOK);
-  assign write_symbol      = (state == KEEP);
-  assign write_symbol_real = work_real16[15:8];
-  assign write_symbol_imag = work_imag16[15:8];
-  assign write_pull_in     = pulling;
-  assign write_mode        = next_mode;
+  assign write_symbol      = ((state == SHRINK) & shrunk) | ((state == BOOK) & (next_gathered == COARSE_WINDOWS));
+  assign write_symbol_real = (state == SHRINK) ? previous_real[7:0] : selected_hold_real[15:8];
+  assign write_symbol_imag = (state == SHRINK) ? previous_imag[7:0] : selected_hold_imag[15:8];
+  assign write_pull_in     = chain_kept ? next_end_run[2] : pulling;
+  assign write_mode        = chain_kept ? {next_end_run[3], next_mode[0]} : next_mode;
+  assign write_pending     = chain_kept ? next_end_run[4] : 1'b1;
+  assign write_first       = chain_kept & next_end_run[1];
+  assign write_chain_end   = {learning ? run_up : next_end_missed, next_end_run[0]};
+
+  // middle chain, with the drift sums of each middle event of the search
+  assign write_chain       = (state == ADD_DRIFT) & ~is_end;
+  assign write_chain_value = {next_middle_missed, next_middle_run[0], next_middle_run[1], next_middle_run[4]};
   assign write_gathered    = next_gathered;
   assign write_symbols     = next_symbols;
   assign write_loss        = next_loss;
@@ -1421,9 +1829,9 @@ module tracker_symbol (
   logic [50:0]        loop_search;
 
   assign loop_book    = (state == BOOK) & (~gathering | coarse_end | learning);
-  assign turn_write   = (state == STORE) & gathering & decided;
+  assign turn_write   = (state == STORE) & gathering & (decided | is_end);
   assign lean_write   = (state == BOOK) & gathering;
-  assign gathered_all = gathering ? completing : selected_gathered_all;
+  assign gathered_all = gathering ? completing & ~learning : selected_gathered_all;
   assign leaned       = coarse_end ? leaning : selected_leaned;
   assign turn_value   = {turn_cross, turn_dot};
   assign lean_value   = (restart | ~decided) ? 11'sd0 : lean_next;
@@ -1450,13 +1858,40 @@ module tracker_symbol (
 
   assign write_loop_value = loop_book ? loop_registers : loop_search;
 
-  // drift state writes, cleared at the first end event, when the drift is
-  // learned and for the decisions at the end of the search
+  // Drift state writes, cleared at the first end event, when the drift is
+  // learned and for the decisions at the end of the search. A middle event
+  // past the fifteenth product still writes them for its chain, with the
+  // product left out.
+  logic               product_rising;
+  logic signed [11:0] added_dot;
+  logic signed [11:0] added_cross;
+  logic [1:0]         middle_bits;
+  logic signed [14:0] drift_cross_next;
+
+  assign product_rising    = (product_cross > 0);
+  assign added_dot         = drift_add ? product_dot : 12'sd0;
+  assign added_cross       = drift_add ? product_cross : 12'sd0;
+  assign middle_bits       = is_end ? selected_drift[DRIFT_CHAIN +: 2] : next_middle_run[3:2];
+  assign drift_cross_next  = selected_sum_cross + 15'(added_cross);
+
+  // The leading-sum test and the wide band are taken during the band group,
+  // whose inputs hold still, and kept for the chain writes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_run_off <= 1'b0;
+      band_wide     <= 1'b0;
+    end else if (state == PRODUCTS && group == GROUP_BAND) begin
+      chain_run_off <= lead_run_off;
+      band_wide     <= lead_run_off & ((~drift_cross_next[14] & (drift_cross_next != 15'sd0)) == cross_negative);
+    end
+  end
+
   assign write_drift       = (state == ADD_DRIFT) | ((state == BOOK) & (coarse_end | learning | ~decided));
   assign write_drift_value = (state == BOOK) ? {learning ? BAND_LEARNED : 2'd0, unwrapped, 37'd0}
-                           : {next_band, selected_weak | product_weak,
-                              selected_sum_dot + 14'(product_dot), selected_sum_cross + 15'(product_cross),
-                              selected_products + 4'd1, selected_rising + 4'(product_cross > 0)};
+                           : {drift_add ? next_band : selected_band, selected_weak | (drift_add & product_weak),
+                              selected_sum_dot + 14'(added_dot), drift_cross_next,
+                              selected_products + 4'(drift_add), middle_bits,
+                              selected_rising | ({~product_rising, product_rising} & {2{drift_add}})};
 
   // ===========================================================================
   // Assertions
@@ -1477,12 +1912,18 @@ module tracker_symbol (
   // The drift state holds the decisions once the search ends, so the coarse
   // arithmetic must not read or write either part after it.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (state inside {LEAN, FOLD_SIGN, FOLD_TURN, ADD_DRIFT, MEASURE, DECIDE, CHOOSE,
-                                  COARSE, DRIFT_LOAD, DRIFT_CHECK})
+                   (state inside {LEAN, FOLD_SIGN, FOLD_TURN, ADD_DRIFT, UNFOLD, SHRINK,
+                                  MEASURE, DECIDE, LEAD_DOT, LEAD_CROSS, LEAD_TEST, CHOOSE, COARSE,
+                                  DRIFT_LOAD, DRIFT_CHECK})
                    || ((state == PRODUCTS)
-                       && (group inside {GROUP_TOTAL, GROUP_SIZES, GROUP_DRIFT_DOT, GROUP_DRIFT_CROSS}))
+                       && (group inside {GROUP_TOTAL, GROUP_DRIFT_DOT, GROUP_DRIFT_CROSS,
+                                         GROUP_CHAIN, GROUP_BAND}))
                    |-> gathering)
     else $error("coarse search state used after the search");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (state == PRODUCTS) & product_valid & restarting |-> (magnitude[33:18] == 16'd0))
+    else $error("chain product dot beyond 18 bits");
 
   // The drift quotient is formed only on the path through CHOOSE.
   assert property (@(posedge clk) disable iff (!rst_n) (state == BOOK) & learning |-> testing)

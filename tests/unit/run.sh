@@ -230,23 +230,14 @@ expect pass tracker_noisy_fold python3 tests/unit/tracker/run_bank.py --noisy-bu
   --build "$build/tracker/noisy_fold"
 
 # ----------------------------------------------------------------------------
-# Listed miss
+# Tracker model bursts
 # ----------------------------------------------------------------------------
 
-# test_model_bursts.py fails by design: 21 of its 720 bursts, all with a
-# seed drift 1,024 or 2,048 units off, are acquired late or not at all
-# (tracker arithmetic, section 7.1.11). It stays a miss, and fewer than 699
-# decoded bursts would be a regression.
-python3 tests/unit/tracker/test_model_bursts.py > "$build/model_bursts.log" 2>&1
-summary=$(grep -E '^[0-9]+ of 720 bursts' "$build/model_bursts.log")
-decoded=${summary%% *}
-if [ -n "$summary" ] && [ "$decoded" -ge 699 ]; then
-  echo "unit model_bursts: listed miss, $summary"
-else
-  failed=$((failed + 1))
-  failures+=(model_bursts)
-  echo "unit model_bursts: no summary or fewer than 699 bursts decoded, see $build/model_bursts.log"
-fi
+# Every burst of the matrix, seed drifts 1,024 and 2,048 units off included,
+# must decode within the first-record limit (tracker arithmetic, section
+# 7.1.11). Inverted bits must fail it.
+expect pass model_bursts python3 tests/unit/tracker/test_model_bursts.py
+expect fail model_bursts_inverted python3 tests/unit/tracker/test_model_bursts.py --invert
 
 echo
 if ((failed)); then
