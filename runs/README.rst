@@ -71,7 +71,8 @@ folder under its name.
    release-16       ecec71c    final   +0.209    0.000      +0.070    0          0         1,091,558  release-16.rst
    acquisition-04   5cefc9d+   model   -         -          -         -          -         -          acquisition-04.rst
    release-17       afd25fc    final   +0.165    0.000      +0.048    0          0         1,094,845  release-17.rst
-   synth-area-01    afd25fc+   place   +0.052    0.000      -0.244    -          -         971,337    synth-area-01.rst
+   synth-area-01    5dfedbf    grt     -0.712    -7.170     +0.024    0          -         1,067,824  synth-area-01.rst
+   acquisition-05   d6c24d3    place   +0.038    0.000      -0.168    -          -         997,920    acquisition-05.rst
    ================ ========== ======= ========= ========== ========= ========== ========= ========== ===============================
 
 A dash marks a figure that the run did not measure. A commit followed by
@@ -145,6 +146,10 @@ the RTL simulation of records around reset releases whose figures the
 interface specification and the integration notes quote; its record is the
 README of ``tests/unit/fabric_reset``.
 release-17 is release 1.7, one make signoff on a clean clone of afd25fc.
-synth-area-01 is the placement of afd25fc with the Brent-Kung adder map of
-the synthesis, run from a copy; its area is the design area of the
-placement report less the macros.
+acquisition-05 is a study of the tracker loops with the placement of its
+RTL on a copy; its area is the design area of the placement report less
+the macros.
+synth-area-01 is the flow to global route with the Brent-Kung adder map
+of the synthesis on a clean clone of 5dfedbf (its placement also ran on a
+copy of afd25fc with the change); its area is the design area of the
+global-route report less the macros.

@@ -67,7 +67,18 @@ The commits after afd25fc are not laid out, and release 1.7 (afd25fc, run
 release-17) is the last finished layout. They build carry chains with
 Yosys's own Brent-Kung tree instead of the platform's Kogge-Stone map,
 which takes 11,616 um2 off the synthesized cells of afd25fc (record
-synth-area-01).
+synth-area-01), and they change the tracker: the coarse search learns the
+drift from runs of full-turn products, with four new flops a tracker and
+35 in the engine, and a tracker enters track only at the end event after
+the one that ends the coarse search (tracker arithmetic, sections 7.1.2, 7.1.6 and 7.1.7; run
+acquisition-05). The testbench case `tied_drift_far` is then a full test
+and the tracker model's burst matrix a passing unit test. The synthesized
+cells come to 791,283 um2, which keeps the die at 438 rows with little to
+spare, and the design placed at +0.038 ns (run acquisition-05). With the
+Brent-Kung map, release 1.7's RTL reached -0.712 ns at global route after
+repair, against release-17's -0.194 ns, on the quantizer's division steps
+and the multipliers' final adders (record synth-area-01), so the next
+layout needs closure work on those paths that has not been done.
 
 Release 1.3, release 1.2's database with the band power registers as ECO 1,
 was set aside before its routing closed (records eco1-01 and eco1-02). Its
@@ -210,9 +221,9 @@ The testbench that judges the design is the locked testbench in `tb/` with
 the patches in `bench/` (the band power reads, a `TRACK_LOSS` count of 0,
 `enable` cleared while a tracker is armed or before an armed tracker's
 first sample, the symbol timing of clean and noisy bursts, bursts seeded
-with a drift 2,048 units off, strong bursts on a plateau of best sums,
-bursts seeded 1,024 to 2,048 units off their own drift, and weak drifting
-bursts with every hop computed (these three cases are listed misses), and
+with a drift 2,048 units off, strong bursts on a plateau of best sums and
+weak drifting bursts with every hop computed (these two cases are listed
+misses), bursts seeded 1,024 to 2,048 units off their own drift, and
 `TRACK_MAX_SYMBOLS` written below the running counts),
 applied by
 `make bench-sources` to a copy in `build/bench/` that `design.json` names.
@@ -225,7 +236,7 @@ Other targets:
 | `make bench-sources` | the patched testbench copy in `build/bench/` |
 | `make lock` | `signoff lock`: the locked limits against the copies in `signoff/`; it is judged only where the locked limits stand beside the checkout, and says N/A elsewhere |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests also run with a planted fault that must fail; the tracker model's burst matrix is a listed miss (699 of 720) |
+| `make unit` | every unit testbench in `tests/unit/`; the frame, history and tracker tests, and the tracker model's burst matrix, also run with a planted fault that must fail |
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make mutant-signatures` | outside CI: the surviving mutants against the original, output by output (`doc/mutants.rst`) |
 | `make cases`, `make cases-check` | regenerates `tests/cases/` from the reference model, or compares it |
@@ -313,34 +324,40 @@ Open, and not items of the sign-off command:
   five cannot change an output; the argument for 92 rests on the engine's
   measured service time, not on a proof.
 - At 12 dB Es/N0 the tracker model of this checkout makes 9.7e-6 and
-  2.9e-5 bit errors with the seed on the carrier (draws of seeds 21 and
-  41), but 8.7e-4 with the seed half a bin and one row off, on 1,000 bursts
+  9.7e-6 bit errors with the seed on the carrier (draws of seeds 21 and
+  41), but 8.3e-4 with the seed half a bin and one row off, on 1,000 bursts
   each, with 0, 0 and 2 bursts lost (tracker arithmetic, section 7.1.10),
   so the 1e-4 asked of it is not met from every seed (design review T-7).
   Release 1.6's model made 3.6e-4 and 2.8e-3 on the last two draws. The
   pair error that mends the folded decided error in track loses bursts at
   10.7 dB that release 1.6 decodes (2 of 200 lost on the carrier, where
   release 1.6 lost 1; run acquisition-04), and the testbench case
-  `noisy_drift` stays a listed miss.
+  `noisy_drift` stays a listed miss (1 error in 19 bits). Pull-in and
+  hand-over changes measured on a copy of the model take the
+  half-a-bin-and-one-row draw to 2 errors in 102,876 bits, but they add
+  about 5,600 um2 of cells, more than the die has left, and are not in
+  this checkout (run acquisition-05).
 - A review of the new tracker loops found four open cases in the model
   (design review, section 6): a restart of the coarse search drops an
   agreeing drift estimate (T-1), the first correction shrinks past about a
   bin (T-2), `TRACK_ACQUIRE` below 9 leaves no pull-in (T-5), and the
   loss floor is an absolute level (T-6).
-- The tracker model's burst matrix fails 21 of its 720 bursts, all with a
-  seed drift 1,024 or 2,048 units off, as its specification describes (a
-  listed miss of `make unit`). 19 of them are decoded by release 1.4's
-  tracker model, and of 400 clean bursts seeded 2,048 units off
-  (`seed_drift_far.py`) 35 are lost against its 3 (design review A-2, run
-  acquisition-01). The testbench case `tied_drift_far` shows one such
-  burst at the top level and is a listed miss. Run acquisition-04 traced
-  the cause to the half that holds the symbol edge, which mirrors the
-  drift products once the carrier is about a bin off. A lean form of
-  products of full turns, with one new bit of model state in each tracker,
-  decodes all 400 far bursts and 720 and 719 matrix bursts in the model
-  (`runs/acquisition-04/tracker_lean.patch`), but at the top level at 20
-  dB it loses bursts seeded 2,300 to 2,600 units off that today's tracker
-  decodes, and it is not built in RTL, so the design is unchanged there.
+- The coarse search learns the drift from runs of full-turn products
+  (tracker arithmetic, section 7.1.7; run acquisition-05). In the model all
+  400 clean bursts seeded 2,048 units off (`seed_drift_far.py`) and all 720
+  bursts of the burst matrix decode, and 719 of the second matrix (seed
+  5000), whose one failure is seeded 1.25 bins behind the carrier and
+  2,048 units off. In 37 random runs of clean bursts found on tied lines
+  at hop 1 (drift 0, and drift 0 to 1,024 units), 6 runs of each form left
+  a burst undecoded, against 8 and 7 for release 1.7's model on the same
+  stimulus, and no burst that release 1.7's model decodes was lost; the
+  undecoded bursts come from reports beside a burst's peak (run
+  acquisition-05). At the top level at 20 and 30 dB, on 1,728 bursts of
+  random drift, the model loses 121 against release 1.7's 133, and 5 that
+  release 1.7's decodes. The commits after afd25fc that hold this change
+  are not laid out. The input now waits up to 36 cycles in the bank test
+  with all eight trackers searching together (tracker arithmetic, section
+  7.1.6).
 - A burst strong enough to saturate the codes over several bins is peaked
   at the lowest bin of the plateau of best sums, which can seed its
   tracker up to three bins below the carrier (design review A-1). Peaking
