@@ -33,6 +33,14 @@ section 2. Numbers are those of ``mutants/mutants.csv`` of the mutants run.
    101    ``u_history_store.u_history3.read_pending``    set after a write as well as after a read
    ====== ============================================== ==============================================
 
+With the tracker RTL of the full-turn chains (tracker arithmetic, section
+7.1.7), the same draw's mutants 90 and 92 are caught as well, 90 by the
+``resets`` run and 92 by the ``edges_b`` run of the testbench, so three
+survivors are left, 91, 99 and 101 (the mutant check of ``.ci/run`` on
+8d50d28). The arguments of sections 4 to 8 and the signatures of section 2
+were made on the RTL before that change, and ``make mutant-signatures``,
+which expects 90 and 92 to survive, was not run on the present RTL.
+
 Mutants 92, 99 and 101 make the same changes as mutants 91, 97 and 99 of
 an earlier draw, whose arguments are kept. Mutant 95 of that draw (the
 accumulator clear in ``NORMALIZE``) and mutant 31 of the draw before this

@@ -162,7 +162,10 @@ without losing a far, matrix or BER burst of the two references. They were
 built in RTL on a copy, bit for bit in the bank tests, for about 5,600 um2
 more cells, which with the chains is over the die. At the top level the
 combined model lost 129 of the 1,728 bursts, 52 of them decoded by release
-1.7's model, so they were not taken.
+1.7's model, so they were not taken. Their model change against this
+checkout's model is ``runs/acquisition-05/tracker_pullin.patch`` (``patch
+-o pullin.py model/tracker.py runs/acquisition-05/tracker_pullin.patch``,
+then ``loop_study.py pullin.py``).
 
 The middle of a plain run of equal best sums as the peak, with the entry of
 the peak list corrected when its run closes, took two flops in

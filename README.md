@@ -322,7 +322,10 @@ Open, and not items of the sign-off command:
   without 24, which its testbench now catches. The unit test
   `tracker_falling` kills 24, and `doc/mutants.rst` argues that the other
   five cannot change an output; the argument for 92 rests on the engine's
-  measured service time, not on a proof.
+  measured service time, not on a proof. On the tracker RTL after afd25fc
+  the testbench also catches 90 and 92, three survivors are left (91, 99
+  and 101), and `make mutant-signatures`, which expects five, was not run
+  on it (`doc/mutants.rst`, section 1).
 - At 12 dB Es/N0 the tracker model of this checkout makes 9.7e-6 and
   9.7e-6 bit errors with the seed on the carrier (draws of seeds 21 and
   41), but 8.3e-4 with the seed half a bin and one row off, on 1,000 bursts
