@@ -353,9 +353,9 @@ Open, and not items of the sign-off command:
   2,048 units off. In 37 random runs of clean bursts found on tied lines
   at hop 1 (drift 0, and drift 0 to 1,024 units), 6 runs of each form left
   a burst undecoded, against 8 and 7 for release 1.7's model on the same
-  stimulus, and no burst that release 1.7's model decodes was lost; the
-  undecoded bursts come from reports beside a burst's peak (run
-  acquisition-05). At the top level at 20 and 30 dB, on 1,728 bursts of
+  stimulus, and no burst that release 1.7's model decodes was lost; in the
+  one such run traced, the undecoded burst's tracker was seeded from a
+  second report 1.3 bins from it (run acquisition-05). At the top level at 20 and 30 dB, on 1,728 bursts of
   random drift, the model loses 121 against release 1.7's 133, and 5 that
   release 1.7's decodes. The commits after afd25fc that hold this change
   are not laid out. The input now waits up to 36 cycles in the bank test
