@@ -451,10 +451,14 @@ class Tracker:
             stored = (real, imag, block)
         self.previous_half = stored
 
+    # |re| + |im| of the inner and edge sums
+    def sum_sizes(self):
+        return (abs(self.sum_inner[0]) + abs(self.sum_inner[1]),
+                abs(self.sum_edge[0]) + abs(self.sum_edge[1]))
+
     def coarse_result(self):
         """Half-turn choice and first correction after the coarse windows, or None."""
-        inner_size = abs(self.sum_inner[0]) + abs(self.sum_inner[1])
-        edge_size = abs(self.sum_edge[0]) + abs(self.sum_edge[1])
+        inner_size, edge_size = self.sum_sizes()
         total_size = (abs(self.sum_inner[0] + self.sum_edge[0])
                       + abs(self.sum_inner[1] + self.sum_edge[1]))
 
@@ -615,8 +619,8 @@ class Tracker:
     # within the first two products. A run that passed a product over must
     # turn the way the half turns' drift sum does.
     def chain_ready(self):
-        count, rising, band = self.chain_run[self.chain_leader()]
         leader = self.chain_leader()
+        count, rising, band = self.chain_run[leader]
         sided = not self.chain_missed[leader] or (self.sum_drift[1] > 0) == rising
         return count >= CHAIN_AGREEING + (band == 1) and (band == 1 or count >= self.gathered - 2) and sided
 
@@ -708,8 +712,7 @@ class Tracker:
     # leaves a strong carrier less time to run away on a seed drift far off.
     # Opposed sums wait for the full search and its restart test.
     def decisive(self):
-        inner_size = abs(self.sum_inner[0]) + abs(self.sum_inner[1])
-        edge_size = abs(self.sum_edge[0]) + abs(self.sum_edge[1])
+        inner_size, edge_size = self.sum_sizes()
         total_size = (abs(self.sum_inner[0] + self.sum_edge[0])
                       + abs(self.sum_inner[1] + self.sum_edge[1]))
         if total_size < (inner_size + edge_size) >> 1:
@@ -725,8 +728,7 @@ class Tracker:
     # bins; neither is read.
     def run_past(self, step):
         dot, cross = self.leading_sum()
-        inner_size = abs(self.sum_inner[0]) + abs(self.sum_inner[1])
-        edge_size = abs(self.sum_edge[0]) + abs(self.sum_edge[1])
+        inner_size, edge_size = self.sum_sizes()
         agree = (self.sum_inner[1] > 0) == (self.sum_edge[1] > 0)
         clear = edge_size > inner_size + (inner_size >> 2) or inner_size > edge_size + (edge_size >> 2)
         wide = abs(cross) >= abs(dot) >> 1
@@ -738,8 +740,7 @@ class Tracker:
         return abs(cross) >> 1 >= dot if dot >= 0 else abs(cross) >= -dot
 
     def leading_sum(self):
-        inner_size = abs(self.sum_inner[0]) + abs(self.sum_inner[1])
-        edge_size = abs(self.sum_edge[0]) + abs(self.sum_edge[1])
+        inner_size, edge_size = self.sum_sizes()
         return self.sum_edge if edge_size > inner_size + (inner_size >> 2) else self.sum_inner
 
     # A window a quarter symbol off holds a phase change in both sets, and a
